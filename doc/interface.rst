@@ -554,7 +554,10 @@ Credits
    reset), current buffers (2), row assignments (1) and output words (the
    partition keeps this one, 4 after reset). A strip is broadcast only when
    every partition of the band has a slot, and takes one from each. A release
-   in the same cycle counts first. A block transfer starts only when the
+   in the same cycle counts first. The first strip of a band waits until
+   every partition of the band has all eight slots, because strip ``-2``
+   always goes to slot 6, which the last MB of the band before may still
+   read. A block transfer starts only when the
    partition has a buffer, and a row assignment is sent only when it has one.
    The partition sends an output word only with a credit.
 
@@ -582,6 +585,11 @@ Window port order
    Each window SRAM port serves, in a cycle, a strip write first, then a row
    load, then a prediction read. Both windows are accessed in lockstep at one
    address.
+
+Current store port order
+   The current-difference SRAM serves a search read before a block write. A
+   block word that meets a read waits one cycle in a holding register, which
+   is always free again before the next word arrives.
 
 Top memory ports
    The strip buffer pair serves a broadcast read before an ingress write. A

@@ -1,0 +1,809 @@
+Motion search subsystem
+=======================
+
+The motion search subsystem finds one integer vector for every 16x16
+macroblock (MB) of a picture and returns the prediction at that vector. It
+searches on differences from a long-term background picture. The co-located
+background is subtracted from the current block as it enters, and the
+background is subtracted from the reference at every candidate displacement,
+inside the partition that searches it. A candidate costs its SAD plus a vector
+cost, and the prediction adds the background back at the best vector. The
+result is defined in the interface specification, section "Search result".
+That specification also gives the ports, the streams, the ring frame and the
+partition interface, which are not repeated here.
+
+The design has two levels. The top, ``motion_search``, contains the stream
+ingress and the differencing, the strip buffers and their broadcast, the block
+stagings, the row scheduler, the output merger and the ring and test logic
+outside the partitions. It instantiates the hardened partition
+``search_partition`` four times, as P0 to P3. MB rows are searched in bands of
+four, and partition ``p`` searches row ``4m+p`` of band ``m``, so the four rows
+of a band are searched side by side.
+
+Reference strips enter on ``s_ref_`` one row a beat. The top writes them into
+its strip buffer pair and broadcasts them to the partitions of the band, which
+keep them in their window pair. Current blocks enter on ``s_cur_``, lose their
+background at ingress and wait in the block staging of their partition until
+they are transferred to its current-difference store. A partition searches an
+MB, then sends a record word and 32 prediction words through the top to the
+merger, which puts them on ``m_out_``. Configuration and event counts travel
+on the register ring.
+
+The sizing parameter ``COLUMNS`` is the number of search columns in a
+partition. It must divide 32, so it is 16 or 32. It is planned at 32 and is
+set from the first synthesis (section "Derivations").
+
+Search schedule
+---------------
+
+Passes
+   A partition searches an MB in passes. At 32 columns a pass covers one
+   vertical offset ``dy`` and all 32 horizontal offsets at once, and the 16
+   passes run from ``dy = -8`` to ``7``. At 16 columns each ``dy`` takes two
+   passes, ``dx = -16`` to ``-1`` and then ``0`` to ``15``. A pass takes one
+   current pixel a cycle in raster order, so it lasts 256 cycles, and an MB
+   takes 4,096 cycles at 32 columns and 8,192 at 16.
+
+Rows
+   Current row ``i`` of a pass is compared with window row ``i+8+dy``. That row
+   is loaded as six words of the window pair (48 pixels) into a next-row
+   register while the row before it is searched. At the end of the cycle of
+   pixel 15 the next-row register is copied into a 48-entry shift register, so
+   rows and passes follow each other without a gap. The shift register moves
+   by one pixel a cycle, and column ``k`` reads its position ``k``, which holds
+   window pixel ``j+k`` while current pixel ``j`` is broadcast. Window pixel 0
+   is pixel 0 of strip ``2x-2``, so column ``k`` tests ``dx = k-16``.
+
+.. list-table:: One row of a pass (32 columns)
+   :header-rows: 1
+
+   * - cycle of the pass
+     - action
+   * - ``16i+j``, ``j`` from 0 to 15
+     - current pixel ``(i, j)`` is broadcast and every column accumulates
+   * - within the 16 cycles before ``16i``
+     - six row loads of window row ``i+8+dy`` fill the next-row register
+   * - ``16i``
+     - the shift register holds window row ``i+8+dy``, copied from the
+       next-row register at the end of cycle ``16i-1``
+   * - every other cycle
+     - one current-difference word (two pixels) is read
+
+Columns
+   Column ``k`` forms ``|cur - ref|`` of the two 9-bit differences in one stage
+   and adds it into its 17-bit accumulator in the next. The first term of a
+   pass is added to the column's vector cost instead of to zero, so at the end
+   of the pass the accumulator holds SAD plus cost. The cost is
+   ``min(511, lambda * (|dx - px| + |dy - py|))``, where ``(px, py)`` is the
+   best vector of the MB to the left in the same row, ``(0, 0)`` at ``x = 0``,
+   and ``lambda`` is the 4-bit setting. It depends on ``dy``, so each column
+   forms it again before every pass.
+
+Best vector
+   A compare tree of three pipelined stages (32 to 8, 8 to 2, 2 to 1) finds the
+   smallest accumulator of a pass, and its last stage compares that with the
+   running best of the MB. The running best is replaced only by a strictly
+   smaller cost, and within a tree stage the lower ``dx`` wins a tie. Ties
+   therefore go to the first candidate in scan order. The first tree stage
+   takes the accumulators in the cycle after the last accumulate, in which the
+   accumulators already take the first term of the next pass.
+
+Cycle budget
+   At 32 columns an MB takes 4,096 accumulate cycles and at most 64 cycles of
+   setup and drain, which cover the tree cycles that give the next MB its left
+   neighbour's vector, the next vector costs and the first row loads. An MB
+   therefore takes at most 4,160 cycles in steady state. The figure held to
+   the requirement of 4,608 cycles is the mean over a sustained workload of
+   whole bands, band starts included.
+
+Band start
+   The first MB of a band also waits for its six strips, ``-2`` to ``3``. Strip
+   ``-2`` must go to slot 6 whatever slot the band before ended on, so the
+   first strip of a band is broadcast only when every partition of the new
+   band has all eight of its slots free, that is after the prediction of the
+   last MB of the band before. The top prefetches the first three strips of
+   the band into its strip buffer while the band before ends, and broadcasts
+   them at one row a cycle because no partition is searching. The last three
+   strips share the single port of the strip buffer with their own ingress.
+   The band start takes about 820 cycles after the search end of the last MB
+   of the band before, so the first MB of a band takes about 4,980 cycles. The
+   workload run reports this band-start interval as a figure of its own.
+
+Windows
+-------
+
+Each window SRAM holds 256 words of 8 pixels, arranged as 8 slots of 32 rows
+at address ``slot * 32 + row``. Slot ``s mod 8`` holds strip ``s`` of the band
+(strip ``-2`` in slot 6). Window row ``w`` of partition ``p`` is strip row
+``16p+w``, which is picture row ``64m+16p-8+w``. Rows 0 to 30 are written and
+row 31 is never used. The reference and background windows have the same
+layout and are always accessed at one address.
+
+MB ``x`` uses strips ``2x-2`` to ``2x+3``, six slots. While it is searched,
+the other two slots receive strips ``2x+4`` and ``2x+5`` for MB ``x+1``, in the
+slots that the prediction of MB ``x-1`` released, so window loading is double
+buffered at strip granularity. A slot is released only after the last
+prediction read of the last MB that uses it. Within a band, strips are written
+and released in strip order, so a count of free slots is enough to know that
+slot ``s mod 8`` is free. At a band boundary the order restarts at strip
+``-2``, which is why the first strip of a band waits for all eight slots.
+
+Each window port serves, in a cycle, a strip write first, then a row load,
+then a prediction read. While any partition is searching, the top sends at
+most one strip row every other cycle. In any 16 cycles at least 8 are then
+left for the 6 row loads, so the columns never wait for a row and a partition
+never stalls the broadcast.
+
+Current-difference store
+------------------------
+
+The current-difference SRAM holds two buffers of 128 words, buffer ``b`` at
+addresses ``128b`` to ``128b+127``. Word ``w`` of a block holds pixels ``2w``
+and ``2w+1`` in raster order (row ``w/8``), each a 9-bit signed difference in a
+16-bit lane. MBs of a row use the buffers in turn, so the block of the next MB
+arrives while the current one is searched. A buffer is released after the last
+read of its MB's last pass.
+
+A pass reads one word every other cycle, and a block transfer writes at most
+one word every other cycle. The search read takes the port first. A block word
+that meets a read is held in a register and written in the next cycle, which
+never has a read, so one register is enough.
+
+Prediction
+----------
+
+After the last pass the best vector is copied into a register of the
+prediction unit, because the next MB's first pass rewrites the running best.
+For prediction row ``i`` the partition reads both windows at the vector
+(window row ``i+8+dy``, window pixels ``16+dx`` to ``31+dx``, three words, or
+two when ``dx`` is a multiple of 8) and at the co-located position (window row
+``i+8``, window pixels 16 to 31, two words). The reference minus background at
+the vector plus the co-located background, clipped to 0 to 255, gives the
+prediction row. The partition sends the record word first and then each row as
+two words, pixels 0 to 7 before 8 to 15.
+
+Prediction reads have the lowest priority on the window port, and those of MB
+``x`` run while MB ``x+1`` is searched. In the worst case only 2 cycles in 16
+are left for them, and the 80 reads of an MB still end within 640 cycles.
+
+Event counters
+--------------
+
+Each partition counts its own events in counters placed next to the logic
+that raises them, and reports them through its own ring node. Only a snapshot
+request and the serial frame cross the partition boundary, instead of one
+wire for each event. The same choice is made in the Pentium 4, whose event
+detectors share counter blocks placed close to them across the chip [Sprunt,
+section "Event detectors and counters"], and in the UA6 second-level trigger,
+where each readout module checks its own crate and the modules pass their data
+along a daisy chain whose end is joined back to the monitoring computer at its
+start [Pagès, sections 7.1.6 "L'électronique : PCA et NSE" and 8.2.2 "Les
+réseaux"]. The counters and
+their events are listed in the interface specification, section "Event
+counters".
+
+Memories
+--------
+
+.. list-table:: Memory instances
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - instances
+     - contents and address
+     - port use
+     - port order
+   * - reference window
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4, one a partition
+     - 8 slots of 32 rows, 8 reference pixels a word, ``slot * 32 + row``
+     - strip writes, row loads, prediction reads
+     - strip write, row load, prediction read
+   * - background window
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4, one a partition
+     - as the reference window, background pixels
+     - in lockstep with the reference window
+     - as the reference window
+   * - current difference
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4, one a partition
+     - 2 buffers of 128 words, two differences a word, ``128b + w``
+     - block writes, one search read every other cycle
+     - search read, then block write
+   * - reference strip buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1, top
+     - 3 strip areas of 80 rows used in turn, ``80a + row``, words 240 to 255
+       unused
+     - ingress writes, broadcast reads
+     - broadcast read, ingress write
+   * - background strip buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1, top
+     - as the reference strip buffer, background pixels
+     - in lockstep with the reference strip buffer
+     - as the reference strip buffer
+   * - block staging 0
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1, top
+     - one block of P0 and one of P1, ``128(p mod 2) + w``
+     - ingress writes (four words a beat), transfer reads
+     - transfer read, ingress write
+   * - block staging 1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1, top
+     - one block of P2 and one of P3, ``128(p mod 2) + w``
+     - ingress writes (four words a beat), transfer reads
+     - transfer read, ingress write
+
+Note that a current beat carries eight differences, which fill four staging
+words, so ``s_cur_`` takes at most one beat in four cycles. That is far more
+than the four blocks of 32 beats that a band needs for each MB column.
+
+Every macro sits behind a wrapper module. The wrapper registers the address,
+the controls and the write data in flops placed at the macro pins and captures
+``A_DOUT`` in flops at the pins, with no logic on those paths but hold delay
+cells. The pins are tied or driven as follows:
+
+* ``A_BM`` and ``A_BIST_BM`` are tied high, because every write is a whole
+  word, and ``A_DLY`` is tied high.
+* ``A_BIST_CLK`` takes the same clock net as ``A_CLK``.
+* ``A_BIST_DIN`` is driven from one pattern bit, fanned out after one shared
+  hold delay.
+* ``A_MEN`` and ``A_BIST_MEN`` are held low while ``test_mode`` is set, so scan
+  shift never accesses a macro.
+* The datasheet forbids any access in the cycle before and the cycle after
+  ``A_BIST_EN`` changes. The BIST controller drives ``A_BIST_EN`` from its own
+  flop and keeps both enables low for one cycle on either side, and the
+  wrapper asserts this rule.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - modes
+     - source
+   * - ``core_clk``
+     - 7.14 ns (140 MHz)
+     - func, bist
+     - ``core_clk`` port
+   * - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to ``core_clk``
+     - func, bist
+     - ``ring_clk`` port
+   * - ``scan_clk``
+     - 40 ns (25 MHz)
+     - shift
+     - both clock ports, driven in phase by the tester
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - held by case analysis
+     - use
+   * - func
+     - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 0
+     - search
+   * - bist
+     - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 1
+     - March C- through the BIST ports at 140 MHz
+   * - shift
+     - ``scan_en`` 1, ``test_mode`` 1
+     - scan shift, macros disabled, clock gates open, resets from the pins
+
+Resets
+   Each reset is asserted asynchronously and released synchronously in its
+   own domain. The top synchronizes ``core_rst_n`` in two stages, and each
+   partition retimes the released reset in one local stage. The ring master
+   releases ``ring_rst_n`` on a ring clock edge, so it is timed as a ring port
+   (recovery and removal against ``ring_clk``) and passes through no
+   synchronizer. A synchronizer there could lose the first one or two edges
+   after the release, which the ring protocol takes. Under ``test_mode`` every
+   reset comes straight from its pin.
+
+Crossings
+   The two domains exchange held data qualified by toggle flags. The receiver
+   keeps a copy of the last flag value it acted on and acts when the
+   synchronized flag differs from its copy, so no pulse can be lost. A reset of
+   either domain breaks the agreement between a flag and its copy, and the
+   rules below restore it without a false action. Every crossing is bounded
+   with ``set_max_delay`` of one core period and has no hold check.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - stages
+     - the receiver
+   * - held configuration
+     - ring
+     - core
+     - held data
+     - loads it when the update flag has crossed
+   * - update flag
+     - ring
+     - core
+     - 4
+     - loads the held configuration when the flag differs from its copy
+   * - ring reset level
+     - ring
+     - core
+     - 2
+     - while it is asserted, sets its copy of the update flag without loading
+   * - capture request flag
+     - ring
+     - core
+     - 2
+     - copies counters and BIST results into the snapshot and toggles the
+       acknowledge
+   * - snapshot
+     - core
+     - ring
+     - held data
+     - loads it into the frame when the acknowledge has crossed
+   * - acknowledge flag
+     - core
+     - ring
+     - 3
+     - loads the frame while a capture of its own is pending
+   * - core reset level
+     - core
+     - ring
+     - 4 for the release, asserted at once
+     - cancels a pending capture while it is asserted
+
+Core reset
+   After a core reset the core waits until its synchronizers have flushed,
+   then loads the held configuration unconditionally and takes its copy of the
+   update flag from the synchronized value. An update taken while the core was
+   in reset is therefore not lost. With a copy that merely reset to zero, two
+   updates followed by a core reset would leave flag and copy equal, nothing
+   would be loaded and both input ports would stay closed. A load that could
+   have met an update is repeated. In the same way the core takes its copy of
+   the capture request from the synchronized request, so a request toggled
+   before or during the reset does not start a snapshot. After the reset both
+   input ports discard beats until one with ``tuser`` set, as the interface
+   specification, section "Resets", describes.
+
+Ring reset
+   A ring reset clears the update flag, and a core that saw the flag change
+   would load the default configuration. The ring reset level therefore
+   reaches the core, and while it is asserted the core sets its copy of the
+   flag without loading. The level must be seen no later than the flag change
+   that the reset causes. Both come from ``ring_rst_n``, and their
+   ``set_max_delay`` bounds keep their arrivals at the first stages less than
+   one core period apart. A first stage can take a change one edge late, so
+   the two changes can be taken up to two core edges apart, and the flag's two
+   extra stages cover that. When both are seen in the same cycle the level
+   wins. A ring reset that clears a set request flag makes the core take one
+   more snapshot during the reset, after which its acknowledge is zero and
+   agrees with the node's reset copy. This is one reason why a ring reset
+   lasts at least two ring cycles. The level is released about 20 ns after
+   ``ring_rst_n`` rises, well before an update on the next ring edge can
+   cross, so an update in the first ring cycle after the reset is not lost.
+
+Capture
+   A capture toggles the node's request flag. The core sees it within three
+   core cycles, copies its counters and BIST results into the snapshot and
+   toggles the acknowledge, about 36 ns after the capture edge and so before
+   the next ring edge. With three stages the node loads its frame on the
+   fourth ring edge after the capture edge at the latest, and sets its
+   ``loaded`` bit. A ``ring_shift`` edge while the capture is pending cancels
+   it, so a late acknowledge can never load a frame in mid-shift.
+
+Core reset during a capture
+   A core reset clears the acknowledge flag, which can then change without a
+   snapshot. A core reset seen in the ring domain cancels a pending capture.
+   The core reset level is asserted in the ring domain as soon as the core
+   reset is, because its synchronizer is reset by it, so even a reset shorter
+   than a ring cycle is seen. It is released through four stages, one more
+   than the acknowledge needs to cross. The node's copy of the acknowledge
+   follows the synchronized flag at every ring edge, and a difference loads
+   the frame only while a capture is pending. A change caused by the reset is
+   therefore absorbed into the copy before the node can take a new capture.
+
+Picture settings (width, height, lambda) are sampled by the row scheduler when
+``s_ref_`` takes the first beat of a picture. ``bist_en`` changes only while
+the core is in reset or idle, and it holds off both input streams.
+
+Floorplan
+---------
+
+The die is about 3,200 by 2,000 um, 1.6 to 1. The four partitions form a 2x2
+cluster with 30 um channels between them. P0 (north-west) and P1 (north-east)
+are placed R0, and P2 (south-west) and P3 (south-east) are placed MX, so every
+partition has its bus pins on the edge that faces the outside of the cluster.
+
+::
+
+   west edge                                                         east edge
+   +----------+-------------- north bus strip, 110 um --------------+--------+
+   | s_cur_   |                          |                          |        |
+   | s_ref_   |  P0, R0                  |  P1, R0                  | merger |
+   | ingress  |                          |                          |        |
+   | diff.    +--------------------------+--------------------------+ output |
+   |          |                          |                          | reg.   |
+   | strip    |  P2, MX                  |  P3, MX                  |        |
+   | buffers  |                          |                          | m_out_ |
+   | stagings |                          |                          |        |
+   | sched.   +-------------- south bus strip, 110 um --------------+        |
+   +----------+----------- ring, test, clock, reset pins -----------+--------+
+     400 um                           2,590 um                    150 um
+
+The west column, about 400 um wide, contains the stream ingress at the west
+edge, the differencing, the row scheduler, both strip buffers and both block
+stagings. The macros are rotated R90 with their pins facing east, and they
+stand in two columns because one stack of all four would be 2,402 um tall.
+The north and south bus strips, about 110 um tall, each carry one copy of the
+broadcast, the block bus and the row commands east, and the output words of
+their two partitions to the east column, with a retiming register in front of
+every partition port. The east column, about 150 um wide, contains the merger
+and the output register at the east edge. Streams enter on the west edge and
+leave on the east edge, and ring, test, clock and reset pins are on the south
+edge. The top is sparse because its outline is set by the partitions, the bus
+strips and the aspect ratio.
+
+A partition is about 1,280 by 850 um, its outline fixed at RTL freeze for 52%
+starting utilization (section "Derivations"). Its routing uses Metal1 to
+Metal5.
+
+::
+
+   outer edge, bus pins (P0 shown)
+   +-----------------------------------------+-----------------------+
+   | reference window, R0, pins inward       | current difference    |
+   +-----------------------------------------+                       |
+   | capture flops, reference minus          | control               |
+   | background, row registers, 32 columns   | tree, 8 to 1          |
+   | with vector costs, tree 32 to 8   mouth > prediction          |
+   |                                         | counters, ring node   |
+   +-----------------------------------------+ BIST controller       |
+   | background window, MX, pins outward     |                       |
+   +-----------------------------------------+-----------------------+
+   inner edge, cluster centre
+
+The reference window lies along the outer edge in R0 with its pins facing
+inward, and the background window lies along the inner edge in MX with its
+pins facing outward, so the two ``A_DOUT`` rows face each other across a
+channel about 500 um tall. Pixel ``k`` of both words lands at the same x. The
+capture flops, the reference minus background subtraction, the row registers,
+the 32 columns with their vector costs and the first two tree stages sit in
+that channel in pixel order. Only the eight tree results, the window write and
+read data, the addresses and a few controls leave through the channel's mouth.
+The current-difference SRAM and the control, the last tree stage, the
+prediction, the counters, the ring node and the BIST controller take the
+region beside the pair, next to the bus pins. Every partition port is
+registered within about 50 um of its pin.
+
+Power grid
+----------
+
+The partition grid uses Metal5 and TopMetal1. Metal5 straps cross the SRAM
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4), and the
+partition's supply pins are on TopMetal1. The top takes TopMetal2 from the chip
+and joins each partition with a macro grid. The chip's feed is modelled as
+source points on every TopMetal2 strap at the die's west and east edges.
+
+The static IR drop limit of 2.5% a rail is shared between the levels, because
+their drops add. A partition may drop 1.5% inside its own grid and the top
+1.0% from the source points to the partition pins.
+
+Clock tree and gating
+---------------------
+
+Each partition has five clock gates (``sg13g2_slgcp_1``, test enable from
+``test_mode``) near the root of its tree, each behind the clock gate wrapper:
+
+* the column array and the row registers
+* the compare tree and the prediction logic
+* the window and current-store wrappers
+* the port registers
+* the BIST controller
+
+A waiting partition thus stops most of its tree. Below them, synthesis infers
+local gates for registers with a load enable, such as the counters, the
+snapshot and the ring shift stages. In the top, the retiming registers, the
+memory wrappers, the ingress and the merger are gated by their valid signals.
+At most 10% of all flops may stay on free-running branches, about 1,560 of an
+estimated 15,600, which keeps idle standard-cell power near 10% of full load
+against the limit of 15%. Synchronizer stages and the ``idle`` counter are
+among them, because they must see every edge.
+
+Both SRAMs of the window pair and their capture flops hang on one leaf group,
+so the pair captures in the same cycle, and the SRAM clock pins must not be
+clocked later than the capture flops (section "Timing budgets").
+
+Test
+----
+
+Scan
+   There are 16 scan chains, on the chip's 16 scan-in and scan-out pins. A
+   partition contains four chain segments and the top sixteen, and chain ``c``
+   runs through top segment ``c`` and then segment ``c mod 4`` of partition
+   ``c / 4``. The four partitions are identical, so chain lengths differ only
+   by the top segments, which are stitched to within one flop of each other.
+   The chains must be balanced within 10%. A lockup latch (``sg13g2_dllrq_1``)
+   joins two segments on different clock branches, such as ring and core
+   flops, or the top and a partition. Shift runs at 25 MHz with ``scan_clk`` on
+   both clock ports. ``test_mode`` holds every macro's enables low, so the
+   macros are tested by BIST alone.
+
+Memory BIST
+   A March C- controller in each partition tests its three macros one after
+   another through their BIST ports, and one in the top tests its four. All
+   five start together on a rising edge of ``bist_start`` while ``bist_en`` is
+   high. ``bist_done`` and ``bist_fail`` combine the five controllers, and the
+   result of each macro is in the ring frames.
+
+.. list-table:: BIST order
+   :header-rows: 1
+
+   * - controller
+     - macros in test order
+     - cycles
+   * - each partition
+     - reference window, background window, current difference
+     - 7,680
+   * - top
+     - reference strip buffer, background strip buffer, block staging 0,
+       block staging 1
+     - 10,240
+
+Timing budgets
+--------------
+
+SRAM read path
+   At the slow corner the clock-to-``A_DOUT`` delay of both macros is 5.15 to
+   5.30 ns over the clock slews and loads of this design, so the read path
+   keeps about 1.0 ns of slack only if the capture flop is within about 50 um
+   of its pin and the SRAM clock does not arrive later than the flop's. The
+   requirement of 10% of the period (0.71 ns) leaves about 0.3 ns for that
+   skew and the wire. These figures rest on the SRAM Liberty alone and are
+   estimates.
+
+SRAM inputs
+   The SRAM inputs need up to 1.11 ns of hold at the slow corner (``A_DIN`` of
+   the 256x64) and 0.43 ns at the fast one, and the BIST pins carry the same
+   arcs. With the tied and shared pins, 87 pins of each 256x64 and 55 of each
+   256x32 are timed, and each takes two ``sg13g2_dlygate4sd3_1`` cells, about
+   460 in a partition. Setup into the SRAM keeps more than 4 ns after them.
+
+Partition budget
+   The partition's constraints give 60% of the period to the top (4.28 ns of
+   input and output delay) and 40% to the partition. Every partition port is
+   registered within about 50 um of its pin, so the partition side is a short
+   wire to a flop.
+
+Retiming registers
+   The top places a retiming register within about 400 um of every partition
+   port, in the bus strip, so every path between a partition and the top's
+   west or east column has a full cycle of its own.
+
+Derivations
+-----------
+
+Accumulator width
+   A difference is a 9-bit signed value from -255 to 255, so one absolute
+   difference is at most 510, and an MB's SAD at most 256 x 510 = 130,560.
+   The vector cost could reach 15 x (31 + 15) = 690 and saturates at 511. SAD
+   plus cost is at most 130,560 + 511 = 131,071 = 2\ :sup:`17` - 1, which
+   fits 17 bits exactly.
+
+Cycles per MB
+   16 passes of 256 cycles make 4,096 accumulate cycles at 32 columns, and
+   the setup and drain budget of 64 gives 4,160 cycles in steady state. The
+   requirement of 4,608 leaves 448 cycles an MB for band starts and stalls. At
+   16 columns every search figure doubles, to 8,192 and 8,320 cycles.
+
+Band start
+   The strip buffer port must carry the broadcast of the three prefetched
+   strips (3 x 80 = 240 reads), the ingress of the other three (240 writes)
+   and their broadcast (240 reads), 720 cycles in all. Before them come the
+   last MB's 80 prediction reads and the slot release, and after them the 6
+   cycles by which ``sts_searching`` precedes the first row load, and that
+   load itself. The interval is about 820 cycles, and the first MB of a band
+   takes about 4,160 + 820 = 4,980. The mean over a band of ``W`` MBs is
+   4,160 + 820 / ``W``, which is at most 4,608 for ``W`` of 2 or more
+   (820 / 448 = 1.8). These are estimates until the workload run measures
+   them.
+
+720p30
+   A 1280x720 picture is 80 MBs wide and 45 MB rows tall, so it has 12 bands,
+   the last holding only row 44, which P0 searches. P0 searches 12 rows of 80
+   MBs, 960 MBs. A band takes 80 x 4,160 + 820 = 333,620 cycles and a picture
+   12 x 333,620 = 4,003,440 cycles, against 140 MHz / 30 = 4,666,667 cycles
+   (86%). At the mean limit of 4,608 cycles the picture takes 960 x 4,608 =
+   4,423,680 cycles (95%). At 16 columns it takes 12 x (80 x 8,320 + 820) =
+   7,997,040 cycles, about 17.5 pictures a second.
+
+Search end to record
+   The record reaches ``m_out_`` in 6 of the 8 cycles allowed, so 2 are left.
+   The merger sends a waiting record ahead of any prediction beat, so only a
+   record of another partition in the same cycles can delay it.
+
+.. list-table:: Record path (cycle 0 is the last accumulate)
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - compare tree, 32 to 8
+   * - 2
+     - compare tree, 8 to 2
+   * - 3
+     - compare tree, 2 to 1, and compare with the running best
+   * - 4
+     - partition output register
+   * - 5
+     - top retiming register in front of the partition
+   * - 6
+     - merger and output register, ``m_out_tvalid`` high
+
+BIST run
+   March C- makes 10 accesses to every word (1 + 2 + 2 + 2 + 2 + 1), so a
+   macro takes 10 x 256 = 2,560 cycles. A partition's three macros take 7,680
+   cycles and the top's four 10 x 256 x 4 = 10,240, which sets the run. The
+   dead cycles around ``A_BIST_EN`` and the result registers add a few cycles,
+   within the 16 allowed.
+
+Bus strip wires
+   At the busiest point of a strip, between the pins of its two partitions,
+   the strip carries the shared broadcast, block and command wires (128 + 3,
+   32 + 7 and 7 + 7 + 4 + 8, 196 in all), the eastern partition's three valid
+   and four status wires, and the western partition's 66 output wires and its
+   credit, 270 in all. The test, ring, clock and reset wires of both
+   partitions add at most about 50, about 320 in all. The 110 um strip has 261
+   horizontal tracks on each of Metal3 and Metal5 at a pitch of 0.42 um, 522
+   in all, so the strip is about 61% full. At the platform's default pitch of
+   0.48 um it has 458 tracks and is 70% full. The die height leaves room for
+   strips of up to 135 um (2,000 - 2 x 850 - 30 = 270).
+
+Die outline
+   The cluster is 2 x 1,280 + 30 = 2,590 um wide and 2 x 850 + 30 = 1,730 um
+   tall. With the 400 um west column, the 150 um east column and two 110 um
+   strips the top needs 3,140 by 1,950 um, inside 3,200 by 2,000 um. The
+   rotated top macros are 118.78 um wide, so their two columns take 238 um of
+   the west column and leave about 160 um for the ingress, the differencing,
+   the scheduler and the halos.
+
+Partition outline
+   The outline is fixed at RTL freeze for 52% starting utilization, counting
+   the synthesized standard cells with every flop at its scan flop's area
+   (``sg13g2_sdfrbpq_1``, 63.5 um2, against 49.0 um2 for ``sg13g2_dfrbpq_1``)
+   and the three macros (2 x 784.48 x 118.78 + 416.64 x 118.78 = 235,850 um2).
+   The outline area is (cells + 235,850) / 0.52 um2 at the partition's aspect
+   of about 1.5 to 1. The planned 1,280 by 850 um outline holds 565,760 um2 at
+   52%, which leaves 329,910 um2 for standard cells. The macros leave 612 um
+   between them across that height, of which the channel takes about 500.
+
+.. list-table:: Partition outline, entered from the first synthesis
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard-cell area of ``search_partition`` at ``COLUMNS`` = 32, every
+       flop at 63.5 um2
+     - not yet measured
+   * - flops in ``search_partition``
+     - not yet measured
+   * - outline area, (cells + 235,850) / 0.52
+     - not yet measured
+   * - outline, width by height
+     - not yet set
+
+SRAM read slack
+   The Liberty of the 256x64 at the slow corner (1.08 V, 125 C) gives a
+   clock-to-``A_DOUT`` delay of 5.15 ns at the smallest clock slew and load,
+   5.22 to 5.25 ns at a clock slew of 0.1 to 0.2 ns with a flop 50 um away,
+   and 5.29 ns at 0.35 ns of clock slew and 0.01 pF, or at 0.19 ns and
+   0.034 pF. The table's corner, at 0.6 ns of clock slew and 0.064 pF, is
+   5.46 ns. The 256x32 is about 0.025 ns faster, and a falling ``A_DOUT`` about
+   0.11 ns faster. At the fast corner (1.32 V, -55 C) the delay is 1.84 to
+   2.01 ns over the whole table. These figures are estimates, because they
+   come from the SRAM Liberty alone.
+
+.. list-table:: Read path at the slow corner (estimate)
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - period
+     - 7.14
+   * - setup uncertainty
+     - -0.20
+   * - clock to ``A_DOUT``, 5.30 with a 5% late derate
+     - -5.57
+   * - setup of the capture scan flop, ``A_DOUT`` slew about 0.1 ns
+     - -0.35
+   * - slack before clock skew and wire
+     - 1.02
+   * - required, 10% of the period
+     - 0.71
+   * - left for skew between SRAM and flop clock, and the wire
+     - 0.31
+
+Hold into the SRAMs
+   The hold requirements of the input pins, read from the same Liberty files,
+   are in the table below. The first figure of each range is at the smallest
+   clock and data slews, and the second at a clock slew of 0.19 ns and the
+   smallest data slew. The fast corner of the SRAM views is at -55 C, while
+   the standard-cell fast view is at -40 C.
+
+.. list-table:: Hold requirement of the SRAM inputs (estimate)
+   :header-rows: 1
+
+   * - pins
+     - slow, ns
+     - fast, ns
+     - slow, table worst
+   * - ``A_DIN``, ``A_BIST_DIN`` of the 256x64
+     - 1.05 to 1.11
+     - 0.41 to 0.43
+     - 1.22
+   * - ``A_DIN``, ``A_BIST_DIN`` of the 256x32
+     - 0.91 to 0.96
+     - 0.36 to 0.38
+     - 1.08
+   * - ``A_ADDR``, ``A_BIST_ADDR``
+     - 0.85 to 1.02
+     - 0.34 to 0.43
+     - 1.38
+   * - ``A_WEN``, ``A_REN``, ``A_MEN`` and their BIST twins
+     - up to 0.94
+     - up to 0.49
+     - 0.94
+
+A pin flop (clock to Q 0.29 ns at the slow corner) and two
+``sg13g2_dlygate4sd3_1`` cells (0.58 ns each, lightly loaded) give 1.45 ns,
+1.38 ns with a 5% early derate, against 1.11 + 0.05 = 1.16 ns. At the fast
+corner they give 0.14 + 2 x 0.28 = 0.70 ns against 0.48 ns. One delay cell
+would leave 0.87 ns at the slow corner, too little. A 256x64 has 75
+functional pins and 12 timed BIST pins (the eight address bits, three
+enables and the shared pattern bit), and a 256x32 has 43 and 12, so a
+partition has 2 x 87 + 55 = 229 timed pins and 458 delay cells. The clock
+slews of the SRAM leaf group must stay near 0.2 ns, because the address
+hold rises to 1.38 ns at 0.6 ns.
+
+Search columns
+   ``COLUMNS`` stays 32 unless the first synthesis count of the partition at 32
+   columns exceeds the planned size in the partition's sign-off limits, or
+   gives an outline that the floorplan above can't hold. It is then 16, which
+   halves the column array, doubles every search figure and gives 720p at
+   about 17.5 pictures a second.
+
+.. list-table:: Search columns, entered from the first synthesis
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells of ``search_partition`` at ``COLUMNS`` = 32
+     - not yet measured
+   * - ``COLUMNS``
+     - 32 as planned, to be confirmed from the count
+
+Free-running flops
+   The budget of 10% is about 1,560 of the 15,600 flops estimated for the
+   whole design. The four ``idle`` counters take 128 of them and the
+   synchronizers a few dozen. The ring's 832 shift stages, which run on
+   ``ring_clk``, would take more than half of the budget if they were not
+   gated by ``ring_shift`` and the frame load.
+
+References
+----------
+
+B. Sprunt, "Pentium 4 Performance-Monitoring Features", IEEE Micro, vol. 22,
+no. 4, July-August 2002, pp. 72-82. Section "Event detectors and counters".
+
+J.-L. Pagès, "Système de déclenchement de deuxième niveau pour la recherche de
+traces chargées, appliquée aux particules Λ, dans le cadre de l'expérience UA6
+sur l'accélérateur Sp̄pS du CERN", doctoral thesis, Université de Lausanne,
+1993. Sections 7.1.6 "L'électronique : PCA et NSE" and 8.2.2 "Les réseaux".
