@@ -1,0 +1,66 @@
+include = "signoff/search_partition.limits.toml"
+design = "designs/search_partition.json"
+
+# the routed database and GDS keep these names until the flow's routing
+# stage fixes its own
+[files]
+synth = "build/search_partition/synth/netlist.v"
+def = "build/search_partition/results/6_final.def"
+gds = "build/search_partition/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/search_partition/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/search_partition/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/search_partition/shift.sdc"]
+
+# the partition keeps 60% of each period outside and 40% inside
+[[timing.port]]
+name = "*"
+modes = ["func", "bist", "shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.capture_req"]
+reason = "capture request into the core, two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_port.capture_ack"]
+reason = "capture acknowledge into the ring domain, three stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_port.snapshot"]
+reason = "snapshot of the counters and memory test results, loaded by the ring node only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "core reset from the top, retimed by the local reset synchronizer and taken as a level by the ring node's core reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
