@@ -1,0 +1,18 @@
+# partition outline, lengths in um
+export PARTITION_UTILIZATION = 0.52
+export SCAN_FLOP_MASTER = sg13g2_sdfrbpq_1
+export PARTITION_MARGIN_X = 4.80
+export PARTITION_MARGIN_Y = 3.78
+
+# top regions around the 2x2 cluster
+export TOP_ASPECT = 1.6
+export WEST_COLUMN = 400
+export EAST_COLUMN = 150
+export BUS_STRIP = 110
+export PARTITION_CHANNEL = 30
+export CHANNEL_LIMIT = 40
+export TOP_MARGIN = 10
+
+# macro keep-outs, along and across the rows
+export MACRO_KEEPOUT_X = 10
+export MACRO_KEEPOUT_Y = 5

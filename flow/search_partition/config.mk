@@ -1,0 +1,52 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = search_partition
+export DESIGN_NICKNAME = search_partition
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+WINDOW = RM_IHPSG13_1P_256x64_c2_bm_bist
+STORE = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+include $(FLOW_DIR)/floorplan.mk
+include $(OUTLINE)
+export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SKIP_REPORT_METRICS = 1
+
+# views
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(WINDOW).lef $(SRAM_DIR)/lef/$(STORE).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(WINDOW).gds $(SRAM_DIR)/gds/$(STORE).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(WINDOW)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(STORE)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(WINDOW)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(STORE)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+export REFERENCE_WINDOW = *u_reference*
+export BACKGROUND_WINDOW = *u_background*
+export CURRENT_STORE = *u_current*
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/partition_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/partition_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/check_macros.tcl
+export MACRO_PLACE_HALO = $(MACRO_KEEPOUT_X) $(MACRO_KEEPOUT_Y)
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/pin_registers.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
