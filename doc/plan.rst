@@ -774,21 +774,35 @@ slews of the SRAM leaf group must stay near 0.2 ns, because the address
 hold rises to 1.38 ns at 0.6 ns.
 
 Search columns
-   ``COLUMNS`` stays 32 unless the first synthesis count of the partition at 32
-   columns exceeds the planned size in the partition's sign-off limits, or
-   gives an outline that the floorplan above can't hold. It is then 16, which
-   halves the column array, doubles every search figure and gives 720p at
-   about 17.5 pictures a second.
+   ``COLUMNS`` is set once, from the first synthesis of the partition, to the
+   value whose cell count lies nearer the 16,000 cells that the requirements
+   estimate for a partition. Both values were synthesized from the same RTL
+   with the project's synthesis script at the slow corner.
 
-.. list-table:: Search columns, entered from the first synthesis
+.. list-table:: Search columns, from the first synthesis
    :header-rows: 1
 
-   * - quantity
-     - value
-   * - cells of ``search_partition`` at ``COLUMNS`` = 32
-     - not yet measured
    * - ``COLUMNS``
-     - 32 as planned, to be confirmed from the count
+     - cells
+     - flops
+     - cell and macro area, um2
+     - distance from 16,000 cells
+   * - 32
+     - 20,194
+     - 4,373
+     - 596,850
+     - 4,194
+   * - 16
+     - 14,513
+     - 3,399
+     - 504,548
+     - 1,487
+
+``COLUMNS`` is therefore 16. Each ``dy`` takes two passes, an MB takes 8,192
+accumulate cycles, and the figure held to the 4,608 cycles of the
+requirements, the mean cycles an MB scaled to 32 columns, is half the measured
+mean. 720p is then searched at about 17.5 pictures a second rather than 30.
+The count and the choice are also kept in the run records.
 
 Free-running flops
    The budget of 10% is about 1,560 of the 15,600 flops estimated for the
