@@ -29,8 +29,10 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 RTL_FILES_$(PARTITION) ?= $(RTL_FILES)
 RTL_FILES_$(TOP) ?= $(RTL_FILES)
-SDC_$(PARTITION) ?= constraints/$(PARTITION)/functional.sdc
-SDC_$(TOP) ?= constraints/$(TOP)/functional.sdc
+SDC_$(PARTITION) ?= constraints/$(PARTITION)/flow.sdc
+SDC_$(TOP) ?= constraints/$(TOP)/flow.sdc
+SDC_SOURCES_$(PARTITION) = $(SDC_$(PARTITION)) constraints/$(PARTITION)/functional.sdc
+SDC_SOURCES_$(TOP) = $(SDC_$(TOP)) constraints/$(TOP)/functional.sdc
 BLACKBOXES_$(PARTITION) :=
 BLACKBOXES_$(TOP) := $(PARTITION)
 
@@ -41,7 +43,8 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdf* sg13g2
 
 # the partition's views for the top, written from its placed layout
 ABSTRACT := build/$(PARTITION)/abstract
-TOP_VIEWS := $(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION)_slow.lib $(ABSTRACT)/$(PARTITION)_fast.lib
+VIEW_CORNERS := fast typ slow
+TOP_VIEWS := $(ABSTRACT)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ABSTRACT)/$(PARTITION)_$(corner).lib)
 
 # one level's run of the flow, all its output under build/LEVEL
 ORFS_LEVEL = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
@@ -74,7 +77,7 @@ report: $(addprefix report-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%: build/%/synth/netlist.v
 
 build/%/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES_$*) $(SDC_$*) tools/synth.tcl,$* $(BLACKBOXES_$*) $(SYNTH_DONT_USE) $(SLOW_LIBS))
+	$(call stamp,$(RTL_FILES_$*) $(SDC_SOURCES_$*) tools/synth.tcl,$* $(BLACKBOXES_$*) $(SYNTH_DONT_USE) $(SLOW_LIBS))
 
 build/%/synth/netlist.v: build/%/synth.stamp
 	rm -rf $(@D)
@@ -112,14 +115,20 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: build/%/results/2_floorplan.odb
 build/$(PARTITION)/floorplan.stamp: $(call FLOORPLAN_SCRIPTS,partition)
 build/$(TOP)/floorplan.stamp: $(call FLOORPLAN_SCRIPTS,top) $(TOP_VIEWS)
 build/%/floorplan.stamp: build/%/synth/netlist.v build/%/outline.mk FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SDC_$*) flow/floorplan.mk flow/$*/config.mk,)
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_SOURCES_$*) flow/floorplan.mk flow/$*/config.mk,)
 
+# the flow reads its constraints from a copy in the results folder, where the files that they
+# source can't be found, so the copy sources the committed file in its place
 build/%/results/2_floorplan.odb: build/%/floorplan.stamp
-	$(call ORFS_LEVEL,$*) do-yosys do-1_synth do-floorplan
+	mkdir -p $(@D)
+	cp -p build/$*/synth/netlist.v $(@D)/1_2_yosys.v
+	echo "source $(CURDIR)/$(SDC_$*)" > $(@D)/1_2_yosys.sdc
+	$(call ORFS_LEVEL,$*) do-1_synth do-floorplan
 
 # placement: global, then electrical repair, detailed placement and timing repair
 
-PLACE_SCRIPTS := flow/scripts/check_supplies.tcl flow/scripts/check_legal.tcl
+PLACE_SCRIPTS := flow/scripts/check_supplies.tcl flow/scripts/check_legal.tcl flow/scripts/post_global_place.tcl \
+                 flow/scripts/scan_stitch.tcl flow/scripts/fanout_tree.tcl
 
 .PHONY: $(addprefix place-global-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 $(addprefix place-global-,$(LEVELS)): place-global-%: build/%/results/3_3_place_gp.odb
@@ -145,7 +154,7 @@ $(TOP_VIEWS) &: build/$(PARTITION)/results/3_place.odb
 	mkdir -p $(ABSTRACT)
 	cp $< $(ABSTRACT)/3_place.odb
 	grep -v '^set_driving_cell' build/$(PARTITION)/results/3_place.sdc > $(ABSTRACT)/3_place.sdc
-	for corner in slow fast ; do \
+	for corner in $(VIEW_CORNERS) ; do \
 	  $(call ORFS_LEVEL,$(PARTITION)) RESULTS_DIR=$(CURDIR)/$(ABSTRACT) ABSTRACT_SOURCE=3_place \
 	    CORNERS=$$corner do-generate_abstract ; \
 	done
@@ -154,7 +163,7 @@ $(TOP_VIEWS) &: build/$(PARTITION)/results/3_place.odb
 
 .PHONY: $(addprefix picture-,$(LEVELS)) $(addprefix report-,$(LEVELS))
 $(addprefix picture-,$(LEVELS)): picture-%: build/%/picture/placed.png
-$(addprefix report-,$(LEVELS)): report-%: build/%/reports/placement.txt
+$(addprefix report-,$(LEVELS)): report-%: build/%/reports/placement.txt build/%/reports/timing_func.txt
 
 build/%/placed.def: build/%/results/3_place.odb flow/scripts/write_def.tcl
 	ODB_FILE=$(CURDIR)/$< DEF_FILE=$(CURDIR)/$@ $(call ORFS_LEVEL,$*) run \
@@ -170,6 +179,11 @@ build/%/reports/placement.txt: build/%/results/3_place.odb flow/scripts/report_p
 	mkdir -p $(@D)
 	REPORT=$(CURDIR)/$@ $(call ORFS_LEVEL,$*) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placement.tcl RUN_LOG_NAME_STEM=report_placement
+
+build/%/reports/timing_func.txt: build/%/results/3_place.odb flow/scripts/report_mode.tcl constraints/%/func.sdc
+	mkdir -p $(@D)
+	REPORT=$(CURDIR)/$@ ODB_FILE=$(CURDIR)/$< MODE_SDC=$(CURDIR)/constraints/$*/func.sdc $(call ORFS_LEVEL,$*) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_mode.tcl RUN_LOG_NAME_STEM=report_func
 
 # floorplan and scan targets, held on the placed layouts
 
@@ -199,6 +213,52 @@ test-flow-checks: build/$(PARTITION)/results/2_floorplan.odb
 	$(call ORFS_LEVEL,$(PARTITION)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_hooks.tcl RUN_LOG_NAME_STEM=check_hooks \
 	  UNMATCHED_SDC=$(CURDIR)/tests/cases/flow/unmatched.sdc CLOCKS_SDC=$(CURDIR)/tests/cases/flow/clocks_only.sdc
 
-# continuous integration: the partition through global placement
-.PHONY: ci-layout
+# equivalence of the partition's netlist after global placement, scan stitched, with its RTL
+
+EQUIVALENCE := build/ci/equivalence
+
+$(EQUIVALENCE)/in/netlist.v: build/$(PARTITION)/results/3_3_place_gp.odb flow/scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	cp -r build/$(PARTITION)/synth/stages $(@D)/stages
+	ODB_FILE=$(CURDIR)/$< NETLIST=$(CURDIR)/$(EQUIVALENCE)/netlist.v NETLIST_COPY=$(CURDIR)/$@ REMOVED_PORTS='scan_out*' \
+	$(call ORFS_LEVEL,$(PARTITION)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist
+
+$(EQUIVALENCE)/in/reference.v: $(RTL_FILES_$(PARTITION))
+	mkdir -p $(@D)
+	$(call WRITE_REFERENCE,$(PARTITION),$@,$(RTL_FILES_$(PARTITION))) > $(EQUIVALENCE)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIVALENCE)/reference.log ; exit 1 ; }
+
+.PHONY: equivalence test-equivalence
+equivalence: $(EQUIVALENCE)/in/netlist.v $(EQUIVALENCE)/in/reference.v
+	$(call PROVE_EQUAL,$(EQUIVALENCE),$(PARTITION),netlist.v)
+
+# the check must find one gate of the netlist changed
+test-equivalence: $(EQUIVALENCE)/in/netlist.v $(EQUIVALENCE)/in/reference.v
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(EQUIVALENCE)/in/netlist.v > $(EQUIVALENCE)/in/changed.v
+	cmp -s $(EQUIVALENCE)/in/netlist.v $(EQUIVALENCE)/in/changed.v && { echo "no gate to change" ; exit 1 ; } ; \
+	status=0 ; $(call PROVE_EQUAL,$(EQUIVALENCE),$(PARTITION),changed.v) || status=$$? ; \
+	test $$status -eq 1 || { echo "the check did not find the changed gate" ; exit 1 ; }
+
+# continuous integration: the bench, the partition through global placement and the equivalence of
+# its netlist, the constraints of both levels on their placed layouts and the floorplan targets.
+# Every step runs, and the run fails if any step failed
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES := 4
+CI_STEPS := $(addprefix ci-signoff-,$(LEVELS)) ci-layout equivalence $(addprefix ci-early-,$(LEVELS)) check-floorplan
+
+.PHONY: ci ci-layout $(addprefix ci-signoff-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+ci:
+	@start=$$(date +%s) ; status=0 ; \
+	$(MAKE) --no-print-directory -k $(CI_STEPS) || status=$$? ; \
+	echo "ci: $$(( $$(date +%s) - start )) s, $$(test $$status -eq 0 && echo passed || echo failed)" ; \
+	exit $$status
+
+$(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/signoff_$*
+
 ci-layout: place-global-$(PARTITION)
+
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: build/%/placed.def
+	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_CORES) --out build/ci/early_$*

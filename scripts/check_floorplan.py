@@ -163,7 +163,7 @@ def check_layers(check, level, layout, settings, limits):
                f"flow routes up to {flow_top}, limit {top}; {len(high)} signal pins above it; supply pins on {supplies}, limit {supply}")
 
 
-def check_chains(check, level, layout, chains):
+def check_chains(check, level, layout, chains, ends):
     pin_net = {}
     for net, pins in layout.nets.items():
         for component, pin in pins:
@@ -173,7 +173,17 @@ def check_chains(check, level, layout, chains):
         check.rule(level, "chains", False, "no scan flop found")
         return
 
-    # scan data passes through the buffers that repair puts on long nets
+    # scan data passes through the buffers and inverter pairs that repair puts on long nets and
+    # through the lockup latches between clock branches
+    def passed(master, pin):
+        if pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master):
+            return "X"
+        if pin == "A" and master.startswith("sg13g2_inv"):
+            return "Y"
+        if pin == "D" and master.startswith("sg13g2_dllrq"):
+            return "Q"
+        return None
+
     def next_flops(net):
         found = []
         todo = [net]
@@ -182,28 +192,47 @@ def check_chains(check, level, layout, chains):
                 master = layout.components.get(component, ("",))[0]
                 if pin == "SCD":
                     found.append(component)
-                elif pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master):
-                    todo.append(pin_net.get((component, "X")))
+                elif passed(master, pin):
+                    todo.append(pin_net.get((component, passed(master, pin))))
         return found
+
+    # the pins that a flop's output reaches, past buffers and lockup latches
+    def reached(net):
+        pins = []
+        todo = [net]
+        while todo:
+            for component, pin in layout.nets.get(todo.pop(), []):
+                master = layout.components.get(component, ("",))[0]
+                if passed(master, pin):
+                    todo.append(pin_net.get((component, passed(master, pin))))
+                else:
+                    pins.append((component, pin))
+        return pins
 
     starts = [next_flops(pin_net.get(("PIN", f"scan_in[{index}]"), f"scan_in[{index}]")) for index in range(chains)]
     if not any(starts):
         check.skip(level, "chains", f"not stitched yet, no scan input reaches any of {len(flops)} scan flops")
         return
     lengths = []
-    for first in starts:
+    open_ends = []
+    for index, first in enumerate(starts):
         length = 0
         seen = set()
         flop = first[0] if first else None
+        last = None
         while flop and flop not in seen:
             seen.add(flop)
             length += 1
+            last = flop
             flop = next((f for f in next_flops(pin_net.get((flop, "Q"))) if f not in seen), None)
         lengths.append(length)
+        if last is None or ends(index) not in reached(pin_net.get((last, "Q"))):
+            open_ends.append(index)
     longest = max(lengths)
     balanced = longest > 0 and (longest - min(lengths)) <= 0.1 * longest
-    check.rule(level, "chains", balanced and sum(lengths) == len(flops),
-               f"{chains} chains of {min(lengths)} to {longest} flops, {sum(lengths)} of {len(flops)} scan flops on them")
+    check.rule(level, "chains", balanced and sum(lengths) == len(flops) and not open_ends,
+               f"{chains} chains of {min(lengths)} to {longest} flops, {sum(lengths)} of {len(flops)} scan flops on them, "
+               f"{len(open_ends)} not ending where they should")
 
 
 def partition(check, args, sizes, settings, limits):
@@ -249,7 +278,7 @@ def partition(check, args, sizes, settings, limits):
                f"{len(outside)} pins over the reference window, which ends at x = {bus_start:.1f} um")
     check_pin_sides(check, level, layout, [("*", "north")])
     check_layers(check, level, layout, settings, limits)
-    check_chains(check, level, layout, 4)
+    check_chains(check, level, layout, 4, lambda index: ("PIN", f"scan_out[{index}]"))
 
 
 def top(check, args, sizes, settings, limits):
@@ -291,7 +320,7 @@ def top(check, args, sizes, settings, limits):
     check_keepouts(check, level, layout, sizes, settings)
     check_pin_sides(check, level, layout, [("s_cur_*", "west"), ("s_ref_*", "west"), ("m_out_*", "east"), ("*", "south")])
     check_layers(check, level, layout, settings, limits)
-    check_chains(check, level, layout, 16)
+    check_chains(check, level, layout, 16, lambda index: (parts[index // 4], f"scan_in[{index % 4}]"))
 
 
 def main():

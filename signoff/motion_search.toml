@@ -104,6 +104,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chain segments are stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one wherever a chain passes to another clock branch or into a partition; each is open while its launching clock is low and only shifts"
+
 [power]
 workload = "test=workload"
 # the chip feeds every TopMetal2 strap at the west and east die edges; the

@@ -62,5 +62,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one wherever a chain passes to another clock branch; each is open while its launching clock is low and only shifts"
+
 [power]
 workload = "test=workload"

@@ -48,6 +48,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export FANOUT_TREE_PORTS = scan_en
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl

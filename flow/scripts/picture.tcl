@@ -5,7 +5,7 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF_FILE)
 
 # cells and macros over the bare rows; the supply straps would hide them
-save_image -width 1600 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE)

@@ -23,6 +23,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(WINDOW)_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/$(STORE)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(WINDOW)_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(STORE)_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
@@ -47,6 +50,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export FANOUT_TREE_PORTS = scan_en
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
