@@ -1,0 +1,95 @@
+module strip_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         bist_en,
+  input  logic         read_req,
+  input  logic [7:0]   read_addr,
+  output logic [127:0] read_data,
+  input  logic         write_req,
+  input  logic [7:0]   write_addr,
+  input  logic [127:0] write_data,
+  output logic         write_grant,
+  input  logic [1:0]   bist_sel,
+  input  logic         bist_men,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_pattern,
+  input  logic         bist_check,
+  input  logic         bist_expect,
+  output logic [1:0]   bist_mismatch
+);
+
+  logic       access;
+  logic [7:0] addr;
+  logic [2:0] access_q;
+  logic       memory_clk;
+
+  // broadcast read before ingress write
+  assign write_grant = write_req & ~read_req;
+  assign access = read_req | write_req;
+  assign addr = read_req ? read_addr : write_addr;
+
+  // the clock runs until the pin and capture registers are idle again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_q <= '0;
+    end else begin
+      access_q <= {access_q[1:0], access};
+    end
+  end
+
+  clock_gate u_memory_gate (
+    .clk        (clk),
+    .enable     (access | (|access_q) | bist_en),
+    .test_enable(test_mode),
+    .gated_clk  (memory_clk)
+  );
+
+  // reference and background in lockstep at one address
+  sram_wrapper #(
+    .WIDTH(64)
+  ) u_reference (
+    .clk          (memory_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .req          (access),
+    .we           (~read_req),
+    .addr         (addr),
+    .wdata        (write_data[63:0]),
+    .rdata        (read_data[63:0]),
+    .bist_sel     (bist_sel[0]),
+    .bist_men     (bist_men),
+    .bist_wen     (bist_wen),
+    .bist_ren     (bist_ren),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_mismatch(bist_mismatch[0])
+  );
+
+  sram_wrapper #(
+    .WIDTH(64)
+  ) u_background (
+    .clk          (memory_clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .req          (access),
+    .we           (~read_req),
+    .addr         (addr),
+    .wdata        (write_data[127:64]),
+    .rdata        (read_data[127:64]),
+    .bist_sel     (bist_sel[1]),
+    .bist_men     (bist_men),
+    .bist_wen     (bist_wen),
+    .bist_ren     (bist_ren),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_mismatch(bist_mismatch[1])
+  );
+
+endmodule
