@@ -128,9 +128,10 @@ module sram_wrapper #(
   end
 
   // no access in the cycle before or after A_BIST_EN changes
+  // the case equality skips the first edge of a clock that was stopped in reset, which has no history
   bist_select_quiet : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !($past(rst_n) && (bist_sel_q != $past(bist_sel_q)) && (macro_men || macro_bist_men || $past(macro_men || macro_bist_men)))
+    !(($past(rst_n) === 1'b1) && (bist_sel_q !== $past(bist_sel_q)) && (macro_men || macro_bist_men || $past(macro_men || macro_bist_men)))
   );
 
 endmodule
