@@ -161,7 +161,9 @@ Reference strips (``s_ref_``)
    is 1 on the first beat of the first strip of a picture. ``tlast`` is
    expected on row 79 of each strip and is not used by the design.
 
-Beats are counted from ``tuser``, so every picture must be complete. The two
+Beats are counted from ``tuser``, so every picture must be complete. A beat
+without ``tuser`` offered where the first beat of a picture is expected is
+taken and discarded. The two
 streams start pictures in turn. ``s_ref_`` takes the first beat of picture
 ``N`` only after ``s_cur_`` has taken the first beat of picture ``N-1``, and
 ``s_cur_`` takes the first beat of picture ``N`` only after ``s_ref_`` has
@@ -398,10 +400,12 @@ cleared by a core reset and are not cleared by a capture.
        for each MB at 32 columns and 8,192 at 16
    * - ``strip_wait``
      - in each cycle in which a row is assigned and the current block of the
-       next MB is present, but not all of its strips
+       next MB not yet started is present, but not all of its strips, whether
+       or not an MB is being searched
    * - ``block_wait``
      - in each cycle in which a row is assigned and the current block of the
-       next MB is not present
+       next MB not yet started is not present, whether or not an MB is being
+       searched
    * - ``output_wait``
      - in each cycle in which the output port has a word to send and no
        credit
@@ -563,7 +567,8 @@ Credits
 
 Strip broadcast
    The partitions with a row in the band receive every strip of the band in
-   order. ``bc_valid`` of partition ``p`` is high for strip rows ``16p`` to
+   order, and get their row assignments together with the first strip of
+   the band. ``bc_valid`` of partition ``p`` is high for strip rows ``16p`` to
    ``16p+30``, which are window rows 0 to 30 of slot ``bc_slot``. While any
    partition reports ``sts_searching``, rows are sent at most every other
    cycle, and otherwise one a cycle. A partition raises ``sts_searching`` at
