@@ -67,7 +67,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 22,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition0",
     "plusargs": [

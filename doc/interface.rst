@@ -419,7 +419,10 @@ A core reset alone (``core_rst_n`` low) abandons the picture. Every core
 register is cleared but the snapshot registers. ``m_out_tvalid`` is low from
 the assertion, and a packet cut off by the reset is not completed.
 ``s_cur_tready`` and ``s_ref_tready`` stay low until the core has loaded the
-held configuration, at most 16 core cycles after ``core_rst_n`` rises. A beat
+held configuration. ``s_ref_tready`` then rises at most 16 core cycles after
+``core_rst_n`` rises, and ``s_cur_tready`` only once ``s_ref_`` has taken the
+first beat of a picture, as the rule that the streams start pictures in turn
+requires. A beat
 offered in the first cycle after the reset ends is therefore taken only when
 ``tready`` rises. From then on each input port takes and discards beats until
 one with ``tuser`` set, which is taken as the first beat of a picture. The DMA
