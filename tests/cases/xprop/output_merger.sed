@@ -1,0 +1,1 @@
+/m_out_tuser <= 1'b0;/d

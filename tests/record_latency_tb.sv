@@ -1,0 +1,381 @@
+module record_latency_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // beats of the model are narrowed to their fields, and the bench's processes keep their
+  // bookkeeping in blocking assignments
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_off BLKSEQ */
+
+  import ms_model_pkg::*;
+  import tb_stimulus_pkg::*;
+
+  localparam real CORE_PERIOD_NS = 7.14;
+  localparam real RING_PERIOD_NS = 50.0;
+  localparam int LATENCY_LIMIT = 8;
+  localparam int WIDTH = 4;
+  localparam int HEIGHT = 8;
+  localparam int LAMBDA = 4;
+  localparam longint WATCHDOG_CYCLES = 40000;
+  localparam int ERROR_LIMIT = 20;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic [127:0] s_cur_tdata;
+  logic         s_cur_tvalid;
+  logic         s_cur_tlast;
+  logic         s_cur_tuser;
+  logic         s_cur_tready;
+  logic [127:0] s_ref_tdata;
+  logic         s_ref_tvalid;
+  logic         s_ref_tlast;
+  logic         s_ref_tuser;
+  logic         s_ref_tready;
+  logic [127:0] m_out_tdata;
+  logic         m_out_tvalid;
+  logic         m_out_tlast;
+  logic         m_out_tuser;
+  logic [1:0]   m_out_tid;
+  logic         m_out_tready;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_si;
+  logic         ring_so;
+  logic         ring_shift;
+  logic         ring_update;
+  logic [15:0]  scan_out;
+  logic         bist_done;
+  logic         bist_fail;
+
+  motion_search dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .s_cur_tdata (s_cur_tdata),
+    .s_cur_tvalid(s_cur_tvalid),
+    .s_cur_tlast (s_cur_tlast),
+    .s_cur_tuser (s_cur_tuser),
+    .s_cur_tready(s_cur_tready),
+    .s_ref_tdata (s_ref_tdata),
+    .s_ref_tvalid(s_ref_tvalid),
+    .s_ref_tlast (s_ref_tlast),
+    .s_ref_tuser (s_ref_tuser),
+    .s_ref_tready(s_ref_tready),
+    .m_out_tdata (m_out_tdata),
+    .m_out_tvalid(m_out_tvalid),
+    .m_out_tlast (m_out_tlast),
+    .m_out_tuser (m_out_tuser),
+    .m_out_tid   (m_out_tid),
+    .m_out_tready(m_out_tready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_si     (ring_si),
+    .ring_shift  (ring_shift),
+    .ring_capture(1'b0),
+    .ring_update (ring_update),
+    .ring_so     (ring_so),
+    .scan_in     ('0),
+    .scan_out    (scan_out),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .bist_en     (1'b0),
+    .bist_start  (1'b0),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail)
+  );
+
+  // search end probe: the accumulate strobe of each partition's column array
+  logic [PARTITIONS-1:0] accumulate;
+  assign accumulate = {dut.u_partition3.accumulate, dut.u_partition2.accumulate,
+                       dut.u_partition1.accumulate, dut.u_partition0.accumulate};
+
+  longint cycle;
+  longint progress_cycle;
+  longint accumulated [PARTITIONS];
+  longint search_end [PARTITIONS][$];
+  longint record_cycles [$];
+  int record_partitions [$];
+  int records [PARTITIONS];
+  int latencies [$];
+  int contended;
+  int ready_percent;
+  bit hold_rows;
+  int holding;
+  int met_rows;
+  longint hold_start;
+  longint last_end;
+  longint last_stall;
+  int stalled;
+  int crossed;
+  longint prediction_cycles [$];
+  int prediction_partitions [$];
+  int worst_free;
+  int worst_any;
+  int errors;
+  bit running;
+  output_model outputs;
+  beat_t cur_queue [$];
+  beat_t ref_queue [$];
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  initial begin
+    core_clk = 1'b0;
+    forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PERIOD_NS / 4.0);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // a cycle is numbered by the rising edge that ends it, for the probe and the port alike, so the
+  // latency is the number of edges from the last accumulate to the edge that takes the record beat
+  always @(posedge core_clk) begin
+    if (running) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (accumulate[p] === 1'b1) begin
+          accumulated[p]++;
+          if (accumulated[p] % longint'(search_cycles_per_mb(ms_pkg::COLUMNS)) == 0) begin
+            if (hold_rows && holding < 0 && no_record_due()) begin
+              holding = p;
+              hold_start = cycle;
+            end
+            search_end[p].push_back(cycle);
+            last_end = cycle;
+          end
+        end
+      end
+      if (m_out_tready !== 1'b1 && holding < 0) last_stall = cycle;
+      if (holding >= 0 && ((dut.word_valid[holding] && dut.word_kind[holding]) ||
+                           cycle - hold_start > longint'(2 * LATENCY_LIMIT))) begin
+        if ((dut.u_output_merger.row_req & ~(4'b1 << holding)) != 4'b0) met_rows++;
+        holding = -1;
+        last_end = cycle;
+      end
+      if (m_out_tvalid === 1'b1 && m_out_tready === 1'b1) check_beat();
+      if (s_cur_tvalid && s_cur_tready) begin
+        void'(cur_queue.pop_front());
+        progress_cycle = cycle;
+      end
+      if (s_ref_tvalid && s_ref_tready) begin
+        void'(ref_queue.pop_front());
+        progress_cycle = cycle;
+      end
+      cycle++;
+      if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
+        $display("RECORD FAIL: no transfer for %0d cycles", WATCHDOG_CYCLES);
+        $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  // streams offered back to back; m_out_tready drops at random, so that prediction words wait in the
+  // merger, but stays high from every search end until the record can have left. With hold_rows it
+  // stays low from a search end until the record reaches the merger, so that the record meets every
+  // prediction word that the other partitions have ready
+  always @(negedge core_clk) begin
+    if (running) begin
+      if (holding >= 0) m_out_tready = 1'b0;
+      else m_out_tready = cycle - last_end <= longint'(2 * LATENCY_LIMIT) || int'($urandom % 100) < ready_percent;
+      s_cur_tvalid = cur_queue.size() > 0;
+      if (s_cur_tvalid) {s_cur_tdata, s_cur_tuser, s_cur_tlast} = cur_queue[0];
+      s_ref_tvalid = ref_queue.size() > 0;
+      if (s_ref_tvalid) {s_ref_tdata, s_ref_tuser, s_ref_tlast} = ref_queue[0];
+    end
+  end
+
+  function automatic bit no_record_due();
+    for (int p = 0; p < PARTITIONS; p++)
+      if (search_end[p].size() > 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_beat();
+    beat_t expected;
+    int partition;
+    longint ended;
+    int latency;
+    int ahead;
+    progress_cycle = cycle;
+    partition = int'(m_out_tid);
+    if (outputs.expected[partition].size() == 0) begin
+      fail($sformatf("unexpected beat of partition %0d", partition));
+      return;
+    end
+    expected = outputs.expected[partition].pop_front();
+    if ({m_out_tdata, m_out_tuser, m_out_tlast} !== expected)
+      fail($sformatf("partition %0d: beat %h user %b last %b, expected %h user %b last %b", partition,
+                     m_out_tdata, m_out_tuser, m_out_tlast, expected.data, expected.user, expected.last));
+    if (m_out_tuser !== 1'b1) begin
+      prediction_cycles.push_back(cycle);
+      prediction_partitions.push_back(partition);
+      return;
+    end
+
+    if (search_end[partition].size() == 0) begin
+      fail($sformatf("record of partition %0d before its search end", partition));
+      return;
+    end
+    ended = search_end[partition].pop_front();
+    latency = int'(cycle - ended);
+    records[partition]++;
+    if (last_stall > ended) begin
+      stalled++;
+      $display("record partition %0d: m_out_tready was low since its search end, latency %0d not counted",
+               partition, latency);
+      return;
+    end
+
+    // records of other partitions on the port since this search ended
+    ahead = 0;
+    foreach (record_cycles[i])
+      if (record_cycles[i] > ended && record_partitions[i] != partition) ahead++;
+    foreach (prediction_cycles[i])
+      if (prediction_cycles[i] > ended && prediction_partitions[i] != partition) begin
+        crossed++;
+        break;
+      end
+    while (prediction_cycles.size() > 0 && prediction_cycles[0] + 64 <= ended) begin
+      void'(prediction_cycles.pop_front());
+      void'(prediction_partitions.pop_front());
+    end
+    record_cycles.push_back(cycle);
+    record_partitions.push_back(partition);
+    latencies.push_back(latency);
+
+    $display("record partition %0d mb (%0d, %0d): search end cycle %0d, record cycle %0d, latency %0d%s",
+             partition, m_out_tdata[46:40], m_out_tdata[54:48], ended, cycle, latency,
+             ahead > 0 ? $sformatf(", %0d records of other partitions ahead", ahead) : "");
+    if (latency > worst_any) worst_any = latency;
+    if (ahead > 0) contended++;
+    else if (latency > worst_free) worst_free = latency;
+    if (latency > LATENCY_LIMIT + ahead)
+      fail($sformatf("record of partition %0d came %0d cycles after its search end, limit %0d", partition, latency,
+                     LATENCY_LIMIT + ahead));
+  endtask
+
+  task automatic ring_write_frame(logic [TOP_FRAME_BITS-1:0] frame);
+    ring_bits_t bits;
+    bits = ring_write(frame, '0);
+    for (int k = 0; k < RING_BITS; k++) begin
+      @(negedge ring_clk);
+      ring_shift = 1'b1;
+      ring_si = bits[k];
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    repeat (3) @(negedge ring_clk);
+  endtask
+
+  // closest search ends of two different partitions
+  task automatic report_spread(longint ends [PARTITIONS][$]);
+    longint closest;
+    longint distance;
+    closest = -1;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int q = p + 1; q < PARTITIONS; q++)
+        foreach (ends[p][i])
+          foreach (ends[q][k]) begin
+            distance = ends[p][i] > ends[q][k] ? ends[p][i] - ends[q][k] : ends[q][k] - ends[p][i];
+            if (closest < 0 || distance < closest) closest = distance;
+          end
+    $display("FIGURE search_end_closest %0d", closest);
+    $display("closest search ends of two partitions: %0d cycles apart", closest);
+  endtask
+
+  initial begin
+    picture image;
+    beat_t beats [$];
+    longint ends [PARTITIONS][$];
+    int seed;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    running = 1'b0;
+    cycle = 0;
+    progress_cycle = 0;
+    errors = 0;
+    contended = 0;
+    stalled = 0;
+    last_end = -1000;
+    last_stall = -1;
+    m_out_tready = 1'b1;
+    if (!$value$plusargs("ready_percent=%d", ready_percent)) ready_percent = 50;
+    hold_rows = $test$plusargs("hold_rows");
+    holding = -1;
+    hold_start = 0;
+    met_rows = 0;
+
+    crossed = 0;
+    worst_free = 0;
+    worst_any = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      accumulated[p] = 0;
+      records[p] = 0;
+    end
+    outputs = new();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    s_cur_tdata = '0;
+    s_cur_tvalid = 1'b0;
+    s_cur_tlast = 1'b0;
+    s_cur_tuser = 1'b0;
+    s_ref_tdata = '0;
+    s_ref_tvalid = 1'b0;
+    s_ref_tlast = 1'b0;
+    s_ref_tuser = 1'b0;
+    ring_si = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    running = 1'b1;
+    ring_write_frame(config_frame(WIDTH, HEIGHT, LAMBDA));
+
+    // every MB row of a band is searched, so all four partitions run side by side
+    image = stimulus::make_picture(WIDTH, HEIGHT, LAMBDA, FILL_RANDOM);
+    outputs.add_picture(image, 0);
+    stimulus::current_beats(image, beats);
+    foreach (beats[i]) cur_queue.push_back(beats[i]);
+    beats.delete();
+    stimulus::reference_beats(image, beats);
+    foreach (beats[i]) ref_queue.push_back(beats[i]);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      while (records[p] < mbs_of_partition(WIDTH, HEIGHT, p) || outputs.expected[p].size() > 0) @(negedge core_clk);
+    end
+    repeat (16) @(negedge core_clk);
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (search_end[p].size() != 0) fail($sformatf("partition %0d: %0d search ends without a record", p, search_end[p].size()));
+    end
+    foreach (record_cycles[i]) ends[record_partitions[i]].push_back(record_cycles[i] - longint'(latencies[i]));
+    report_spread(ends);
+    latencies.sort();
+    $display("FIGURE record_latency_max %0d", worst_free);
+    $display("FIGURE record_latency_max_contended %0d", worst_any);
+    if (stalled > 0) fail($sformatf("%0d records met m_out_tready low and were not measured", stalled));
+    if (hold_rows) $display("records that met prediction rows of other partitions waiting at the merger: %0d", met_rows);
+    $display("records: %0d%s, %0d of them behind a record of another partition, %0d with prediction beats of another partition on the port since their search end, latency %0d to %0d cycles",
+             latencies.size(), hold_rows ? " with rows held" : "", contended, crossed, latencies[0],
+             latencies[latencies.size() - 1]);
+    if (errors > 0) begin
+      $display("RECORD FAIL: %0d errors", errors);
+      $error("record latency check failed");
+    end else begin
+      $display("RECORD PASS: every record within %0d cycles of its search end", LATENCY_LIMIT);
+    end
+    $finish;
+  end
+
+endmodule
