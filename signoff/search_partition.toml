@@ -1,8 +1,6 @@
 include = "signoff/search_partition.limits.toml"
 design = "designs/search_partition.json"
 
-# the routed database and GDS keep these names until the flow's routing
-# stage fixes its own
 [files]
 synth = "build/search_partition/synth/netlist.v"
 def = "build/search_partition/results/6_final.def"

@@ -8,6 +8,7 @@ WINDOW = RM_IHPSG13_1P_256x64_c2_bm_bist
 STORE = RM_IHPSG13_1P_256x32_c2_bm_bist
 
 include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/../tools/layout.mk
 include $(OUTLINE)
 export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 export CONSTRAINTS_SDC = $(SDC_FILE)
@@ -54,3 +55,40 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export FANOUT_TREE_PORTS = scan_en
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
+
+# clock tree, its skew limit passed among the layout tool's own options
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 250
+export CTS_SKEW_LIMIT = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/partition_clock_groups.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/partition_cts.tcl
+export CLOCK_ROOT_BUFFER = sg13g2_buf_8
+
+# lockstep pair branch
+export CAPTURE_FLOPS = *.dout_q*
+export CLOCK_GROUP_BUFFER = sg13g2_buf_16
+export CLOCK_GROUP_SPREAD = 0.08
+
+# ring tree delayed to the core tree's mean latency
+export BALANCED_CLOCKS = core_clk ring_clk
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
+export CLOCK_BALANCE_BUFFERS = 24
+export CLOCK_BALANCE_TOLERANCE = 0.05
+
+# hold repair after the tree, at both corners and in the shift mode too. The margin covers the
+# SRAM inputs, whose hold requirement grows with the clock slew at the macro
+export HOLD_SLACK_MARGIN = 0.1
+export SHIFT_SDC = $(FLOW_DIR)/../constraints/search_partition/shift.sdc
+
+# global route
+export PORT_DIODE_CELL = sg13g2_antennanp
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/partition_port_diodes.tcl
+export ANTENNA_RATIO_MARGIN = 30
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/partition_global_route.tcl
+
+# detailed route and fill, without decap cells, which break the Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/partition_fill.tcl
