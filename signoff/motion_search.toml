@@ -2,12 +2,14 @@ include = "signoff/motion_search.limits.toml"
 design = "designs/motion_search.json"
 
 # an early run before the partition has views points this at a folder
-# without them (-D partition_build=...)
+# without them (-D partition_build=...). The placed partition's views serve
+# the early runs of the placed top; the routed top is judged with the routed
+# partition's views (-D partition_views=build/motion_search/partition_views),
+# whose LEF differs from the placed one only by its antenna values
 [vars]
 partition_build = "build/search_partition"
+partition_views = "build/search_partition/abstract"
 
-# the routed database and GDS keep these names until the flow's routing
-# stage fixes its own
 [files]
 synth = "build/motion_search/synth/netlist.v"
 def = "build/motion_search/results/6_final.def"
@@ -43,9 +45,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "search_partition"
-lef = "$partition_build/abstract/search_partition.lef"
+lef = "$partition_views/search_partition.lef"
 gds = "$partition_build/results/6_final.gds"
-lib = { slow = "$partition_build/abstract/search_partition_slow.lib", typical = "$partition_build/abstract/search_partition_typ.lib", fast = "$partition_build/abstract/search_partition_fast.lib" }
+lib = { slow = "$partition_views/search_partition_slow.lib", typical = "$partition_views/search_partition_typ.lib", fast = "$partition_views/search_partition_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,9 +111,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one wherever a chain passes to another clock branch or into a partition; each is open while its launching clock is low and only shifts"
 
+# the kit's main rules only, as a release of over 10,000 cells takes them,
+# because the extra rules run on one core over the whole 6 mm2 die
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
-# the chip feeds every TopMetal2 strap at the west and east die edges; the
-# points, ["TopMetal2", x, y], are taken from the top's floorplan
-sources.VDD = []
-sources.VSS = []
+# the chip feeds every TopMetal2 strap at the west and east die edges. The
+# points below are written from the routed grid by make power-sources-motion_search
+sources.VDD = [["TopMetal2", 3.000, 1916.340], ["TopMetal2", 3119.080, 1916.340], ["TopMetal2", 3.000, 1856.340], ["TopMetal2", 3119.080, 1856.340], ["TopMetal2", 3.000, 1796.340], ["TopMetal2", 3119.080, 1796.340], ["TopMetal2", 3.000, 1736.340], ["TopMetal2", 3119.080, 1736.340], ["TopMetal2", 3.000, 1676.340], ["TopMetal2", 3119.080, 1676.340], ["TopMetal2", 3.000, 1616.340], ["TopMetal2", 3119.080, 1616.340], ["TopMetal2", 3.000, 1556.340], ["TopMetal2", 3119.080, 1556.340], ["TopMetal2", 3.000, 1496.340], ["TopMetal2", 3119.080, 1496.340], ["TopMetal2", 3.000, 1436.340], ["TopMetal2", 3119.080, 1436.340], ["TopMetal2", 3.000, 1376.340], ["TopMetal2", 3119.080, 1376.340], ["TopMetal2", 3.000, 1316.340], ["TopMetal2", 3119.080, 1316.340], ["TopMetal2", 3.000, 1256.340], ["TopMetal2", 3119.080, 1256.340], ["TopMetal2", 3.000, 1196.340], ["TopMetal2", 3119.080, 1196.340], ["TopMetal2", 3.000, 1136.340], ["TopMetal2", 3119.080, 1136.340], ["TopMetal2", 3.000, 1076.340], ["TopMetal2", 3119.080, 1076.340], ["TopMetal2", 3.000, 1016.340], ["TopMetal2", 3119.080, 1016.340], ["TopMetal2", 3.000, 956.340], ["TopMetal2", 3119.080, 956.340], ["TopMetal2", 3.000, 896.340], ["TopMetal2", 3119.080, 896.340], ["TopMetal2", 3.000, 836.340], ["TopMetal2", 3119.080, 836.340], ["TopMetal2", 3.000, 776.340], ["TopMetal2", 3119.080, 776.340], ["TopMetal2", 3.000, 716.340], ["TopMetal2", 3119.080, 716.340], ["TopMetal2", 3.000, 656.340], ["TopMetal2", 3119.080, 656.340], ["TopMetal2", 3.000, 596.340], ["TopMetal2", 3119.080, 596.340], ["TopMetal2", 3.000, 536.340], ["TopMetal2", 3119.080, 536.340], ["TopMetal2", 3.000, 476.340], ["TopMetal2", 3119.080, 476.340], ["TopMetal2", 3.000, 416.340], ["TopMetal2", 3119.080, 416.340], ["TopMetal2", 3.000, 356.340], ["TopMetal2", 3119.080, 356.340], ["TopMetal2", 3.000, 296.340], ["TopMetal2", 3119.080, 296.340], ["TopMetal2", 3.000, 236.340], ["TopMetal2", 3119.080, 236.340], ["TopMetal2", 3.000, 176.340], ["TopMetal2", 3119.080, 176.340], ["TopMetal2", 3.000, 116.340], ["TopMetal2", 3119.080, 116.340], ["TopMetal2", 3.000, 56.340], ["TopMetal2", 3119.080, 56.340]]
+sources.VSS = [["TopMetal2", 3.000, 1886.340], ["TopMetal2", 3119.080, 1886.340], ["TopMetal2", 3.000, 1826.340], ["TopMetal2", 3119.080, 1826.340], ["TopMetal2", 3.000, 1766.340], ["TopMetal2", 3119.080, 1766.340], ["TopMetal2", 3.000, 1706.340], ["TopMetal2", 3119.080, 1706.340], ["TopMetal2", 3.000, 1646.340], ["TopMetal2", 3119.080, 1646.340], ["TopMetal2", 3.000, 1586.340], ["TopMetal2", 3119.080, 1586.340], ["TopMetal2", 3.000, 1526.340], ["TopMetal2", 3119.080, 1526.340], ["TopMetal2", 3.000, 1466.340], ["TopMetal2", 3119.080, 1466.340], ["TopMetal2", 3.000, 1406.340], ["TopMetal2", 3119.080, 1406.340], ["TopMetal2", 3.000, 1346.340], ["TopMetal2", 3119.080, 1346.340], ["TopMetal2", 3.000, 1286.340], ["TopMetal2", 3119.080, 1286.340], ["TopMetal2", 3.000, 1226.340], ["TopMetal2", 3119.080, 1226.340], ["TopMetal2", 3.000, 1166.340], ["TopMetal2", 3119.080, 1166.340], ["TopMetal2", 3.000, 1106.340], ["TopMetal2", 3119.080, 1106.340], ["TopMetal2", 3.000, 1046.340], ["TopMetal2", 3119.080, 1046.340], ["TopMetal2", 3.000, 986.340], ["TopMetal2", 3119.080, 986.340], ["TopMetal2", 3.000, 926.340], ["TopMetal2", 3119.080, 926.340], ["TopMetal2", 3.000, 866.340], ["TopMetal2", 3119.080, 866.340], ["TopMetal2", 3.000, 806.340], ["TopMetal2", 3119.080, 806.340], ["TopMetal2", 3.000, 746.340], ["TopMetal2", 3119.080, 746.340], ["TopMetal2", 3.000, 686.340], ["TopMetal2", 3119.080, 686.340], ["TopMetal2", 3.000, 626.340], ["TopMetal2", 3119.080, 626.340], ["TopMetal2", 3.000, 566.340], ["TopMetal2", 3119.080, 566.340], ["TopMetal2", 3.000, 506.340], ["TopMetal2", 3119.080, 506.340], ["TopMetal2", 3.000, 446.340], ["TopMetal2", 3119.080, 446.340], ["TopMetal2", 3.000, 386.340], ["TopMetal2", 3119.080, 386.340], ["TopMetal2", 3.000, 326.340], ["TopMetal2", 3119.080, 326.340], ["TopMetal2", 3.000, 266.340], ["TopMetal2", 3119.080, 266.340], ["TopMetal2", 3.000, 206.340], ["TopMetal2", 3119.080, 206.340], ["TopMetal2", 3.000, 146.340], ["TopMetal2", 3119.080, 146.340], ["TopMetal2", 3.000, 86.340], ["TopMetal2", 3119.080, 86.340], ["TopMetal2", 3.000, 26.340], ["TopMetal2", 3119.080, 26.340]]

@@ -8,14 +8,15 @@ WINDOW = RM_IHPSG13_1P_256x64_c2_bm_bist
 STORE = RM_IHPSG13_1P_256x32_c2_bm_bist
 
 include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/../tools/layout.mk
 include $(OUTLINE)
 export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
 
-# views, the partition's from its own placed layout
+# views, the partition's from its placed layout up to placement and from its routed one after
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(WINDOW).lef $(SRAM_DIR)/lef/$(STORE).lef $(PARTITION_VIEWS)/search_partition.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(WINDOW).gds $(SRAM_DIR)/gds/$(STORE).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(WINDOW).gds $(SRAM_DIR)/gds/$(STORE).gds $(PARTITION_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(WINDOW)_slow_1p08V_125C.lib \
@@ -52,3 +53,34 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export FANOUT_TREE_PORTS = scan_en
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
+
+# clock tree, balanced against the partitions' insertion delay that their timing views give
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 250
+export CTS_SKEW_LIMIT = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts.tcl
+export BALANCED_CLOCKS = core_clk ring_clk
+export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export PORT_BUFFER = sg13g2_buf_2
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
+export CLOCK_BALANCE_BUFFERS = 24
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+# the shift repair mends only what misses, with a little margin, since a margin of 0.1 ns padded
+# port paths that the tester's zero input and output delays make short, and cost their shift setup
+export SHIFT_HOLD_MARGIN = 0.05
+
+# global route
+export GLOBAL_ROUTE_CAP_MARGIN = 30
+export GLOBAL_ROUTE_SLEW_MARGIN = 20
+export PORT_DIODE_CELL = sg13g2_antennanp
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_pre_global_route.tcl
+export ANTENNA_RATIO_MARGIN = 30
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+
+# detailed route and fill; decap cells would break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_fill.tcl
