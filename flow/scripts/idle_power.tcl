@@ -1,0 +1,148 @@
+foreach name {TOP_NETLIST PARTITION_NETLIST TOP_SPEF PARTITION_SPEF SDC LOAD_SAIF IDLE_SAIF} {
+  if {![file readable $::env($name)]} {
+    puts stderr "missing $name: $::env($name)"
+    exit 1
+  }
+}
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design $::env(TOP)
+
+set partitions [get_cells -filter "ref_name == $::env(PARTITION)"]
+if {[llength $partitions] != $::env(PARTITION_COUNT)} {
+  puts stderr "expected $::env(PARTITION_COUNT) instances of $::env(PARTITION), found [llength $partitions]"
+  exit 1
+}
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# memories are left out, so only standard cells count
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $macros] != $::env(MACRO_COUNT)} {
+  puts stderr "expected $::env(MACRO_COUNT) memories, found [llength $macros]"
+  exit 1
+}
+
+# total power of a list of instances from the timer's power report, in watts
+proc instances_power {instances} {
+  sta::redirect_string_begin
+  report_power -instances $instances -digits 6
+  set text [sta::redirect_string_end]
+  set total 0.0
+  foreach line [split $text "\n"] {
+    if {[llength $line] == 5 && [string is double -strict [lindex $line 3]]} {
+      set total [expr {$total + [lindex $line 3]}]
+    }
+  }
+  return $total
+}
+
+# the simulator writes the activity of nets, while the timer takes it on pins, so each net's
+# toggle density and duty go onto its drivers
+proc annotate {file scope} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set scale 1.0
+  set duration 0.0
+  set stack {}
+  set nets 0
+  set annotated 0
+  foreach line $lines {
+    if {[regexp {^\(TIMESCALE\s+(\d+)\s*(\w+)\)} $line -> number unit]} {
+      set scale [expr {$number * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}]
+    } elseif {[regexp {^\(DURATION\s+(\d+)\)} $line -> time]} {
+      set duration [expr {$time * $scale}]
+    } elseif {[regexp {^\(INSTANCE\s+(\S+)} $line -> name]} {
+      lappend stack $name
+    } elseif {[regexp {^\(NET\s*$} $line]} {
+      lappend stack ""
+    } elseif {[regexp {^\)} $line]} {
+      set stack [lrange $stack 0 end-1]
+    } elseif {[regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX \d+\) \(TC (\d+)\)} $line -> name low high toggles]} {
+      set path [join [lsearch -all -inline -not -exact $stack ""] /]
+      if {[string first $scope $path] != 0} {
+        continue
+      }
+      incr nets
+      set inside [string trimleft [string range $path [string length $scope] end] /]
+      set name [string map {"\\." "."} $name]
+      if {$inside ne ""} {
+        set name $inside/$name
+      }
+      set net [get_nets -quiet $name]
+      if {$net eq "" || $low + $high == 0} {
+        continue
+      }
+      set density [expr {$toggles / $duration}]
+      set duty [expr {double($high) / ($low + $high)}]
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $drivers]} {
+        set_power_activity -pins $drivers -density $density -duty $duty
+        incr annotated
+      }
+      if {[llength $ports]} {
+        set_power_activity -input_ports $ports -density $density -duty $duty
+        incr annotated
+      }
+    }
+  }
+  if {$duration == 0.0 || $nets == 0} {
+    error "no activity of $scope in $file"
+  }
+  return [list $nets $annotated $duration]
+}
+
+proc design_power {} {
+  sta::redirect_string_begin
+  report_power -digits 6
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[lindex $line 0] eq "Total"} {
+      return [list [lindex $line 4] $text]
+    }
+  }
+  error "no total in the power report"
+}
+
+set report [open $::env(REPORT) w]
+set figures {}
+foreach window {load idle} {
+  lassign [annotate $::env([string toupper $window]_SAIF) $::env(SCOPE)] nets annotated duration
+  set annotation "[format %.0f $duration] ns, $nets nets, $annotated annotated on their drivers"
+  lassign [design_power] total table
+  dict set figures ${window}_table $table
+  set memories [expr {[llength $macros] ? [instances_power $macros] : 0.0}]
+  dict set figures $window [expr {$total - $memories}]
+  dict set figures ${window}_memories $memories
+  dict set figures ${window}_annotation $annotation
+}
+
+set load [dict get $figures load]
+set idle [dict get $figures idle]
+set ratio [expr {100.0 * $idle / $load}]
+puts $report [format "%-28s %12s %12s" "" "load mW" "idle mW"]
+puts $report [format "%-28s %12.3f %12.3f" "standard cells" [expr {1e3 * $load}] [expr {1e3 * $idle}]]
+puts $report [format "%-28s %12.3f %12.3f" "memories, left out" [expr {1e3 * [dict get $figures load_memories]}] [expr {1e3 * [dict get $figures idle_memories]}]]
+puts $report [format "idle standard-cell power %.1f%% of full load, limit %s%%" $ratio $::env(LIMIT_PCT)]
+set failed [expr {$ratio > $::env(LIMIT_PCT)}]
+if {$failed} {
+  puts $report "FAIL idle power [format %.1f $ratio]% of full load, above $::env(LIMIT_PCT)%"
+}
+puts $report ""
+foreach window {load idle} {
+  puts $report "$window window: [dict get $figures ${window}_annotation]"
+  puts $report [dict get $figures ${window}_table]
+}
+close $report
+exit $failed

@@ -1,0 +1,6 @@
+create_clock -name core_clk -period 7.14 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_propagated_clock [all_clocks]
+set_input_delay -clock core_clk 1.0 [get_ports {d rst_n}]
+set_output_delay -clock core_clk 1.0 [get_ports q]
