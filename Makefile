@@ -240,13 +240,26 @@ test-equivalence: $(EQUIVALENCE)/in/netlist.v $(EQUIVALENCE)/in/reference.v
 	status=0 ; $(call PROVE_EQUAL,$(EQUIVALENCE),$(PARTITION),changed.v) || status=$$? ; \
 	test $$status -eq 1 || { echo "the check did not find the changed gate" ; exit 1 ; }
 
+# unit benches of the shared modules, each seen to fail on a broken copy
+
+include tools/sim.mk
+
+.PHONY: unit
+unit:
+	SIM_CMD='$(SIM_UNIT)' UNIT_BUILD_DIR=build/unit tb/unit/run.sh
+
 # continuous integration: the bench, the partition through global placement and the equivalence of
 # its netlist, the constraints of both levels on their placed layouts and the floorplan targets.
 # Every step runs, and the run fails if any step failed
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES := 4
-CI_STEPS := $(addprefix ci-signoff-,$(LEVELS)) ci-layout equivalence $(addprefix ci-early-,$(LEVELS)) check-floorplan
+CI_STEPS := unit ci-signoff ci-layout equivalence $(addprefix ci-early-,$(LEVELS)) check-floorplan
+
+# the two levels' mutant runs take most of the time, so they run side by side
+.PHONY: ci-signoff
+ci-signoff:
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix ci-signoff-,$(LEVELS))
 
 .PHONY: ci ci-layout $(addprefix ci-signoff-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 ci:
@@ -256,9 +269,513 @@ ci:
 	exit $$status
 
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/signoff_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/signoff_$*
 
 ci-layout: place-global-$(PARTITION)
 
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: build/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_CORES) --out build/ci/early_$*
+
+# the partition after placement: clock tree, global and detailed route, the final layout, its GDS
+# and sign-off. Each stage starts from the database of the one before, and reruns when that
+# database, the partition's settings or the stage's own scripts change
+
+PARTITION_RESULTS := build/$(PARTITION)/results
+PARTITION_SETTINGS := flow/$(PARTITION)/config.mk flow/floorplan.mk tools/layout.mk
+CTS_SCRIPTS := flow/scripts/partition_clock_groups.tcl flow/scripts/partition_cts.tcl \
+               flow/scripts/partition_shift_hold.tcl constraints/$(PARTITION)/shift.sdc
+GLOBAL_ROUTE_SCRIPTS := flow/scripts/partition_port_diodes.tcl flow/scripts/partition_global_route.tcl \
+                        flow/scripts/partition_shift_hold.tcl constraints/$(PARTITION)/shift.sdc
+ROUTE_SCRIPTS := flow/scripts/partition_fill.tcl
+
+.PHONY: cts-$(PARTITION) global-route-$(PARTITION) route-$(PARTITION) final-$(PARTITION) gds-$(PARTITION)
+cts-$(PARTITION): $(PARTITION_RESULTS)/4_cts.odb
+global-route-$(PARTITION): $(PARTITION_RESULTS)/5_1_grt.odb
+route-$(PARTITION): $(PARTITION_RESULTS)/5_route.odb
+final-$(PARTITION): $(PARTITION_RESULTS)/6_final.def
+gds-$(PARTITION): $(PARTITION_RESULTS)/6_final.gds
+
+build/$(PARTITION)/cts.stamp: $(PARTITION_RESULTS)/3_place.odb FORCE
+	$(call stamp,$< $(PARTITION_SETTINGS) $(CTS_SCRIPTS),)
+
+$(PARTITION_RESULTS)/4_cts.odb: build/$(PARTITION)/cts.stamp
+	$(call ORFS_LEVEL,$(PARTITION)) do-4_1_cts do-4_cts
+
+build/$(PARTITION)/global-route.stamp: $(PARTITION_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< $(PARTITION_SETTINGS) $(GLOBAL_ROUTE_SCRIPTS),)
+
+$(PARTITION_RESULTS)/5_1_grt.odb: build/$(PARTITION)/global-route.stamp
+	$(call ORFS_LEVEL,$(PARTITION)) do-5_1_grt
+
+build/$(PARTITION)/route.stamp: $(PARTITION_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$< $(PARTITION_SETTINGS) $(ROUTE_SCRIPTS),)
+
+$(PARTITION_RESULTS)/5_route.odb: build/$(PARTITION)/route.stamp
+	$(call ORFS_LEVEL,$(PARTITION)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and parasitics
+$(PARTITION_RESULTS)/6_final.def: $(PARTITION_RESULTS)/5_route.odb
+	$(call ORFS_LEVEL,$(PARTITION)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# the layout merged with the cells' and the memories' GDS
+$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.def
+	$(call ORFS_LEVEL,$(PARTITION)) do-gds
+
+build/$(PARTITION)/picture/routed.png: $(PARTITION_RESULTS)/6_final.def flow/scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) DEF_FILE=$< IMAGE=$@ LEFS="$(CELL_LEF) $(MACRO_LEFS)" \
+	$(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(@D)/routed.log 2>&1
+
+# slack by corner on the extracted wires, cells, area, clock skew and latency
+.PHONY: report-routed-$(PARTITION)
+report-routed-$(PARTITION): build/$(PARTITION)/reports/routed.txt
+
+build/$(PARTITION)/reports/routed.txt: $(PARTITION_RESULTS)/6_final.def flow/scripts/report_routed.tcl
+	mkdir -p $(@D)
+	REPORT=$(CURDIR)/$@ $(call ORFS_LEVEL,$(PARTITION)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_routed.tcl RUN_LOG_NAME_STEM=report_routed
+
+.PHONY: signoff-$(PARTITION)
+signoff-$(PARTITION): $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --out build/$(PARTITION)/signoff
+
+# the top after placement, on the routed partition's views: clock tree, global and detailed route,
+# the final layout and its GDS with the partition's merged in, then sign-off. Each stage starts from
+# the database of the one before, and reruns when that database, the top's settings, the views or
+# the stage's own scripts change
+
+TOP_RESULTS := build/$(TOP)/results
+TOP_SETTINGS := flow/$(TOP)/config.mk flow/floorplan.mk tools/layout.mk
+ROUTED_VIEWS := build/$(TOP)/partition_views
+ROUTED_TOP_VIEWS := $(ROUTED_VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib)
+TOP_CTS_SCRIPTS := flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl flow/scripts/top_shift_hold.tcl \
+                   constraints/$(TOP)/shift.sdc
+TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl
+TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl
+TOP_LATE = $(call ORFS_LEVEL,$(TOP)) PARTITION_VIEWS=$(CURDIR)/$(ROUTED_VIEWS)
+
+# the routed partition's views, one corner a session from its extracted parasitics and without the
+# port drivers, as for the placed views. Its LEF adds antenna values to the placed one, and must
+# match it otherwise, since the top's database keeps the placed partition's outline and pins
+$(ROUTED_TOP_VIEWS) &: $(PARTITION_RESULTS)/6_final.def $(TOP_VIEWS)
+	mkdir -p $(ROUTED_VIEWS)/logs
+	cp $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef $(ROUTED_VIEWS)/
+	grep -v '^set_driving_cell' $(PARTITION_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
+	for corner in $(VIEW_CORNERS) ; do \
+	  $(call ORFS_LEVEL,$(PARTITION)) RESULTS_DIR=$(CURDIR)/$(ROUTED_VIEWS) LOG_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs \
+	    REPORTS_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs OBJECTS_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs \
+	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract > $(ROUTED_VIEWS)/logs/$$corner.log 2>&1 \
+	    || { tail -20 $(ROUTED_VIEWS)/logs/$$corner.log ; exit 1 ; } ; \
+	done
+	grep -v ANTENNA $(ROUTED_VIEWS)/$(PARTITION).lef | cmp -s - <(grep -v ANTENNA $(ABSTRACT)/$(PARTITION).lef) \
+	  || { echo "the routed partition's outline, pins or obstructions differ from those that the top was placed with" ; exit 1 ; }
+
+.PHONY: views-$(TOP) cts-$(TOP) global-route-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP)
+views-$(TOP): $(ROUTED_TOP_VIEWS)
+cts-$(TOP): $(TOP_RESULTS)/4_cts.odb
+global-route-$(TOP): $(TOP_RESULTS)/5_1_grt.odb
+route-$(TOP): $(TOP_RESULTS)/5_route.odb
+final-$(TOP): $(TOP_RESULTS)/6_final.def
+gds-$(TOP): $(TOP_RESULTS)/6_final.gds
+
+build/$(TOP)/cts.stamp: $(TOP_RESULTS)/3_place.odb $(ROUTED_TOP_VIEWS) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETTINGS) $(TOP_CTS_SCRIPTS),)
+
+# the flow's constraints cut hold between the domains, which shift joins, so the tree is followed by
+# a hold repair of its own against the shift constraints, written back into the stage's database
+$(TOP_RESULTS)/4_cts.odb: build/$(TOP)/cts.stamp
+	$(TOP_LATE) do-4_1_cts do-4_cts
+	SHIFT_SDC=$(CURDIR)/constraints/$(TOP)/shift.sdc $(TOP_LATE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+
+build/$(TOP)/global-route.stamp: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_SETTINGS) $(TOP_GLOBAL_ROUTE_SCRIPTS),)
+
+$(TOP_RESULTS)/5_1_grt.odb: build/$(TOP)/global-route.stamp
+	$(TOP_LATE) do-5_1_grt
+
+build/$(TOP)/route.stamp: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$< $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS),)
+
+$(TOP_RESULTS)/5_route.odb: build/$(TOP)/route.stamp
+	$(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and parasitics
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
+	$(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# the layout merged with the partition's, the cells' and the memories' GDS
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds
+	$(TOP_LATE) PARTITION_GDS=$(CURDIR)/$(PARTITION_RESULTS)/6_final.gds do-gds
+
+build/$(TOP)/picture/routed.png: $(TOP_RESULTS)/6_final.def flow/scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) DEF_FILE=$< IMAGE=$@ \
+	LEFS="$(CELL_LEF) $(MACRO_LEFS) $(ROUTED_VIEWS)/$(PARTITION).lef" \
+	$(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(@D)/routed.log 2>&1
+
+# the chip's feed points, one at each end of every topmetal2 strap, written into the sign-off
+# configuration
+.PHONY: power-sources-$(TOP)
+power-sources-$(TOP): $(TOP_RESULTS)/6_final.def
+	ODB_FILE=$(CURDIR)/$(TOP_RESULTS)/6_final.odb SIGNOFF_CONFIG=$(CURDIR)/signoff/$(TOP).toml \
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_power_sources.tcl RUN_LOG_NAME_STEM=power_sources
+
+.PHONY: signoff-$(TOP) signoff-partial-$(TOP)
+signoff-partial-$(TOP): $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(ROUTED_VIEWS) --only timing,layout -j $(SIGNOFF_CORES) --out build/$(TOP)/signoff_partial
+
+signoff-$(TOP): $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(ROUTED_VIEWS) -j $(SIGNOFF_CORES) --out build/$(TOP)/signoff
+
+# simulation checks of the project: four-state outputs after reset, record latency, scan shift and
+# memory BIST on the netlists. Each has a test-* target that plants a fault from tests/cases/ and
+# passes only if the check fails on it
+
+include tools/check_sim.mk
+
+CHECKS := build/checks
+CHECK_RUN := scripts/sim_check.sh
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(SRAM_DIR)/verilog
+CHECK_LIBRARY := $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
+                 -v $(SRAM_MODELS)/$(WINDOW).v -v $(SRAM_MODELS)/$(STORE).v \
+                 -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_RTL := $(abspath rtl/ms_pkg.sv $(filter-out rtl/ms_pkg.sv,$(RTL_FILES)))
+CHECK_MODEL := $(abspath model/ms_model_pkg.sv tb/tb_stimulus_pkg.sv)
+
+# a file list, one entry a line: $(1) list, $(2) entries
+write_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# the final netlist of each level, or else one written from the newest database of its flow. The
+# copy is refreshed on every call and never starts a stage of the flow
+CHECK_NETLISTS := $(CHECKS)/netlists
+newest_database = $(lastword $(wildcard $(addprefix build/$(1)/results/,3_place.odb 4_cts.odb 5_route.odb)))
+LAYOUT_NETLISTS := $(CHECK_NETLISTS)/$(PARTITION).v $(CHECK_NETLISTS)/$(TOP).v
+SYNTH_NETLISTS := $(abspath build/$(PARTITION)/synth/netlist.v build/$(TOP)/synth/netlist.v)
+
+$(CHECK_NETLISTS)/%.v: FORCE
+	mkdir -p $(@D) $(CHECKS)/logs
+	final=build/$*/results/6_final.v ; database=$(call newest_database,$*) ; \
+	if [ -f $$final ] ; then \
+	  cmp -s $$final $@ || cp $$final $@ ; echo $$final > $@.source ; \
+	elif [ -z "$$database" ] ; then \
+	  echo "no netlist or placed database of $*" ; exit 1 ; \
+	elif [ ! -f $@ ] || [ $$database -nt $@ ] || ! grep -qx $$database $@.source ; then \
+	  ODB_FILE=$(CURDIR)/$$database NETLIST=$(CURDIR)/$@ NETLIST_COPY=$(CURDIR)/$(@D)/$*_copy.v REMOVED_PORTS= \
+	  $(call ORFS_LEVEL,$*) LOG_DIR=$(CURDIR)/$(CHECKS)/logs NUM_CORES=4 run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist_$* \
+	    > $(CHECKS)/logs/write_netlist_$*.out 2>&1 || { tail -5 $(CHECKS)/logs/write_netlist_$*.out ; exit 1 ; } ; \
+	  echo $$database > $@.source ; \
+	fi
+	@echo "netlist of $*: $$(cat $@.source)"
+
+.PHONY: checks test-checks xprop test-xprop record-latency test-record-latency scan-shift test-scan-shift \
+        bist-netlist test-bist-netlist
+checks: xprop record-latency scan-shift bist-netlist
+test-checks: test-xprop test-record-latency test-scan-shift test-bist-netlist
+
+# no control output unknown after reset: RTL, synthesized netlists and the netlists of the layouts
+
+xprop: $(LAYOUT_NETLISTS)
+	$(call write_list,$(CHECKS)/xprop/rtl.f,$(CHECK_LIBRARY) $(CHECK_RTL) $(abspath tests/xprop_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/xprop/rtl.log XPROP pass -- $(call CHECK_SIM_RTL,$(CHECKS)/xprop/rtl.f,xprop_tb)
+	$(call write_list,$(CHECKS)/xprop/synth.f,$(CHECK_LIBRARY) $(SYNTH_NETLISTS) $(abspath tests/xprop_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/xprop/synth.log XPROP pass -- $(call CHECK_SIM_NETLIST,$(CHECKS)/xprop/synth.f,xprop_tb)
+	$(call write_list,$(CHECKS)/xprop/layout.f,$(CHECK_LIBRARY) $(abspath $(LAYOUT_NETLISTS) tests/xprop_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/xprop/layout.log XPROP pass -- $(call CHECK_SIM_NETLIST,$(CHECKS)/xprop/layout.f,xprop_tb)
+
+# the merger's m_out_tuser left without reset
+test-xprop:
+	mkdir -p $(CHECKS)/xprop/fault
+	sed -f tests/cases/xprop/output_merger.sed rtl/output_merger.sv > $(CHECKS)/xprop/fault/output_merger.sv
+	cmp -s rtl/output_merger.sv $(CHECKS)/xprop/fault/output_merger.sv && { echo "the fault was not planted" ; exit 1 ; } ; true
+	$(call write_list,$(CHECKS)/xprop/fault.f,$(CHECK_LIBRARY) $(abspath $(CHECKS)/xprop/fault/output_merger.sv) \
+	  $(filter-out $(abspath rtl/output_merger.sv),$(CHECK_RTL)) $(abspath tests/xprop_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/xprop/fault.log XPROP "m_out_tuser is x" -- $(call CHECK_SIM_RTL,$(CHECKS)/xprop/fault.f,xprop_tb)
+
+# search end to record beat with all four partitions searching, once with m_out_tready high after
+# every search end and once with it held low until the record reaches the merger, so that the record
+# meets the prediction words that the other partitions have waiting there
+
+record-latency:
+	$(call write_list,$(CHECKS)/record/rtl.f,$(CHECK_LIBRARY) $(CHECK_RTL) $(CHECK_MODEL) $(abspath tests/record_latency_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/record/rtl.log RECORD pass -- $(call CHECK_SIM_RTL,$(CHECKS)/record/rtl.f,record_latency_tb)
+	$(CHECK_RUN) $(CHECKS)/record/held.log RECORD pass -- \
+	  $(call CHECK_SIM_RTL,$(CHECKS)/record/rtl.f,record_latency_tb) +hold_rows
+
+# the record handed over one cycle late, from the pending register only, then a merger that takes
+# records and prediction rows in turn
+test-record-latency:
+	mkdir -p $(CHECKS)/record/fault
+	sed -f tests/cases/record_latency/search_control.sed rtl/search_control.sv > $(CHECKS)/record/fault/search_control.sv
+	cmp -s rtl/search_control.sv $(CHECKS)/record/fault/search_control.sv && { echo "the fault was not planted" ; exit 1 ; } ; true
+	$(call write_list,$(CHECKS)/record/fault.f,$(CHECK_LIBRARY) $(abspath $(CHECKS)/record/fault/search_control.sv) \
+	  $(filter-out $(abspath rtl/search_control.sv),$(CHECK_RTL)) $(CHECK_MODEL) $(abspath tests/record_latency_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/record/fault.log RECORD "limit 8" -- $(call CHECK_SIM_RTL,$(CHECKS)/record/fault.f,record_latency_tb)
+	sed -f tests/cases/record_latency/output_merger.sed rtl/output_merger.sv > $(CHECKS)/record/fault/output_merger.sv
+	cmp -s rtl/output_merger.sv $(CHECKS)/record/fault/output_merger.sv && { echo "the fault was not planted" ; exit 1 ; } ; true
+	$(call write_list,$(CHECKS)/record/merger.f,$(CHECK_LIBRARY) $(abspath $(CHECKS)/record/fault/output_merger.sv) \
+	  $(filter-out $(abspath rtl/output_merger.sv),$(CHECK_RTL)) $(CHECK_MODEL) $(abspath tests/record_latency_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/record/merger.log RECORD "limit 8" -- \
+	  $(call CHECK_SIM_RTL,$(CHECKS)/record/merger.f,record_latency_tb) +hold_rows
+
+# shift through every chain of the stitched netlists, lengths traced from the netlists
+
+SCAN_CHAINS = $(PYTHON) scripts/scan_chains.py --top $(TOP) --partition $(PARTITION) --chains 16 --balance 0.10
+
+scan-shift: $(LAYOUT_NETLISTS)
+	mkdir -p $(CHECKS)/scan
+	$(SCAN_CHAINS) --netlist $^ --output $(CHECKS)/scan/chains.txt
+	$(call write_list,$(CHECKS)/scan/layout.f,$(CHECK_LIBRARY) $(abspath $^ tests/scan_shift_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/scan/layout.log SCAN pass -- \
+	  $(call CHECK_SIM_NETLIST,$(CHECKS)/scan/layout.f,scan_shift_tb) +chains=$(abspath $(CHECKS)/scan/chains.txt)
+
+# chains of 2 and 1 flops, then one scan flop of the partition whose scan enable is tied low
+test-scan-shift: $(LAYOUT_NETLISTS)
+	mkdir -p $(CHECKS)/scan/fault
+	status=0 ; $(SCAN_CHAINS) --netlist tests/cases/scan/unbalanced.v --output $(CHECKS)/scan/fault/unbalanced.txt \
+	  > $(CHECKS)/scan/fault/unbalanced.log || status=$$? ; tail -1 $(CHECKS)/scan/fault/unbalanced.log ; \
+	test $$status -eq 1 && grep -q "beyond 10%" $(CHECKS)/scan/fault/unbalanced.log \
+	  || { echo "the unbalanced chains were not caught" ; exit 1 ; }
+	sed -f tests/cases/scan/partition.sed $< > $(CHECKS)/scan/fault/$(PARTITION).v
+	cmp -s $< $(CHECKS)/scan/fault/$(PARTITION).v && { echo "the fault was not planted" ; exit 1 ; } ; true
+	$(SCAN_CHAINS) --netlist $(CHECKS)/scan/fault/$(PARTITION).v $(lastword $^) --output $(CHECKS)/scan/fault/chains.txt
+	$(call write_list,$(CHECKS)/scan/fault.f,$(CHECK_LIBRARY) $(abspath $(CHECKS)/scan/fault/$(PARTITION).v $(lastword $^) \
+	  tests/scan_shift_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/scan/fault.log SCAN "(mismatch)" -- \
+	  $(call CHECK_SIM_NETLIST,$(CHECKS)/scan/fault.f,scan_shift_tb) +chains=$(abspath $(CHECKS)/scan/fault/chains.txt)
+
+# March C- of all 16 macros in the netlist of the top, clean and with one stuck bit
+
+BIST_STUCK = $(shell cat tests/cases/bist/stuck_bit.args)
+
+bist-netlist: $(LAYOUT_NETLISTS)
+	$(call write_list,$(CHECKS)/bist/layout.f,$(CHECK_LIBRARY) $(abspath $^ tests/bist_netlist_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/bist/clean.log BIST pass -- $(call CHECK_SIM_NETLIST,$(CHECKS)/bist/layout.f,bist_netlist_tb)
+	$(CHECK_RUN) $(CHECKS)/bist/stuck.log BIST pass -- \
+	  $(call CHECK_SIM_NETLIST,$(CHECKS)/bist/layout.f,bist_netlist_tb) $(BIST_STUCK) +expect_fail
+
+# the stuck bit in a run that expects a pass
+test-bist-netlist: $(LAYOUT_NETLISTS)
+	$(call write_list,$(CHECKS)/bist/layout.f,$(CHECK_LIBRARY) $(abspath $^ tests/bist_netlist_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/bist/fault.log BIST "bist_fail is 1, 0 expected" -- \
+	  $(call CHECK_SIM_NETLIST,$(CHECKS)/bist/layout.f,bist_netlist_tb) $(BIST_STUCK)
+
+# timing and power checks of the project beyond sign-off's: memory path slack, flat timing across
+# both levels, idle power and the split of the IR drop. Each has a test-* target that gives it a
+# faulty input from tests/cases/ and passes only if the check fails on it
+
+TIMING_CHECKS := build/checks_timing
+TIMING_THREADS := 4
+STA ?= sta
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(SRAM_DIR)/lib/$(WINDOW)_fast_1p32V_m55C.lib \
+             $(SRAM_DIR)/lib/$(STORE)_fast_1p32V_m55C.lib
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# parasitics of the clock net alone, for the small cases of the tests
+empty_spef = printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "$(1)"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' '*VERSION ""' \
+             '*DESIGN_FLOW ""' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' \
+             '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' '*D_NET clk 0' '*END'
+
+# a level's final netlist and parasitics: the newest sign-off run's extraction at each corner where
+# it is newer than the flow's final layout, else the flow's own extraction at both corners
+signoff_run = $(patsubst %/parasitics/fast_1p32V_m40C.spef,%,$(firstword $(shell ls -t build/$(1)/signoff*/parasitics/fast_1p32V_m40C.spef 2>/dev/null)))
+extracted_by_signoff = $(if $(call signoff_run,$(1)),$(shell test $(call signoff_run,$(1))/parasitics/fast_1p32V_m40C.spef -nt build/$(1)/results/6_final.def && echo yes))
+final_netlist = $(if $(call extracted_by_signoff,$(1)),$(call signoff_run,$(1))/layout/final.v,build/$(1)/results/6_final.v)
+final_spef = $(if $(call extracted_by_signoff,$(1)),$(call signoff_run,$(1))/parasitics/$(2).spef,build/$(1)/results/6_final.spef)
+final_layout = NETLIST=$(call final_netlist,$(1)) SPEF_SLOW=$(call final_spef,$(1),slow_1p08V_125C) \
+               SPEF_FAST=$(call final_spef,$(1),fast_1p32V_m40C)
+
+# the top sees the partition through the views of its routed layout, and only its own memories are
+# checked there
+CHECK_VIEWS := build/$(TOP)/partition_views
+level_libs = LIBS_SLOW="$(SLOW_LIBS) $(if $(filter $(TOP),$(1)),$(CHECK_VIEWS)/$(PARTITION)_slow.lib)" \
+             LIBS_FAST="$(FAST_LIBS) $(if $(filter $(TOP),$(1)),$(CHECK_VIEWS)/$(PARTITION)_fast.lib)" \
+             LEFS="$(CHECK_LEFS) $(if $(filter $(TOP),$(1)),$(CHECK_VIEWS)/$(PARTITION).lef)"
+
+# functional setup slack to and from every memory pin after scan and memory test insertion, at
+# least 10% of the core period at the slow corner, and hold at both corners
+
+SRAM_MARGIN_PCT := 10
+SRAM_SLACK = $(OPENROAD) -no_splash -no_init -threads $(TIMING_THREADS) -exit flow/scripts/sram_slack.tcl
+
+.PHONY: sram-slack test-sram-slack $(addprefix sram-slack-,$(LEVELS))
+sram-slack:
+	$(MAKE) --no-print-directory -k $(addprefix sram-slack-,$(LEVELS))
+
+$(addprefix sram-slack-,$(LEVELS)): sram-slack-%:
+	mkdir -p $(TIMING_CHECKS)
+	status=0 ; $(call final_layout,$*) $(call level_libs,$*) LEVEL=$* SDC=constraints/$*/func.sdc \
+	  MARGIN_PCT=$(SRAM_MARGIN_PCT) REPORT=$(TIMING_CHECKS)/sram_slack_$*.txt \
+	  $(SRAM_SLACK) > $(TIMING_CHECKS)/sram_slack_$*.log 2>&1 || status=$$? ; \
+	sed -n '/^$$/q;p' $(TIMING_CHECKS)/sram_slack_$*.txt 2>/dev/null || true ; \
+	grep -h '^sram-slack' $(TIMING_CHECKS)/sram_slack_$*.txt 2>/dev/null || true ; \
+	grep -h '^missing' $(TIMING_CHECKS)/sram_slack_$*.log || true ; \
+	test $$status -eq 0 || { echo "sram-slack $*: failed, see $(TIMING_CHECKS)/sram_slack_$*.log" ; exit 1 ; }
+
+# a read path through twelve buffers after the memory
+test-sram-slack:
+	mkdir -p $(TIMING_CHECKS)/test
+	$(call empty_spef,sram_case) > $(TIMING_CHECKS)/test/sram_case.spef
+	status=0 ; NETLIST=tests/cases/sram_slack/sram_case.v SPEF_SLOW=$(TIMING_CHECKS)/test/sram_case.spef \
+	  SPEF_FAST=$(TIMING_CHECKS)/test/sram_case.spef LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" \
+	  LEFS="$(CHECK_LEFS)" LEVEL=sram_case SDC=tests/cases/sram_slack/sram_case.sdc MARGIN_PCT=$(SRAM_MARGIN_PCT) \
+	  REPORT=$(TIMING_CHECKS)/test/sram_slack.txt $(SRAM_SLACK) > $(TIMING_CHECKS)/test/sram_slack.log 2>&1 || status=$$? ; \
+	grep '^FAIL' $(TIMING_CHECKS)/test/sram_slack.txt || true ; \
+	test $$status -eq 1 || { echo "the check passed a slow read path" ; exit 1 ; }
+	grep -q '^FAIL u_macro setup_out:' $(TIMING_CHECKS)/test/sram_slack.txt || { echo "the slow read path was not found" ; exit 1 ; }
+
+# both levels flat, the partition linked from its own netlist into every instance with its own
+# parasitics, in every mode at both corners. The layouts are chosen once a call, so that every mode
+# times the same ones
+
+TIMING_MODES := func bist shift
+FLAT_TIMING = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/flat_timing.tcl
+flat_levels := TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=4 \
+               TOP_NETLIST=$(call final_netlist,$(TOP)) PARTITION_NETLIST=$(call final_netlist,$(PARTITION)) \
+               TOP_SPEF_SLOW=$(call final_spef,$(TOP),slow_1p08V_125C) TOP_SPEF_FAST=$(call final_spef,$(TOP),fast_1p32V_m40C) \
+               PARTITION_SPEF_SLOW=$(call final_spef,$(PARTITION),slow_1p08V_125C) \
+               PARTITION_SPEF_FAST=$(call final_spef,$(PARTITION),fast_1p32V_m40C)
+
+.PHONY: flat-timing test-flat-timing $(addprefix flat-timing-,$(TIMING_MODES))
+flat-timing:
+	$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(TIMING_MODES))
+
+$(addprefix flat-timing-,$(TIMING_MODES)): flat-timing-%:
+	mkdir -p $(TIMING_CHECKS)
+	status=0 ; $(flat_levels) LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" SDC=constraints/$(TOP)/$*.sdc \
+	  REPORT=$(TIMING_CHECKS)/flat_timing_$*.txt $(FLAT_TIMING) > $(TIMING_CHECKS)/flat_timing_$*.log 2>&1 || status=$$? ; \
+	sed -n '/^$$/q;p' $(TIMING_CHECKS)/flat_timing_$*.txt 2>/dev/null || true ; \
+	grep -h '^flat-timing' $(TIMING_CHECKS)/flat_timing_$*.txt 2>/dev/null || true ; \
+	grep -h '^missing\|^expected' $(TIMING_CHECKS)/flat_timing_$*.log || true ; \
+	test $$status -eq 0 || { echo "flat-timing $*: failed, see $(TIMING_CHECKS)/flat_timing_$*.log" ; exit 1 ; }
+
+# a hundred buffers between two instances of a small partition
+test-flat-timing:
+	mkdir -p $(TIMING_CHECKS)/test
+	$(call empty_spef,flat_case) > $(TIMING_CHECKS)/test/flat_case.spef
+	$(call empty_spef,leaf_case) > $(TIMING_CHECKS)/test/leaf_case.spef
+	status=0 ; TOP=flat_case PARTITION=leaf_case PARTITION_COUNT=2 \
+	  TOP_NETLIST=tests/cases/flat_timing/flat_case.v PARTITION_NETLIST=tests/cases/flat_timing/flat_case.v \
+	  TOP_SPEF_SLOW=$(TIMING_CHECKS)/test/flat_case.spef TOP_SPEF_FAST=$(TIMING_CHECKS)/test/flat_case.spef \
+	  PARTITION_SPEF_SLOW=$(TIMING_CHECKS)/test/leaf_case.spef PARTITION_SPEF_FAST=$(TIMING_CHECKS)/test/leaf_case.spef \
+	  LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" SDC=tests/cases/flat_timing/flat_case.sdc \
+	  REPORT=$(TIMING_CHECKS)/test/flat_timing.txt $(FLAT_TIMING) > $(TIMING_CHECKS)/test/flat_timing.log 2>&1 || status=$$? ; \
+	sed -n '/^$$/q;p' $(TIMING_CHECKS)/test/flat_timing.txt 2>/dev/null || true ; \
+	test $$status -eq 1 || { echo "the check passed a path of a hundred buffers" ; exit 1 ; }
+	grep -q '^FAIL flat_case slow setup:' $(TIMING_CHECKS)/test/flat_timing.txt || { echo "the long path was not found" ; exit 1 ; }
+
+# static IR drop of each level from its sign-off reports, against its share of the total: the drops
+# of the two levels add at the partition's supply pins
+
+IR_DROP_TOTAL_PCT := 2.5
+IR_SPLIT = tclsh scripts/ir_split.tcl $(IR_DROP_TOTAL_PCT)
+
+.PHONY: ir-split test-ir-split
+ir-split:
+	$(IR_SPLIT) $(PARTITION) signoff/$(PARTITION).limits.toml $(wildcard build/$(PARTITION)/signoff*/report.json) \
+	  -- $(TOP) signoff/$(TOP).limits.toml $(wildcard build/$(TOP)/signoff*/report.json)
+
+# a partition whose drop is over its share while the sum of both levels is within the total
+test-ir-split:
+	mkdir -p $(TIMING_CHECKS)/test
+	status=0 ; $(IR_SPLIT) $(PARTITION) signoff/$(PARTITION).limits.toml tests/cases/ir_split/$(PARTITION).json \
+	  -- $(TOP) signoff/$(TOP).limits.toml tests/cases/ir_split/$(TOP).json > $(TIMING_CHECKS)/test/ir_split.txt || status=$$? ; \
+	cat $(TIMING_CHECKS)/test/ir_split.txt ; \
+	test $$status -eq 1 || { echo "the check passed a partition over its share" ; exit 1 ; }
+	grep -q '^FAIL $(PARTITION): 1.800% above' $(TIMING_CHECKS)/test/ir_split.txt || { echo "the partition's drop was not caught" ; exit 1 ; }
+
+# idle standard-cell power against full load, from the activity of the workload run's two windows on
+# the final netlists, and the flops left on free-running clock branches
+
+include tools/activity.mk
+
+POWER := $(TIMING_CHECKS)/power
+IDLE_POWER_LIMIT_PCT := 15
+UNGATED_FLOPS_LIMIT_PCT := 10
+POWER_SCOPE := power_window_tb.bench.dut
+CELL_MODELS_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+POWER_LIBRARY := $(CELL_MODELS_DIR)/sg13g2_udp.v -v $(CELL_MODELS_DIR)/sg13g2_stdcell.v \
+                 -v $(SRAM_DIR)/verilog/$(WINDOW).v -v $(SRAM_DIR)/verilog/$(STORE).v \
+                 -v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+POWER_BENCH := $(abspath model/ms_model_pkg.sv tb/tb_stimulus_pkg.sv tb/tb_motion_search.sv tests/power_window_tb.sv)
+POWER_NETLISTS := $(call final_netlist,$(PARTITION)) $(call final_netlist,$(TOP))
+POWER_SPEFS := $(call final_spef,$(PARTITION),typ_1p20V_25C) $(call final_spef,$(TOP),typ_1p20V_25C)
+TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(SRAM_DIR)/lib/$(WINDOW)_typ_1p20V_25C.lib \
+                $(SRAM_DIR)/lib/$(STORE)_typ_1p20V_25C.lib
+
+# the windows, from the workload run on RTL
+$(POWER)/windows.txt: $(RTL_FILES) $(POWER_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(POWER_LIBRARY) $(abspath rtl/ms_pkg.sv $(filter-out rtl/ms_pkg.sv,$(RTL_FILES))) $(POWER_BENCH) > $(POWER)/rtl.f
+	$(call WINDOW_SIM,$(POWER)/rtl.f,power_window_tb) +test=workload > $(POWER)/rtl.log 2>&1 \
+	  || { tail -20 $(POWER)/rtl.log ; exit 1 ; }
+	grep -q '^BENCH PASS' $(POWER)/rtl.log || { echo "the workload run on RTL failed" ; exit 1 ; }
+	grep '^FIGURE \(load\|idle\)_\(start\|end\)_ns ' $(POWER)/rtl.log > $@.new
+	test $$(wc -l < $@.new) -eq 4 || { echo "the workload run printed no windows" ; exit 1 ; }
+	mv $@.new $@
+
+# the activity of one window on the final netlists, the run stopped at the window's end; the idle
+# run also prints the load window, which must match the RTL's, so that both runs kept its cycles.
+# The netlists are chosen once a call, so that the power is taken on the netlists simulated
+$(POWER)/load.saif $(POWER)/idle.saif: $(POWER)/%.saif: $(POWER)/windows.txt $(POWER_NETLISTS)
+	printf '%s\n' $(POWER_LIBRARY) $(abspath rtl/ms_pkg.sv $(POWER_NETLISTS)) $(POWER_BENCH) > $(POWER)/$*.f
+	start=$$(sed -n 's/^FIGURE $*_start_ns \([0-9]*\).*/\1/p' $<) ; \
+	end=$$(sed -n 's/^FIGURE $*_end_ns \([0-9]*\).*/\1/p' $<) ; \
+	$(call ACTIVITY_SIM,$(POWER)/$*.f,power_window_tb,$@.new,$(POWER_SCOPE),$$(( start * 1000 ))) \
+	  +test=workload +window_end_ns=$$end > $(POWER)/$*.log 2>&1 || { tail -20 $(POWER)/$*.log ; exit 1 ; } ; \
+	grep -q "^WINDOW end $$end ns" $(POWER)/$*.log || { echo "the $* run stopped before its window ended" ; exit 1 ; }
+	if [ $* = idle ] ; then \
+	  grep '^FIGURE load_' $(POWER)/idle.log | diff - <(grep '^FIGURE load_' $<) \
+	    || { echo "the netlist run's load window differs from the RTL's" ; exit 1 ; } ; \
+	fi
+	mv $@.new $@
+
+POWER_ANALYSIS = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/idle_power.tcl
+UNGATED_FLOPS = $(PYTHON) scripts/ungated_flops.py --liberty $(TYPICAL_LIBS) --top $(TOP) --partition $(PARTITION) \
+                --limit-pct $(UNGATED_FLOPS_LIMIT_PCT)
+
+.PHONY: idle-power test-idle-power
+idle-power: $(POWER)/load.saif $(POWER)/idle.saif
+	status=0 ; TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=4 MACRO_COUNT=16 \
+	  PARTITION_NETLIST=$(word 1,$(POWER_NETLISTS)) TOP_NETLIST=$(word 2,$(POWER_NETLISTS)) \
+	  PARTITION_SPEF=$(word 1,$(POWER_SPEFS)) TOP_SPEF=$(word 2,$(POWER_SPEFS)) \
+	  LIBS="$(TYPICAL_LIBS)" SDC=constraints/$(TOP)/func.sdc SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	  LOAD_SAIF=$(POWER)/load.saif IDLE_SAIF=$(POWER)/idle.saif LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) \
+	  REPORT=$(POWER)/idle_power.txt $(POWER_ANALYSIS) > $(POWER)/idle_power.log 2>&1 || status=$$? ; \
+	sed -n '/^$$/q;p' $(POWER)/idle_power.txt 2>/dev/null || true ; \
+	grep -h '^missing' $(POWER)/idle_power.log || true ; \
+	$(UNGATED_FLOPS) --netlist $(POWER_NETLISTS) > $(POWER)/ungated_flops.txt || status=1 ; \
+	cat $(POWER)/ungated_flops.txt ; \
+	test $$status -eq 0 || { echo "idle-power: FAIL" ; exit 1 ; }
+
+# an idle window as busy as the load window, and a small design whose flops all take the free clock
+test-idle-power:
+	mkdir -p $(TIMING_CHECKS)/test
+	$(call empty_spef,flat_case) > $(TIMING_CHECKS)/test/flat_case.spef
+	$(call empty_spef,leaf_case) > $(TIMING_CHECKS)/test/leaf_case.spef
+	status=0 ; TOP=flat_case PARTITION=leaf_case PARTITION_COUNT=2 MACRO_COUNT=0 \
+	  TOP_NETLIST=tests/cases/flat_timing/flat_case.v PARTITION_NETLIST=tests/cases/flat_timing/flat_case.v \
+	  TOP_SPEF=$(TIMING_CHECKS)/test/flat_case.spef PARTITION_SPEF=$(TIMING_CHECKS)/test/leaf_case.spef \
+	  LIBS="$(TYPICAL_LIBS)" SDC=tests/cases/flat_timing/flat_case.sdc SCOPE=test_bench/dut \
+	  LOAD_SAIF=tests/cases/idle_power/busy_idle.saif IDLE_SAIF=tests/cases/idle_power/busy_idle.saif \
+	  LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) REPORT=$(TIMING_CHECKS)/test/idle_power.txt \
+	  $(POWER_ANALYSIS) > $(TIMING_CHECKS)/test/idle_power.log 2>&1 || status=$$? ; \
+	sed -n '/^$$/q;p' $(TIMING_CHECKS)/test/idle_power.txt 2>/dev/null || true ; \
+	test $$status -eq 1 || { echo "the check passed an idle window as busy as the load" ; exit 1 ; }
+	grep -q '^FAIL idle power 100.0% of full load' $(TIMING_CHECKS)/test/idle_power.txt \
+	  || { echo "the busy idle window was not found" ; exit 1 ; }
+	status=0 ; $(UNGATED_FLOPS) --top flat_case --partition leaf_case --netlist tests/cases/flat_timing/flat_case.v \
+	  > $(TIMING_CHECKS)/test/ungated_flops.txt || status=$$? ; \
+	cat $(TIMING_CHECKS)/test/ungated_flops.txt ; \
+	test $$status -eq 1 || { echo "the check passed flops without a clock gate" ; exit 1 ; }
+	grep -q '^FAIL 100.0% of the flops' $(TIMING_CHECKS)/test/ungated_flops.txt || { echo "the free-running flops were not counted" ; exit 1 ; }
+
+.PHONY: timing-checks test-timing-checks
+timing-checks:
+	$(MAKE) --no-print-directory -k sram-slack flat-timing idle-power ir-split
+
+test-timing-checks: test-sram-slack test-flat-timing test-idle-power test-ir-split
