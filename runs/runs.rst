@@ -1,0 +1,103 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty. Before the
+clock tree the clocks are ideal and the wires are estimated, so placed
+figures are estimates of the routed ones. Figures that rest on the SRAM
+Liberty alone are estimates. A dash means that the stage did not reach the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - DRC
+     - cell area, um2
+   * - `first synthesis <first_synthesis.rst>`__, 32 columns
+     - partition
+     - 1d49d5a
+     - synthesis
+     - -0.54
+     - -7.0
+     - -
+     - -
+     - -
+     - 361,000
+   * - first synthesis, 16 columns
+     - partition
+     - 1d49d5a
+     - synthesis
+     - -0.57
+     - -4.7
+     - -
+     - -
+     - -
+     - 268,698
+   * - `first placement <first_placement.rst>`__, 32 columns
+     - partition
+     - 486a761
+     - detailed placement
+     - +0.03 (flow), +0.96 (func)
+     - 0
+     - -
+     - 0, peak 85%
+     - -
+     - 463,135
+   * - first placement
+     - top
+     - 486a761
+     - detailed placement
+     - -6.66 (flow), -0.90 (func)
+     - -2,798 (flow), -3.1 (func)
+     - -
+     - 0, peak 105%
+     - -
+     - 327,251
+   * - `second placement <second_placement.rst>`__, 16 columns
+     - partition
+     - d10df61
+     - detailed placement, scan stitched
+     - +1.18
+     - 0
+     - -
+     - 0
+     - -
+     - 337,330
+   * - second placement
+     - top
+     - d10df61
+     - detailed placement, scan stitched
+     - +0.48
+     - 0
+     - -
+     - 0
+     - -
+     - 322,640
+   * - `partition routed <partition_routed.rst>`__
+     - partition
+     - b8f4b0e
+     - GDS
+     - +0.71
+     - 0
+     - +0.08 (fast)
+     - 0
+     - 0 router
+     - 358,186
+   * - `top routed <top_routed.rst>`__, run 7
+     - top
+     - 537d257
+     - GDS merged
+     - -2.15 (func)
+     - -2.15
+     - +0.044
+     - 0
+     - 0 router, drc not run
+     - 366,456
