@@ -101,3 +101,13 @@ figure.
      - 0
      - 0 router, drc not run
      - 366,456
+   * - `partition sign-off <partition_signoff.rst>`__
+     - partition
+     - 537d257
+     - sign-off, all but DRC reported
+     - slack pass
+     - 0
+     - slack pass
+     - 0
+     - DRC not ended
+     - 358,186

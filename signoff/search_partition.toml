@@ -67,3 +67,8 @@ reason = "lockup latches of the scan chains, one wherever a chain passes to anot
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["ring_update"]
+reason = "a partition's ring node holds no configuration, so it takes no action on an update; the port keeps every node's ring controls alike, as the top drives them to all nodes"

@@ -1,0 +1,38 @@
+Partition sign-off, first whole run
+===================================
+
+The whole sign-off of the routed partition (layout of 15:23) was started with
+``signoff run signoff/search_partition.toml -j 4``. Every check but DRC had
+reported when the session landed; DRC with the kit's extra rules had run for
+over an hour. Lines of the report:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+           note: the design has 13648 of the 32000 cells planned
+   FAIL  structure    6 of 7 items passed
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": ring_update
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  gatesim      0 of 20 items passed
+           fail synth/test=workload: fails from seed1: %Error: sram_wrapper.sv:132: Assertion failed in
+           tb_motion_search.dut.u_block_staging.g_staging[0].u_staging.bist_select_quiet
+
+The static drop is 0.02% against the partition's 1.5% share.
+
+Two faults are the project's. The partition's ring node takes no action on
+``ring_update``, which is kept as a port so that every node has the same
+ring controls; it is now listed under ``[[allow]]`` with that reason, not yet
+confirmed by a run. Gate simulation starts from random and all-ones states,
+and the SRAM wrapper's BIST-enable assertion, in the top's RTL around the
+partition's netlist, judges the first clock edges before the reset has
+reached the wrapper. The assertion has to be armed only once the reset has
+been seen; until then gatesim stays open at both levels.

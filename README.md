@@ -29,14 +29,14 @@ on the SRAM Liberty alone are estimates.
 
 | target | required | measured | status | run |
 |---|---|---|---|---|
-| core clock at the slow corner, partition | 7.14 ns, 5% OCV, 0.2 ns uncertainty | +0.71 ns setup, +0.08 ns hold (fast), flow's extraction | met in the flow, sign-off timing not yet seen | partition routed |
+| core clock at the slow corner, partition | 7.14 ns, 5% OCV, 0.2 ns uncertainty | sign-off slack passes all 63 items (every mode, slow and fast, extracted); flow +0.71 ns setup, +0.08 ns hold | met | partition sign-off |
 | core clock at the slow corner, top | as above | -2.15 ns on `scan_in[4]` into a ring-domain flop, 2 endpoints | open | top routed |
 | flat timing across both levels | no negative slack, every mode and corner | setup -0.49 ns (top, ring crossing bound), hold -0.30 ns (inside partition 0, SRAM BIST data pins) | open | partition routed |
 | cycles an MB at 32 columns | at most 4,608 | 4,249 (8,498 at 16 columns) | met | bench, `+test=workload` |
 | search end to record | at most 8 cycles | 8 cycles for all 32 records, all partitions active | met, no margin | `make record-latency` |
 | starting utilization per partition | 52% | 52.07%, core 1,261.4 x 842.9 um | met | second placement |
 | channels between partitions | at most 40 um | 30 um | met | second placement |
-| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | top 0.22% (estimate, partitions by Liberty); partition not yet reported by a finished run | open | top routed |
+| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.02%, top 0.22% (estimate, partitions by Liberty) | met, the split check waits for a finished partition report | partition sign-off, top routed |
 | idle standard-cell power | at most 15% of full load | 18.9% (22.2 of 117.6 mW); 16.9% of flops free-running | missed | partition routed |
 | SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | 1.061 ns (partition), 1.062 ns (top) | met | partition routed |
 | March C- on all 16 SRAMs, netlist | pass | pass in 10,253 cycles; a planted stuck bit fails it | met | `make bist-netlist` |
@@ -52,11 +52,17 @@ passing at the partition), `COLUMNS` set to 16 from the first synthesis, both
 levels placed within the 5% timing target, scan stitched, both levels routed
 with no router violation, and CI.
 
-Open, and listed in [signoff/pending](signoff/pending): the top's two setup
-misses on a scan input into a ring-domain flop and its capacitance misses on
-bus-strip nets, flat timing, idle power, the partition's whole sign-off run,
-DRC and LVS of the top, and the top's GDS merge with the current partition
-GDS. RTL freeze has not been declared.
+The partition's first whole sign-off run passed every check that reported
+(slack, electrical, clocks, crossings, equivalence, RTL match, routing, LVS,
+IR, power, coverage) except structure, since mended in its configuration,
+and gate simulation; its DRC had not ended when this was written.
+
+Open, and listed in [signoff/pending](signoff/pending): gate simulation at
+both levels (the SRAM wrapper's assertion judges a random start before the
+reset), the top's two setup misses on a scan input into a ring-domain flop
+and its capacitance misses on bus-strip nets, flat timing, idle power, DRC
+of both levels, LVS of the top, and the top's GDS merge with the current
+partition GDS. RTL freeze has not been declared.
 
 ## Using the repository
 
