@@ -685,20 +685,30 @@ Partition outline
    52%, which leaves 329,910 um2 for standard cells. The macros leave 612 um
    between them across that height, of which the channel takes about 500.
 
-.. list-table:: Partition outline, entered from the first synthesis
+.. list-table:: Partition outline, from the synthesis at ``COLUMNS`` = 16
    :header-rows: 1
 
    * - quantity
      - value
-   * - standard-cell area of ``search_partition`` at ``COLUMNS`` = 32, every
-       flop at 63.5 um2
-     - not yet measured
-   * - flops in ``search_partition``
-     - not yet measured
-   * - outline area, (cells + 235,850) / 0.52
-     - not yet measured
-   * - outline, width by height
-     - not yet set
+   * - cells of ``search_partition``, flops
+     - 14,489, 3,399
+   * - logic area without flops
+     - 102,016 um2
+   * - flops at 63.504 um2 (``sg13g2_sdfrbpq_1``)
+     - 215,850 um2
+   * - macros
+     - 235,850 um2
+   * - core area at 52%, (cells + macros) / 0.52
+     - 1,064,840 um2
+   * - core, width by height
+     - 1,261.44 by 842.94 um, 52.07%
+   * - outline (die), width by height
+     - 1,271.04 by 850.50 um
+
+The core's width follows from the top's 1.6 to 1 aspect across its west and
+east columns, bus strips and channels, and its height is rounded to whole
+rows, so the starting utilization comes out at 52.07%. The outline is
+recomputed at each synthesis until RTL freeze fixes it.
 
 SRAM read slack
    The Liberty of the 256x64 at the slow corner (1.08 V, 125 C) gives a
