@@ -31,8 +31,11 @@ The static drop is 0.02% against the partition's 1.5% share.
 Two faults are the project's. The partition's ring node takes no action on
 ``ring_update``, which is kept as a port so that every node has the same
 ring controls; it is now listed under ``[[allow]]`` with that reason, not yet
-confirmed by a run. Gate simulation starts from random and all-ones states,
-and the SRAM wrapper's BIST-enable assertion, in the top's RTL around the
-partition's netlist, judges the first clock edges before the reset has
-reached the wrapper. The assertion has to be armed only once the reset has
-been seen; until then gatesim stays open at both levels.
+confirmed by a run. Gate simulation starts from random and all-ones states. Every run failed at
+42.2 us, the first cycle of stream traffic, on the SRAM wrapper's BIST-enable
+assertion in the top's block staging (the top is RTL around the
+partition's netlist). That wrapper's clock is gated by valid and is stopped
+while the core is in reset, so its first edge after reset compares with the
+random values of its last edge before reset. The partition keeps its memory
+clock running in reset for this reason; the top's memory clock gates need
+the same. Until then gatesim stays open at both levels.
