@@ -58,8 +58,8 @@ IR, power, coverage) except structure, since mended in its configuration,
 and gate simulation; its DRC had not ended when this was written.
 
 Open, and listed in [signoff/pending](signoff/pending): gate simulation at
-both levels (the SRAM wrapper's assertion judges a random start before the
-reset), the top's two setup misses on a scan input into a ring-domain flop
+both levels (the top's valid-gated memory clock stops in reset, so the SRAM
+wrapper's assertion compares its first edge with random pre-reset values), the top's two setup misses on a scan input into a ring-domain flop
 and its capacitance misses on bus-strip nets, flat timing, idle power, DRC
 of both levels, LVS of the top, and the top's GDS merge with the current
 partition GDS. RTL freeze has not been declared.
