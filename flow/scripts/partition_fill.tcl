@@ -1,4 +1,5 @@
-# fillers go in ahead of detailed routing, so that the router sees their rails
+# fillers go in before detailed routing, so that the router works around their rails. Fill added
+# to a routed layout can break spacing
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
