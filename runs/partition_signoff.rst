@@ -1,10 +1,11 @@
 Partition sign-off, first whole run
 ===================================
 
-The whole sign-off of the routed partition (layout of 15:23) was started with
-``signoff run signoff/search_partition.toml -j 4``. Every check but DRC had
-reported when the session landed; DRC with the kit's extra rules had run for
-over an hour. Lines of the report:
+The whole sign-off of the routed partition (layout of 15:23) ran with
+``signoff run signoff/search_partition.toml -j 4`` and ended in SIGNOFF FAIL
+on gatesim, structure and record; every layout, timing and logic check
+passed, DRC with the kit's extra rules included (4,893 s). Lines of the
+report:
 
 .. code-block:: text
 
@@ -18,6 +19,7 @@ over an hour. Lines of the report:
    PASS  electrical   28 of 28 items passed
    PASS  slack        63 of 63 items passed
    PASS  clocks       21 of 21 items passed
+   PASS  drc          the kit's main and extra rules, no marker
    PASS  lvs          11 of 11 items passed
    PASS  routing      6 of 6 items passed
    PASS  rtl          6 of 6 items passed
@@ -26,12 +28,19 @@ over an hour. Lines of the report:
            fail synth/test=workload: fails from seed1: %Error: sram_wrapper.sv:132: Assertion failed in
            tb_motion_search.dut.u_block_staging.g_staging[0].u_staging.bist_select_quiet
 
-The static drop is 0.02% against the partition's 1.5% share.
+Figures: setup slack +0.645 ns, hold slack +0.049 ns (func, fast), clock
+skew 0.24 ns, 24.4 mW, static drop 0.02% against the partition's 1.5%
+share, utilization 56%, no router violation. Earlier runs of the same day
+found and mended a name clash between the scan-enable tree's buffers and
+nets, which made the final netlist unreadable, and a shift-mode hold miss of
+-0.75 ns from a ring tree 1.2 ns shorter than the core tree; the ring tree
+is now delayed at its root to the core tree's mean latency, and hold is
+repaired in the shift mode too.
 
 Two faults are the project's. The partition's ring node takes no action on
 ``ring_update``, which is kept as a port so that every node has the same
 ring controls; it is now listed under ``[[allow]]`` with that reason, not yet
-confirmed by a run. Gate simulation starts from random and all-ones states. Every run failed at
+confirmed by a run. Gate simulation starts from random and all-ones states. The runs from random start 1 failed at
 42.2 us, the first cycle of stream traffic, on the SRAM wrapper's BIST-enable
 assertion in the top's block staging (the top is RTL around the
 partition's netlist). That wrapper's clock is gated by valid and is stopped

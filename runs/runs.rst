@@ -104,10 +104,10 @@ figure.
    * - `partition sign-off <partition_signoff.rst>`__
      - partition
      - 537d257
-     - sign-off, all but DRC reported
-     - slack pass
+     - whole sign-off, FAIL on gatesim, structure, record
+     - +0.645
      - 0
-     - slack pass
+     - +0.049
      - 0
-     - DRC not ended
-     - 358,186
+     - 0
+     - 359,367

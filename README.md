@@ -29,7 +29,7 @@ on the SRAM Liberty alone are estimates.
 
 | target | required | measured | status | run |
 |---|---|---|---|---|
-| core clock at the slow corner, partition | 7.14 ns, 5% OCV, 0.2 ns uncertainty | sign-off slack passes all 63 items (every mode, slow and fast, extracted); flow +0.71 ns setup, +0.08 ns hold | met | partition sign-off |
+| core clock at the slow corner, partition | 7.14 ns, 5% OCV, 0.2 ns uncertainty | +0.645 ns setup, +0.049 ns hold, sign-off slack passes in every mode and corner | met | partition sign-off |
 | core clock at the slow corner, top | as above | -2.15 ns on `scan_in[4]` into a ring-domain flop, 2 endpoints | open | top routed |
 | flat timing across both levels | no negative slack, every mode and corner | setup -0.49 ns (top, ring crossing bound), hold -0.30 ns (inside partition 0, SRAM BIST data pins) | open | partition routed |
 | cycles an MB at 32 columns | at most 4,608 | 4,249 (8,498 at 16 columns) | met | bench, `+test=workload` |
@@ -52,16 +52,18 @@ passing at the partition), `COLUMNS` set to 16 from the first synthesis, both
 levels placed within the 5% timing target, scan stitched, both levels routed
 with no router violation, and CI.
 
-The partition's first whole sign-off run passed every check that reported
-(slack, electrical, clocks, crossings, equivalence, RTL match, routing, LVS,
-IR, power, coverage) except structure, since mended in its configuration,
-and gate simulation; its DRC had not ended when this was written.
+The partition's first whole sign-off run ended in SIGNOFF FAIL on three
+checks that are not the layout's: gate simulation, structure (an unread
+`ring_update`, since listed in its configuration) and record. Every
+layout, timing and logic check passed: slack in every mode and corner,
+electrical, clocks, crossings, equivalence, the RTL match, routing,
+antennas, DRC with the kit's extra rules, LVS, IR and power.
 
 Open, and listed in [signoff/pending](signoff/pending): gate simulation at
 both levels (the top's valid-gated memory clock stops in reset, so the SRAM
 wrapper's assertion compares its first edge with random pre-reset values), the top's two setup misses on a scan input into a ring-domain flop
 and its capacitance misses on bus-strip nets, flat timing, idle power, DRC
-of both levels, LVS of the top, and the top's GDS merge with the current
+and LVS of the top, and the top's GDS merge with the current
 partition GDS. RTL freeze has not been declared.
 
 ## Using the repository
