@@ -4,6 +4,7 @@ module event_counters (
   input  logic        queue_clk,
   input  logic        port_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // each event is counted on a clock that runs whenever it can occur
   input  logic        mb_done,
@@ -24,6 +25,7 @@ module event_counters (
   event_counter u_mbs_done (
     .clk        (port_clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .count_event(mb_done),
     .count      (mbs_done)
   );
@@ -31,6 +33,7 @@ module event_counters (
   event_counter u_search_cycles (
     .clk        (column_clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .count_event(search_cycle),
     .count      (search_cycles)
   );
@@ -38,6 +41,7 @@ module event_counters (
   event_counter u_strip_wait (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .count_event(strip_wait),
     .count      (strip_wait_cycles)
   );
@@ -45,6 +49,7 @@ module event_counters (
   event_counter u_block_wait (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .count_event(block_wait),
     .count      (block_wait_cycles)
   );
@@ -52,6 +57,7 @@ module event_counters (
   event_counter u_output_wait (
     .clk        (queue_clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .count_event(output_wait),
     .count      (output_wait_cycles)
   );
@@ -59,6 +65,7 @@ module event_counters (
   event_counter u_idle (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .count_event(idle),
     .count      (idle_cycles)
   );

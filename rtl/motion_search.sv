@@ -166,6 +166,7 @@ module motion_search (
   ) u_ring_node (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
+    .test_mode    (test_mode),
     .ring_shift   (ring_shift),
     .ring_capture (ring_capture),
     .ring_update  (ring_update),
@@ -186,6 +187,7 @@ module motion_search (
   ) u_ring_core_port (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
+    .test_mode  (test_mode),
     .capture_req(capture_req),
     .capture_ack(capture_ack),
     .live       (status_live),

@@ -3,6 +3,7 @@ module ring_core_port #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   capture_req,
   output logic                   capture_ack,
   input  logic [STATUS_BITS-1:0] live,
@@ -14,6 +15,7 @@ module ring_core_port #(
   logic [2:0] settle;
   logic       copy;
   logic       copied;
+  logic       snapshot_clk;
 
   synchronizer #(
     .STAGES     (2),
@@ -45,11 +47,16 @@ module ring_core_port #(
     end
   end
 
+  clock_gate u_snapshot_gate (
+    .clk        (clk),
+    .enable     (copy),
+    .test_enable(test_mode),
+    .gated_clk  (snapshot_clk)
+  );
+
   // data only, kept through a core reset
-  always_ff @(posedge clk) begin
-    if (copy) begin
-      snapshot <= live;
-    end
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= live;
   end
 
 endmodule

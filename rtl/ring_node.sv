@@ -6,6 +6,7 @@ module ring_node #(
 ) (
   input  logic                                         ring_clk,
   input  logic                                         ring_rst_n,
+  input  logic                                         test_mode,
   input  logic                                         ring_shift,
   input  logic                                         ring_capture,
   input  logic                                         ring_update,
@@ -31,6 +32,7 @@ module ring_node #(
   logic                  capture_taken;
   logic                  update_taken;
   logic                  load;
+  logic                  frame_clk;
 
   // the acknowledge crosses with one stage more than the core reset level, so
   // an acknowledge change caused by a core reset finds the level low
@@ -85,9 +87,18 @@ module ring_node #(
 
   // shift stages
   if (CONFIG_BITS > 0) begin : g_config
+    logic config_clk;
+
     assign frame_loaded = {snapshot, 1'b1, held_config};
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    clock_gate u_config_gate (
+      .clk        (ring_clk),
+      .enable     (update_taken),
+      .test_enable(test_mode),
+      .gated_clk  (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge ring_rst_n) begin
       if (!ring_rst_n) begin
         held_config <= CONFIG_RESET & CONFIG_MASK;
         update_toggle <= 1'b0;
@@ -106,7 +117,15 @@ module ring_node #(
     assign update_toggle = 1'b0;
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  // the frame is clocked only while it shifts, loads or clears its flag
+  clock_gate u_frame_gate (
+    .clk        (ring_clk),
+    .enable     (ring_shift | load | capture_taken),
+    .test_enable(test_mode),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       frame <= FRAME_BITS'(CONFIG_RESET & CONFIG_MASK);
     end else if (ring_shift) begin

@@ -544,6 +544,7 @@ module search_partition (
     .queue_clk         (tree_clk),
     .port_clk          (port_clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .mb_done           (sent_last),
     .search_cycle      (accumulate),
     .strip_wait        (strip_wait),
@@ -566,6 +567,7 @@ module search_partition (
   ) u_ring_port (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .capture_req(capture_req),
     .capture_ack(capture_ack),
     .live       (live),
@@ -578,6 +580,7 @@ module search_partition (
   ) u_ring_node (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
+    .test_mode    (test_mode),
     .ring_shift   (ring_shift),
     .ring_capture (ring_capture),
     .ring_update  (ring_update),

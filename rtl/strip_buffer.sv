@@ -40,9 +40,10 @@ module strip_buffer (
     end
   end
 
+  // clocked in reset too, so the wrapper's pin registers start known
   clock_gate u_memory_gate (
     .clk        (clk),
-    .enable     (access | (|access_q) | bist_en),
+    .enable     (~rst_n | access | (|access_q) | bist_en),
     .test_enable(test_mode),
     .gated_clk  (memory_clk)
   );

@@ -18,8 +18,8 @@ module ring_tb;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic ring_shift = 1'b0;
   logic ring_capture = 1'b0;
   logic ring_update = 1'b0;
@@ -73,6 +73,7 @@ module ring_tb;
   ) u_top_node (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
+    .test_mode    (1'b0),
     .ring_shift   (ring_shift),
     .ring_capture (ring_capture),
     .ring_update  (ring_update),
@@ -91,6 +92,7 @@ module ring_tb;
   ) u_top_port (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
+    .test_mode  (1'b0),
     .capture_req(top_capture_req),
     .capture_ack(top_capture_ack),
     .live       (top_live),
@@ -115,6 +117,7 @@ module ring_tb;
   ) u_partition_node (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
+    .test_mode    (1'b0),
     .ring_shift   (ring_shift),
     .ring_capture (ring_capture),
     .ring_update  (ring_update),
@@ -133,6 +136,7 @@ module ring_tb;
   ) u_partition_port (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
+    .test_mode  (1'b0),
     .capture_req(partition_capture_req),
     .capture_ack(partition_capture_ack),
     .live       (partition_live),
@@ -302,7 +306,10 @@ module ring_tb;
     top_live = TOP_STATUS_BITS'({2'b00, 4'($urandom), 1'b1});
     partition_bist = 4'($urandom);
 
-    // both resets, released together
+    // both resets, asserted by an edge so that gated flops see them, and released together
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     #200;
     @(negedge ring_clk);
     ring_rst_n <= 1'b1;
