@@ -217,6 +217,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend tails $flop
 }
 
+# the scan inputs' delays are given against the busiest clock port, so each chain starts on the
+# first flop of that clock in its share: one of another clock would take the input as a crossing
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set flops [lindex $members $chain]
+  set head -1
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    set flop [lindex $flops $i]
+    if {[clock_root [[$flop findITerm CLK] getNet]] eq $main_root && ![is_first_stage $flop]} {
+      set head $i
+      break
+    }
+  }
+  if {$head < 0} {
+    utl::error FLW 964 "no flop of $main_root can start scan chain $chain"
+  }
+  if {$head > 0} {
+    set flop [lindex $flops $head]
+    lset members $chain [linsert [lreplace $flops $head $head] 0 $flop]
+  }
+}
+
 # a latch never follows a synchronizer's first stage either, since that stage must feed nothing but
 # the next: such a flop trades places with the nearest earlier one of its own clock net
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -4,7 +4,8 @@ rename_instance_nets
 buffer_bare_clocks $::env(CLOCK_ROOT_BUFFER)
 
 # placement repair can take out the buffer of an input that meets a register at once (scan_in), so
-# every input that switches and meets logic gets one back, kept from later repairs
+# every input that switches and meets logic gets one back, and every port buffer is kept from later
+# repairs, which took out the one of s_ref_tvalid at global route
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -21,10 +22,10 @@ foreach bterm [$block getBTerms] {
     set name [string map {[ _ ] {}} [$bterm getName]]
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
       -buffer_name ${name}_port_buffer -net_name ${name}_port
-    foreach iterm [[$bterm getNet] getITerms] {
-      [$iterm getInst] setDoNotTouch 1
-    }
     puts "port buffers: [$bterm getName] had none"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
   }
 }
 
