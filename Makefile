@@ -248,7 +248,7 @@ include tools/sim.mk
 unit:
 	SIM_CMD='$(SIM_UNIT)' UNIT_BUILD_DIR=build/unit tb/unit/run.sh
 
-# continuous integration: the bench, the partition through global placement and the equivalence of
+# continuous integration: the bench with its coverage, the partition through global placement and the equivalence of
 # its netlist, the constraints of both levels on their placed layouts and the floorplan targets.
 # Every step runs, and the run fails if any step failed
 
@@ -269,7 +269,7 @@ ci:
 	exit $$status
 
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/signoff_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/signoff_$*
 
 ci-layout: place-global-$(PARTITION)
 
@@ -337,7 +337,7 @@ build/$(PARTITION)/reports/routed.txt: $(PARTITION_RESULTS)/6_final.def flow/scr
 
 .PHONY: signoff-$(PARTITION)
 signoff-$(PARTITION): $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --out build/$(PARTITION)/signoff
+	$(SIGNOFF) run signoff/$(PARTITION).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out build/$(PARTITION)/signoff
 
 # the top after placement, on the routed partition's views: clock tree, global and detailed route,
 # the final layout and its GDS with the partition's merged in, then sign-off. Each stage starts from
@@ -426,7 +426,22 @@ signoff-partial-$(TOP): $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(ROUTED_VIEWS) --only timing,layout -j $(SIGNOFF_CORES) --out build/$(TOP)/signoff_partial
 
 signoff-$(TOP): $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(ROUTED_VIEWS) -j $(SIGNOFF_CORES) --out build/$(TOP)/signoff
+	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(ROUTED_VIEWS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out build/$(TOP)/signoff
+
+# both levels from the RTL to GDS, the sign-off command on the partition and then on the top, whose
+# run needs the partition's, and the project's own checks. Every step runs, and any failure fails
+# the whole. SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff
+signoff:
+	@start=$$(date +%s) ; status=0 ; \
+	$(MAKE) --no-print-directory gds-$(PARTITION) gds-$(TOP) || status=1 ; \
+	$(MAKE) --no-print-directory signoff-$(PARTITION) || status=1 ; \
+	$(MAKE) --no-print-directory signoff-$(TOP) || status=1 ; \
+	$(MAKE) --no-print-directory -k checks timing-checks || status=1 ; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, $$(test $$status -eq 0 && echo passed || echo failed)" ; \
+	exit $$status
 
 # simulation checks of the project: four-state outputs after reset, record latency, scan shift and
 # memory BIST on the netlists. Each has a test-* target that plants a fault from tests/cases/ and
