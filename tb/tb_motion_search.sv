@@ -16,6 +16,7 @@ module tb_motion_search;
   localparam real RING_PHASE_NS = 13.3;
   localparam real START_NS = 0.001;
   localparam longint WATCHDOG_CYCLES = 40000;
+  localparam longint IDLE_CARRY = 64'd65536;
   localparam longint RUN_LIMIT_CYCLES = 1500000;
   localparam int ERROR_LIMIT = 20;
   localparam int READY_LIMIT = CONFIG_LOAD_CYCLES + 4;
@@ -693,6 +694,27 @@ module tb_motion_search;
     end
     previous = bits;
 
+    // idle until every idle counter has carried into its upper half
+    cycles = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      if (longint'(IDLE_CARRY) - longint'(partition_frame(bits, p).idle) > cycles)
+        cycles = longint'(IDLE_CARRY) - longint'(partition_frame(bits, p).idle);
+    first_capture_ns = last_capture_ns;
+    for (longint waited = 0; waited < cycles + 200; waited += 1000) begin
+      core_cycles(1000);
+      progress_cycle = cycle;
+    end
+    ring_read(bits, CAPTURE_GAP_EDGES, filler, 1'b1);
+    cycles = longint'((last_capture_ns - first_capture_ns) / period_ns);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (partition_frame(bits, p).idle < IDLE_CARRY)
+        fail($sformatf("partition %0d: idle reads %0d after an idle window that should have taken it past %0d",
+                       p, partition_frame(bits, p).idle, IDLE_CARRY));
+      found = idle_window_errors(partition_frame(previous, p), partition_frame(bits, p), cycles, 6);
+      if (found != "") fail($sformatf("partition %0d, idle window of %0d cycles across the carry:%s", p, cycles, found));
+    end
+    previous = bits;
+
     // a shift on the edge after the capture cancels it, and the known frame comes back with loaded clear
     expected = held_frame_bits(filler);
     for (int p = 0; p < PARTITIONS; p++) expected[partition_offset(p)] = 1'b0;
@@ -762,6 +784,16 @@ module tb_motion_search;
     wait_done();
     ring_read(bits);
     check_frames(bits, "after a core reset");
+    // no row has been assigned since the reset, so every counter but idle still reads zero
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (partition_frame(bits, p).mbs_done != 0 || partition_frame(bits, p).search_cycles != 0 ||
+          partition_frame(bits, p).strip_wait != 0 || partition_frame(bits, p).block_wait != 0 ||
+          partition_frame(bits, p).output_wait != 0)
+        fail($sformatf("partition %0d: a counter other than idle moved after the core reset", p));
+      if (partition_frame(bits, p).idle == 0 || partition_frame(bits, p).idle > since_reset())
+        fail($sformatf("partition %0d: idle reads %0d, %0d cycles after the core reset", p,
+                       partition_frame(bits, p).idle, since_reset()));
+    end
     start_picture(new_picture(FILL_RANDOM));
     wait_done();
     ring_read(bits);
