@@ -51,6 +51,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export FANOUT_TREE_PORTS = scan_en
+# the synchronized core reset reaches every column and partition, and repair strung it through a
+# chain of 40 buffers across the die, 0.85 ns over the partitions' reset pin budget
+export FANOUT_TREE_RESET_PINS = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 

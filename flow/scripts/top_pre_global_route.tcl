@@ -8,9 +8,13 @@ set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(PORT_DIODE_CELL)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# a kept net takes its diode and stays kept
 proc add_diode {block master name net x y} {
   set diode [odb::dbInst_create $block $master $name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }
