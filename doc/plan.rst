@@ -443,13 +443,14 @@ The west column, about 400 um wide, contains the stream ingress at the west
 edge, the differencing, the row scheduler, both strip buffers and both block
 stagings. The macros are rotated R90 with their pins facing east, and they
 stand in two columns because one stack of all four would be 2,402 um tall.
-The north and south bus strips, about 110 um tall, each carry one copy of the
+The north and south bus strips, 110 and 125 um tall, each carry one copy of the
 broadcast, the block bus and the row commands east, and the output words of
 their two partitions to the east column, with a retiming register in front of
 every partition port. The east column, about 150 um wide, contains the merger
 and the output register at the east edge. Streams enter on the west edge and
 leave on the east edge, and ring, test, clock and reset pins are on the south
-edge. The top is sparse because its outline is set by the partitions, the bus
+edge, whose strip is the taller because it also carries their wires. The top
+is sparse because its outline is set by the partitions, the bus
 strips and the aspect ratio.
 
 A partition is about 1,280 by 850 um, its outline fixed at RTL freeze for 52%
@@ -667,10 +668,20 @@ Bus strip wires
    0.48 um it has 458 tracks and is 70% full. The die height leaves room for
    strips of up to 135 um (2,000 - 2 x 850 - 30 = 270).
 
+   The global router keeps back part of each layer's tracks for pin access.
+   With the partition's settings (half of Metal3 and 15% of Metal5) the 110 um
+   strip offers it 352 of its 522 tracks, and the top's global route
+   overflowed by about 9,000 tracks, although the detailed router, which sees
+   every track, routed the strips cleanly. The top therefore keeps back 20% of
+   Metal3, 30% of Metal2 and 15% of the layers above, which leaves 431 tracks
+   in a 110 um strip. The south strip then still overflowed by 133 tracks
+   below the channel between the southern partitions, where the wires of the
+   44 south pins join the bus, so it is 125 um tall and offers 491 tracks.
+
 Die outline
    The cluster is 2 x 1,280 + 30 = 2,590 um wide and 2 x 850 + 30 = 1,730 um
-   tall. With the 400 um west column, the 150 um east column and two 110 um
-   strips the top needs 3,140 by 1,950 um, inside 3,200 by 2,000 um. The
+   tall. With the 400 um west column, the 150 um east column and strips of
+   110 and 125 um the top needs 3,140 by 1,965 um, inside 3,200 by 2,000 um. The
    rotated top macros are 118.78 um wide, so their two columns take 238 um of
    the west column and leave about 160 um for the ingress, the differencing,
    the scheduler and the halos.

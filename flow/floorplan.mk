@@ -9,6 +9,9 @@ export TOP_ASPECT = 1.6
 export WEST_COLUMN = 400
 export EAST_COLUMN = 150
 export BUS_STRIP = 110
+# the south strip also carries the wires of the test, clock and reset pins on the south edge, and
+# its global route overflowed at its busiest point, below the channel between the southern partitions
+export SOUTH_STRIP = 125
 export PARTITION_CHANNEL = 30
 export CHANNEL_LIMIT = 40
 export TOP_MARGIN = 10

@@ -109,7 +109,7 @@ def top(args):
     channel = figure("PARTITION_CHANNEL")
     margin = figure("TOP_MARGIN")
     width = round(figure("WEST_COLUMN") + 2 * part_width + channel + figure("EAST_COLUMN"), 2)
-    height = round(2 * figure("BUS_STRIP") + 2 * part_height + channel, 2)
+    height = round(figure("BUS_STRIP") + figure("SOUTH_STRIP") + 2 * part_height + channel, 2)
     core_x = snap(margin, SITE_WIDTH)
     core_y = snap(margin, ROW_HEIGHT)
     core_width = snap(width - 2 * core_x, SITE_WIDTH)

@@ -24,8 +24,8 @@ set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 set west [snap $::env(WEST_COLUMN) 0.48]
 set east [snap [expr {$::env(WEST_COLUMN) + $width + $::env(PARTITION_CHANNEL)}] 0.48]
-set south [snap $::env(BUS_STRIP) 0.005]
-set north [snap [expr {$::env(BUS_STRIP) + $height + $::env(PARTITION_CHANNEL)}] 0.005]
+set south [snap $::env(SOUTH_STRIP) 0.005]
+set north [snap [expr {$::env(SOUTH_STRIP) + $height + $::env(PARTITION_CHANNEL)}] 0.005]
 foreach {index x y orientation} [list 0 $west $north R0 1 $east $north R0 2 $west $south MX 3 $east $south MX] {
   place_macro -macro_name [[dict get $partitions $index] getName] -location [list $x $y] -orientation $orientation -exact
 }
