@@ -57,6 +57,16 @@ proc is_first_stage {flop} {
   return [expr {$clock ne "NULL" && [clock_root [$clock getNet]] ne [clock_root [[$flop findITerm CLK] getNet]]}]
 }
 
+# a flop whose reset pin is tied inactive holds an unknown value after reset
+proc is_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set source [driver $net]
+  return [expr {$source eq "" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]}]
+}
+
 proc pin_location {bterm} {
   set box [$bterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -181,7 +191,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # a chain that ends at a scan output ends on the flop of the busiest clock port that lies nearest
-# to it, so that the output path is short and starts at the clock root
+# to it, so that the output path is short and starts at the clock root, and on one with a reset, so
+# that the output is known after reset
 set root_counts {}
 foreach flop $order {
   dict incr root_counts [clock_root [[$flop findITerm CLK] getNet]]
@@ -196,7 +207,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set best ""
   for {set other 0} {$other < $chains} {incr other} {
     foreach flop [lindex $members $other] {
-      if {$flop in $tails || [is_first_stage $flop] || [clock_root [[$flop findITerm CLK] getNet]] ne $main_root} {
+      if {$flop in $tails || [is_first_stage $flop] || ![is_reset $flop] ||
+          [clock_root [[$flop findITerm CLK] getNet]] ne $main_root} {
         continue
       }
       lassign [$flop getLocation] fx fy
