@@ -351,7 +351,7 @@ ROUTED_TOP_VIEWS := $(ROUTED_VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_COR
 TOP_CTS_SCRIPTS := flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl flow/scripts/top_shift_hold.tcl \
                    constraints/$(TOP)/shift.sdc
 TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl
-TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl
+TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl flow/scripts/top_eco.tcl
 TOP_LATE = $(call ORFS_LEVEL,$(TOP)) PARTITION_VIEWS=$(CURDIR)/$(ROUTED_VIEWS)
 
 # the routed partition's views, one corner a session from its extracted parasitics and without the
@@ -397,8 +397,10 @@ $(TOP_RESULTS)/5_1_grt.odb: build/$(TOP)/global-route.stamp
 build/$(TOP)/route.stamp: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$< $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS),)
 
+# the last setup misses are mended by an ECO on the routed database, in place
 $(TOP_RESULTS)/5_route.odb: build/$(TOP)/route.stamp
 	$(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ECO_OUTPUT=5_route.odb $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # final database, DEF, netlist and parasitics
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb

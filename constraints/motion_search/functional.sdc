@@ -81,3 +81,12 @@ set_max_delay [expr {$ring_budget + $core_period}] -ignore_clock_latency -from [
 # acknowledge cleared by the same reset has crossed its three ring stages
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# the synchronized core reset reaches in each partition only the first stages of its reset
+# synchronizer and of its ring node's core reset synchronizer (the partition's sign-off finds its
+# core_rst_n in four reset crossings and nothing else), which take it as an asynchronous level, so
+# it is bounded as the core_rst_n pin is, one period of wire from the top's synchronizer
+set reset_release [get_pins {u_reset_sync.u_release.stage_q[1]*/CLK}]
+set partition_resets [get_pins {u_partition*/core_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_release -to $partition_resets
+set_false_path -hold -from $reset_release -to $partition_resets

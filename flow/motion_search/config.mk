@@ -26,6 +26,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(WINDOW)_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/$(STORE)_fast_1p32V_m55C.lib \
                         $(PARTITION_VIEWS)/search_partition_fast.lib
+# the typical corner serves only the top's own timing views
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(WINDOW)_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(STORE)_typ_1p20V_25C.lib \
+                       $(PARTITION_VIEWS)/search_partition_typ.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
@@ -72,17 +77,32 @@ export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
 export CLOCK_BALANCE_BUFFERS = 24
 export CLOCK_BALANCE_TOLERANCE = 0.05
 export HOLD_SLACK_MARGIN = 0.1
-# the shift repair mends only what misses, with a little margin, since a margin of 0.1 ns padded
-# port paths that the tester's zero input and output delays make short, and cost their shift setup
-export SHIFT_HOLD_MARGIN = 0.05
+# routing took up to 0.07 ns of setup from the memory test compare in the strip buffer
+export SETUP_SLACK_MARGIN = 0.15
+# the shift repair first mends setup, where only paths from a port to a port through logic can
+# miss (bist_en to both tready, 1.2 ns over once routed, since no other mode times them), and then
+# hold, with the margin that a ring to core crossing needed once routed
+export SHIFT_SETUP_MARGIN = 1.0
+export SHIFT_HOLD_MARGIN = 0.2
+# removal at the reset pins is mended with a wider margin, since the typical corner, where it
+# missed most, is not loaded in the flow
+export SHIFT_REMOVAL_MARGIN = 0.3
+export SHIFT_REMOVAL_CELL = sg13g2_dlygate4sd3_1
 
 # global route
-export GLOBAL_ROUTE_CAP_MARGIN = 30
+# repeaters on the strips' long wires came out up to 4% over the 300 fF limit once routed with a
+# margin of 30%, since their wires detour round the partitions' pins; barring the smallest buffer
+# instead left weak inverter pairs on long paths, 1.3 ns over in setup
+export GLOBAL_ROUTE_CAP_MARGIN = 45
 export GLOBAL_ROUTE_SLEW_MARGIN = 20
 export PORT_DIODE_CELL = sg13g2_antennanp
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_pre_global_route.tcl
 export ANTENNA_RATIO_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+
+# the ECO on the routed database repairs setup on the flow's own extraction, which read the worst
+# path 0.3 ns better than sign-off's
+export ECO_SETUP_MARGIN = 0.4
 
 # detailed route and fill; decap cells would break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

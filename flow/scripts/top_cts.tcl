@@ -29,24 +29,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# the reset trees' buffers and nets are kept from hold repair, which pads the way to registers
-# whose removal the flow checks with a wider margin than sign-off, and then missed recovery on the
-# whole tree
-set kept 0
-foreach inst [$block getInsts] {
-  if {![string match *_tree_* [$inst getName]] || [string match scan_en_tree_* [$inst getName]]} {
-    continue
-  }
-  $inst setDoNotTouch 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      [$iterm getNet] setDoNotTouch 1
-    }
-  }
-  incr kept
-}
-puts "reset trees: $kept buffers kept from repair"
-
 # constraints again, now that port budgets count from the mean arrival of the tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
