@@ -33,6 +33,12 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# the top's port budgets count from the mean clock arrival of its own registers, which its sign-off
+# checks. With the partitions' registers in the mean, the reference moves by their insertion, so
+# only paths between registers, inside and across the partitions, are judged here
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
 # paths with one end inside a partition and the other outside it, or through two partitions
 set inside {}
 foreach partition $partitions {
