@@ -41,8 +41,9 @@ sign-off's own timing (``--only timing,layout``).
      - +0.044
      - 362 and 330 fF against 300 fF, ``s_ref_tvalid`` without a buffer
 
-Run 7 has 16,753 placed cells (366,456 um2), no overflow in global routing,
-no router violation, a clock latency of 3.95 ns (core mean) and 4.69 ns
+Run 7 has 16,753 placed cells (366,456 um2), a global route that ended with
+9,306 overflowed tracks, most of them in the bus strips (an earlier version
+of this record said there was none), no router violation, a clock latency of 3.95 ns (core mean) and 4.69 ns
 (ring), 1.04 ns of skew, shift setup +1.37 ns and a static drop of 0.22%
 against the top's 1.0% share. The drop is an estimate, because the
 partitions' power reaches the top only through their Liberty.
