@@ -100,11 +100,23 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test mode takes the core reset straight from its pin, timed against the scan clock"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_partition*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data only: where a top chain segment ends on a ring-clock flop, its lockup latch feeds the first flop of the partition's segment through that flop's scan input, which is selected only in shift mode, where one tester clock drives both clock ports"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_partition*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the top's chain segments are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the top's chain segments are stitched after global placement, which rewires each partition's scan inputs from the top's scan inputs to the end of a top segment; the partition reads them only with scan_en high, as its own sign-off holds"
+
+[[allow]]
+what = "unread_input"
+names = ["s_cur_tlast", "s_ref_tlast"]
+reason = "tlast of both input streams is part of the AXI4-Stream ports but not used: beats are counted from tuser and the picture size (specification, section Input streams)"
 
 [[allow]]
 what = "latch"
@@ -120,5 +132,5 @@ extra_rules = false
 workload = "test=workload"
 # the chip feeds every TopMetal2 strap at the west and east die edges. The
 # points below are written from the routed grid by make power-sources-motion_search
-sources.VDD = [["TopMetal2", 3.000, 1916.340], ["TopMetal2", 3119.080, 1916.340], ["TopMetal2", 3.000, 1856.340], ["TopMetal2", 3119.080, 1856.340], ["TopMetal2", 3.000, 1796.340], ["TopMetal2", 3119.080, 1796.340], ["TopMetal2", 3.000, 1736.340], ["TopMetal2", 3119.080, 1736.340], ["TopMetal2", 3.000, 1676.340], ["TopMetal2", 3119.080, 1676.340], ["TopMetal2", 3.000, 1616.340], ["TopMetal2", 3119.080, 1616.340], ["TopMetal2", 3.000, 1556.340], ["TopMetal2", 3119.080, 1556.340], ["TopMetal2", 3.000, 1496.340], ["TopMetal2", 3119.080, 1496.340], ["TopMetal2", 3.000, 1436.340], ["TopMetal2", 3119.080, 1436.340], ["TopMetal2", 3.000, 1376.340], ["TopMetal2", 3119.080, 1376.340], ["TopMetal2", 3.000, 1316.340], ["TopMetal2", 3119.080, 1316.340], ["TopMetal2", 3.000, 1256.340], ["TopMetal2", 3119.080, 1256.340], ["TopMetal2", 3.000, 1196.340], ["TopMetal2", 3119.080, 1196.340], ["TopMetal2", 3.000, 1136.340], ["TopMetal2", 3119.080, 1136.340], ["TopMetal2", 3.000, 1076.340], ["TopMetal2", 3119.080, 1076.340], ["TopMetal2", 3.000, 1016.340], ["TopMetal2", 3119.080, 1016.340], ["TopMetal2", 3.000, 956.340], ["TopMetal2", 3119.080, 956.340], ["TopMetal2", 3.000, 896.340], ["TopMetal2", 3119.080, 896.340], ["TopMetal2", 3.000, 836.340], ["TopMetal2", 3119.080, 836.340], ["TopMetal2", 3.000, 776.340], ["TopMetal2", 3119.080, 776.340], ["TopMetal2", 3.000, 716.340], ["TopMetal2", 3119.080, 716.340], ["TopMetal2", 3.000, 656.340], ["TopMetal2", 3119.080, 656.340], ["TopMetal2", 3.000, 596.340], ["TopMetal2", 3119.080, 596.340], ["TopMetal2", 3.000, 536.340], ["TopMetal2", 3119.080, 536.340], ["TopMetal2", 3.000, 476.340], ["TopMetal2", 3119.080, 476.340], ["TopMetal2", 3.000, 416.340], ["TopMetal2", 3119.080, 416.340], ["TopMetal2", 3.000, 356.340], ["TopMetal2", 3119.080, 356.340], ["TopMetal2", 3.000, 296.340], ["TopMetal2", 3119.080, 296.340], ["TopMetal2", 3.000, 236.340], ["TopMetal2", 3119.080, 236.340], ["TopMetal2", 3.000, 176.340], ["TopMetal2", 3119.080, 176.340], ["TopMetal2", 3.000, 116.340], ["TopMetal2", 3119.080, 116.340], ["TopMetal2", 3.000, 56.340], ["TopMetal2", 3119.080, 56.340]]
-sources.VSS = [["TopMetal2", 3.000, 1886.340], ["TopMetal2", 3119.080, 1886.340], ["TopMetal2", 3.000, 1826.340], ["TopMetal2", 3119.080, 1826.340], ["TopMetal2", 3.000, 1766.340], ["TopMetal2", 3119.080, 1766.340], ["TopMetal2", 3.000, 1706.340], ["TopMetal2", 3119.080, 1706.340], ["TopMetal2", 3.000, 1646.340], ["TopMetal2", 3119.080, 1646.340], ["TopMetal2", 3.000, 1586.340], ["TopMetal2", 3119.080, 1586.340], ["TopMetal2", 3.000, 1526.340], ["TopMetal2", 3119.080, 1526.340], ["TopMetal2", 3.000, 1466.340], ["TopMetal2", 3119.080, 1466.340], ["TopMetal2", 3.000, 1406.340], ["TopMetal2", 3119.080, 1406.340], ["TopMetal2", 3.000, 1346.340], ["TopMetal2", 3119.080, 1346.340], ["TopMetal2", 3.000, 1286.340], ["TopMetal2", 3119.080, 1286.340], ["TopMetal2", 3.000, 1226.340], ["TopMetal2", 3119.080, 1226.340], ["TopMetal2", 3.000, 1166.340], ["TopMetal2", 3119.080, 1166.340], ["TopMetal2", 3.000, 1106.340], ["TopMetal2", 3119.080, 1106.340], ["TopMetal2", 3.000, 1046.340], ["TopMetal2", 3119.080, 1046.340], ["TopMetal2", 3.000, 986.340], ["TopMetal2", 3119.080, 986.340], ["TopMetal2", 3.000, 926.340], ["TopMetal2", 3119.080, 926.340], ["TopMetal2", 3.000, 866.340], ["TopMetal2", 3119.080, 866.340], ["TopMetal2", 3.000, 806.340], ["TopMetal2", 3119.080, 806.340], ["TopMetal2", 3.000, 746.340], ["TopMetal2", 3119.080, 746.340], ["TopMetal2", 3.000, 686.340], ["TopMetal2", 3119.080, 686.340], ["TopMetal2", 3.000, 626.340], ["TopMetal2", 3119.080, 626.340], ["TopMetal2", 3.000, 566.340], ["TopMetal2", 3119.080, 566.340], ["TopMetal2", 3.000, 506.340], ["TopMetal2", 3119.080, 506.340], ["TopMetal2", 3.000, 446.340], ["TopMetal2", 3119.080, 446.340], ["TopMetal2", 3.000, 386.340], ["TopMetal2", 3119.080, 386.340], ["TopMetal2", 3.000, 326.340], ["TopMetal2", 3119.080, 326.340], ["TopMetal2", 3.000, 266.340], ["TopMetal2", 3119.080, 266.340], ["TopMetal2", 3.000, 206.340], ["TopMetal2", 3119.080, 206.340], ["TopMetal2", 3.000, 146.340], ["TopMetal2", 3119.080, 146.340], ["TopMetal2", 3.000, 86.340], ["TopMetal2", 3119.080, 86.340], ["TopMetal2", 3.000, 26.340], ["TopMetal2", 3119.080, 26.340]]
+sources.VDD = [["TopMetal2", 3.000, 1916.340], ["TopMetal2", 3106.600, 1916.340], ["TopMetal2", 3.000, 1856.340], ["TopMetal2", 3106.600, 1856.340], ["TopMetal2", 3.000, 1796.340], ["TopMetal2", 3106.600, 1796.340], ["TopMetal2", 3.000, 1736.340], ["TopMetal2", 3106.600, 1736.340], ["TopMetal2", 3.000, 1676.340], ["TopMetal2", 3106.600, 1676.340], ["TopMetal2", 3.000, 1616.340], ["TopMetal2", 3106.600, 1616.340], ["TopMetal2", 3.000, 1556.340], ["TopMetal2", 3106.600, 1556.340], ["TopMetal2", 3.000, 1496.340], ["TopMetal2", 3106.600, 1496.340], ["TopMetal2", 3.000, 1436.340], ["TopMetal2", 3106.600, 1436.340], ["TopMetal2", 3.000, 1376.340], ["TopMetal2", 3106.600, 1376.340], ["TopMetal2", 3.000, 1316.340], ["TopMetal2", 3106.600, 1316.340], ["TopMetal2", 3.000, 1256.340], ["TopMetal2", 3106.600, 1256.340], ["TopMetal2", 3.000, 1196.340], ["TopMetal2", 3106.600, 1196.340], ["TopMetal2", 3.000, 1136.340], ["TopMetal2", 3106.600, 1136.340], ["TopMetal2", 3.000, 1076.340], ["TopMetal2", 3106.600, 1076.340], ["TopMetal2", 3.000, 1016.340], ["TopMetal2", 3106.600, 1016.340], ["TopMetal2", 3.000, 956.340], ["TopMetal2", 3106.600, 956.340], ["TopMetal2", 3.000, 896.340], ["TopMetal2", 3106.600, 896.340], ["TopMetal2", 3.000, 836.340], ["TopMetal2", 3106.600, 836.340], ["TopMetal2", 3.000, 776.340], ["TopMetal2", 3106.600, 776.340], ["TopMetal2", 3.000, 716.340], ["TopMetal2", 3106.600, 716.340], ["TopMetal2", 3.000, 656.340], ["TopMetal2", 3106.600, 656.340], ["TopMetal2", 3.000, 596.340], ["TopMetal2", 3106.600, 596.340], ["TopMetal2", 3.000, 536.340], ["TopMetal2", 3106.600, 536.340], ["TopMetal2", 3.000, 476.340], ["TopMetal2", 3106.600, 476.340], ["TopMetal2", 3.000, 416.340], ["TopMetal2", 3106.600, 416.340], ["TopMetal2", 3.000, 356.340], ["TopMetal2", 3106.600, 356.340], ["TopMetal2", 3.000, 296.340], ["TopMetal2", 3106.600, 296.340], ["TopMetal2", 3.000, 236.340], ["TopMetal2", 3106.600, 236.340], ["TopMetal2", 3.000, 176.340], ["TopMetal2", 3106.600, 176.340], ["TopMetal2", 3.000, 116.340], ["TopMetal2", 3106.600, 116.340], ["TopMetal2", 3.000, 56.340], ["TopMetal2", 3106.600, 56.340]]
+sources.VSS = [["TopMetal2", 3.000, 1946.340], ["TopMetal2", 3106.600, 1946.340], ["TopMetal2", 3.000, 1886.340], ["TopMetal2", 3106.600, 1886.340], ["TopMetal2", 3.000, 1826.340], ["TopMetal2", 3106.600, 1826.340], ["TopMetal2", 3.000, 1766.340], ["TopMetal2", 3106.600, 1766.340], ["TopMetal2", 3.000, 1706.340], ["TopMetal2", 3106.600, 1706.340], ["TopMetal2", 3.000, 1646.340], ["TopMetal2", 3106.600, 1646.340], ["TopMetal2", 3.000, 1586.340], ["TopMetal2", 3106.600, 1586.340], ["TopMetal2", 3.000, 1526.340], ["TopMetal2", 3106.600, 1526.340], ["TopMetal2", 3.000, 1466.340], ["TopMetal2", 3106.600, 1466.340], ["TopMetal2", 3.000, 1406.340], ["TopMetal2", 3106.600, 1406.340], ["TopMetal2", 3.000, 1346.340], ["TopMetal2", 3106.600, 1346.340], ["TopMetal2", 3.000, 1286.340], ["TopMetal2", 3106.600, 1286.340], ["TopMetal2", 3.000, 1226.340], ["TopMetal2", 3106.600, 1226.340], ["TopMetal2", 3.000, 1166.340], ["TopMetal2", 3106.600, 1166.340], ["TopMetal2", 3.000, 1106.340], ["TopMetal2", 3106.600, 1106.340], ["TopMetal2", 3.000, 1046.340], ["TopMetal2", 3106.600, 1046.340], ["TopMetal2", 3.000, 986.340], ["TopMetal2", 3106.600, 986.340], ["TopMetal2", 3.000, 926.340], ["TopMetal2", 3106.600, 926.340], ["TopMetal2", 3.000, 866.340], ["TopMetal2", 3106.600, 866.340], ["TopMetal2", 3.000, 806.340], ["TopMetal2", 3106.600, 806.340], ["TopMetal2", 3.000, 746.340], ["TopMetal2", 3106.600, 746.340], ["TopMetal2", 3.000, 686.340], ["TopMetal2", 3106.600, 686.340], ["TopMetal2", 3.000, 626.340], ["TopMetal2", 3106.600, 626.340], ["TopMetal2", 3.000, 566.340], ["TopMetal2", 3106.600, 566.340], ["TopMetal2", 3.000, 506.340], ["TopMetal2", 3106.600, 506.340], ["TopMetal2", 3.000, 446.340], ["TopMetal2", 3106.600, 446.340], ["TopMetal2", 3.000, 386.340], ["TopMetal2", 3106.600, 386.340], ["TopMetal2", 3.000, 326.340], ["TopMetal2", 3106.600, 326.340], ["TopMetal2", 3.000, 266.340], ["TopMetal2", 3106.600, 266.340], ["TopMetal2", 3.000, 206.340], ["TopMetal2", 3106.600, 206.340], ["TopMetal2", 3.000, 146.340], ["TopMetal2", 3106.600, 146.340], ["TopMetal2", 3.000, 86.340], ["TopMetal2", 3106.600, 86.340], ["TopMetal2", 3.000, 26.340], ["TopMetal2", 3106.600, 26.340]]
