@@ -445,6 +445,41 @@ signoff:
 	echo "signoff: $$(( $$(date +%s) - start )) s, $$(test $$status -eq 0 && echo passed || echo failed)" ; \
 	exit $$status
 
+# hand-off to chip integration: each level's GDS, netlist, constraints of every mode and the
+# parasitics of every corner from its last whole sign-off run, the partition's routed views, and the
+# top's own LEF and timing views, written one corner a session from its extracted parasitics and
+# without the port drivers, as the partition's are
+HANDOFF := build/handoff
+TOP_HANDOFF_VIEWS := $(HANDOFF)/$(TOP)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib)
+
+$(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.def
+	rm -rf $(HANDOFF)/$(TOP)/work
+	mkdir -p $(HANDOFF)/$(TOP)/work/logs
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(HANDOFF)/$(TOP)/work/
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/$(TOP)/work/6_final.sdc
+	for corner in $(VIEW_CORNERS) ; do \
+	  $(TOP_LATE) RESULTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work LOG_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs \
+	    REPORTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs OBJECTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs \
+	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract > $(HANDOFF)/$(TOP)/work/logs/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$(TOP)/work/logs/$$corner.log ; exit 1 ; } ; \
+	done
+	cp $(addprefix $(HANDOFF)/$(TOP)/work/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/$(TOP)/
+
+.PHONY: handoff
+handoff: $(TOP_HANDOFF_VIEWS) $(ROUTED_TOP_VIEWS)
+	for level in $(PARTITION) $(TOP) ; do \
+	  rm -rf $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/spef ; \
+	  mkdir -p $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/spef ; \
+	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1 ; \
+	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1 ; \
+	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/ || exit 1 ; \
+	  cp build/$$level/signoff/parasitics/*.spef $(HANDOFF)/$$level/spef/ || exit 1 ; \
+	  test $$(ls $(HANDOFF)/$$level/spef | wc -l) -eq 3 || { echo "$$level: no whole sign-off run with three corners" ; exit 1 ; } ; \
+	done
+	cp $(ROUTED_TOP_VIEWS) $(HANDOFF)/$(PARTITION)/
+	cd $(HANDOFF) && find $(PARTITION) $(TOP) -maxdepth 2 -type f -not -path '*/work/*' | sort | xargs sha256sum > manifest.txt
+	cat $(HANDOFF)/manifest.txt
+
 # simulation checks of the project: four-state outputs after reset, record latency, scan shift and
 # memory BIST on the netlists. Each has a test-* target that plants a fault from tests/cases/ and
 # passes only if the check fails on it
