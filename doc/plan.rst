@@ -702,24 +702,24 @@ Partition outline
    * - quantity
      - value
    * - cells of ``search_partition``, flops
-     - 14,489, 3,399
+     - 14,010, 3,399
    * - logic area without flops
-     - 102,016 um2
+     - 98,445 um2
    * - flops at 63.504 um2 (``sg13g2_sdfrbpq_1``)
      - 215,850 um2
    * - macros
      - 235,850 um2
    * - core area at 52%, (cells + macros) / 0.52
-     - 1,064,840 um2
+     - 1,057,971 um2
    * - core, width by height
-     - 1,261.44 by 842.94 um, 52.07%
+     - 1,255.20 by 839.16 um, 52.23%
    * - outline (die), width by height
-     - 1,271.04 by 850.50 um
+     - 1,264.80 by 846.72 um
 
 The core's width follows from the top's 1.6 to 1 aspect across its west and
 east columns, bus strips and channels, and its height is rounded to whole
-rows, so the starting utilization comes out at 52.07%. The outline is
-recomputed at each synthesis until RTL freeze fixes it.
+rows, so the starting utilization comes out at 52.23%. These figures come
+from the synthesis of the frozen RTL, which fixes the outline.
 
 SRAM read slack
    The Liberty of the 256x64 at the slow corner (1.08 V, 125 C) gives a
