@@ -98,7 +98,7 @@ figure.
      - -2.15 (func)
      - -2.15
      - +0.044
-     - 0
+     - 9,306
      - 0 router, drc not run
      - 366,456
    * - `partition sign-off <partition_signoff.rst>`__
@@ -111,3 +111,23 @@ figure.
      - 0
      - 0
      - 359,367
+   * - `sign-off pass <signoff_pass.rst>`__
+     - partition
+     - 865da66
+     - whole sign-off, SIGNOFF PASS
+     - +0.715
+     - 0
+     - +0.044
+     - 2
+     - 0
+     - 353,583
+   * - sign-off pass, layout 11
+     - top
+     - a0a36d4
+     - GDS merged, ECO
+     - +0.250
+     - 0
+     - +0.014
+     - 14
+     - 0 router
+     - 384,479
