@@ -47,6 +47,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "search_partition"
 lef = "$partition_views/search_partition.lef"
 gds = "$partition_build/results/6_final.gds"
+report = "$partition_build/signoff/report.json"
 lib = { slow = "$partition_views/search_partition_slow.lib", typical = "$partition_views/search_partition_typ.lib", fast = "$partition_views/search_partition_fast.lib" }
 
 [[crossing]]
