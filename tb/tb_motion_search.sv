@@ -891,7 +891,7 @@ module tb_motion_search;
     ring_update = 1'b0;
     scan_in = '0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    test_mode = 1'b1;
     bist_en = 1'b0;
     bist_start = 1'b0;
 
@@ -934,6 +934,12 @@ module tb_motion_search;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.14;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     running = 1'b1;
+
+    // test_mode opens every clock gate for the first cycles of the reset, so that a flop behind a
+    // stopped gate takes its reset in a simulation that starts from random values, where a reset
+    // held from the start gives no edge; silicon takes the reset as a level
+    repeat (2) @(negedge ring_clk);
+    test_mode = 1'b0;
 
     // both resets, each released on its own clock
     repeat (3) @(negedge ring_clk);
