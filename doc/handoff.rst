@@ -42,6 +42,10 @@ partition finds, so hold across the partition boundary must be judged flat,
 with the partition's netlist and SPEF read for each of its four instances
 (``make flat-timing``).
 
+The top's GDS still holds one TopMetal2 spacing marker (rule TM2.bR) in the
+channel between the partition rows, and hold across the partition boundary
+misses in flat timing; both are open in ``signoff/pending``.
+
 Supplies are ``VDD`` and ``VSS`` on TopMetal2 straps that run east to west
 across the die, to be fed at both the west and the east die edge.
 
@@ -56,7 +60,9 @@ at the partition's pin, then segment ``c mod 4`` of partition ``c / 4``, and
 leaves at ``scan_out[c]``. Each chain starts on a flop of ``core_clk`` and ends
 on a flop with a reset, so ``scan_out`` is known after reset in every mode.
 Lockup latches (``sg13g2_dllrq_1``) stand wherever a chain changes clock
-branch.
+branch. Each chain holds 1,078 to 1,082 flops: 231 in the top's segment (232
+in chain 15) and 847 to 851 in the partition's, so a full load takes 1,082
+shift cycles.
 
 Memory test
 -----------

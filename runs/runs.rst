@@ -6,7 +6,12 @@ Each row is one run that decided something. Slack is at the slow corner
 clock tree the clocks are ideal and the wires are estimated, so placed
 figures are estimates of the routed ones. Figures that rest on the SRAM
 Liberty alone are estimates. A dash means that the stage did not reach the
-figure.
+figure. Hold is at the fast corner where it is the worse one.
+
+``signoff.csv`` in this folder is written by the sign-off command's
+``--record`` option (``make signoff-LEVEL SIGNOFF_RECORD=--record``) and
+holds the main figures of the last whole run of each level, against which the
+next whole run's record check compares.
 
 .. list-table::
    :header-rows: 1
@@ -130,4 +135,14 @@ figure.
      - +0.014
      - 14
      - 0 router
+     - 384,479
+   * - sign-off pass, top whole run
+     - top
+     - fa415e6
+     - whole sign-off, FAIL on DRC only (one TM2.bR marker)
+     - +0.250
+     - 0
+     - +0.014
+     - 14
+     - 1 (TM2.bR)
      - 384,479

@@ -165,4 +165,51 @@ partition finds, and a boundary margin of that size in the top's flow
 (layout 6) took 2,561 hold buffers and padded the reset tree, so it was
 dropped. Flat timing stays open.
 
-Not run in this record: the top's whole sign-off (see its own record).
+Top whole run
+-------------
+
+The first whole runs of the top stopped on items of the configuration: the
+unread ``tlast`` inputs, a scan-only crossing from a ring-clock lockup latch
+into a partition's scan input, the partitions' scan inputs rewired by the
+stitching, and the partition's passing report, which LVS and the levels check
+must be pointed at. Each is now listed with its reason. Gate simulation then
+failed from random starts: a partition's event counters and output credits
+kept their random start values, because their clock gates were closed while
+the reset was held from time zero, so the simulator saw no edge. The bench
+now opens the gates with ``test_mode`` for the first two ring cycles of the
+power-on reset. The last whole run,
+``make signoff-motion_search SIGNOFF_RECORD=--record`` at commit fa415e6's
+bench and layout 11, took 41 minutes and gave:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+           cells 7686 cells (at most 36000), buffers and ties aside; 24000 planned
+   PASS  rtl          6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+           lines 99.046 % (at least 90), branches 97.021 % (at least 90)
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       21 of 21 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least one
+           line is wider than 2.5 um and the parallel run is more than 50.0 um is 5.0 um'
+           at (1666.08, 981.17) in motion_search
+   PASS  ir           2 of 2 items passed
+           drop/VDD 0.17683 % (at most 1)
+   PASS  lvs          12 of 12 items passed
+           note: black boxes, not checked inside: search_partition (passed in
+           build/search_partition/signoff/report.json)
+   PASS  gatesim      20 of 20 items passed
+   PASS  mutants      2 of 2 items passed
+           all 86.667 % (at least 85), control 75 % (at least 70)
+   PASS  levels       1 of 1 items passed
+   figures: setup_slack_ns=0.24974 hold_slack_ns=0.014241 power_mw=92.501 mb_cycles_at_32_columns=4249
+   SIGNOFF FAIL motion_search (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+
+The DRC marker is a 2 um TopMetal2 strap that the grid generator added along
+the channel between the partition rows, 4.34 um from the 6 um VSS strap at
+y = 986.34 um, where the rule for wide lines asks 5.0 um. It stays open, with
+flat timing, in ``signoff/pending``.
