@@ -92,3 +92,8 @@ load_ff = 10
 figure = "mb_cycles_at_32_columns"
 value = "bench_mb_cycles * bench_columns / 32"
 max = 4608
+
+# outline fixed at RTL freeze from the partition outline, 1.6 to 1: 3,109.60 by 1,958.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 6090000
