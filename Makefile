@@ -50,7 +50,7 @@ TOP_VIEWS := $(ABSTRACT)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ABS
 ORFS_LEVEL = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
              RESULTS_DIR=$(CURDIR)/build/$(1)/results LOG_DIR=$(CURDIR)/build/$(1)/logs \
              REPORTS_DIR=$(CURDIR)/build/$(1)/reports OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
-             OUTLINE=$(CURDIR)/build/$(1)/outline.mk SDC_FILE=$(CURDIR)/$(SDC_$(1)) \
+             OUTLINE=$(CURDIR)/flow/$(1)/outline.mk SDC_FILE=$(CURDIR)/$(SDC_$(1)) \
              SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/netlist.v PARTITION_VIEWS=$(CURDIR)/$(ABSTRACT)
 
 # a stamp is rewritten only when the content of its inputs or settings changes, so that a stage
@@ -88,20 +88,20 @@ build/%/synth/netlist.v: build/%/synth.stamp
 	$(SYNTHESIZE) > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log ; exit 1 ; }
 	head -4 $(@D)/results.txt
 
-# outlines, the partition's from its synthesized cells and the top's from the partition
+# outlines, frozen at RTL freeze as fixed numbers in flow/LEVEL/outline.mk, which the flow reads.
+# The derivation, the partition's from its synthesized cells and the top's from the partition, can be
+# repeated and compared with the frozen numbers, and never changes them
 
-build/$(PARTITION)/outline.stamp: build/$(PARTITION)/synth/netlist.v FORCE
-	$(call stamp,$< flow/floorplan.mk scripts/outline.py,)
-
-build/$(PARTITION)/outline.mk: build/$(PARTITION)/outline.stamp
-	$(PYTHON) scripts/outline.py partition --netlist build/$(PARTITION)/synth/netlist.v \
-	  --liberty $(SLOW_LIBS) --macro $(WINDOW) $(STORE) --output $@
-
-build/$(TOP)/outline.stamp: build/$(PARTITION)/outline.mk FORCE
-	$(call stamp,$< flow/floorplan.mk scripts/outline.py,)
-
-build/$(TOP)/outline.mk: build/$(TOP)/outline.stamp
-	$(PYTHON) scripts/outline.py top --partition build/$(PARTITION)/outline.mk --output $@
+.PHONY: outline-derivation
+outline-derivation: build/$(PARTITION)/synth/netlist.v
+	mkdir -p build/outline
+	$(PYTHON) scripts/outline.py partition --netlist $< --liberty $(SLOW_LIBS) --macro $(WINDOW) $(STORE) \
+	  --output build/outline/$(PARTITION).mk
+	$(PYTHON) scripts/outline.py top --partition build/outline/$(PARTITION).mk --output build/outline/$(TOP).mk
+	for level in $(LEVELS) ; do \
+	  echo "$$level: derived against frozen" ; \
+	  diff <(grep '^export' build/outline/$$level.mk) <(grep '^export' flow/$$level/outline.mk) && echo "  the same" ; \
+	done ; true
 
 # floorplan: pins, macros, keep-outs, scan flops and the power grid
 
@@ -114,7 +114,7 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: build/%/results/2_floorplan.odb
 
 build/$(PARTITION)/floorplan.stamp: $(call FLOORPLAN_SCRIPTS,partition)
 build/$(TOP)/floorplan.stamp: $(call FLOORPLAN_SCRIPTS,top) flow/scripts/top_routing_layers.tcl $(TOP_VIEWS)
-build/%/floorplan.stamp: build/%/synth/netlist.v build/%/outline.mk FORCE
+build/%/floorplan.stamp: build/%/synth/netlist.v flow/%/outline.mk FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_SOURCES_$*) flow/floorplan.mk flow/$*/config.mk,)
 
 # the flow reads its constraints from a copy in the results folder, where the files that they

@@ -719,7 +719,13 @@ Partition outline
 The core's width follows from the top's 1.6 to 1 aspect across its west and
 east columns, bus strips and channels, and its height is rounded to whole
 rows, so the starting utilization comes out at 52.23%. These figures come
-from the synthesis of the frozen RTL, which fixes the outline.
+from the synthesis of the frozen RTL, which fixed the outline. The die and
+core of both levels (1,264.80 by 846.72 um for the partition, 3,109.60 by
+1,958.44 um for the top) now stand as fixed numbers in the floorplan
+settings of each level, which the flow reads, so that a later synthesis, ECO
+or tool change cannot move the outline, the pins or the grid. ``make
+outline-derivation`` repeats the derivation from the current synthesis and
+compares it with the frozen numbers.
 
 SRAM read slack
    The Liberty of the 256x64 at the slow corner (1.08 V, 125 C) gives a
