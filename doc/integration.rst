@@ -1,0 +1,428 @@
+Integration notes
+=================
+
+The motion search subsystem is delivered as one hard block, ``motion_search``,
+which contains four instances of the partition ``search_partition`` and 16
+SRAMs. It has one supply pair, ``VDD`` and ``VSS``, the core and ring clocks,
+and no pins on its north edge. The streams enter at the west edge and leave at
+the east edge, the clock, reset, ring and test pins sit on the south edge, and
+the supplies are taken on TopMetal2 at the west and east edges. The views
+that come with the block are listed in the hand-off note, section "Views".
+
+Pins
+----
+
+Signal pins sit on the die edge, on Metal3 at the west and east edges
+(0.72 by 0.20 um, 2.52 um apart) and on Metal4 at the south edge (0.20 by
+0.72 um, 54.24 um apart). Positions are pin centres in the block's
+coordinates, with the origin at the lower-left corner.
+
+.. list-table:: Outline and pins (top's final layout of the sign-off pass)
+   :header-rows: 1
+
+   * - pins, in order along the edge
+     - side
+     - position, um
+   * - outline
+     - 
+     - 3,109.60 by 1,958.44
+   * - ``s_ref_tdata[0]`` to ``[63]``, reference half
+     - west
+     - y 1,310.40 down to 1,151.64
+   * - ``s_ref_tvalid``, ``s_ref_tready``, ``s_ref_tlast``, ``s_ref_tuser``,
+       ``s_cur_tvalid``, ``s_cur_tready``, ``s_cur_tlast``, ``s_cur_tuser``
+     - west
+     - y 1,149.12 down to 1,131.48
+   * - ``s_cur_tdata``, bits ``k`` and ``64+k`` side by side from ``k`` = 0
+     - west
+     - y 1,128.96 down to 808.92
+   * - ``s_ref_tdata[64]`` to ``[127]``, background half
+     - west
+     - y 806.40 down to 647.64
+   * - ``m_out_tdata[0]`` to ``[127]``
+     - east
+     - y 1,146.60 down to 826.56
+   * - ``m_out_tvalid``, ``m_out_tready``, ``m_out_tlast``, ``m_out_tuser``,
+       ``m_out_tid[0]``, ``m_out_tid[1]``
+     - east
+     - y 824.04 down to 811.44
+   * - ``core_clk``, ``core_rst_n``, ``ring_capture``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_shift``, ``ring_si``, ``ring_so``,
+       ``ring_update``, ``scan_en``, ``test_mode``, ``bist_done``,
+       ``bist_en``, ``bist_fail``, ``bist_start``
+     - south
+     - x 400.32 to 1,159.68
+   * - ``scan_in[0]`` to ``[15]``
+     - south
+     - x 1,213.92 to 2,027.52
+   * - ``scan_out[0]`` to ``[15]``
+     - south
+     - x 2,081.76 to 2,895.36
+
+The halves of ``s_ref_tdata`` lie beside the reference and the background
+strip buffers, and each current pixel lies next to its background pixel,
+because they are subtracted right behind the pins.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are the only supplies. The SRAM supplies (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and the partitions' supply pins are joined to
+them inside the block. The block's grid ends in TopMetal2 straps that run
+east to west across the whole die, and the chip feeds every strap at both of
+its ends. The straps alternate between the nets every 30 um.
+
+.. list-table:: TopMetal2 supply straps (top's final layout of the sign-off pass)
+   :header-rows: 1
+
+   * - net
+     - straps across the die
+     - width
+     - centres, y
+     - feed points
+   * - ``VDD``
+     - 32
+     - 6.0 um
+     - 56.34 to 1,916.34 um, every 60 um
+     - both ends of every strap, x 3.0 and 3,106.6 um
+   * - ``VSS``
+     - 33
+     - 6.0 um
+     - 26.34 to 1,946.34 um, every 60 um
+     - both ends of every strap, x 3.0 and 3,106.6 um
+
+Each strap is a pin shape of its net that reaches both die edges, so a chip
+strap on TopMetal2 that continues it at either edge joins it. The block's
+IR figures assume both ends of every strap held at the supply, and they do
+not hold for a feed on one edge only.
+
+The ``VDD`` pin also has a 2 um TopMetal2 strap in the channel between the
+partition rows (y = 978 um). It lies 4.34 um from the ``VSS`` strap at
+y = 986.34 um, where the kit's rule for wide TopMetal2 lines asks for
+5.0 um, and it is the one DRC marker that the top's sign-off still reports.
+It is open.
+
+Of the chip's static IR budget the block takes the specification's limit of
+2.5% a rail, counted from its TopMetal2 feed points to its cells. A drop in
+the chip's grid up to the feed points is outside that share. The drops of
+the block's two levels add, so the limit is shared out between them: 1.0% to
+the top, from the feed points to the partitions' TopMetal1 supply pins, and
+1.5% to each partition inside its own grid.
+
+.. list-table:: Static IR drop (ir check of each level's whole sign-off run in the sign-off pass)
+   :header-rows: 1
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+   * - top, feed points to partition pins
+     - 1.0%
+     - 0.177% (2.12 mV), estimate
+     - 0.176% (2.12 mV), estimate
+   * - partition, its supply pins to its cells
+     - 1.5%
+     - 0.021% (0.248 mV)
+     - 0.021% (0.248 mV)
+   * - sum
+     - 2.5%
+     - 0.198%
+     - 0.197%
+
+The top's figures are estimates, because the partitions draw their current
+in that analysis through their Liberty views only.
+
+Routing above the block
+-----------------------
+
+The chip routes nothing over the block. The top routes signals on Metal2 to
+TopMetal1 and the partitions on Metal1 to Metal5. The top's grid has
+TopMetal1 straps that reach the rows and the SRAMs, and the TopMetal2 straps
+above. The block's LEF therefore obstructs every layer from Metal1 to
+TopMetal2 over the whole outline, and the chip reaches the block only at its
+edge pins and at the ends of the TopMetal2 straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - modes
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.14 ns (140 MHz)
+     - func, bist
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to ``core_clk``
+     - func, bist
+   * - ``scan_clk``
+     - ``core_clk`` and ``ring_clk``, one tester clock in phase
+     - 40 ns (25 MHz)
+     - shift
+
+The clocks are timed with 0.2 ns of setup and 0.05 ns of hold uncertainty
+and 5% early and late derates on cells and wires. Each clock pin drives one
+buffer at the root of its tree. The insertion delay of a level is the mean
+arrival of its clock at its port registers, measured from the clock pin, as
+the sign-off's clocks check reports it. Every port budget counts from that
+arrival, so the chip's registers on the other side of a port must be clocked
+at the pin's arrival plus the insertion delay of the table. The chip's tree
+should treat each clock pin as a sink with that delay.
+
+.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off run in the sign-off pass)
+   :header-rows: 1
+
+   * - level
+     - clock, modes
+     - slow, 1.08 V 125 C
+     - typical, 1.20 V 25 C
+     - fast, 1.32 V -40 C
+     - skew at slow, typical, fast
+   * - top
+     - ``core_clk``, func and bist
+     - 4.407
+     - 2.789
+     - 1.903
+     - 0.249, 0.155, 0.100
+   * - top
+     - ``ring_clk``, func and bist
+     - 4.763
+     - 3.007
+     - 2.034
+     - 0.047, 0.024, 0.019
+   * - top
+     - ``scan_clk``, shift
+     - 4.414
+     - 2.793
+     - 1.905
+     - 0.397, 0.238, 0.140
+   * - partition
+     - ``core_clk``, func and bist
+     - 1.443
+     - 0.900
+     - 0.601
+     - 0.074, 0.035, 0.026
+   * - partition
+     - ``ring_clk``, func and bist
+     - 1.424
+     - 0.898
+     - 0.612
+     - 0.014, 0.013, 0.013
+   * - partition
+     - ``scan_clk``, shift
+     - 1.442
+     - 0.900
+     - 0.602
+     - 0.076, 0.045, 0.032
+
+Skew is the largest distance of a port register's clock from the mean. The
+top's figures count only the top's own registers, and its analysis takes the
+partitions through their timing views. A partition's registers are clocked
+at the top tree's arrival at the partition's clock pin plus the partition's
+own insertion delay.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - asserted
+     - released
+     - clears
+   * - ``core_rst_n``
+     - asynchronously, at any time
+     - at any time, synchronized in two stages in the top and again in two
+       stages in each partition
+     - every core register but the snapshot registers
+   * - ``ring_rst_n``
+     - asynchronously, for at least two ring cycles
+     - by the ring master on a ``ring_clk`` edge, timed as a ring port
+       (recovery and removal), with no synchronizer
+     - every ring frame, the held configuration, the update flag and any
+       pending capture
+
+At power-on both resets are asserted. The core loads the held configuration
+once, a few cycles after its reset is released, and the held configuration
+is defined only after a ring reset or an update. The ring reset must
+therefore be applied before ``core_rst_n`` is released, or the core runs
+with an undefined configuration until the first update. The bench
+releases ``ring_rst_n`` first, after five ring cycles, and ``core_rst_n``
+four core cycles later. Releasing the core first at power-on is not run.
+
+A reset of one domain alone is specified in the interface specification,
+section "Resets". A ring reset alone leaves the configuration that the core
+is using until the next update, and the streams are not affected. In test
+mode both resets come straight from their pins (the test note, section
+"Scan").
+
+After a core reset
+------------------
+
+A core reset abandons the picture. The frame-store DMA and the receiver on
+``m_out_`` must then keep to the following.
+
+* ``s_cur_tready`` and ``s_ref_tready`` are low from the assertion until the
+  core has loaded its configuration. ``s_ref_tready`` rises at most 16 core
+  cycles after ``core_rst_n`` rises, and ``s_cur_tready`` only once
+  ``s_ref_`` has taken the first beat of a picture.
+* The DMA must restart both streams from the first beat of the same picture,
+  with ``tuser`` set on that beat of each stream. A beat without ``tuser``
+  that is offered before it is taken and discarded.
+* Pictures are counted from 0 again, so the ``picture`` field of the records
+  restarts at 0.
+* ``m_out_tvalid`` is low from the assertion, and an MB cut off by the reset
+  is not completed. The receiver must discard a record whose 16 prediction
+  beats did not all arrive.
+* The configuration is reloaded from the ring's held configuration, so the
+  ring master need not write it again. The event counters and the BIST
+  results restart from zero, and a pending capture is cancelled. The
+  snapshot registers keep their values until the next capture.
+
+Port budgets
+------------
+
+Input and output delays count from the mean clock arrival at the top's port
+registers (section "Clocks"). Every input is driven by ``sg13g2_buf_4`` and
+every output is loaded with 10 fF. The outputs are driven mostly by small
+cells (buffers of drive 1 and hold delay cells), so a longer chip wire needs
+a buffer of the chip's near the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+   * - ``s_cur_tdata``, ``_tvalid``, ``_tlast``, ``_tuser`` and the same of
+       ``s_ref_``
+     - func, bist
+     - ``core_clk``
+     - 2.9 ns, 0
+     - 
+   * - ``s_cur_tready``, ``s_ref_tready``
+     - func, bist
+     - ``core_clk``
+     - 
+     - 2.9 ns, 0
+   * - ``m_out_tdata``, ``_tvalid``, ``_tlast``, ``_tuser``, ``_tid``
+     - func, bist
+     - ``core_clk``
+     - 
+     - 3.6 ns, 0
+   * - ``m_out_tready``
+     - func, bist
+     - ``core_clk``
+     - 3.6 ns, 0
+     - 
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``bist_en``, ``bist_start``
+     - func, bist
+     - ``core_clk``
+     - 3.213 ns (45%), 0
+     - 
+   * - ``scan_out``, ``bist_done``, ``bist_fail``
+     - func, bist
+     - ``core_clk``
+     - 
+     - 3.213 ns (45%), 0
+   * - ``ring_rst_n``, ``ring_si``, ``ring_shift``, ``ring_capture``,
+       ``ring_update``
+     - func, bist
+     - ``ring_clk``
+     - 25 ns, 0
+     - 
+   * - ``ring_so``
+     - func, bist
+     - ``ring_clk``
+     - 
+     - 25 ns, 0
+   * - ``core_rst_n``
+     - func, bist
+     - none
+     - asynchronous, at most 7.14 ns from the pin to its synchronizers, no
+       hold check
+     - 
+   * - every input and every output
+     - shift
+     - ``scan_clk``
+     - 18 ns (45%), 0
+     - 18 ns (45%), 0
+
+Each partition gives 60% of every period to the top (4.284 ns of input and
+output delay at ``core_clk``) and keeps 40%, counted from its own mean port
+register arrival. The top places a retiming register in front of every
+partition port, so the partition budgets are met inside the block and ask
+nothing of the chip.
+
+Flat timing
+-----------
+
+The top's sign-off times the partitions through their timing views, and
+those views give clock-to-output arcs up to 0.2 ns later at the fast corner
+than the routed partition has. Hold across the partition boundary must
+therefore be judged flat. The flat-timing check (``make flat-timing``) links
+the partition's own routed netlist into each of its four instances
+(``u_partition0`` to ``u_partition3``), reads the top's parasitics and, for
+each instance, the partition's parasitics under that instance's path, and
+times every mode's sign-off constraints at the slow and the fast corner. It
+judges paths between registers, inside and across the partitions, because
+the ports are judged against the top's own mean arrival by the top's
+sign-off. Chip integration that times the block flat must read it the same
+way, never the partitions' timing views.
+
+.. list-table:: Flat timing, register paths, ns (flat-timing check on the top's layout 11 and the partition's whole sign-off run, sign-off pass)
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - func
+     - +1.110
+     - +2.525
+     - -0.157
+     - -0.112
+   * - bist
+     - +1.110
+     - +2.525
+     - -0.157
+     - -0.112
+   * - shift
+     - +17.798
+     - +18.955
+     - -0.157
+     - -0.112
+
+The hold misses lie across the partition boundary and at SRAM data and
+enable pins. They are open.
+
+Antenna protection
+------------------
+
+The partition's timing views carry no antenna values that the top's checks
+trust, so every gate at the end of a wire that crosses a partition boundary
+has a diode (``sg13g2_antennanp``) beside it. Inside the partition a diode
+stands beside every input port. In the top a diode stands just outside every
+partition input pin, on the edge that the pin is on, and beside every top gate
+that a partition output drives. Antenna repair after global routing at both
+levels keeps a 30% margin on the ratios, and the antenna check of both
+sign-off runs finds no net over a rule.
+
+The block's own pins have no diode, except the few input pins where the
+router's antenna repair added one. ``s_cur_tlast`` and ``s_ref_tlast``, which
+the design does not read, end on no gate. Every other input pin drives a
+single cell (a buffer, an inverter or a hold delay cell), and each output pin
+is driven by one. The block's LEF gives for each of these pins the gate or
+diffusion area behind it and the partial metal areas of the wire inside the
+block, so the chip's antenna check can count the chip's wire on that pin.
+Where that check asks for it, the chip places the diode or the layer change on
+its own side of the pin.

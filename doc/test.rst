@@ -1,0 +1,514 @@
+Test
+====
+
+Every flop of the block is a scan flop on one of 16 scan chains, which run
+through the top and then through one of the four partitions. The 16 SRAMs
+are not on the chains. ``test_mode`` holds their enables low, and a March C-
+memory BIST tests them at 140 MHz through their BIST ports. Both are
+controlled from pins on the south edge, whose positions are given in the
+integration notes, section "Pins".
+
+Scan
+----
+
+Chain ``c`` (0 to 15) enters at ``scan_in[c]``, runs through segment ``c`` of
+the top and then through segment ``c mod 4`` of partition ``c / 4``, and leaves
+at ``scan_out[c]``. Each top segment starts on a ``core_clk`` flop, so the
+scan inputs are timed against that clock, and every chain ends on a flop with
+a reset, so ``scan_out`` is known after reset. A lockup latch
+(``sg13g2_dllrq_1``) stands wherever a chain passes to another clock branch,
+including the gated branches of ``core_clk``, and in front of the partition
+at the end of every top segment. The latch is open while the clock of the
+flop before it is low, so it holds that flop's bit for the half cycle by
+which the next branch may be late. No chain inverts its data.
+
+Shift procedure
+   The tester drives one clock into both ``core_clk`` and ``ring_clk``, in
+   phase, at up to 25 MHz. The pins are held as in the table below for the
+   whole load and unload. A bit driven on ``scan_in[c]`` after a falling edge
+   is seen on ``scan_out[c]`` after as many rising edges as the chain has
+   flops, so a full load takes as many cycles as the longest chain. In test
+   mode every clock gate is open, no macro is enabled and every reset comes
+   straight from its pin, so a reset pin held low clears the flops behind it
+   during shift.
+
+.. list-table:: Pins during shift
+   :header-rows: 1
+
+   * - pin
+     - value
+   * - ``test_mode``
+     - 1
+   * - ``scan_en``
+     - 1
+   * - ``core_clk``, ``ring_clk``
+     - one tester clock on both, in phase, 40 ns or longer
+   * - ``core_rst_n``, ``ring_rst_n``
+     - 1
+   * - ``bist_en``, ``bist_start``
+     - 0
+   * - ``scan_in[15:0]``
+     - changed after the falling edge
+   * - ``scan_out[15:0]``
+     - sampled before the rising edge
+   * - stream, ring and ``m_out_tready`` inputs
+     - held, as in the scan-shift check (valid and ring controls 0,
+       ``m_out_tready`` 1)
+
+Shift is timed in the sign-off's shift mode, with one clock (``scan_clk``,
+40 ns) on both clock ports and 45% of the period for the tester at every
+port. Capture (``scan_en`` low with ``test_mode`` high) is not part of the
+specification. It has no timing mode in the sign-off, and no test patterns
+come with the block.
+
+Chains
+   The table gives each chain as the final netlists of the sign-off pass
+   contain it. The lengths are those that the scan-shift check traced. The
+   clocks and latches were read from the same netlists by following each
+   chain from flop to flop through the scan data inputs (``SCD``), as that
+   check's tracer does, and each flop's and latch's clock pin back through
+   the clock buffers and gates to its port. The last latch of every top
+   segment stands at the partition's pin. Its clock is that of the last top
+   flop, which in chain 3 is ``ring_clk``.
+
+.. list-table:: Scan chains (final netlists of the sign-off pass)
+   :header-rows: 1
+
+   * - chain
+     - top segment, flops
+     - top segment clocks, flops
+     - latches in the top segment
+     - latch at the partition pin, clock
+     - partition segment
+     - chain, flops
+   * - 0
+     - 231
+     - ``core_clk``
+     - 2
+     - ``scan_lockup_0_2``, ``core_clk``
+     - ``u_partition0`` segment 0
+     - 1,081
+   * - 1
+     - 231
+     - ``core_clk``
+     - 2
+     - ``scan_lockup_1_2``, ``core_clk``
+     - ``u_partition0`` segment 1
+     - 1,082
+   * - 2
+     - 231
+     - ``core_clk``
+     - 1
+     - ``scan_lockup_2_1``, ``core_clk``
+     - ``u_partition0`` segment 2
+     - 1,082
+   * - 3
+     - 231
+     - ``core_clk`` 189, ``ring_clk`` 42
+     - 4
+     - ``scan_lockup_3_4``, ``ring_clk``
+     - ``u_partition0`` segment 3
+     - 1,078
+   * - 4
+     - 231
+     - ``core_clk`` 208, ``ring_clk`` 23
+     - 6
+     - ``scan_lockup_4_6``, ``core_clk``
+     - ``u_partition1`` segment 0
+     - 1,081
+   * - 5
+     - 231
+     - ``core_clk``
+     - 0
+     - ``scan_lockup_5_0``, ``core_clk``
+     - ``u_partition1`` segment 1
+     - 1,082
+   * - 6
+     - 231
+     - ``core_clk``
+     - 2
+     - ``scan_lockup_6_2``, ``core_clk``
+     - ``u_partition1`` segment 2
+     - 1,082
+   * - 7
+     - 231
+     - ``core_clk``
+     - 4
+     - ``scan_lockup_7_4``, ``core_clk``
+     - ``u_partition1`` segment 3
+     - 1,078
+   * - 8
+     - 231
+     - ``core_clk``
+     - 4
+     - ``scan_lockup_8_4``, ``core_clk``
+     - ``u_partition2`` segment 0
+     - 1,081
+   * - 9
+     - 231
+     - ``core_clk``
+     - 2
+     - ``scan_lockup_9_2``, ``core_clk``
+     - ``u_partition2`` segment 1
+     - 1,082
+   * - 10
+     - 231
+     - ``core_clk``
+     - 5
+     - ``scan_lockup_10_5``, ``core_clk``
+     - ``u_partition2`` segment 2
+     - 1,082
+   * - 11
+     - 231
+     - ``core_clk``
+     - 3
+     - ``scan_lockup_11_3``, ``core_clk``
+     - ``u_partition2`` segment 3
+     - 1,078
+   * - 12
+     - 231
+     - ``core_clk``
+     - 4
+     - ``scan_lockup_12_4``, ``core_clk``
+     - ``u_partition3`` segment 0
+     - 1,081
+   * - 13
+     - 231
+     - ``core_clk``
+     - 3
+     - ``scan_lockup_13_3``, ``core_clk``
+     - ``u_partition3`` segment 1
+     - 1,082
+   * - 14
+     - 231
+     - ``core_clk``
+     - 3
+     - ``scan_lockup_14_3``, ``core_clk``
+     - ``u_partition3`` segment 2
+     - 1,082
+   * - 15
+     - 232
+     - ``core_clk``
+     - 3
+     - ``scan_lockup_15_3``, ``core_clk``
+     - ``u_partition3`` segment 3
+     - 1,079
+
+Chain ``c`` enters at ``scan_in[c]`` and leaves at ``scan_out[c]`` in every
+row. Latch names are instance names of the top's netlist, and the latches
+inside a partition carry names of the same form in the partition's netlist.
+The four partition instances share one netlist, so their segments are equal.
+
+.. list-table:: Partition segments (final netlist of the sign-off pass)
+   :header-rows: 1
+
+   * - segment
+     - flops
+     - clocks, flops
+     - lockup latches
+   * - 0
+     - 850
+     - ``core_clk``
+     - 1
+   * - 1
+     - 851
+     - ``core_clk``
+     - 2
+   * - 2
+     - 851
+     - ``core_clk``
+     - 3
+   * - 3
+     - 847
+     - ``core_clk`` 639, ``ring_clk`` 208
+     - 18
+
+.. list-table:: Scan results
+   :header-rows: 1
+
+   * - run
+     - result
+   * - scan-shift check (``make scan-shift``) on the final netlists of the
+       sign-off pass
+     - Pass. 256 random bits went through each chain, each chain's delay
+       equal to its traced length. The chains hold 1,078 to 1,082 flops,
+       0.4% apart, so a full load takes 1,082 shift cycles. All 3,697 scan
+       flops of the top and 3,399 of the partition are on a chain.
+   * - the check's failure test (``make test-scan-shift``), the scan enable
+       of the partition's first scan flop tied low, last run on the netlists
+       before the sign-off pass
+     - Fails, as it must, with a mismatch on chains 3, 7, 11 and 15.
+   * - shift mode of the top's whole sign-off run in the sign-off pass, on the
+       partitions' timing views
+     - setup +1.176 ns (slow corner), hold +0.016 ns (fast corner)
+   * - shift mode of the partition's whole sign-off run in the sign-off pass
+     - setup +9.823 ns (slow corner), hold +0.118 ns (fast corner)
+
+The scan-shift check simulates the netlists without delays, so it proves the
+connection of every chain but not its timing. The hold misses that flat
+timing finds across the partition boundary (integration notes, section "Flat
+timing") also appear in shift mode, and they are open.
+
+Memory BIST
+-----------
+
+Five March C- controllers test the 16 macros, one in each partition for its
+three macros and one in the top for its four. All five start together on a
+rising edge of ``bist_start`` while ``bist_en`` is high, and each tests its
+macros one after another in the order of the table below.
+
+Each macro takes 2,562 core cycles: one cycle that selects it, the 2,560
+accesses of March C-, and one gap cycle. March C- writes 0 upward, then reads
+0 and writes 1 upward, reads 1 and writes 0 upward, reads 0 and writes 1
+downward, reads 1 and writes 0 downward, and finally reads 0, 10 accesses to
+each of the 256 words. The select and gap cycles keep both macro enables low
+around every change of ``A_BIST_EN``, as the macro's datasheet requires. Each
+read is compared with the expected word three cycles later, when the wrapper
+has captured ``A_DOUT``, and a mismatch sets the macro's result bit.
+
+The partition controllers start two cycles after the top's, behind the top's
+retiming register and the partition's input register, and finish their 7,686
+cycles well before it. The top's four macros take 10,248 cycles, so the top's
+controller sets the length of the run. ``bist_done`` rises on the 10,252nd
+core edge after the edge that first samples ``bist_start`` high, which is
+within the 16 cycles that the interface specification allows around 10,240.
+The cycles in the table are counted from that edge.
+
+.. list-table:: BIST order (macro places from the top's final layout in the sign-off pass)
+   :header-rows: 1
+
+   * - controller
+     - order
+     - macro instance
+     - macro
+     - place, lower-left corner, um
+     - cycles
+     - result bit, frame and stream
+   * - top (``u_march_bist``)
+     - 1
+     - ``u_strip_buffer.u_reference.g_macro.u_macro``
+     - 256x64
+     - 211.20, 999.22, R90
+     - 0 to 2,562
+     - top 26, stream 826
+   * -
+     - 2
+     - ``u_strip_buffer.u_background.g_macro.u_macro``
+     - 256x64
+     - 211.20, 174.74, MYR90
+     - 2,562 to 5,124
+     - top 27, stream 827
+   * -
+     - 3
+     - ``u_block_staging.g_staging[0].u_staging.g_macro.u_macro``
+     - 256x32
+     - 82.56, 999.22, R270
+     - 5,124 to 7,686
+     - top 28, stream 828
+   * -
+     - 4
+     - ``u_block_staging.g_staging[1].u_staging.g_macro.u_macro``
+     - 256x32
+     - 82.56, 542.58, MXR90
+     - 7,686 to 10,248
+     - top 29, stream 829
+   * - ``u_partition0/u_bist``
+     - 1
+     - ``u_partition0/u_window.u_reference.g_macro.u_macro``
+     - 256x64
+     - 404.64, 1,725.88, R0
+     - 2 to 2,564
+     - P0 2, stream 602
+   * -
+     - 2
+     - ``u_partition0/u_window.u_background.g_macro.u_macro``
+     - 256x64
+     - 404.64, 1,005.50, MX
+     - 2,564 to 5,126
+     - P0 3, stream 603
+   * -
+     - 3
+     - ``u_partition0/u_current.u_current.g_macro.u_macro``
+     - 256x32
+     - 1,243.20, 1,005.50, MX
+     - 5,126 to 7,688
+     - P0 4, stream 604
+   * - ``u_partition1/u_bist``
+     - 1
+     - ``u_partition1/u_window.u_reference.g_macro.u_macro``
+     - 256x64
+     - 1,699.68, 1,725.88, R0
+     - 2 to 2,564
+     - P1 2, stream 402
+   * -
+     - 2
+     - ``u_partition1/u_window.u_background.g_macro.u_macro``
+     - 256x64
+     - 1,699.68, 1,005.50, MX
+     - 2,564 to 5,126
+     - P1 3, stream 403
+   * -
+     - 3
+     - ``u_partition1/u_current.u_current.g_macro.u_macro``
+     - 256x32
+     - 2,538.24, 1,005.50, MX
+     - 5,126 to 7,688
+     - P1 4, stream 404
+   * - ``u_partition2/u_bist``
+     - 1
+     - ``u_partition2/u_window.u_reference.g_macro.u_macro``
+     - 256x64
+     - 404.64, 128.78, MX
+     - 2 to 2,564
+     - P2 2, stream 2
+   * -
+     - 2
+     - ``u_partition2/u_window.u_background.g_macro.u_macro``
+     - 256x64
+     - 404.64, 849.16, R0
+     - 2,564 to 5,126
+     - P2 3, stream 3
+   * -
+     - 3
+     - ``u_partition2/u_current.u_current.g_macro.u_macro``
+     - 256x32
+     - 1,243.20, 849.16, R0
+     - 5,126 to 7,688
+     - P2 4, stream 4
+   * - ``u_partition3/u_bist``
+     - 1
+     - ``u_partition3/u_window.u_reference.g_macro.u_macro``
+     - 256x64
+     - 1,699.68, 128.78, MX
+     - 2 to 2,564
+     - P3 2, stream 202
+   * -
+     - 2
+     - ``u_partition3/u_window.u_background.g_macro.u_macro``
+     - 256x64
+     - 1,699.68, 849.16, R0
+     - 2,564 to 5,126
+     - P3 3, stream 203
+   * -
+     - 3
+     - ``u_partition3/u_current.u_current.g_macro.u_macro``
+     - 256x32
+     - 2,538.24, 849.16, R0
+     - 5,126 to 7,688
+     - P3 4, stream 204
+
+The macros are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_256x32_c2_bm_bist``. The places are in the top's coordinates
+with the orientation as placed there, so a partition macro's orientation
+combines its own with that of its partition (P2 and P3 are placed MX). In
+the top, the strip buffers form the eastern and the block stagings the
+western macro column of the west column. In every partition the reference
+window lies along the partition's outer edge, and the background window and
+the current-difference store along its inner edge.
+
+.. list-table:: BIST control pins
+   :header-rows: 1
+
+   * - pin
+     - behaviour
+   * - ``bist_en``
+     - Static. It may change only while the core is in reset or idle, and
+       while it is high both input streams are held off. Lowering it during a
+       run stops every controller, and ``bist_done`` then stays low.
+   * - ``bist_start``
+     - A rising edge while ``bist_en`` is high starts all five controllers
+       and clears the results of the last run. An edge during a run is
+       ignored. It must be low when the core reset ends. The partitions take
+       it through registers that reset to 0, so with ``bist_en`` high they
+       would see a level held high through the reset as a rising edge, which
+       the top's controller does not see.
+   * - ``bist_done``
+     - Low from the start of a run, high once all five controllers have
+       finished, until the next start or a core reset.
+   * - ``bist_fail``
+     - The OR of the 16 result bits, held until the next start or a core
+       reset. It is valid while ``bist_done`` is high, and it can rise
+       earlier, at the first mismatch.
+
+Procedure
+   After both resets, with the core idle and no stream beat pending:
+
+   1. Raise ``bist_en``, wait 8 core cycles, as the runs do, and raise
+      ``bist_start``.
+   2. Wait for ``bist_done``, which rises within 10,240 plus 16 core cycles.
+      Read ``bist_fail``.
+   3. To find a failing macro, read the ring frames. Raise ``ring_capture``
+      for one ring edge with ``ring_shift`` low, keep ``ring_shift`` low on
+      the next four ring edges, then shift all 832 bits while shifting the
+      held configuration back in (interface specification, section
+      "Register ring"). Each macro's result bit is at the stream bit that
+      the BIST order table gives.
+   4. Lower ``bist_start`` and ``bist_en``.
+
+Ring frames
+   After a capture the frames hold a snapshot of each controller's
+   ``bist_done`` and result bits. Stream bit ``n`` is the value on
+   ``ring_so`` before the ``n+1``-th shift edge, so bit 0 is on ``ring_so``
+   before the first one. The frames leave the ring in the order P2, P3, P1,
+   P0 and the top. A frame's ``loaded`` bit says that its snapshot was taken
+   since the last capture, and a result read from a frame with ``loaded``
+   clear is stale.
+
+.. list-table:: BIST fields in the ring stream
+   :header-rows: 1
+
+   * - frame
+     - stream bits
+     - ``loaded``
+     - ``bist_done``
+     - result bits, in BIST order
+   * - P2
+     - 0 to 199
+     - 0
+     - 1
+     - 2 to 4
+   * - P3
+     - 200 to 399
+     - 200
+     - 201
+     - 202 to 204
+   * - P1
+     - 400 to 599
+     - 400
+     - 401
+     - 402 to 404
+   * - P0
+     - 600 to 799
+     - 600
+     - 601
+     - 602 to 604
+   * - top
+     - 800 to 831
+     - 824
+     - 825
+     - 826 to 829
+
+.. list-table:: BIST results
+   :header-rows: 1
+
+   * - run
+     - result
+   * - netlist BIST check (``make bist-netlist``) on the final netlists of the
+       sign-off pass, with the kit's behavioural SRAM models and no delays
+     - pass: ``bist_done`` after 10,253 core cycles counted from the one in
+       which ``bist_start`` was raised, ``bist_fail`` 0
+   * - the same netlists with one bit stuck at 1 (partition 2, background
+       window, address 77, bit 13)
+     - ``bist_done`` after 10,253 cycles, ``bist_fail`` 1, as expected
+   * - the bench's BIST run on the RTL, in the top's whole sign-off run of the
+       sign-off pass
+     - pass: every frame shows ``bist_done`` set and no result bit
+   * - the unit bench of the controller and wrapper, one stuck bit in each
+       macro in turn
+     - pass: only that macro's result bit is set
+
+No run checks a result bit set by a fault all the way to the ring frames of
+the top, because the bench cannot inject a memory fault and the netlist run
+looks only at the ``bist_done`` and ``bist_fail`` pins. The path from a
+result bit to its frame is the same as that of ``bist_done``, which the
+bench checks.
