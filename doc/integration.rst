@@ -12,51 +12,62 @@ that come with the block are listed in the hand-off note, section "Views".
 Pins
 ----
 
-Signal pins sit on the die edge, on Metal3 at the west and east edges
-(0.72 by 0.20 um, 2.52 um apart) and on Metal4 at the south edge (0.20 by
-0.72 um, 54.24 um apart). Positions are pin centres in the block's
-coordinates, with the origin at the lower-left corner.
+Signal pins sit on the die edge, on Metal3 at the west and east edges and on
+Metal4 at the south edge, each 0.20 um wide and 0.72 um deep. Positions are
+pin centres in the block's coordinates, with the origin at the lower-left
+corner.
 
 .. list-table:: Outline and pins (top's final layout of the sign-off pass)
    :header-rows: 1
 
    * - pins, in order along the edge
      - side
+     - layer, pitch
      - position, um
    * - outline
+     - 
      - 
      - 3,109.60 by 1,958.44
    * - ``s_ref_tdata[0]`` to ``[63]``, reference half
      - west
+     - Metal3, 2.52 um
      - y 1,310.40 down to 1,151.64
    * - ``s_ref_tvalid``, ``s_ref_tready``, ``s_ref_tlast``, ``s_ref_tuser``,
        ``s_cur_tvalid``, ``s_cur_tready``, ``s_cur_tlast``, ``s_cur_tuser``
      - west
+     - Metal3, 2.52 um
      - y 1,149.12 down to 1,131.48
    * - ``s_cur_tdata``, bits ``k`` and ``64+k`` side by side from ``k`` = 0
      - west
+     - Metal3, 2.52 um
      - y 1,128.96 down to 808.92
    * - ``s_ref_tdata[64]`` to ``[127]``, background half
      - west
+     - Metal3, 2.52 um
      - y 806.40 down to 647.64
    * - ``m_out_tdata[0]`` to ``[127]``
      - east
+     - Metal3, 2.52 um
      - y 1,146.60 down to 826.56
    * - ``m_out_tvalid``, ``m_out_tready``, ``m_out_tlast``, ``m_out_tuser``,
        ``m_out_tid[0]``, ``m_out_tid[1]``
      - east
+     - Metal3, 2.52 um
      - y 824.04 down to 811.44
    * - ``core_clk``, ``core_rst_n``, ``ring_capture``, ``ring_clk``,
        ``ring_rst_n``, ``ring_shift``, ``ring_si``, ``ring_so``,
        ``ring_update``, ``scan_en``, ``test_mode``, ``bist_done``,
        ``bist_en``, ``bist_fail``, ``bist_start``
      - south
+     - Metal4, 54.24 um
      - x 400.32 to 1,159.68
    * - ``scan_in[0]`` to ``[15]``
      - south
+     - Metal4, 54.24 um
      - x 1,213.92 to 2,027.52
    * - ``scan_out[0]`` to ``[15]``
      - south
+     - Metal4, 54.24 um
      - x 2,081.76 to 2,895.36
 
 The halves of ``s_ref_tdata`` lie beside the reference and the background
@@ -70,37 +81,40 @@ Supplies and IR drop
 ``VDDARRAY!`` and ``VSS!``) and the partitions' supply pins are joined to
 them inside the block. The block's grid ends in TopMetal2 straps that run
 east to west across the whole die, and the chip feeds every strap at both of
-its ends. The straps alternate between the nets every 30 um.
+its ends.
 
 .. list-table:: TopMetal2 supply straps (top's final layout of the sign-off pass)
    :header-rows: 1
 
    * - net
-     - straps across the die
+     - straps
      - width
      - centres, y
      - feed points
    * - ``VDD``
-     - 32
+     - 32, across the die
      - 6.0 um
      - 56.34 to 1,916.34 um, every 60 um
      - both ends of every strap, x 3.0 and 3,106.6 um
    * - ``VSS``
-     - 33
+     - 33, across the die
      - 6.0 um
      - 26.34 to 1,946.34 um, every 60 um
      - both ends of every strap, x 3.0 and 3,106.6 um
+   * - ``VDD``, in the channel between the partition rows
+     - 1, x 344.68 to 2,987.48 um
+     - 2.0 um
+     - 978.00 um
+     - none. It lies 4.34 um from the ``VSS`` strap at 986.34 um, where the
+       kit's rule for wide TopMetal2 lines asks for 5.0 um, and is the one
+       DRC marker of the top's sign-off, open.
 
-Each strap is a pin shape of its net that reaches both die edges, so a chip
-strap on TopMetal2 that continues it at either edge joins it. The block's
-IR figures assume both ends of every strap held at the supply, and they do
-not hold for a feed on one edge only.
-
-The ``VDD`` pin also has a 2 um TopMetal2 strap in the channel between the
-partition rows (y = 978 um). It lies 4.34 um from the ``VSS`` strap at
-y = 986.34 um, where the kit's rule for wide TopMetal2 lines asks for
-5.0 um, and it is the one DRC marker that the top's sign-off still reports.
-It is open.
+Each strap across the die is a pin shape of its net that reaches both die
+edges, so a chip strap on TopMetal2 that continues it at either edge joins
+it. The block's IR figures assume both ends of every such strap held at the
+supply, and they do not hold for a feed on one edge only. The channel strap
+of the last row is part of the ``VDD`` pin too, but it reaches neither die
+edge.
 
 Of the chip's static IR budget the block takes the specification's limit of
 2.5% a rail, counted from its TopMetal2 feed points to its cells. A drop in
@@ -365,10 +379,9 @@ nothing of the chip.
 Flat timing
 -----------
 
-The top's sign-off times the partitions through their timing views, and
-those views give clock-to-output arcs up to 0.2 ns later at the fast corner
-than the routed partition has. Hold across the partition boundary must
-therefore be judged flat. The flat-timing check (``make flat-timing``) links
+The top's sign-off times the partitions through their timing views, so
+paths across the partition boundary must also be judged flat, with the
+partition's own netlist and parasitics. The flat-timing check (``make flat-timing``) links
 the partition's own routed netlist into each of its four instances
 (``u_partition0`` to ``u_partition3``), reads the top's parasitics and, for
 each instance, the partition's parasitics under that instance's path, and
@@ -402,8 +415,8 @@ way, never the partitions' timing views.
      - -0.157
      - -0.112
 
-The hold misses lie across the partition boundary and at SRAM data and
-enable pins. They are open.
+In this run the hold misses lie across the partition boundary and at SRAM
+data and enable pins, and they are open.
 
 Antenna protection
 ------------------

@@ -245,9 +245,9 @@ The four partition instances share one netlist, so their segments are equal.
      - setup +9.823 ns (slow corner), hold +0.118 ns (fast corner)
 
 The scan-shift check simulates the netlists without delays, so it proves the
-connection of every chain but not its timing. The hold misses that flat
-timing finds across the partition boundary (integration notes, section "Flat
-timing") also appear in shift mode, and they are open.
+connection of every chain but not its timing. Shift across the partition
+boundary is also timed flat, with the results in the integration notes,
+section "Flat timing".
 
 Memory BIST
 -----------
