@@ -874,8 +874,8 @@ module tb_motion_search;
 
     core_clk = 1'b0;
     ring_clk = 1'b0;
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     s_cur_tdata = '0;
     s_cur_tvalid = 1'b0;
     s_cur_tlast = 1'b0;
@@ -891,7 +891,7 @@ module tb_motion_search;
     ring_update = 1'b0;
     scan_in = '0;
     scan_en = 1'b0;
-    test_mode = 1'b1;
+    test_mode = 1'b0;
     bist_en = 1'b0;
     bist_start = 1'b0;
 
@@ -935,14 +935,24 @@ module tb_motion_search;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     running = 1'b1;
 
-    // test_mode opens every clock gate for the first cycles of the reset, so that a flop behind a
-    // stopped gate takes its reset in a simulation that starts from random values, where a reset
-    // held from the start gives no edge; silicon takes the reset as a level
-    repeat (2) @(negedge ring_clk);
-    test_mode = 1'b0;
+    // power-on: both resets start released and fall before the first clock edge, so that no
+    // clock edge meets the random start state
+    #(START_NS / 2.0);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+
+    // a reset synchronizer that starts low gives its flops no falling edge, and a flop behind a
+    // closed clock gate then keeps its start value in simulation, so both resets fall once more
+    // after every synchronizer has released
+    repeat (3) @(negedge ring_clk);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
 
     // both resets, each released on its own clock
-    repeat (3) @(negedge ring_clk);
+    repeat (5) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge core_clk);
     checking = 1'b1;
