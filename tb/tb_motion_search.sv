@@ -118,6 +118,7 @@ module tb_motion_search;
   int cur_gap_percent;
   int ref_gap_percent;
   longint cur_hold_at;
+  longint ref_hold_at;
   longint cur_taken;
   longint ref_taken;
   int ref_pictures;
@@ -230,7 +231,7 @@ module tb_motion_search;
         progress_cycle = cycle;
       end
       if (s_ref_tvalid !== 1'b1 || ref_fire) begin
-        if (ref_queue.size() > 0 && int'($urandom % 100) >= ref_gap_percent) begin
+        if (ref_queue.size() > 0 && ref_taken != ref_hold_at && int'($urandom % 100) >= ref_gap_percent) begin
           head = ref_queue[0];
           s_ref_tvalid = 1'b1;
           s_ref_tdata = head.data;
@@ -363,6 +364,7 @@ module tb_motion_search;
     for (int p = 0; p < PARTITIONS; p++) mbs_since_reset[p] = 0;
     out_stalled = 1'b0;
     cur_hold_at = -1;
+    ref_hold_at = -1;
     for (int i = 0; i < cur_queue.size() && stale_cur.size() < stale_beats && !cur_queue[i].user; i++)
       stale_cur.push_back(cur_queue[i]);
     for (int i = 0; i < ref_queue.size() && stale_ref.size() < stale_beats && !ref_queue[i].user; i++)
@@ -533,6 +535,7 @@ module tb_motion_search;
   endtask
 
   task automatic test_stalls();
+    ring_bits_t bits;
     configure(3, 5, 2);
     out_ready_percent = 50;
     prediction_ready_percent = 50;
@@ -541,6 +544,10 @@ module tb_motion_search;
     start_picture(new_picture(FILL_RANDOM));
     start_picture(new_picture(FILL_EXTREMES));
     wait_done();
+
+    // search cycles stay exact with both streams and the output stalling
+    ring_read(bits);
+    check_frames(bits, "after the stalled pictures");
   endtask
 
   task automatic test_vectors();
@@ -862,6 +869,58 @@ module tb_motion_search;
     $display("late block released with %0d s_ref_ beats taken", ref_taken);
     cur_hold_at = -1;
     wait_done();
+    test_held();
+  endtask
+
+  task automatic test_held();
+    ring_bits_t earlier;
+    ring_bits_t bits;
+    real start_ns;
+    longint window;
+    longint grown;
+
+    // records that wait for a credit are sent from the prediction unit's own copy, while the next
+    // picture's row is already searched
+    configure(2, 4, 3);
+    start_picture(new_picture(FILL_RANDOM));
+    start_picture(new_picture(FILL_MOVED, -12, -8));
+    start_picture(new_picture(FILL_RANDOM));
+    while (cur_queue.size() > 0 || ref_queue.size() > 0 || outputs.pending() > 0) begin
+      out_hold = 1'b1;
+      core_cycles(1500 + int'($urandom % 3000));
+      progress_cycle = cycle;
+      out_hold = 1'b0;
+      core_cycles(100 + int'($urandom % 400));
+    end
+    ring_read(bits);
+    check_frames(bits, "after the held output");
+
+    // rows assigned, no current block and no strips: only block_wait grows
+    start_picture(new_picture(FILL_RANDOM));
+    cur_hold_at = cur_taken;
+    ref_hold_at = ref_taken + longint'(ROWS_PER_STRIP + ROWS_PER_STRIP / 2);
+    while (ref_taken < ref_hold_at) @(negedge core_clk);
+    core_cycles(200);
+    ring_read(earlier);
+    start_ns = last_capture_ns;
+    core_cycles(2000);
+    progress_cycle = cycle;
+    ring_read(bits);
+    window = longint'((last_capture_ns - start_ns) / period_ns);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      grown = longint'(partition_frame(bits, p).block_wait) - longint'(partition_frame(earlier, p).block_wait);
+      if (partition_frame(bits, p).strip_wait != partition_frame(earlier, p).strip_wait)
+        fail($sformatf("partition %0d: strip_wait grew from %0d to %0d with no current block present", p,
+                       partition_frame(earlier, p).strip_wait, partition_frame(bits, p).strip_wait));
+      if (grown + 6 < window)
+        fail($sformatf("partition %0d: block_wait grew by %0d in %0d cycles with no current block present", p,
+                       grown, window));
+    end
+    cur_hold_at = -1;
+    ref_hold_at = -1;
+    wait_done();
+    ring_read(bits);
+    check_frames(bits, "after the block and strip wait");
   endtask
 
   // clocks start after the time-0 settings below
@@ -903,6 +962,7 @@ module tb_motion_search;
     cur_gap_percent = 0;
     ref_gap_percent = 0;
     cur_hold_at = -1;
+    ref_hold_at = -1;
     cur_taken = 0;
     ref_taken = 0;
     ref_pictures = 0;
