@@ -111,6 +111,7 @@ module record_latency_tb;
   int prediction_partitions [$];
   int worst_free;
   int worst_any;
+  int worst_single;
   int errors;
   bit running;
   output_model outputs;
@@ -317,6 +318,7 @@ module record_latency_tb;
     crossed = 0;
     worst_free = 0;
     worst_any = 0;
+    worst_single = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       accumulated[p] = 0;
       records[p] = 0;
@@ -341,11 +343,31 @@ module record_latency_tb;
     repeat (8) @(negedge core_clk);
     core_rst_n = 1'b1;
     running = 1'b1;
-    ring_write_frame(config_frame(WIDTH, HEIGHT, LAMBDA));
+
+    // one MB row, so partition 0 alone searches and no record meets another at the merger
+    ring_write_frame(config_frame(WIDTH, 1, LAMBDA));
+    image = stimulus::make_picture(WIDTH, 1, LAMBDA, FILL_RANDOM);
+    outputs.add_picture(image, 0);
+    stimulus::current_beats(image, beats);
+    foreach (beats[i]) cur_queue.push_back(beats[i]);
+    beats.delete();
+    stimulus::reference_beats(image, beats);
+    foreach (beats[i]) ref_queue.push_back(beats[i]);
+    beats.delete();
+    while (records[0] < mbs_of_partition(WIDTH, 1, 0) || outputs.expected[0].size() > 0) @(negedge core_clk);
+    repeat (16) @(negedge core_clk);
+    worst_single = worst_any;
+    for (int p = 1; p < PARTITIONS; p++)
+      if (records[p] != 0) fail($sformatf("partition %0d sent a record in a picture of one MB row", p));
+    $display("FIGURE record_latency_single %0d", worst_single);
+    for (int p = 0; p < PARTITIONS; p++) records[p] = 0;
+    worst_any = 0;
+    worst_free = 0;
 
     // every MB row of a band is searched, so all four partitions run side by side
+    ring_write_frame(config_frame(WIDTH, HEIGHT, LAMBDA));
     image = stimulus::make_picture(WIDTH, HEIGHT, LAMBDA, FILL_RANDOM);
-    outputs.add_picture(image, 0);
+    outputs.add_picture(image, 1);
     stimulus::current_beats(image, beats);
     foreach (beats[i]) cur_queue.push_back(beats[i]);
     beats.delete();
