@@ -627,9 +627,15 @@ Band start
    7,997,040 cycles, about 17.5 pictures a second.
 
 Search end to record
-   The record reaches ``m_out_`` in 6 of the 8 cycles allowed, so 2 are left.
-   The merger sends a waiting record ahead of any prediction beat, so only a
-   record of another partition in the same cycles can delay it.
+   The record reaches ``m_out_`` in exactly 8 cycles, the whole limit, so no
+   cycle is left. The tree's last stage and the running-best compare are
+   registered as the search result before the hand-over, and the merger
+   writes each word into its partition's buffer and requests it from there
+   before its output register. ``make record-latency`` measures 8 cycles for every record,
+   both with partition 0 searching alone (``record_latency_single``) and with
+   all four partitions searching (``record_latency_max``). The merger sends a
+   waiting record ahead of any prediction beat, so only a record of another
+   partition in the same cycles can delay it.
 
 .. list-table:: Record path (cycle 0 is the last accumulate)
    :header-rows: 1
@@ -643,11 +649,15 @@ Search end to record
    * - 3
      - compare tree, 2 to 1, and compare with the running best
    * - 4
-     - partition output register
+     - search result register, hand-over, record offered to the output port
    * - 5
-     - top retiming register in front of the partition
+     - partition output register
    * - 6
-     - merger and output register, ``m_out_tvalid`` high
+     - top retiming register in front of the partition
+   * - 7
+     - merger buffer entry and registered request
+   * - 8
+     - merger output register, ``m_out_tvalid`` high
 
 BIST run
    March C- makes 10 accesses to every word (1 + 2 + 2 + 2 + 2 + 1), so a
