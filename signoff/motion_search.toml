@@ -133,5 +133,5 @@ extra_rules = false
 workload = "test=workload"
 # the chip feeds every TopMetal2 strap at the west and east die edges. The
 # points below are written from the routed grid by make power-sources-motion_search
-sources.VDD = [["TopMetal2", 3.000, 1916.340], ["TopMetal2", 3106.600, 1916.340], ["TopMetal2", 3.000, 1856.340], ["TopMetal2", 3106.600, 1856.340], ["TopMetal2", 3.000, 1796.340], ["TopMetal2", 3106.600, 1796.340], ["TopMetal2", 3.000, 1736.340], ["TopMetal2", 3106.600, 1736.340], ["TopMetal2", 3.000, 1676.340], ["TopMetal2", 3106.600, 1676.340], ["TopMetal2", 3.000, 1616.340], ["TopMetal2", 3106.600, 1616.340], ["TopMetal2", 3.000, 1556.340], ["TopMetal2", 3106.600, 1556.340], ["TopMetal2", 3.000, 1496.340], ["TopMetal2", 3106.600, 1496.340], ["TopMetal2", 3.000, 1436.340], ["TopMetal2", 3106.600, 1436.340], ["TopMetal2", 3.000, 1376.340], ["TopMetal2", 3106.600, 1376.340], ["TopMetal2", 3.000, 1316.340], ["TopMetal2", 3106.600, 1316.340], ["TopMetal2", 3.000, 1256.340], ["TopMetal2", 3106.600, 1256.340], ["TopMetal2", 3.000, 1196.340], ["TopMetal2", 3106.600, 1196.340], ["TopMetal2", 3.000, 1136.340], ["TopMetal2", 3106.600, 1136.340], ["TopMetal2", 3.000, 1076.340], ["TopMetal2", 3106.600, 1076.340], ["TopMetal2", 3.000, 1016.340], ["TopMetal2", 3106.600, 1016.340], ["TopMetal2", 3.000, 956.340], ["TopMetal2", 3106.600, 956.340], ["TopMetal2", 3.000, 896.340], ["TopMetal2", 3106.600, 896.340], ["TopMetal2", 3.000, 836.340], ["TopMetal2", 3106.600, 836.340], ["TopMetal2", 3.000, 776.340], ["TopMetal2", 3106.600, 776.340], ["TopMetal2", 3.000, 716.340], ["TopMetal2", 3106.600, 716.340], ["TopMetal2", 3.000, 656.340], ["TopMetal2", 3106.600, 656.340], ["TopMetal2", 3.000, 596.340], ["TopMetal2", 3106.600, 596.340], ["TopMetal2", 3.000, 536.340], ["TopMetal2", 3106.600, 536.340], ["TopMetal2", 3.000, 476.340], ["TopMetal2", 3106.600, 476.340], ["TopMetal2", 3.000, 416.340], ["TopMetal2", 3106.600, 416.340], ["TopMetal2", 3.000, 356.340], ["TopMetal2", 3106.600, 356.340], ["TopMetal2", 3.000, 296.340], ["TopMetal2", 3106.600, 296.340], ["TopMetal2", 3.000, 236.340], ["TopMetal2", 3106.600, 236.340], ["TopMetal2", 3.000, 176.340], ["TopMetal2", 3106.600, 176.340], ["TopMetal2", 3.000, 116.340], ["TopMetal2", 3106.600, 116.340], ["TopMetal2", 3.000, 56.340], ["TopMetal2", 3106.600, 56.340]]
-sources.VSS = [["TopMetal2", 3.000, 1946.340], ["TopMetal2", 3106.600, 1946.340], ["TopMetal2", 3.000, 1886.340], ["TopMetal2", 3106.600, 1886.340], ["TopMetal2", 3.000, 1826.340], ["TopMetal2", 3106.600, 1826.340], ["TopMetal2", 3.000, 1766.340], ["TopMetal2", 3106.600, 1766.340], ["TopMetal2", 3.000, 1706.340], ["TopMetal2", 3106.600, 1706.340], ["TopMetal2", 3.000, 1646.340], ["TopMetal2", 3106.600, 1646.340], ["TopMetal2", 3.000, 1586.340], ["TopMetal2", 3106.600, 1586.340], ["TopMetal2", 3.000, 1526.340], ["TopMetal2", 3106.600, 1526.340], ["TopMetal2", 3.000, 1466.340], ["TopMetal2", 3106.600, 1466.340], ["TopMetal2", 3.000, 1406.340], ["TopMetal2", 3106.600, 1406.340], ["TopMetal2", 3.000, 1346.340], ["TopMetal2", 3106.600, 1346.340], ["TopMetal2", 3.000, 1286.340], ["TopMetal2", 3106.600, 1286.340], ["TopMetal2", 3.000, 1226.340], ["TopMetal2", 3106.600, 1226.340], ["TopMetal2", 3.000, 1166.340], ["TopMetal2", 3106.600, 1166.340], ["TopMetal2", 3.000, 1106.340], ["TopMetal2", 3106.600, 1106.340], ["TopMetal2", 3.000, 1046.340], ["TopMetal2", 3106.600, 1046.340], ["TopMetal2", 3.000, 986.340], ["TopMetal2", 3106.600, 986.340], ["TopMetal2", 3.000, 926.340], ["TopMetal2", 3106.600, 926.340], ["TopMetal2", 3.000, 866.340], ["TopMetal2", 3106.600, 866.340], ["TopMetal2", 3.000, 806.340], ["TopMetal2", 3106.600, 806.340], ["TopMetal2", 3.000, 746.340], ["TopMetal2", 3106.600, 746.340], ["TopMetal2", 3.000, 686.340], ["TopMetal2", 3106.600, 686.340], ["TopMetal2", 3.000, 626.340], ["TopMetal2", 3106.600, 626.340], ["TopMetal2", 3.000, 566.340], ["TopMetal2", 3106.600, 566.340], ["TopMetal2", 3.000, 506.340], ["TopMetal2", 3106.600, 506.340], ["TopMetal2", 3.000, 446.340], ["TopMetal2", 3106.600, 446.340], ["TopMetal2", 3.000, 386.340], ["TopMetal2", 3106.600, 386.340], ["TopMetal2", 3.000, 326.340], ["TopMetal2", 3106.600, 326.340], ["TopMetal2", 3.000, 266.340], ["TopMetal2", 3106.600, 266.340], ["TopMetal2", 3.000, 206.340], ["TopMetal2", 3106.600, 206.340], ["TopMetal2", 3.000, 146.340], ["TopMetal2", 3106.600, 146.340], ["TopMetal2", 3.000, 86.340], ["TopMetal2", 3106.600, 86.340], ["TopMetal2", 3.000, 26.340], ["TopMetal2", 3106.600, 26.340]]
+sources.VDD = [["TopMetal2", 3.000, 1892.720], ["TopMetal2", 3106.600, 1892.720], ["TopMetal2", 3.000, 1832.720], ["TopMetal2", 3106.600, 1832.720], ["TopMetal2", 3.000, 1772.720], ["TopMetal2", 3106.600, 1772.720], ["TopMetal2", 3.000, 1712.720], ["TopMetal2", 3106.600, 1712.720], ["TopMetal2", 3.000, 1652.720], ["TopMetal2", 3106.600, 1652.720], ["TopMetal2", 3.000, 1592.720], ["TopMetal2", 3106.600, 1592.720], ["TopMetal2", 3.000, 1532.720], ["TopMetal2", 3106.600, 1532.720], ["TopMetal2", 3.000, 1472.720], ["TopMetal2", 3106.600, 1472.720], ["TopMetal2", 3.000, 1412.720], ["TopMetal2", 3106.600, 1412.720], ["TopMetal2", 3.000, 1352.720], ["TopMetal2", 3106.600, 1352.720], ["TopMetal2", 3.000, 1292.720], ["TopMetal2", 3106.600, 1292.720], ["TopMetal2", 3.000, 1232.720], ["TopMetal2", 3106.600, 1232.720], ["TopMetal2", 3.000, 1172.720], ["TopMetal2", 3106.600, 1172.720], ["TopMetal2", 3.000, 1112.720], ["TopMetal2", 3106.600, 1112.720], ["TopMetal2", 3.000, 1052.720], ["TopMetal2", 3106.600, 1052.720], ["TopMetal2", 3.000, 992.720], ["TopMetal2", 3106.600, 992.720], ["TopMetal2", 3.000, 932.720], ["TopMetal2", 3106.600, 932.720], ["TopMetal2", 3.000, 872.720], ["TopMetal2", 3106.600, 872.720], ["TopMetal2", 3.000, 812.720], ["TopMetal2", 3106.600, 812.720], ["TopMetal2", 3.000, 752.720], ["TopMetal2", 3106.600, 752.720], ["TopMetal2", 3.000, 692.720], ["TopMetal2", 3106.600, 692.720], ["TopMetal2", 3.000, 632.720], ["TopMetal2", 3106.600, 632.720], ["TopMetal2", 3.000, 572.720], ["TopMetal2", 3106.600, 572.720], ["TopMetal2", 3.000, 512.720], ["TopMetal2", 3106.600, 512.720], ["TopMetal2", 3.000, 452.720], ["TopMetal2", 3106.600, 452.720], ["TopMetal2", 3.000, 392.720], ["TopMetal2", 3106.600, 392.720], ["TopMetal2", 3.000, 332.720], ["TopMetal2", 3106.600, 332.720], ["TopMetal2", 3.000, 272.720], ["TopMetal2", 3106.600, 272.720], ["TopMetal2", 3.000, 212.720], ["TopMetal2", 3106.600, 212.720], ["TopMetal2", 3.000, 152.720], ["TopMetal2", 3106.600, 152.720], ["TopMetal2", 3.000, 92.720], ["TopMetal2", 3106.600, 92.720], ["TopMetal2", 3.000, 32.720], ["TopMetal2", 3106.600, 32.720]]
+sources.VSS = [["TopMetal2", 3.000, 1940.720], ["TopMetal2", 3106.600, 1940.720], ["TopMetal2", 3.000, 1880.720], ["TopMetal2", 3106.600, 1880.720], ["TopMetal2", 3.000, 1820.720], ["TopMetal2", 3106.600, 1820.720], ["TopMetal2", 3.000, 1760.720], ["TopMetal2", 3106.600, 1760.720], ["TopMetal2", 3.000, 1700.720], ["TopMetal2", 3106.600, 1700.720], ["TopMetal2", 3.000, 1640.720], ["TopMetal2", 3106.600, 1640.720], ["TopMetal2", 3.000, 1580.720], ["TopMetal2", 3106.600, 1580.720], ["TopMetal2", 3.000, 1520.720], ["TopMetal2", 3106.600, 1520.720], ["TopMetal2", 3.000, 1460.720], ["TopMetal2", 3106.600, 1460.720], ["TopMetal2", 3.000, 1400.720], ["TopMetal2", 3106.600, 1400.720], ["TopMetal2", 3.000, 1340.720], ["TopMetal2", 3106.600, 1340.720], ["TopMetal2", 3.000, 1280.720], ["TopMetal2", 3106.600, 1280.720], ["TopMetal2", 3.000, 1220.720], ["TopMetal2", 3106.600, 1220.720], ["TopMetal2", 3.000, 1160.720], ["TopMetal2", 3106.600, 1160.720], ["TopMetal2", 3.000, 1100.720], ["TopMetal2", 3106.600, 1100.720], ["TopMetal2", 3.000, 1040.720], ["TopMetal2", 3106.600, 1040.720], ["TopMetal2", 3.000, 980.720], ["TopMetal2", 3106.600, 980.720], ["TopMetal2", 3.000, 920.720], ["TopMetal2", 3106.600, 920.720], ["TopMetal2", 3.000, 860.720], ["TopMetal2", 3106.600, 860.720], ["TopMetal2", 3.000, 800.720], ["TopMetal2", 3106.600, 800.720], ["TopMetal2", 3.000, 740.720], ["TopMetal2", 3106.600, 740.720], ["TopMetal2", 3.000, 680.720], ["TopMetal2", 3106.600, 680.720], ["TopMetal2", 3.000, 620.720], ["TopMetal2", 3106.600, 620.720], ["TopMetal2", 3.000, 560.720], ["TopMetal2", 3106.600, 560.720], ["TopMetal2", 3.000, 500.720], ["TopMetal2", 3106.600, 500.720], ["TopMetal2", 3.000, 440.720], ["TopMetal2", 3106.600, 440.720], ["TopMetal2", 3.000, 380.720], ["TopMetal2", 3106.600, 380.720], ["TopMetal2", 3.000, 320.720], ["TopMetal2", 3106.600, 320.720], ["TopMetal2", 3.000, 260.720], ["TopMetal2", 3106.600, 260.720], ["TopMetal2", 3.000, 200.720], ["TopMetal2", 3106.600, 200.720], ["TopMetal2", 3.000, 140.720], ["TopMetal2", 3106.600, 140.720], ["TopMetal2", 3.000, 80.720], ["TopMetal2", 3106.600, 80.720], ["TopMetal2", 3.000, 20.720], ["TopMetal2", 3106.600, 20.720]]

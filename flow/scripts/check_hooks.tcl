@@ -3,8 +3,8 @@ load_design 2_floorplan.odb 2_floorplan.sdc
 set block [ord::get_db_block]
 set missed {}
 
-proc expect_failure {name script} {
-  if {[catch {uplevel 1 $script} message]} {
+proc expect_failure {name script {expected ""}} {
+  if {[catch {uplevel 1 $script} message] && [string match *$expected* $message]} {
     puts "caught $name: $message"
   } else {
     upvar 1 missed missed
@@ -40,12 +40,40 @@ $second setLocation {*}$home
 # a supply pin left open
 foreach iterm [$first getITerms] {
   if {[$iterm getSigType] eq "POWER"} {
+    set opened $iterm
+    set supply [$iterm getNet]
     $iterm disconnect
     break
   }
 }
 clear_global_connect
 expect_failure "open supply" {source $::env(FLOW_SCRIPTS)/check_supplies.tcl}
+$opened connect $supply
+
+# a narrow strap beside the others, last, since it stays
+set strap NULL
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "POWER"} {
+    foreach box [[lindex [$net getSWires] 0] getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE" && [$box getDX] > [$box getDY]} {
+        set swire [$box getSWire]
+        set strap [odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMax] + 10000}] \
+          [$box xMax] [expr {[$box yMax] + 11000}] STRIPE]
+        break
+      }
+      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} {
+        set swire [$box getSWire]
+        set strap [odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMax] + 10000}] [$box yMin] \
+          [expr {[$box xMax] + 11000}] [$box yMax] STRIPE]
+        break
+      }
+    }
+    break
+  }
+}
+expect_failure "narrow strap" {
+  source $::env(FLOW_SCRIPTS)/check_supplies.tcl
+} FLW-0931
 
 if {[llength $missed] > 0} {
   puts "flow checks that let a fault pass: [join $missed {, }]"
