@@ -680,16 +680,19 @@ test-sram-slack:
 	grep -q '^FAIL u_macro setup_out:' $(TIMING_CHECKS)/test/sram_slack.txt || { echo "the slow read path was not found" ; exit 1 ; }
 
 # both levels flat, the partition linked from its own netlist into every instance with its own
-# parasitics, in every mode at both corners. The layouts are chosen once a call, so that every mode
-# times the same ones
+# parasitics, in every mode at both corners, one corner a session. The layouts are chosen once a
+# call, so that every mode times the same ones
 
 TIMING_MODES := func bist shift
+FLAT_CORNERS := slow fast
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_fast := fast_1p32V_m40C
 FLAT_TIMING = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/flat_timing.tcl
-flat_levels := TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=4 \
-               TOP_NETLIST=$(call final_netlist,$(TOP)) PARTITION_NETLIST=$(call final_netlist,$(PARTITION)) \
-               TOP_SPEF_SLOW=$(call final_spef,$(TOP),slow_1p08V_125C) TOP_SPEF_FAST=$(call final_spef,$(TOP),fast_1p32V_m40C) \
-               PARTITION_SPEF_SLOW=$(call final_spef,$(PARTITION),slow_1p08V_125C) \
-               PARTITION_SPEF_FAST=$(call final_spef,$(PARTITION),fast_1p32V_m40C)
+flat_levels = TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=4 \
+              TOP_NETLIST=$(call final_netlist,$(TOP)) PARTITION_NETLIST=$(call final_netlist,$(PARTITION)) \
+              TOP_SPEF=$(call final_spef,$(TOP),$(SPEF_CORNER_$(1))) \
+              PARTITION_SPEF=$(call final_spef,$(PARTITION),$(SPEF_CORNER_$(1))) CORNER=$(1) \
+              LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))"
 
 .PHONY: flat-timing test-flat-timing $(addprefix flat-timing-,$(TIMING_MODES))
 flat-timing:
@@ -697,23 +700,24 @@ flat-timing:
 
 $(addprefix flat-timing-,$(TIMING_MODES)): flat-timing-%:
 	mkdir -p $(TIMING_CHECKS)
-	status=0 ; $(flat_levels) LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" SDC=constraints/$(TOP)/$*.sdc \
-	  REPORT=$(TIMING_CHECKS)/flat_timing_$*.txt $(FLAT_TIMING) > $(TIMING_CHECKS)/flat_timing_$*.log 2>&1 || status=$$? ; \
-	sed -n '/^$$/q;p' $(TIMING_CHECKS)/flat_timing_$*.txt 2>/dev/null || true ; \
-	grep -h '^flat-timing' $(TIMING_CHECKS)/flat_timing_$*.txt 2>/dev/null || true ; \
-	grep -h '^missing\|^expected' $(TIMING_CHECKS)/flat_timing_$*.log || true ; \
-	test $$status -eq 0 || { echo "flat-timing $*: failed, see $(TIMING_CHECKS)/flat_timing_$*.log" ; exit 1 ; }
+	status=0 ; \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_levels,$(corner)) SDC=constraints/$(TOP)/$*.sdc FLAT_SDC=constraints/$(TOP)/flat.sdc \
+	  REPORT=$(TIMING_CHECKS)/flat_timing_$*_$(corner).txt $(FLAT_TIMING) > $(TIMING_CHECKS)/flat_timing_$*_$(corner).log 2>&1 \
+	  || status=$$? ; \
+	sed -n '/^$$/q;p' $(TIMING_CHECKS)/flat_timing_$*_$(corner).txt 2>/dev/null || true ; \
+	grep -h '^flat-timing' $(TIMING_CHECKS)/flat_timing_$*_$(corner).txt 2>/dev/null || true ; \
+	grep -h '^missing\|^expected' $(TIMING_CHECKS)/flat_timing_$*_$(corner).log || true ; ) \
+	test $$status -eq 0 || { echo "flat-timing $*: failed, see $(TIMING_CHECKS)/flat_timing_$*_*.log" ; exit 1 ; }
 
 # a hundred buffers between two instances of a small partition
 test-flat-timing:
 	mkdir -p $(TIMING_CHECKS)/test
 	$(call empty_spef,flat_case) > $(TIMING_CHECKS)/test/flat_case.spef
 	$(call empty_spef,leaf_case) > $(TIMING_CHECKS)/test/leaf_case.spef
-	status=0 ; TOP=flat_case PARTITION=leaf_case PARTITION_COUNT=2 \
+	status=0 ; TOP=flat_case PARTITION=leaf_case PARTITION_COUNT=2 CORNER=slow \
 	  TOP_NETLIST=tests/cases/flat_timing/flat_case.v PARTITION_NETLIST=tests/cases/flat_timing/flat_case.v \
-	  TOP_SPEF_SLOW=$(TIMING_CHECKS)/test/flat_case.spef TOP_SPEF_FAST=$(TIMING_CHECKS)/test/flat_case.spef \
-	  PARTITION_SPEF_SLOW=$(TIMING_CHECKS)/test/leaf_case.spef PARTITION_SPEF_FAST=$(TIMING_CHECKS)/test/leaf_case.spef \
-	  LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" SDC=tests/cases/flat_timing/flat_case.sdc \
+	  TOP_SPEF=$(TIMING_CHECKS)/test/flat_case.spef PARTITION_SPEF=$(TIMING_CHECKS)/test/leaf_case.spef \
+	  LIBS="$(SLOW_LIBS)" SDC=tests/cases/flat_timing/flat_case.sdc \
 	  REPORT=$(TIMING_CHECKS)/test/flat_timing.txt $(FLAT_TIMING) > $(TIMING_CHECKS)/test/flat_timing.log 2>&1 || status=$$? ; \
 	sed -n '/^$$/q;p' $(TIMING_CHECKS)/test/flat_timing.txt 2>/dev/null || true ; \
 	test $$status -eq 1 || { echo "the check passed a path of a hundred buffers" ; exit 1 ; }
