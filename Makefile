@@ -113,7 +113,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,tracks.tcl routing_layers.tcl post
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: build/%/results/2_floorplan.odb
 
 build/$(PARTITION)/floorplan.stamp: $(call FLOORPLAN_SCRIPTS,partition)
-build/$(TOP)/floorplan.stamp: $(call FLOORPLAN_SCRIPTS,top) flow/scripts/top_routing_layers.tcl $(TOP_VIEWS)
+build/$(TOP)/floorplan.stamp: $(call FLOORPLAN_SCRIPTS,top) flow/scripts/top_routing_layers.tcl flow/scripts/top_escape.tcl $(TOP_VIEWS)
 build/%/floorplan.stamp: build/%/synth/netlist.v flow/%/outline.mk FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_SOURCES_$*) flow/floorplan.mk flow/$*/config.mk,)
 

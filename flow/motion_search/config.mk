@@ -46,7 +46,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/check_macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT_X) $(MACRO_KEEPOUT_Y)
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/pin_registers.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/top_escape.tcl
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl

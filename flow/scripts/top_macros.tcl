@@ -60,7 +60,10 @@ set column_width [expr {[[[$block findInst $reference] getMaster] getHeight] / d
 set staging_length [expr {[[[$block findInst [lindex $stagings 0]] getMaster] getWidth] / double($dbu)}]
 set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set gap 40.0
-set broadcast_lane 70.0
+# the four partitions' buses leave the strip buffers through this lane, north and south to the bus
+# strips. At 70 um its vertical layers overflowed global route by up to four tracks a gcell beside
+# the memories, while the ingress lane at the west edge kept spare tracks
+set broadcast_lane 90.0
 set buffer_x [snap [expr {$west - $broadcast_lane - $column_width}] 0.48]
 set staging_x [snap [expr {$buffer_x - $::env(MACRO_KEEPOUT_X) - $column_width}] 0.48]
 set upper [snap [expr {$middle + $gap / 2}] 0.005]
@@ -77,3 +80,4 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
