@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include flow/floorplan.mk
+include flow/corners.mk
 
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -281,7 +282,7 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%: build/%/placed.def
 # database, the partition's settings or the stage's own scripts change
 
 PARTITION_RESULTS := build/$(PARTITION)/results
-PARTITION_SETTINGS := flow/$(PARTITION)/config.mk flow/floorplan.mk tools/layout.mk
+PARTITION_SETTINGS := flow/$(PARTITION)/config.mk flow/floorplan.mk flow/corners.mk tools/layout.mk
 CTS_SCRIPTS := flow/scripts/partition_clock_groups.tcl flow/scripts/partition_cts.tcl \
                flow/scripts/partition_shift_hold.tcl constraints/$(PARTITION)/shift.sdc
 GLOBAL_ROUTE_SCRIPTS := flow/scripts/partition_port_diodes.tcl flow/scripts/partition_global_route.tcl \
@@ -314,7 +315,10 @@ $(PARTITION_RESULTS)/5_route.odb: build/$(PARTITION)/route.stamp
 	$(call ORFS_LEVEL,$(PARTITION)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF, netlist and parasitics
-$(PARTITION_RESULTS)/6_final.def: $(PARTITION_RESULTS)/5_route.odb
+build/$(PARTITION)/final.stamp: $(PARTITION_RESULTS)/5_route.odb FORCE
+	$(call stamp,$< $(PARTITION_SETTINGS) flow/scripts/via_resistance.tcl,)
+
+$(PARTITION_RESULTS)/6_final.def: build/$(PARTITION)/final.stamp
 	$(call ORFS_LEVEL,$(PARTITION)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # the layout merged with the cells' and the memories' GDS
@@ -345,23 +349,30 @@ signoff-$(PARTITION): $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_fi
 # the stage's own scripts change
 
 TOP_RESULTS := build/$(TOP)/results
-TOP_SETTINGS := flow/$(TOP)/config.mk flow/floorplan.mk tools/layout.mk
+TOP_SETTINGS := flow/$(TOP)/config.mk flow/floorplan.mk flow/corners.mk tools/layout.mk
 ROUTED_VIEWS := build/$(TOP)/partition_views
 ROUTED_TOP_VIEWS := $(ROUTED_VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib)
 TOP_CTS_SCRIPTS := flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl flow/scripts/top_shift_hold.tcl \
                    constraints/$(TOP)/shift.sdc
 TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl
-TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl flow/scripts/top_eco.tcl
+TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl flow/scripts/top_eco.tcl flow/scripts/via_resistance.tcl flow/scripts/corner_spef.tcl
 TOP_LATE = $(call ORFS_LEVEL,$(TOP)) PARTITION_VIEWS=$(CURDIR)/$(ROUTED_VIEWS)
 
-# the routed partition's views, one corner a session from its extracted parasitics and without the
-# port drivers, as for the placed views. Its LEF adds antenna values to the placed one, and must
+# a corner's parasitics: the flow's extraction with its capacitance scaled as sign-off scales it.
+# $(1) SPEF, $(2) corner, in a recipe's shell
+scaled_spef = scale=$$(case $(2) in slow) echo $(SPEF_SCALE_slow) ;; fast) echo $(SPEF_SCALE_fast) ;; \
+              typ) echo $(SPEF_SCALE_typ) ;; esac) ; grep -q '^\*C_UNIT 1 PF$$' $(1) && \
+              sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(1)
+
+# the routed partition's views, one corner a session from its extracted parasitics scaled to the
+# corner and without the port drivers, as for the placed views. Its LEF adds antenna values to the placed one, and must
 # match it otherwise, since the top's database keeps the placed partition's outline and pins
 $(ROUTED_TOP_VIEWS) &: $(PARTITION_RESULTS)/6_final.def $(TOP_VIEWS)
 	mkdir -p $(ROUTED_VIEWS)/logs
-	cp $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef $(ROUTED_VIEWS)/
+	cp $(PARTITION_RESULTS)/6_final.odb $(ROUTED_VIEWS)/
 	grep -v '^set_driving_cell' $(PARTITION_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
 	for corner in $(VIEW_CORNERS) ; do \
+	  $(call scaled_spef,$(PARTITION_RESULTS)/6_final.spef,$$corner) > $(ROUTED_VIEWS)/6_final.spef || exit 1 ; \
 	  $(call ORFS_LEVEL,$(PARTITION)) RESULTS_DIR=$(CURDIR)/$(ROUTED_VIEWS) LOG_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs \
 	    REPORTS_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs OBJECTS_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs \
 	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract > $(ROUTED_VIEWS)/logs/$$corner.log 2>&1 \
@@ -403,7 +414,10 @@ $(TOP_RESULTS)/5_route.odb: build/$(TOP)/route.stamp
 	ECO_OUTPUT=5_route.odb $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # final database, DEF, netlist and parasitics
-$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
+build/$(TOP)/final.stamp: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_SETTINGS) flow/scripts/via_resistance.tcl,)
+
+$(TOP_RESULTS)/6_final.def: build/$(TOP)/final.stamp
 	$(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # the layout merged with the partition's, the cells' and the memories' GDS
@@ -455,9 +469,10 @@ TOP_HANDOFF_VIEWS := $(HANDOFF)/$(TOP)/$(TOP).lef $(foreach corner,$(VIEW_CORNER
 $(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.def
 	rm -rf $(HANDOFF)/$(TOP)/work
 	mkdir -p $(HANDOFF)/$(TOP)/work/logs
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(HANDOFF)/$(TOP)/work/
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/$(TOP)/work/
 	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/$(TOP)/work/6_final.sdc
 	for corner in $(VIEW_CORNERS) ; do \
+	  $(call scaled_spef,$(TOP_RESULTS)/6_final.spef,$$corner) > $(HANDOFF)/$(TOP)/work/6_final.spef || exit 1 ; \
 	  $(TOP_LATE) RESULTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work LOG_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs \
 	    REPORTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs OBJECTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs \
 	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract > $(HANDOFF)/$(TOP)/work/logs/$$corner.log 2>&1 \
@@ -835,3 +850,6 @@ timing-checks:
 	$(MAKE) --no-print-directory -k sram-slack flat-timing idle-power ir-split
 
 test-timing-checks: test-sram-slack test-flat-timing test-idle-power test-ir-split
+
+# the flow's extraction against sign-off's
+include flow/correlation.mk

@@ -7,8 +7,8 @@
 CORRELATION := build/correlation
 CORRELATION_COUNT := 20
 CORRELATION_NETS := 8
-# sign-off times one extraction at every corner, its capacitance scaled by these factors
-CORRELATION_SCALES := slow 1.12 fast 0.88
+# sign-off times one extraction at every corner, its capacitance scaled as flow/corners.mk gives
+CORRELATION_SCALES := slow $(SPEF_SCALE_slow) fast $(SPEF_SCALE_fast)
 EXTRACTION_CORRELATION = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/extraction_correlation.tcl
 
 correlation_signoff = SIGNOFF_SPEF_SLOW=build/$(1)/signoff/parasitics/slow_1p08V_125C.spef \

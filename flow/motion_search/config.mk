@@ -100,10 +100,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_pre_global_route.tcl
 export ANTENNA_RATIO_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 
-# the ECO on the routed database repairs setup on the flow's own extraction, which read the worst
-# path 0.3 ns better than sign-off's
-export ECO_SETUP_MARGIN = 0.4
+# the ECO on the routed database repairs setup on the flow's own extraction, which reads the 20
+# worst paths within 0.06 ns of sign-off's once it takes the kit's via resistance and sign-off's
+# corner scaling (runs/extraction_correlation.rst); 0.04 ns more covers the paths not compared
+export ECO_SETUP_MARGIN = 0.1
 
 # detailed route and fill; decap cells would break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_fill.tcl
+
+# final report, its extraction with the kit's via resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/via_resistance.tcl
+include $(FLOW_DIR)/corners.mk

@@ -2,11 +2,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+source $::env(FLOW_SCRIPTS)/via_resistance.tcl
+source $::env(FLOW_SCRIPTS)/corner_spef.tcl
+
 proc extract_routed {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_corner_spefs $::env(RESULTS_DIR)/5_4_eco.spef $::env(SPEF_SCALES)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  }
 }
 
 proc cell_states {} {

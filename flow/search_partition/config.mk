@@ -92,3 +92,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/partition_global_route.tcl
 # detailed route and fill, without decap cells, which break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/partition_fill.tcl
+
+# final report, its extraction with the kit's via resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/via_resistance.tcl
+include $(FLOW_DIR)/corners.mk
