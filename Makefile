@@ -129,7 +129,7 @@ build/%/results/2_floorplan.odb: build/%/floorplan.stamp
 # placement: global, then electrical repair, detailed placement and timing repair
 
 PLACE_SCRIPTS := flow/scripts/check_supplies.tcl flow/scripts/check_legal.tcl flow/scripts/post_global_place.tcl \
-                 flow/scripts/scan_stitch.tcl flow/scripts/fanout_tree.tcl
+                 flow/scripts/scan_stitch.tcl flow/scripts/fanout_tree.tcl flow/scripts/corner_rc.tcl
 
 .PHONY: $(addprefix place-global-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 $(addprefix place-global-,$(LEVELS)): place-global-%: build/%/results/3_3_place_gp.odb
@@ -320,6 +320,7 @@ build/$(PARTITION)/final.stamp: $(PARTITION_RESULTS)/5_route.odb FORCE
 
 $(PARTITION_RESULTS)/6_final.def: build/$(PARTITION)/final.stamp
 	$(call ORFS_LEVEL,$(PARTITION)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call corner_spefs,$(PARTITION_RESULTS))
 
 # the layout merged with the cells' and the memories' GDS
 $(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.def
@@ -352,17 +353,26 @@ TOP_RESULTS := build/$(TOP)/results
 TOP_SETTINGS := flow/$(TOP)/config.mk flow/floorplan.mk flow/corners.mk tools/layout.mk
 ROUTED_VIEWS := build/$(TOP)/partition_views
 ROUTED_TOP_VIEWS := $(ROUTED_VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib)
-TOP_CTS_SCRIPTS := flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl flow/scripts/top_shift_hold.tcl \
+TOP_CTS_SCRIPTS := flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl flow/scripts/top_shift_hold.tcl flow/scripts/corner_rc.tcl \
                    constraints/$(TOP)/shift.sdc
-TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl
+TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl flow/scripts/corner_rc.tcl
 TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl flow/scripts/top_eco.tcl flow/scripts/via_resistance.tcl flow/scripts/corner_spef.tcl
 TOP_LATE = $(call ORFS_LEVEL,$(TOP)) PARTITION_VIEWS=$(CURDIR)/$(ROUTED_VIEWS)
+
+# sign-off's names of the corners
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_typ := typ_1p20V_25C
+SPEF_CORNER_fast := fast_1p32V_m40C
 
 # a corner's parasitics: the flow's extraction with its capacitance scaled as sign-off scales it.
 # $(1) SPEF, $(2) corner, in a recipe's shell
 scaled_spef = scale=$$(case $(2) in slow) echo $(SPEF_SCALE_slow) ;; fast) echo $(SPEF_SCALE_fast) ;; \
               typ) echo $(SPEF_SCALE_typ) ;; esac) ; grep -q '^\*C_UNIT 1 PF$$' $(1) && \
               sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(1)
+
+# the final extraction of a level scaled to each corner, under sign-off's names: $(1) results folder
+corner_spefs = $(foreach corner,slow typ fast,$(call scaled_spef,$(1)/6_final.spef,$(corner)) \
+               > $(1)/6_final_$(SPEF_CORNER_$(corner)).spef || exit 1 ;)
 
 # the routed partition's views, one corner a session from its extracted parasitics scaled to the
 # corner and without the port drivers, as for the placed views. Its LEF adds antenna values to the placed one, and must
@@ -419,6 +429,7 @@ build/$(TOP)/final.stamp: $(TOP_RESULTS)/5_route.odb FORCE
 
 $(TOP_RESULTS)/6_final.def: build/$(TOP)/final.stamp
 	$(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call corner_spefs,$(TOP_RESULTS))
 
 # the layout merged with the partition's, the cells' and the memories' GDS
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds
@@ -651,7 +662,7 @@ empty_spef = printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "$(1)"' '*DATE ""' 
 signoff_run = $(patsubst %/parasitics/fast_1p32V_m40C.spef,%,$(firstword $(shell ls -t build/$(1)/signoff*/parasitics/fast_1p32V_m40C.spef 2>/dev/null)))
 extracted_by_signoff = $(if $(call signoff_run,$(1)),$(shell test $(call signoff_run,$(1))/parasitics/fast_1p32V_m40C.spef -nt build/$(1)/results/6_final.def && echo yes))
 final_netlist = $(if $(call extracted_by_signoff,$(1)),$(call signoff_run,$(1))/layout/final.v,build/$(1)/results/6_final.v)
-final_spef = $(if $(call extracted_by_signoff,$(1)),$(call signoff_run,$(1))/parasitics/$(2).spef,build/$(1)/results/6_final.spef)
+final_spef = $(if $(call extracted_by_signoff,$(1)),$(call signoff_run,$(1))/parasitics/$(2).spef,build/$(1)/results/6_final_$(2).spef)
 final_layout = NETLIST=$(call final_netlist,$(1)) SPEF_SLOW=$(call final_spef,$(1),slow_1p08V_125C) \
                SPEF_FAST=$(call final_spef,$(1),fast_1p32V_m40C)
 
@@ -700,8 +711,6 @@ test-sram-slack:
 
 TIMING_MODES := func bist shift
 FLAT_CORNERS := slow fast
-SPEF_CORNER_slow := slow_1p08V_125C
-SPEF_CORNER_fast := fast_1p32V_m40C
 FLAT_TIMING = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/flat_timing.tcl
 flat_levels = TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=4 \
               TOP_NETLIST=$(call final_netlist,$(TOP)) PARTITION_NETLIST=$(call final_netlist,$(PARTITION)) \

@@ -54,11 +54,18 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# every stage that repairs timing estimates wires with sign-off's corner scaling and via resistance
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export FANOUT_TREE_PORTS = scan_en
 # the synchronized core reset reaches every column and partition, and repair strung it through a
 # chain of 40 buffers across the die, 0.85 ns over the partitions' reset pin budget
 export FANOUT_TREE_RESET_PINS = 100
+# the top's cells stand in a ring round the partitions, and its trees follow the ring
+export FANOUT_TREE_RING = search_partition
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 

@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
+
 # the bus strips' long nets came out up to a third over their capacitance limit once extracted, so
 # the electrical repair of this stage keeps margins. Placement and the tree keep none, since with
 # them the tree came out a third deeper

@@ -8,6 +8,7 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 estimate_parasitics -placement
 report_worst_slack -min
 set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
