@@ -582,7 +582,8 @@ Partition budget
    The partition's constraints give 60% of the period to the top (4.28 ns of
    input and output delay) and 40% to the partition. Every partition port is
    registered within about 50 um of its pin, so the partition side is a short
-   wire to a flop.
+   wire to a flop. The budget of every port group, its exceptions and what the
+   top must deliver are listed in the partition budgets.
 
 Retiming registers
    The top places a retiming register within about 400 um of every partition

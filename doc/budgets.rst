@@ -1,0 +1,454 @@
+Partition budgets
+=================
+
+The partition ``search_partition`` is hardened once and placed four times in
+the top. Every partition port is registered within about 50 um of its pin,
+and the top places a retiming register within about 400 um of every partition
+port, so each path across the boundary runs from a register of one level to a
+register of the other in one clock. The specification's partition budget
+(section "Timing budgets") gives 60% of each period to the top, where the
+longer wire and the skew between the two trees lie, and 40% to the partition.
+
+The budgets count from the mean clock arrival at the partition's own
+registers. Each delay is set with the options that ``at_mean_arrival`` of the
+sign-off command's SDC procedures returns. Once the clock tree is built, they
+name as reference pin the register clock pin nearest the mean arrival at
+every corner. The two trees can therefore be built apart, and the top counts
+the partition's insertion delay from its timing views. The figures below are
+those of
+``constraints/search_partition/functional.sdc``, ``func.sdc``, ``bist.sdc``
+and ``shift.sdc``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period, ns
+     - modes
+     - outside, 60%
+     - inside, 40%
+   * - ``core_clk``
+     - ``core_clk``
+     - 7.14 (``core_period``)
+     - func, bist
+     - 4.284 (``core_budget``)
+     - 2.856
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50.0 (``ring_period``), asynchronous to ``core_clk``
+     - func, bist
+     - 30.0 (``ring_budget``)
+     - 20.0
+   * - ``scan_clk``
+     - ``core_clk`` and ``ring_clk``
+     - 40.0 (``scan_period``)
+     - shift
+     - 24.0 (``shift_budget``)
+     - 16.0
+
+Every clock is timed with ``set_clock_uncertainty -setup 0.2`` and ``-hold
+0.05``, and with derates of 0.95 early and 1.05 late on cells and nets. The
+clocks are propagated once the tree is built. Of the 2.856 ns inside the
+partition at ``core_clk``, the setup uncertainty leaves 2.656 ns for the
+clock-to-output of a port register and its wire, or for the wire and setup at
+an input.
+
+Ports
+-----
+
+.. list-table:: Port budgets in func and bist
+   :header-rows: 1
+
+   * - group
+     - ports
+     - clock
+     - ``-max``, ns
+     - ``-min``, ns
+   * - bus inputs
+     - ``bc_data[127:0]``, ``bc_slot[2:0]``, ``bc_valid``, ``blk_data[31:0]``,
+       ``blk_addr[6:0]``, ``blk_valid``, ``cmd_row[6:0]``, ``cmd_width[6:0]``,
+       ``cmd_lambda[3:0]``, ``cmd_picture[7:0]``, ``cmd_valid``,
+       ``out_credit`` (200 pins)
+     - ``core_clk``
+     - input delay 4.284
+     - input delay 0.0
+   * - bus outputs
+     - ``sts_slot_release``, ``sts_buffer_release``, ``sts_cmd_taken``,
+       ``sts_searching``, ``out_data[63:0]``, ``out_kind``, ``out_valid``
+       (70 pins)
+     - ``core_clk``
+     - output delay 4.284
+     - output delay 0.0
+   * - test inputs
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``, ``bist_en``,
+       ``bist_start``
+     - ``core_clk``
+     - input delay 4.284
+     - input delay 0.0
+   * - test outputs
+     - ``scan_out[3:0]``, ``bist_done``, ``bist_fail``
+     - ``core_clk``
+     - output delay 4.284
+     - output delay 0.0
+   * - ring inputs
+     - ``ring_rst_n``, ``ring_si``, ``ring_shift``, ``ring_capture``,
+       ``ring_update``
+     - ``ring_clk``
+     - input delay 30.0
+     - input delay 0.0
+   * - ring output
+     - ``ring_so``
+     - ``ring_clk``
+     - output delay 30.0
+     - output delay 0.0
+   * - reset
+     - ``core_rst_n``
+     - none, asynchronous
+     - ``set_max_delay 7.14`` from the port
+     - no hold check
+   * - clocks
+     - ``core_clk``, ``ring_clk``
+     - 
+     - 
+     - 
+
+Every input, the clock ports included, is driven by ``set_driving_cell
+-lib_cell sg13g2_buf_4 -pin X``, and every output is loaded by ``set_load
+0.010`` (10 fF), in all three modes. The partition's sign-off configuration
+asks for this driver and load at every port in func, bist and shift, and
+holds each ``-min`` to at most 0 and each ``-max`` to at least 60% of the
+period of its clock. The timing views carry no driver, so the top's own
+timing takes its real drivers and wires through the views' tables.
+
+The ``-min`` delays are the hold budget. At an input the partition tolerates
+a change as early as its own mean register clock arrival, because its hold
+checks put the 0.05 ns uncertainty on top of that. The top must therefore
+hold each input until the partition's registers have been clocked. At an
+output the partition guarantees that nothing changes before its mean register
+clock arrival plus 0.05 ns, and a register of the top that captures the
+output may need no more than that.
+
+``scan_en``, ``test_mode`` and ``bist_en`` come straight from the top's pins,
+and ``scan_out`` goes straight to them. The top's pins give them 45% of the
+period (3.213 ns), so the same 4.284 ns leaves 1.071 ns for the top's wiring
+between its pin and the partition's, provided the partition's registers are
+clocked with the top's own.
+
+``ring_update`` reaches no register of the partition, whose ring node holds
+no configuration, and ends on its antenna diode. Its budget matches no path,
+and the views carry no arc for it.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - exception
+     - reason
+   * - ``ring_clk`` to ``core_clk`` and ``core_clk`` to ``ring_clk``
+     - ``set_max_delay 7.14 -ignore_clock_latency``, and ``set_false_path
+       -hold`` between the two clocks
+     - The capture request, the acknowledge and the snapshot cross as toggles
+       through synchronizers of two or more stages, or as data held across
+       them. One core period from the launching edge keeps every bit settled
+       ahead of the stages that qualify it. The clocks are asynchronous, so
+       the bound replaces the hold check.
+   * - from ``core_rst_n``
+     - ``set_max_delay 7.14 -ignore_clock_latency``, ``set_false_path -hold``
+     - The reset is asserted asynchronously and released again by the local
+       synchronizer. It also clears the ring node's core reset synchronizer,
+       which must be asserted before an acknowledge cleared by the same reset
+       has crossed its three ring stages, and in test mode it reaches every
+       flop.
+   * - ``ring_rst_n``
+     - none
+     - The ring master releases it on a ring clock edge, so it is timed as a
+       ring input, for recovery and removal against ``ring_clk``, and passes
+       through no synchronizer.
+
+The top bounds its synchronized core reset to each partition's
+``core_rst_n`` by 7.14 ns as well (``constraints/motion_search/functional.sdc``),
+and flat timing bounds the whole path through the pin by 2 x 7.14 = 14.28 ns
+(``constraints/motion_search/flat.sdc``).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - case analysis
+     - clocks
+     - port budgets
+   * - func
+     - ``func.sdc``, then ``functional.sdc``
+     - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 0
+     - ``core_clk`` 7.14 ns, ``ring_clk`` 50 ns
+     - as in the table of ports, with the exceptions above
+   * - bist
+     - ``bist.sdc``, then ``functional.sdc``
+     - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 1
+     - as func
+     - as func
+   * - shift
+     - ``shift.sdc``
+     - ``scan_en`` 1, ``test_mode`` 1
+     - ``scan_clk`` 40 ns on both clock ports
+     - every input, ``core_rst_n`` included, and every output: ``-max`` 24.0
+       and ``-min`` 0.0 from the mean arrival of ``scan_clk``, no exceptions
+
+``scan_en`` and ``test_mode`` are held by case analysis in every mode, and
+``bist_en`` in func and bist, so their delays are timed only in shift
+(``bist_en``) and in the flow. The flow times one set of constraints,
+``flow.sdc``, which is ``functional.sdc`` with ``test_mode`` held at 0 and
+setup cut from ``scan_en`` and ``bist_en``, so that both keep their hold
+checks and hold repair. The timing views are written from that set, which is
+why ``scan_en`` and ``bist_en`` have hold arcs only and ``test_mode`` has
+none. In shift the top's pins give 45% of the scan period (18.0 ns), which
+leaves 6.0 ns of the 24.0 for the top's wiring.
+
+The top's side
+--------------
+
+The top's constraints hold no port budget for the partition. A path between a
+retiming register and a partition port register is a register path of the
+top in ``core_clk`` (or ``ring_clk``), timed with the same uncertainty and
+derates as the partition (``constraints/motion_search/functional.sdc``), and
+the top's sign-off takes the partition's side from its timing views. The two
+budgets add up to one period only if the top clocks each retiming register
+together with the partition's registers, whose arrival is the top's arrival
+at the partition's clock pin plus the partition's insertion delay. With the skew
+*d* as the retiming register's clock arrival less that of the partition's
+registers, the top must meet the following.
+
+.. list-table:: Conditions on the skew *d* at the retiming registers
+   :header-rows: 1
+
+   * - path
+     - setup
+     - hold
+   * - retiming register to partition input
+     - *d* + clock-to-output + wire at most 4.284 ns
+     - *d* + clock-to-output + wire at least 0, early
+   * - partition output to retiming register
+     - wire + setup - *d* at most 4.284 ns
+     - *d* at most wire - hold of the retiming register, early
+
+A pin flop's clock-to-output is about 0.29 ns at the slow corner, so the setup
+conditions leave the top most of its 4.284 ns for up to 400 um of wire and for
+skew. The hold conditions bind. A retiming register may be clocked earlier
+than the partition's registers by no more than its own early clock-to-output
+and wire, and later by no more than its early wire delay less its hold time.
+Each level adds its own 0.05 ns of hold uncertainty.
+
+At the clock pins the top must deliver the following.
+
+* At each partition's ``core_clk`` and ``ring_clk`` pin, the retiming
+  registers' arrival less the partition's insertion delay. The top's tree is
+  built to place the partitions' registers, which lie behind their clock pins
+  by the insertion delay of the views, at the mean arrival of the top's own
+  registers.
+* A slew near the one that the partition was signed off with. Its sign-off
+  drives each clock pin from ``sg13g2_buf_4`` with no wire, which gives about
+  0.08 ns at ``core_clk`` (36 fF) and 0.04 ns at ``ring_clk`` (8 fF) at the
+  slow corner, from the cell's table. The insertion delay grows with the
+  slew at the pin (at the slow corner, 1.454 ns at zero slew, 1.509 ns at
+  0.097 ns and 1.548 ns at 0.174 ns, from the late arc of the slow view), and
+  the top's tree must count that growth.
+* In shift, the same arrival at both clock pins of a partition, because the
+  partition's shift constraints time both ports as one clock.
+
+Measured figures
+----------------
+
+Timing views
+   The table gives figures of the partition's timing views at the slow and the
+   fast corner, ``search_partition_slow.lib`` and ``search_partition_fast.lib``
+   in ``build/motion_search/partition_views``, which the top's flow writes from
+   the routed partition of the current build. Constraint arcs are read at zero
+   clock and data slew, and clock-to-output arcs at zero clock slew and no load
+   beyond the pin's own. All arcs count from the partition's clock pin, so they
+   include its insertion delay *L*. The bound is what the budget allows, with
+   whichever of the view's two arcs for *L* gives the tighter bound, and
+   without the derates: a late clock-to-output of at most *L* + 2.656 ns, an
+   early one of at least *L* + 0.05 ns, an input setup of at most 2.656 ns -
+   *L* and an input hold of at most *L* - 0.05 ns (19.8 ns in place of 2.656
+   at ``ring_clk``).
+
+.. list-table:: Figures of the timing views, ns (views of the current build)
+   :header-rows: 1
+
+   * - figure
+     - ports
+     - slow
+     - slow bound
+     - fast
+     - fast bound
+   * - insertion delay *L*, early and late arc
+     - ``core_clk``
+     - 1.298, 1.454
+     - 
+     - 0.547, 0.599
+     - 
+   * - insertion delay *L*, early and late arc
+     - ``ring_clk``
+     - 1.390, 1.417
+     - 
+     - 0.595, 0.616
+     - 
+   * - clock-to-output, late, largest
+     - bus outputs
+     - 2.556 (``out_data[25]``)
+     - 3.954
+     - 0.987 (``out_data[25]``)
+     - 3.203
+   * - clock-to-output, early, smallest
+     - bus outputs
+     - 1.933 (``sts_slot_release``)
+     - 1.504
+     - 0.796 (``sts_slot_release``)
+     - 0.649
+   * - setup, range
+     - bus inputs
+     - -0.731 to 0.474 (``blk_valid``)
+     - 1.202
+     - -0.294 to 0.166 (``blk_valid``)
+     - 2.057
+   * - hold, range
+     - bus inputs
+     - 0.830 to 1.017 (``bc_data[64]``)
+     - 1.248
+     - 0.333 to 0.410 (``blk_addr[0]``)
+     - 0.497
+   * - clock-to-output, early to late
+     - test outputs
+     - 2.021 to 2.423
+     - 1.504, 3.954
+     - 0.815 to 0.956
+     - 0.649, 3.203
+   * - setup, range
+     - ``scan_in``, ``bist_start``
+     - -0.645 to 0.128
+     - 1.202
+     - -0.277 to -0.041
+     - 2.057
+   * - hold at ``core_clk``, range
+     - test inputs except ``test_mode``
+     - 0.126 to 0.934 (``bist_start``)
+     - 1.248
+     - 0.127 to 0.388 (``bist_start``)
+     - 0.497
+   * - clock-to-output, early to late
+     - ``ring_so``
+     - 1.985 to 2.001
+     - 1.467, 21.190
+     - 0.842 to 0.848
+     - 0.666, 20.395
+   * - setup, range
+     - ring inputs except ``ring_update``
+     - 0.075 to 4.455 (``ring_shift``)
+     - 18.383
+     - -0.023 to 1.719 (``ring_shift``)
+     - 19.184
+   * - hold, range
+     - ring inputs except ``ring_update``
+     - 0.343 to 0.481 (``ring_rst_n``)
+     - 1.340
+     - 0.165 to 0.228 (``ring_rst_n``)
+     - 0.545
+   * - setup arc at ``core_clk``, at ``ring_clk``
+     - ``core_rst_n``
+     - 0.361, -0.228
+     - 
+     - 0.096, -0.110
+     - 
+   * - minimum period, ``core_clk`` and ``ring_clk``
+     - 
+     - 6.054, 5.747
+     - 
+     - 2.576, 2.387
+     - 
+   * - input capacitance, pF
+     - bus inputs
+     - 0.0048 to 0.2037 (``bc_data[64]``)
+     - 
+     - 0.0048 to 0.1607
+     - 
+   * - input capacitance, pF
+     - ``core_clk``, ``ring_clk``
+     - 0.0363, 0.0081
+     - 
+     - 0.0323, 0.0078
+     - 
+
+Every figure lies inside its bound. Clock-to-output grows with the real load
+and clock slew, which the top's timing reads from the same tables, so the
+margins there are smaller than these.
+
+Note that the input capacitance is far larger than a 50 um wire and a flop
+would give. The median over all inputs is 0.090 pF at the slow corner, and
+``bc_data[64]`` drives 0.18 pF of wire to its first cell, a hold delay cell,
+so many inputs reach their first cell over a much longer wire than the
+partition budget assumes. The setup and hold figures above already include
+these wires.
+
+Views against flat timing
+   ``make view-correlation`` times each port of ``u_partition0`` through the
+   views and flat, with the partition's netlist and parasitics, at both
+   corners, and writes the comparison to
+   ``build/checks_timing/views/table.txt``. A view may be at most 0.05 ns
+   optimistic. The current build has no such table yet. The hand-off note
+   (section "Views") gives the optimism of the fast view that was seen
+   before.
+
+.. list-table:: Optimism of the views against flat timing, ns (view-correlation check)
+   :header-rows: 1
+
+   * - ports, check
+     - slow, worst port
+     - fast, worst port
+   * - outputs, hold
+     - not run
+     - not run
+   * - outputs, setup
+     - not run
+     - not run
+   * - inputs, hold
+     - not run
+     - not run
+   * - inputs, setup
+     - not run
+     - not run
+
+Delivered clock
+   The build keeps no file with the top's clock arrival at the partitions'
+   clock pins. Flat timing of both levels (``make flat-timing``) covers it,
+   because it links the partition's netlist into every instance, times both
+   trees in full and expands the clock of the paths across the boundary.
+
+.. list-table:: Clock delivered by the top, ns (flat-timing check)
+   :header-rows: 1
+
+   * - pin
+     - arrival, slow
+     - arrival, fast
+     - slew, slow
+     - partition registers less retiming registers, slow
+   * - ``u_partition0`` to ``u_partition3``, ``core_clk``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ``u_partition0`` to ``u_partition3``, ``ring_clk``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
