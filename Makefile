@@ -747,6 +747,47 @@ test-flat-timing:
 	test $$status -eq 1 || { echo "the check passed a path of a hundred buffers" ; exit 1 ; }
 	grep -q '^FAIL flat_case slow setup:' $(TIMING_CHECKS)/test/flat_timing.txt || { echo "the long path was not found" ; exit 1 ; }
 
+# the partition's timing views against flat timing at each corner, port by port on partition 0, where
+# the top's wiring meets each port. Every port is timed in func, the mode whose budgets the views
+# serve; a view may be at most VIEW_TOLERANCE_NS optimistic
+
+VIEW_TABLES := $(TIMING_CHECKS)/views
+VIEW_TOLERANCE_NS := 0.05
+# ports whose paths are bounded only by a maximum delay, which a timing view cannot carry, so that
+# their view arcs are not budgets: core_rst_n, bounded at both levels (flat timing bounds it through
+# the pin, constraints/motion_search/flat.sdc), and scan_in[3], whose driver at the top is a lockup
+# latch on ring_clk, so that in func its path into the partition is a bounded ring to core crossing
+VIEW_EXCLUDED := core_rst_n scan_in[3]
+VIEW_COMPARE = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/view_compare.tcl
+view_session = MODEL=$(2) CORNER=$(1) INSTANCE=u_partition0 TOP=$(TOP) PARTITION=$(PARTITION) \
+               TOP_NETLIST=$(call final_netlist,$(TOP)) PARTITION_NETLIST=$(call final_netlist,$(PARTITION)) \
+               TOP_SPEF=$(call final_spef,$(TOP),$(SPEF_CORNER_$(1))) \
+               PARTITION_SPEF=$(call final_spef,$(PARTITION),$(SPEF_CORNER_$(1))) SDC=constraints/$(TOP)/func.sdc \
+               LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) \
+                     $(if $(filter view,$(2)),$(CHECK_VIEWS)/$(PARTITION)_$(1).lib)" \
+               TABLE=$(VIEW_TABLES)/$(2)_$(1).txt
+
+.PHONY: view-correlation test-view-correlation
+view-correlation:
+	mkdir -p $(VIEW_TABLES)
+	rm -f $(VIEW_TABLES)/*.txt
+	$(foreach corner,$(FLAT_CORNERS),$(foreach model,view flat,$(call view_session,$(corner),$(model)) \
+	  $(VIEW_COMPARE) > $(VIEW_TABLES)/$(model)_$(corner).log 2>&1 \
+	  || { tail -5 $(VIEW_TABLES)/$(model)_$(corner).log ; exit 1 ; } ;))
+	VIEW_EXCLUDED='$(VIEW_EXCLUDED)' tclsh scripts/view_table.tcl $(VIEW_TABLES) $(VIEW_TOLERANCE_NS) $(FLAT_CORNERS) \
+	  | tee $(VIEW_TABLES)/table.txt
+
+# the slow view's tables given as the fast corner's
+test-view-correlation:
+	mkdir -p $(TIMING_CHECKS)/test/views
+	test -s $(VIEW_TABLES)/view_slow.txt && test -s $(VIEW_TABLES)/flat_fast.txt || { echo "run view-correlation first" ; exit 1 ; }
+	cp $(VIEW_TABLES)/view_slow.txt $(TIMING_CHECKS)/test/views/view_fast.txt
+	cp $(VIEW_TABLES)/flat_fast.txt $(TIMING_CHECKS)/test/views/flat_fast.txt
+	status=0 ; VIEW_EXCLUDED='$(VIEW_EXCLUDED)' tclsh scripts/view_table.tcl $(TIMING_CHECKS)/test/views $(VIEW_TOLERANCE_NS) fast \
+	  > $(TIMING_CHECKS)/test/view_table.txt || status=$$? ; cat $(TIMING_CHECKS)/test/view_table.txt ; \
+	test $$status -eq 1 || { echo "the check passed the slow view at the fast corner" ; exit 1 ; }
+	grep -q '^FAIL fast output hold' $(TIMING_CHECKS)/test/view_table.txt || { echo "the wrong view was not found" ; exit 1 ; }
+
 # static IR drop of each level from its sign-off reports, against its share of the total: the drops
 # of the two levels add at the partition's supply pins
 
@@ -856,9 +897,9 @@ test-idle-power:
 
 .PHONY: timing-checks test-timing-checks
 timing-checks:
-	$(MAKE) --no-print-directory -k sram-slack flat-timing idle-power ir-split
+	$(MAKE) --no-print-directory -k sram-slack flat-timing view-correlation idle-power ir-split
 
-test-timing-checks: test-sram-slack test-flat-timing test-idle-power test-ir-split
+test-timing-checks: test-sram-slack test-flat-timing test-view-correlation test-idle-power test-ir-split
 
 # the flow's extraction against sign-off's
 include flow/correlation.mk
