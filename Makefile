@@ -455,18 +455,19 @@ signoff-partial-$(TOP): $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 signoff-$(TOP): $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(ROUTED_VIEWS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out build/$(TOP)/signoff
 
-# both levels from the RTL to GDS, the sign-off command on the partition and then on the top, whose
-# run needs the partition's, and the project's own checks. Every step runs, and any failure fails
-# the whole. SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv
+# both levels from the RTL to GDS, the sign-off command on the partition, with the simulation
+# checks beside it, and then on the top, whose run needs the partition's, and last the timing checks
+# on both runs' parasitics. Every step runs, and any failure fails the whole. SIGNOFF_RECORD=--record
+# writes the runs' figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff:
 	@start=$$(date +%s) ; status=0 ; \
 	$(MAKE) --no-print-directory gds-$(PARTITION) gds-$(TOP) || status=1 ; \
-	$(MAKE) --no-print-directory signoff-$(PARTITION) || status=1 ; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-$(PARTITION) checks || status=1 ; \
 	$(MAKE) --no-print-directory signoff-$(TOP) || status=1 ; \
-	$(MAKE) --no-print-directory -k checks timing-checks || status=1 ; \
+	$(MAKE) --no-print-directory -k timing-checks || status=1 ; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, $$(test $$status -eq 0 && echo passed || echo failed)" ; \
 	exit $$status
 
@@ -787,6 +788,27 @@ test-view-correlation:
 	  > $(TIMING_CHECKS)/test/view_table.txt || status=$$? ; cat $(TIMING_CHECKS)/test/view_table.txt ; \
 	test $$status -eq 1 || { echo "the check passed the slow view at the fast corner" ; exit 1 ; }
 	grep -q '^FAIL fast output hold' $(TIMING_CHECKS)/test/view_table.txt || { echo "the wrong view was not found" ; exit 1 ; }
+
+# the antenna rules at the top's boundary, once on the final GDS: the kit's antenna deck made
+# stricter at run time, so that a net counts its diode only where the diode itself is on the net,
+# and a gate that only a higher metal joins to its driver is no longer passed. A ratio up to 220
+# against the rule's 200 may stand at a hardened block's boundary on this kit. It takes over half
+# an hour, so it runs outside make signoff
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT := build/$(TOP)/antenna_strict
+KLAYOUT ?= klayout
+
+.PHONY: antenna-strict
+antenna-strict: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(ANTENNA_STRICT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
+	cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_STRICT)/strict.drc && { echo "the deck was not made stricter" ; exit 1 ; } ; true
+	$(KLAYOUT) -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(CURDIR)/$< -rd topcell=$(TOP) \
+	  -rd report=$(CURDIR)/$(ANTENNA_STRICT)/antenna.lyrdb > $(ANTENNA_STRICT)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA_STRICT)/antenna.log ; exit 1 ; }
+	test -s $(ANTENNA_STRICT)/antenna.lyrdb || { echo "no antenna report" ; exit 1 ; }
+	sha256sum $< > $(ANTENNA_STRICT)/gds.sha256
 
 # static IR drop of each level from its sign-off reports, against its share of the total: the drops
 # of the two levels add at the partition's supply pins

@@ -1,0 +1,213 @@
+Closure of both levels
+======================
+
+These runs took the design from the first whole sign-off (the partition
+passing, the top failing one DRC marker, flat timing missing hold) to the
+closing run. Each layout was rebuilt from the committed scripts. Figures
+marked "flow" are the flow's own timing after the top's ECO; "sign-off" means
+the sign-off command's slack check on the same database.
+
+Top DRC
+-------
+
+The only DRC marker of the top was TM2.bR (5.0 um between wide TopMetal2
+lines) at (1666.08, 981.17). The grid generator had fed the rows in the
+channel between the partition rows, which no TopMetal2 strap crossed, with a
+2 um strap of its own at y = 978, 4.34 um from the 6 um VSS strap at
+y = 986.34 (DEF: ``NEW TopMetal2 2000 + SHAPE STRIPE ( 344680 978000 )
+( 2987480 978000 )``). VDD and VSS straps now run in pairs 12 um apart at a
+60 um pitch, and the pair's offset is taken from the channel, so both nets
+cross it and no strap is added. The floorplan check fails on straps of more
+than one width on a layer, and its planted narrow strap is caught. The
+partition's grid has one width a layer (TopMetal1 4 um, Metal5 2 um) and
+no added strap.
+
+A DRC-only sign-off run of the top with paired straps passed every rule
+(21 min; the kit's main rules, since the sign-off command leaves the extra
+rules out above 10,000 cells).
+
+Flat timing
+-----------
+
+The flat check loaded both corners in one session. Its slow report then took
+the fast corner's clock tree delays and hold times: the capture clock of
+``g_partition[0].u_retiming.out_valid_out`` arrived at 3.425 ns against
+4.509 ns with the slow corner alone, and the library hold time read
+-0.231 ns against -0.486 ns. On the same netlists and parasitics:
+
+.. list-table:: Flat timing of the last whole sign-off's layouts, func
+   :header-rows: 1
+
+   * - session
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - both corners
+     - +1.110
+     - -0.157
+     - +2.525
+     - -0.112
+   * - one corner each
+     - -1.206
+     - +0.205
+     - +2.056
+     - +0.044
+
+With one corner loaded, two misses of another kind showed. Slow setup missed
+by 1.206 ns on the synchronized core reset into each partition's reset
+synchronizer: the top bounds it to the partition's ``core_rst_n`` and the
+partition from it, one core period each, but flat those pins are module
+pins and neither bound applies. ``constraints/motion_search/flat.sdc``
+restates the bound through the pins as the sum of both (14.28 ns). In shift,
+hold missed by up to 0.117 ns (fast) at the D pins of 278 ring frame flops,
+on the functional paths from the ring port's snapshot, because the tester
+clock reaches a partition's ``ring_clk`` up to 0.3 ns after its ``core_clk``
+and each level times its partitions' two clock pins on one arrival. Shift
+holds every SCE at 1, so D is not sampled; flat.sdc cuts hold at D only
+where the timer finds SCE at 1. The scan-shift check shifts every chain
+through every scan flop with ``scan_en`` high, which would fail if a flop
+took D. Capture cycles, which this block's modes do not time, should pulse
+one clock port at a time.
+
+After both, the check passed every mode at both corners on those layouts
+(func slow +0.399 / +0.205 ns setup / hold; shift fast hold +0.121 ns).
+
+Timing views
+------------
+
+``make view-correlation`` times each port of partition 0 where the top's
+wiring meets it, through the timing view and flat. The views had been
+written one corner a session from the start, without the port drivers, from
+the signed-off database. They were written from the flow's one extraction,
+which sign-off's extraction read up to 0.17 ns slower at slow (see below):
+
+.. list-table:: Worst optimism of the views against flat timing, ns
+   :header-rows: 1
+
+   * - corner, check
+     - unscaled extraction
+     - scaled extraction
+   * - slow, outputs hold
+     - 0.01
+     - 0.011 (``out_data[22]``)
+   * - slow, outputs setup
+     - 0.127 (``bist_fail``)
+     - -0.004
+   * - slow, inputs setup
+     - 0.172 (``cmd_valid``)
+     - 0.014 (``bc_data[67]``)
+   * - fast, outputs hold
+     - 0.01
+     - 0.004
+   * - fast, inputs hold
+     - 0.043 (``scan_in[2]``)
+     - 0.001
+   * - fast, inputs setup
+     - 0.043 (``bc_data[14]``)
+     - 0.012
+
+Causes ruled out: another corner's libraries (each view is written in a
+session of its own, and the flat check was the session that mixed them),
+the clock port's driver (the views are written without
+``set_driving_cell``), derates on early arcs (the top's derates apply to the
+view arcs, and the fast hold rows agree within 0.004 ns) and a different
+database (views and sign-off read the same ``6_final.odb``). The cause was
+the extraction: the views now take the flow's extraction with the kit's via
+resistance, scaled to their corner. ``core_rst_n`` and ``scan_in[3]`` are
+not compared, since their paths are bounded only by maximum delays.
+
+Extraction and the ECO margin
+-----------------------------
+
+runs/extraction_correlation.rst has the tables: the flow's extraction read the
+top's worst setup path 0.67 ns better than sign-off's (a tenth of the kit's
+via resistance, and no corner scaling). With both fixed, the flow's 20 worst
+paths of each level read within 0.06 ns, and the ECO's setup margin is
+0.1 ns. On the next layout the ECO ended at +0.12 ns and sign-off's slack
+check read +0.133 ns, hold +0.060 and +0.059 ns.
+
+Reset tree of the top
+---------------------
+
+With the corrected extraction the top missed recovery by 0.75 to 1.08 ns on
+the synchronized core reset, which the ECO could not mend. Its path ran from
+the synchronizer at (514, 64) um east along the south strip, up the east
+column and back along the north strip, 9 mm, to registers in the west column
+1.4 mm from it. The tree of median cuts grouped loads from both sides of the
+partitions, so its upper buffers stood across the ring. The top's trees now
+take their loads in two arcs away from the driver, in runs of neighbours,
+each buffer at the load nearest its run's centre. Placement, the tree and
+global route estimated wires with one RC at every corner and a tenth of the
+via resistance; at the top they now take sign-off's scaling and the LEF's via
+resistance, so that their repairs see the long nets.
+
+.. list-table:: The top after the ECO, flow
+   :header-rows: 1
+
+   * - layout
+     - before the ECO
+     - after the ECO
+   * - corrected extraction
+     - -0.81
+     - -0.75 (recovery, reset)
+   * - trees along the ring
+     - -0.96
+     - +0.08
+   * - thinned span 60 um (dropped)
+     - -1.08
+     - -1.08
+   * - wires estimated per corner
+     - -0.19
+     - +0.12 (sign-off +0.133)
+
+Global route of the top
+-----------------------
+
+Overflow is counted against the global router's adjusted capacity, after the
+global route and after that stage's repairs; every edge had free tracks.
+
+.. list-table:: Overflowed tracks at the top's global route
+   :header-rows: 1
+
+   * - change
+     - route
+     - after repairs
+     - where
+   * - first whole pass, redone
+     - 57
+     - 186
+     - broadcast lane, vertical, beside the strip buffers
+   * - lane 70 to 90 um
+     - 8
+     - 44
+     - lane, at the strip buffers' address pins
+   * - lane 110 um (dropped)
+     - 479
+     - 483
+     - ingress lane and east column
+   * - cells thinned beside the address pins
+     - 10
+     - 28
+     - lane, gcells under TopMetal1 straps (capacity 9 of 23)
+   * - two-cut supply via stacks
+     - 2
+     - 3
+     - south strip at the channel mouth, lane
+   * - trees along the ring
+     - 3
+     - 2
+     - lane, south strip
+   * - wires estimated per corner
+     - 5
+     - 20
+     - lane at the address pins, south strip at the channel mouth
+   * - hold margins halved (dropped: hold -0.04 ns)
+     - 7
+     - 36
+     - lane
+
+The remaining edges lie where the repairs put hold delay cells in front of
+the strip buffers' inputs (95 within 100 by 170 um of the background buffer's
+address pins) and at the south mouth of the channel between partitions 2 and
+3. Detailed routing left no violation on every layout above.
