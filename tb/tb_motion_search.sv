@@ -23,6 +23,8 @@ module tb_motion_search;
   localparam int HOLD_SLACK = 64;
   // a partition's output buffer in the top holds 4 words, two beats
   localparam int BUFFER_BEATS = 2;
+  // a record and 16 prediction beats
+  localparam int MB_BEATS = 17;
 
   // ports
   logic core_clk;
@@ -305,6 +307,11 @@ module tb_motion_search;
 
   function automatic int beats_in_partition(int partition);
     return outputs.expected[partition].size() - int'(m_out_tvalid === 1'b1 && m_out_tid === 2'(partition));
+  endfunction
+
+  // beats of the first MB of a partition's row not yet taken, with two pictures of two MBs a row queued
+  function automatic int first_mb_beats_left(int partition);
+    return beats_in_partition(partition) > 3 * MB_BEATS ? beats_in_partition(partition) - 3 * MB_BEATS : 0;
   endfunction
 
   // core side
@@ -879,21 +886,22 @@ module tb_motion_search;
     longint window;
     longint grown;
 
-    // records that wait for a credit are sent from the prediction unit's own copy, while the next
-    // picture's row is already searched
-    configure(2, 4, 3);
-    start_picture(new_picture(FILL_RANDOM));
-    start_picture(new_picture(FILL_MOVED, -12, -8));
-    start_picture(new_picture(FILL_RANDOM));
-    while (cur_queue.size() > 0 || ref_queue.size() > 0 || outputs.pending() > 0) begin
+    // m_out_ held once a partition has only the last prediction words of the first MB of its row left, in
+    // its buffer in the top, and through its next search end, so that the record of its second MB meets
+    // no credit and leaves later from the prediction unit's own copy
+    configure(2, 4, 5);
+    for (int target = 0; target < PARTITIONS; target++) begin
+      start_picture(new_picture(FILL_RANDOM));
+      start_picture(new_picture(FILL_RANDOM));
+      while (first_mb_beats_left(target) > BUFFER_BEATS || first_mb_beats_left(target) == 0) @(negedge core_clk);
       out_hold = 1'b1;
-      core_cycles(1500 + int'($urandom % 3000));
+      core_cycles(search_cycles_per_mb(COLUMNS) + 1000);
       progress_cycle = cycle;
       out_hold = 1'b0;
-      core_cycles(100 + int'($urandom % 400));
+      wait_done();
     end
     ring_read(bits);
-    check_frames(bits, "after the held output");
+    check_frames(bits, "after records that waited for a credit");
 
     // rows assigned, no current block and no strips: only block_wait grows
     start_picture(new_picture(FILL_RANDOM));
