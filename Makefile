@@ -492,20 +492,79 @@ $(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.def
 	done
 	cp $(addprefix $(HANDOFF)/$(TOP)/work/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/$(TOP)/
 
+# a file of the hand-off must not be older than the database that it describes: $(1) file, $(2) database
+not_older = test -s $(1) && ! test $(2) -nt $(1) || { echo "$(1) is missing or older than $(2)" ; exit 1 ; }
+
+# a level's mode constraints, resolved on its signed-off netlist and slow extraction
+WRITE_MODE_SDC = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/write_mode_sdc.tcl
+handoff_libs = $(SLOW_LIBS) $(if $(filter $(TOP),$(1)),$(ROUTED_VIEWS)/$(PARTITION)_slow.lib)
+
 .PHONY: handoff
 handoff: $(TOP_HANDOFF_VIEWS) $(ROUTED_TOP_VIEWS)
 	for level in $(PARTITION) $(TOP) ; do \
+	  database=build/$$level/results/6_final.odb ; \
+	  for file in build/$$level/results/6_final.gds build/$$level/results/6_final.v \
+	              $(addprefix build/$$level/signoff/parasitics/,$(addsuffix .spef,$(foreach corner,slow typ fast,$(SPEF_CORNER_$(corner))))) \
+	              build/$$level/signoff/report.json ; do \
+	    $(call not_older,$$file,$$database) ; \
+	  done ; \
+	done
+	for file in $(TOP_HANDOFF_VIEWS) ; do $(call not_older,$$file,$(TOP_RESULTS)/6_final.odb) ; done
+	for file in $(ROUTED_TOP_VIEWS) ; do $(call not_older,$$file,$(PARTITION_RESULTS)/6_final.odb) ; done
+	$(call not_older,$(TOP_RESULTS)/6_final.gds,$(PARTITION_RESULTS)/6_final.gds)
+	for level in $(PARTITION) $(TOP) ; do \
 	  rm -rf $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/spef ; \
-	  mkdir -p $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/spef ; \
+	  mkdir -p $(HANDOFF)/$$level/sdc/source $(HANDOFF)/$$level/spef ; \
 	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1 ; \
 	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1 ; \
-	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/ || exit 1 ; \
+	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/source/ || exit 1 ; \
 	  cp build/$$level/signoff/parasitics/*.spef $(HANDOFF)/$$level/spef/ || exit 1 ; \
 	  test $$(ls $(HANDOFF)/$$level/spef | wc -l) -eq 3 || { echo "$$level: no whole sign-off run with three corners" ; exit 1 ; } ; \
 	done
+	$(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(TIMING_MODES),LEVEL=$(level) NETLIST=$(HANDOFF)/$(level)/$(level).v \
+	  SPEF=$(HANDOFF)/$(level)/spef/$(SPEF_CORNER_slow).spef SDC=constraints/$(level)/$(mode).sdc \
+	  LIBS="$(call handoff_libs,$(level))" OUTPUT=$(HANDOFF)/$(level)/sdc/$(mode).sdc \
+	  $(WRITE_MODE_SDC) > $(HANDOFF)/$(level)/sdc/$(mode).log 2>&1 || { tail -5 $(HANDOFF)/$(level)/sdc/$(mode).log ; exit 1 ; } ; \
+	  rm $(HANDOFF)/$(level)/sdc/$(mode).log ;))
 	cp $(ROUTED_TOP_VIEWS) $(HANDOFF)/$(PARTITION)/
-	cd $(HANDOFF) && find $(PARTITION) $(TOP) -maxdepth 2 -type f -not -path '*/work/*' | sort | xargs sha256sum > manifest.txt
+	$(MAKE) --no-print-directory handoff-flat
+	cd $(HANDOFF) && find $(PARTITION) $(TOP) flat -maxdepth 2 -type f -not -path '*/work/*' | sort | xargs sha256sum > manifest.txt
 	cat $(HANDOFF)/manifest.txt
+
+# the assembled flat-timed design: both netlists and their sign-off extractions, the top's modes and
+# the exceptions that flat timing restates, and the project's flat timing script with a run script
+# that times every mode at both corners as make flat-timing does
+HANDOFF_FLAT := $(HANDOFF)/flat
+
+.PHONY: handoff-flat
+handoff-flat:
+	rm -rf $(HANDOFF_FLAT)
+	mkdir -p $(HANDOFF_FLAT)/spef $(HANDOFF_FLAT)/sdc
+	cp $(HANDOFF)/$(TOP)/$(TOP).v $(HANDOFF)/$(PARTITION)/$(PARTITION).v $(HANDOFF_FLAT)/
+	for corner in $(SPEF_CORNER_slow) $(SPEF_CORNER_fast) ; do \
+	  cp $(HANDOFF)/$(TOP)/spef/$$corner.spef $(HANDOFF_FLAT)/spef/$(TOP)_$$corner.spef || exit 1 ; \
+	  cp $(HANDOFF)/$(PARTITION)/spef/$$corner.spef $(HANDOFF_FLAT)/spef/$(PARTITION)_$$corner.spef || exit 1 ; \
+	done
+	cp $(addprefix $(HANDOFF)/$(TOP)/sdc/,$(addsuffix .sdc,$(TIMING_MODES))) constraints/$(TOP)/flat.sdc $(HANDOFF_FLAT)/sdc/
+	cp flow/scripts/flat_timing.tcl $(HANDOFF_FLAT)/
+	{ echo '#!/bin/sh' ; \
+	  echo '# every mode at slow and fast; LIBS_SLOW and LIBS_FAST name the cell and SRAM Liberty of each corner' ; \
+	  echo 'cd "$$(dirname "$$0")" || exit 1' ; \
+	  echo 'status=0' ; \
+	  echo 'for mode in $(TIMING_MODES) ; do' ; \
+	  echo '  for corner in slow fast ; do' ; \
+	  echo '    case $$corner in slow) spef=$(SPEF_CORNER_slow) ; libs=$$LIBS_SLOW ;; fast) spef=$(SPEF_CORNER_fast) ; libs=$$LIBS_FAST ;; esac' ; \
+	  echo '    TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=4 CORNER=$$corner LIBS="$$libs" \' ; \
+	  echo '      TOP_NETLIST=$(TOP).v PARTITION_NETLIST=$(PARTITION).v \' ; \
+	  echo '      TOP_SPEF=spef/$(TOP)_$$spef.spef PARTITION_SPEF=spef/$(PARTITION)_$$spef.spef \' ; \
+	  echo '      SDC=sdc/$$mode.sdc FLAT_SDC=sdc/flat.sdc REPORT=flat_timing_$${mode}_$$corner.txt \' ; \
+	  echo '      $${STA:-sta} -no_splash -exit flat_timing.tcl > flat_timing_$${mode}_$$corner.log 2>&1 || status=1' ; \
+	  echo '    sed -n "/^$$/q;p" flat_timing_$${mode}_$$corner.txt' ; \
+	  echo '  done' ; \
+	  echo 'done' ; \
+	  echo 'exit $$status' ; } > $(HANDOFF_FLAT)/run_flat_timing.sh
+	chmod +x $(HANDOFF_FLAT)/run_flat_timing.sh
+	LIBS_SLOW="$(SLOW_LIBS)" LIBS_FAST="$(FAST_LIBS)" STA=$(STA) $(HANDOFF_FLAT)/run_flat_timing.sh
 
 # simulation checks of the project: four-state outputs after reset, record latency, scan shift and
 # memory BIST on the netlists. Each has a test-* target that plants a fault from tests/cases/ and
