@@ -48,8 +48,8 @@ paths are bounded only by maximum delays that a view cannot carry.
 
 Supplies are ``VDD`` and ``VSS`` on TopMetal2 straps that run east to west
 across the die in pairs 12 um apart, to be fed at both the west and the east
-die edge. The partition budgets are in :doc:`budgets`, the test procedures in
-:doc:`test`, and pins, supplies, clocks and resets in :doc:`integration`.
+die edge. The partition budgets, the test note and the integration notes
+stand beside this document in ``doc/``.
 
 Flat-timed design
 -----------------
@@ -75,7 +75,7 @@ at the partition's pin, then segment ``c mod 4`` of partition ``c / 4``, and
 leaves at ``scan_out[c]``. Each chain starts on a flop of ``core_clk`` and
 ends on a flop with a reset, so ``scan_out`` is known after reset in every
 mode. Lockup latches (``sg13g2_dllrq_1``) stand wherever a chain changes clock
-branch. Chain lengths and the procedure are in :doc:`test`.
+branch. The test note gives the chain lengths and the procedure.
 
 Memory test
 -----------
@@ -86,4 +86,4 @@ window, background window and current difference store, and the top's
 controller tests the reference and background strip buffers and both block
 stagings. ``bist_done`` rises when all five have finished, and ``bist_fail``
 is then 1 if any of the 16 macros failed. The order, cycle counts and where
-each macro's result is read are in :doc:`test`.
+each macro's result is read are in the test note.
