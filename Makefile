@@ -855,19 +855,37 @@ test-view-correlation:
 # an hour, so it runs outside make signoff
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_STRICT := build/$(TOP)/antenna_strict
+ANTENNA_STANDING_RATIO := 220
 KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
 
 .PHONY: antenna-strict
 antenna-strict: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(ANTENNA_STRICT)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
-	cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_STRICT)/strict.drc && { echo "the deck was not made stricter" ; exit 1 ; } ; true
+	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_STRICT)/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "the deck was not made stricter in its four places" ; exit 1 ; }
 	$(KLAYOUT) -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(CURDIR)/$< -rd topcell=$(TOP) \
 	  -rd report=$(CURDIR)/$(ANTENNA_STRICT)/antenna.lyrdb > $(ANTENNA_STRICT)/antenna.log 2>&1 \
 	  || { tail -20 $(ANTENNA_STRICT)/antenna.log ; exit 1 ; }
-	test -s $(ANTENNA_STRICT)/antenna.lyrdb || { echo "no antenna report" ; exit 1 ; }
 	sha256sum $< > $(ANTENNA_STRICT)/gds.sha256
+	tclsh scripts/antenna_report.tcl $(ANTENNA_STRICT)/antenna.lyrdb $(ANTENNA_STANDING_RATIO) | tee $(ANTENNA_STRICT)/antenna.txt
+
+# an inverter whose input takes a 100 by 100 um Metal1 plate and no diode
+.PHONY: test-antenna-strict
+test-antenna-strict:
+	mkdir -p $(ANTENNA_STRICT)/test
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/test/strict.drc
+	$(PYTHON_EXE) tests/cases/antenna/planted.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(ANTENNA_STRICT)/test/planted.gds
+	$(KLAYOUT) -b -r $(ANTENNA_STRICT)/test/strict.drc -rd input=$(CURDIR)/$(ANTENNA_STRICT)/test/planted.gds -rd topcell=planted \
+	  -rd report=$(CURDIR)/$(ANTENNA_STRICT)/test/planted.lyrdb > $(ANTENNA_STRICT)/test/planted.log 2>&1
+	status=0 ; tclsh scripts/antenna_report.tcl $(ANTENNA_STRICT)/test/planted.lyrdb $(ANTENNA_STANDING_RATIO) \
+	  > $(ANTENNA_STRICT)/test/antenna.txt || status=$$? ; head -2 $(ANTENNA_STRICT)/test/antenna.txt ; \
+	test $$status -eq 1 || { echo "the check passed an input under a 100 by 100 um plate" ; exit 1 ; }
+	grep -q '^FAIL Ant.b_Metal1' $(ANTENNA_STRICT)/test/antenna.txt || { echo "the plate was not found" ; exit 1 ; }
 
 # static IR drop of each level from its sign-off reports, against its share of the total: the drops
 # of the two levels add at the partition's supply pins
