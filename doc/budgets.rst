@@ -261,8 +261,8 @@ At the clock pins the top must deliver the following.
   0.08 ns at ``core_clk`` (36 fF) and 0.04 ns at ``ring_clk`` (8 fF) at the
   slow corner, from the cell's table. The insertion delay grows with the
   slew at the pin (at the slow corner, 1.454 ns at zero slew, 1.509 ns at
-  0.097 ns and 1.548 ns at 0.174 ns, from the late arc of the slow view), and
-  the top's tree must count that growth.
+  0.097 ns and 1.548 ns at 0.174 ns, from the late arc of the closing run's
+  slow view), and the top's tree must count that growth.
 * In shift, the same arrival at both clock pins of a partition, because the
   partition's shift constraints time both ports as one clock.
 
@@ -271,19 +271,20 @@ Measured figures
 
 Timing views
    The table gives figures of the partition's timing views at the slow and the
-   fast corner, ``search_partition_slow.lib`` and ``search_partition_fast.lib``
-   in ``build/motion_search/partition_views``, which the top's flow writes from
-   the routed partition of the current build. Constraint arcs are read at zero
-   clock and data slew, and clock-to-output arcs at zero clock slew and no load
-   beyond the pin's own. All arcs count from the partition's clock pin, so they
-   include its insertion delay *L*. The bound is what the budget allows, with
-   whichever of the view's two arcs for *L* gives the tighter bound, and
-   without the derates: a late clock-to-output of at most *L* + 2.656 ns, an
-   early one of at least *L* + 0.05 ns, an input setup of at most 2.656 ns -
-   *L* and an input hold of at most *L* - 0.05 ns (19.8 ns in place of 2.656
-   at ``ring_clk``).
+   fast corner, ``search_partition_slow.lib`` and
+   ``search_partition_fast.lib`` in ``build/motion_search/partition_views``,
+   which the top's flow wrote from the routed partition in the closing run
+   (``make signoff`` on commit 17d782e). Constraint arcs are read at zero
+   clock and data slew, and clock-to-output arcs at zero clock slew and no
+   load beyond the pin's own. All arcs count from the partition's clock pin,
+   so they include its insertion delay *L*. The bound is what the budget
+   allows, with whichever of the view's two arcs for *L* gives the tighter
+   bound, and without the derates: a late clock-to-output of at most
+   *L* + 2.656 ns, an early one of at least *L* + 0.05 ns, an input setup of
+   at most 2.656 ns - *L* and an input hold of at most *L* - 0.05 ns (19.8 ns
+   in place of 2.656 at ``ring_clk``).
 
-.. list-table:: Figures of the timing views, ns (views of the current build)
+.. list-table:: Figures of the timing views, ns (views of the closing run)
    :header-rows: 1
 
    * - figure

@@ -17,7 +17,7 @@ Metal4 at the south edge, each 0.20 um wide and 0.72 um deep. Positions are
 pin centres in the block's coordinates, with the origin at the lower-left
 corner.
 
-.. list-table:: Outline and pins (top's final layout of the sign-off pass)
+.. list-table:: Outline and pins (top's final layout of the closing run)
    :header-rows: 1
 
    * - pins, in order along the edge
@@ -83,7 +83,7 @@ them inside the block. The block's grid ends in TopMetal2 straps that run
 east to west across the whole die, and the chip feeds every strap at both of
 its ends.
 
-.. list-table:: TopMetal2 supply straps (top's final layout of the sign-off pass)
+.. list-table:: TopMetal2 supply straps (top's final layout of the closing run)
    :header-rows: 1
 
    * - net
@@ -94,27 +94,24 @@ its ends.
    * - ``VDD``
      - 32, across the die
      - 6.0 um
-     - 56.34 to 1,916.34 um, every 60 um
+     - 32.72 to 1,892.72 um, every 60 um
      - both ends of every strap, x 3.0 and 3,106.6 um
    * - ``VSS``
      - 33, across the die
      - 6.0 um
-     - 26.34 to 1,946.34 um, every 60 um
+     - 20.72 to 1,940.72 um, every 60 um
      - both ends of every strap, x 3.0 and 3,106.6 um
-   * - ``VDD``, in the channel between the partition rows
-     - 1, x 344.68 to 2,987.48 um
-     - 2.0 um
-     - 978.00 um
-     - none. It lies 4.34 um from the ``VSS`` strap at 986.34 um, where the
-       kit's rule for wide TopMetal2 lines asks for 5.0 um, and is the one
-       DRC marker of the top's sign-off, open.
 
-Each strap across the die is a pin shape of its net that reaches both die
-edges, so a chip strap on TopMetal2 that continues it at either edge joins
-it. The block's IR figures assume both ends of every such strap held at the
-supply, and they do not hold for a feed on one edge only. The channel strap
-of the last row is part of the ``VDD`` pin too, but it reaches neither die
-edge.
+The straps run in pairs, each ``VDD`` strap 12 um above a ``VSS`` strap, and
+the last ``VSS`` strap at 1,940.72 um has no partner. The pair at 980.72 and
+992.72 um is centred in the 30 um channel between the partition rows, so
+both nets cross the channel and feed its rows. No other TopMetal2 shape
+belongs to the grid.
+
+Each strap is a pin shape of its net that reaches both die edges, so a chip
+strap on TopMetal2 that continues it at either edge joins it. The block's IR
+figures assume both ends of every strap held at the supply, and they do not
+hold for a feed on one edge only.
 
 Of the chip's static IR budget the block takes the specification's limit of
 2.5% a rail, counted from its TopMetal2 feed points to its cells. A drop in
@@ -268,7 +265,15 @@ is defined only after a ring reset or an update. The ring reset must
 therefore be applied before ``core_rst_n`` is released, or the core runs
 with an undefined configuration until the first update. The bench
 releases ``ring_rst_n`` first, after five ring cycles, and ``core_rst_n``
-four core cycles later. Releasing the core first at power-on is not run.
+four core cycles later, with ``test_mode`` low. Releasing the core first at
+power-on is not run.
+
+Before that power-on sequence the bench starts both resets released, asserts
+them before the first clock edge, releases them after three ring cycles and
+asserts them again three ring cycles later. This is needed in simulation
+only. A synchronized reset that starts low gives the flops behind it no
+edge, and a flop behind a closed clock gate would then keep its random start
+value, whereas silicon takes the asynchronous reset as a level.
 
 A reset of one domain alone is specified in the interface specification,
 section "Resets". A ring reset alone leaves the configuration that the core
@@ -379,17 +384,25 @@ nothing of the chip.
 Flat timing
 -----------
 
-The top's sign-off times the partitions through their timing views, so
-paths across the partition boundary must also be judged flat, with the
-partition's own netlist and parasitics. The flat-timing check (``make flat-timing``) links
-the partition's own routed netlist into each of its four instances
-(``u_partition0`` to ``u_partition3``), reads the top's parasitics and, for
-each instance, the partition's parasitics under that instance's path, and
-times every mode's sign-off constraints at the slow and the fast corner. It
-judges paths between registers, inside and across the partitions, because
-the ports are judged against the top's own mean arrival by the top's
-sign-off. Chip integration that times the block flat must read it the same
-way, never the partitions' timing views.
+The top's sign-off times the partitions through their timing views, so paths
+across the partition boundary must also be judged flat, with the partition's
+own netlist and parasitics. The flat-timing check (``make flat-timing``) links
+the partition's routed netlist into each of its four instances
+(``u_partition0`` to ``u_partition3``), reads the top's sign-off parasitics
+and, for each instance, the partition's sign-off parasitics under that
+instance's path, and times each mode of the top at the slow and at the fast
+corner, one corner a session. It judges paths between registers, inside and
+across the partitions, because the ports are judged against the top's own mean
+arrival by the top's sign-off. Chip integration that times the block flat must
+read it the same way, never the partitions' timing views.
+
+Each mode's constraints are read with ``constraints/motion_search/flat.sdc``,
+which restates two exceptions that end on the partitions' pins, since those
+pins are module pins when flat. The synchronized core reset is bounded from
+the top's synchronizer through each partition's ``core_rst_n`` by two core
+periods (14.28 ns), the sum of both levels' bounds. In shift, hold is cut at
+the D pins of the scan flops whose ``SCE`` the timer finds held at 1, since
+those flops take their scan input and do not sample D.
 
 .. list-table:: Flat timing, register paths, ns (flat-timing check on the top's layout 11 and the partition's whole sign-off run, sign-off pass)
    :header-rows: 1

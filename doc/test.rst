@@ -62,16 +62,16 @@ specification. It has no timing mode in the sign-off, and no test patterns
 come with the block.
 
 Chains
-   The table gives each chain as the final netlists of the sign-off pass
-   contain it. The lengths are those that the scan-shift check traced. The
-   clocks and latches were read from the same netlists by following each
-   chain from flop to flop through the scan data inputs (``SCD``), as that
-   check's tracer does, and each flop's and latch's clock pin back through
-   the clock buffers and gates to its port. The last latch of every top
-   segment stands at the partition's pin. Its clock is that of the last top
-   flop, which in chain 3 is ``ring_clk``.
+   The table gives each chain as the final netlists of the closing run
+   (``make signoff`` on commit 17d782e) contain it. The lengths are those that
+   the scan-shift check traced. The clocks and latches were read from the same
+   netlists by following each chain from flop to flop through the scan data
+   inputs (``SCD``), as that check's tracer does, and each flop's and latch's
+   clock pin back through the clock buffers and gates to its port. The last
+   latch of every top segment stands at the partition's pin. Its clock is that
+   of the last top flop, which in chain 3 is ``ring_clk``.
 
-.. list-table:: Scan chains (final netlists of the sign-off pass)
+.. list-table:: Scan chains (final netlists of the closing run)
    :header-rows: 1
 
    * - chain
@@ -112,8 +112,8 @@ Chains
    * - 4
      - 231
      - ``core_clk`` 208, ``ring_clk`` 23
-     - 6
-     - ``scan_lockup_4_6``, ``core_clk``
+     - 4
+     - ``scan_lockup_4_4``, ``core_clk``
      - ``u_partition1`` segment 0
      - 1,081
    * - 5
@@ -126,8 +126,8 @@ Chains
    * - 6
      - 231
      - ``core_clk``
-     - 2
-     - ``scan_lockup_6_2``, ``core_clk``
+     - 4
+     - ``scan_lockup_6_4``, ``core_clk``
      - ``u_partition1`` segment 2
      - 1,082
    * - 7
@@ -199,7 +199,7 @@ row. Latch names are instance names of the top's netlist, and the latches
 inside a partition carry names of the same form in the partition's netlist.
 The four partition instances share one netlist, so their segments are equal.
 
-.. list-table:: Partition segments (final netlist of the sign-off pass)
+.. list-table:: Partition segments (final netlist of the closing run)
    :header-rows: 1
 
    * - segment
@@ -228,15 +228,15 @@ The four partition instances share one netlist, so their segments are equal.
 
    * - run
      - result
-   * - scan-shift check (``make scan-shift``) on the final netlists of the
-       sign-off pass
+   * - scan-shift check (``make scan-shift``) in the closing run, on its final
+       netlists
      - Pass. 256 random bits went through each chain, each chain's delay
        equal to its traced length. The chains hold 1,078 to 1,082 flops,
        0.4% apart, so a full load takes 1,082 shift cycles. All 3,697 scan
        flops of the top and 3,399 of the partition are on a chain.
    * - the check's failure test (``make test-scan-shift``), the scan enable
-       of the partition's first scan flop tied low, last run on the netlists
-       before the sign-off pass
+       of the partition's first scan flop tied low, its steps repeated on the
+       closing run's netlists
      - Fails, as it must, with a mismatch on chains 3, 7, 11 and 15.
    * - shift mode of the top's whole sign-off run in the sign-off pass, on the
        partitions' timing views
@@ -274,7 +274,7 @@ core edge after the edge that first samples ``bist_start`` high, which is
 within the 16 cycles that the interface specification allows around 10,240.
 The cycles in the table are counted from that edge.
 
-.. list-table:: BIST order (macro places from the top's final layout in the sign-off pass)
+.. list-table:: BIST order (macro places from the top's final layout of the closing run)
    :header-rows: 1
 
    * - controller
@@ -288,28 +288,28 @@ The cycles in the table are counted from that edge.
      - 1
      - ``u_strip_buffer.u_reference.g_macro.u_macro``
      - 256x64
-     - 211.20, 999.22, R90
+     - 191.04, 999.22, R90
      - 0 to 2,562
      - top 26, stream 826
    * -
      - 2
      - ``u_strip_buffer.u_background.g_macro.u_macro``
      - 256x64
-     - 211.20, 174.74, MYR90
+     - 191.04, 174.74, MYR90
      - 2,562 to 5,124
      - top 27, stream 827
    * -
      - 3
      - ``u_block_staging.g_staging[0].u_staging.g_macro.u_macro``
      - 256x32
-     - 82.56, 999.22, R270
+     - 62.40, 999.22, R270
      - 5,124 to 7,686
      - top 28, stream 828
    * -
      - 4
      - ``u_block_staging.g_staging[1].u_staging.g_macro.u_macro``
      - 256x32
-     - 82.56, 542.58, MXR90
+     - 62.40, 542.58, MXR90
      - 7,686 to 10,248
      - top 29, stream 829
    * - ``u_partition0/u_bist``
@@ -493,8 +493,8 @@ Ring frames
 
    * - run
      - result
-   * - netlist BIST check (``make bist-netlist``) on the final netlists of the
-       sign-off pass, with the kit's behavioural SRAM models and no delays
+   * - netlist BIST check (``make bist-netlist``) in the closing run, on its
+       final netlists, with the kit's behavioural SRAM models and no delays
      - pass: ``bist_done`` after 10,253 core cycles counted from the one in
        which ``bist_start`` was raised, ``bist_fail`` 0
    * - the same netlists with one bit stuck at 1 (partition 2, background
