@@ -211,3 +211,73 @@ The remaining edges lie where the repairs put hold delay cells in front of
 the strip buffers' inputs (95 within 100 by 170 um of the background buffer's
 address pins) and at the south mouth of the channel between partitions 2 and
 3. Detailed routing left no violation on every layout above.
+
+Cells
+-----
+
+Placed cells of the final layouts, counted from their DEF by instance name
+and master, without fill and decap cells; the partition is counted once.
+Repeaters are the buffers of electrical and timing repair and of the fanout
+trees on the long nets of the strips; the top's diodes stand beside every
+partition input and every top gate that a partition drives.
+
+.. list-table:: Placed cells by kind
+   :header-rows: 1
+
+   * - kind
+     - top
+     - partition
+   * - logic from synthesis
+     - 7,236
+     - 12,741
+   * - repeaters and tree buffers
+     - 3,814
+     - 2,634
+   * - hold delay cells and buffers
+     - 3,182
+     - 1,016
+   * - clock tree, with the ring tree's balancing delay
+     - 1,294
+     - 662
+   * - antenna diodes
+     - 1,198
+     - 216
+   * - tie cells
+     - 851
+     - 383
+   * - port buffers
+     - 427
+     - 288
+   * - cells resized or remapped by the ECO and repair
+     - 346
+     - 16
+   * - lockup latches
+     - 64
+     - 24
+   * - macros (partitions and SRAMs)
+     - 8
+     - 3
+   * - all standard cells
+     - 18,412
+     - 17,980
+
+The four partitions and the top place 4 x 17,980 + 18,412 = 90,332 standard
+cells, against about 76,000 in the requirements; synthesis gave 14,010 a
+partition and 7,948 at the top (63,988 in all). The top's 3,182 hold cells,
+traced each to the pin at the end of its chain, stand in front of scan
+inputs (SCD, 1,311, held in shift with a 0.2 ns margin), flop D pins (983),
+SRAM inputs (550, which need up to 1.11 ns of hold at the slow corner) and
+other gates (338). Halving
+the top's hold margins (0.05 ns in the functional modes, 0.1 ns in shift)
+took the hold cells from 3,182 to 1,666, but left hold at -0.04 ns after
+the ECO and 36 overflowed tracks at global route, so it was dropped.
+
+Boundary antennas
+-----------------
+
+``make antenna-strict`` ran the kit's antenna deck, made stricter as the
+sign-off command's closing notes give it for a hardened block's boundary
+on this kit, on the top's merged GDS (162 million polygons, 26 min). It gave
+no marker: no net reached the rule's ratio of 200, so none needed the 220
+that may stand. ``make test-antenna-strict`` sees the same deck fail on an
+inverter whose input takes a 100 by 100 um plate (ratio 41,360).
