@@ -134,7 +134,7 @@ the top, from the feed points to the partitions' TopMetal1 supply pins, and
    * - partition, its supply pins to its cells
      - 1.5%
      - 0.021% (0.248 mV)
-     - 0.021% (0.248 mV)
+     - 0.021% (0.249 mV)
    * - sum
      - 2.5%
      - 0.198%
