@@ -104,9 +104,11 @@ its ends.
 
 The straps run in pairs, each ``VDD`` strap 12 um above a ``VSS`` strap, and
 the last ``VSS`` strap at 1,940.72 um has no partner. The pair at 980.72 and
-992.72 um is centred in the 30 um channel between the partition rows, so
-both nets cross the channel and feed its rows. No other TopMetal2 shape
-belongs to the grid.
+992.72 um is centred in the 30 um channel between the partition rows, so both
+nets cross the channel and feed its rows. No other TopMetal2 shape belongs to
+the grid. The straps of a pair stand 6 um apart, more than the 5.0 um that the
+kit asks between wide TopMetal2 lines, and the DRC check of the top's whole
+sign-off in the closing run finds no marker.
 
 Each strap is a pin shape of its net that reaches both die edges, so a chip
 strap on TopMetal2 that continues it at either edge joins it. The block's IR
@@ -120,7 +122,7 @@ the block's two levels add, so the limit is shared out between them: 1.0% to
 the top, from the feed points to the partitions' TopMetal1 supply pins, and
 1.5% to each partition inside its own grid.
 
-.. list-table:: Static IR drop (ir check of each level's whole sign-off run in the sign-off pass)
+.. list-table:: Static IR drop (ir check of each level's whole sign-off in the closing run)
    :header-rows: 1
 
    * - level
@@ -129,16 +131,16 @@ the top, from the feed points to the partitions' TopMetal1 supply pins, and
      - ``VSS``
    * - top, feed points to partition pins
      - 1.0%
-     - 0.177% (2.12 mV), estimate
-     - 0.176% (2.12 mV), estimate
+     - 0.236% (2.83 mV), estimate
+     - 0.236% (2.83 mV), estimate
    * - partition, its supply pins to its cells
      - 1.5%
      - 0.021% (0.248 mV)
      - 0.021% (0.249 mV)
    * - sum
      - 2.5%
-     - 0.198%
-     - 0.197%
+     - 0.257%
+     - 0.256%
 
 The top's figures are estimates, because the partitions draw their current
 in that analysis through their Liberty views only.
@@ -185,7 +187,7 @@ arrival, so the chip's registers on the other side of a port must be clocked
 at the pin's arrival plus the insertion delay of the table. The chip's tree
 should treat each clock pin as a sink with that delay.
 
-.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off run in the sign-off pass)
+.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in the closing run)
    :header-rows: 1
 
    * - level
@@ -196,22 +198,22 @@ should treat each clock pin as a sink with that delay.
      - skew at slow, typical, fast
    * - top
      - ``core_clk``, func and bist
-     - 4.407
-     - 2.789
-     - 1.903
-     - 0.249, 0.155, 0.100
+     - 3.368
+     - 2.135
+     - 1.458
+     - 0.338, 0.184, 0.109
    * - top
      - ``ring_clk``, func and bist
-     - 4.763
-     - 3.007
-     - 2.034
-     - 0.047, 0.024, 0.019
+     - 3.591
+     - 2.251
+     - 1.509
+     - 0.020, 0.005, 0.007
    * - top
      - ``scan_clk``, shift
-     - 4.414
-     - 2.793
-     - 1.905
-     - 0.397, 0.238, 0.140
+     - 3.372
+     - 2.137
+     - 1.459
+     - 0.360, 0.198, 0.126
    * - partition
      - ``core_clk``, func and bist
      - 1.443
@@ -440,8 +442,8 @@ has a diode (``sg13g2_antennanp``) beside it. Inside the partition a diode
 stands beside every input port. In the top a diode stands just outside every
 partition input pin, on the edge that the pin is on, and beside every top gate
 that a partition output drives. Antenna repair after global routing at both
-levels keeps a 30% margin on the ratios, and the antenna check of both
-sign-off runs finds no net over a rule.
+levels keeps a 30% margin on the ratios, and the antenna check of both levels'
+whole sign-off in the closing run finds no net over a rule.
 
 The block's own pins have no diode, except the few input pins where the
 router's antenna repair added one. ``s_cur_tlast`` and ``s_ref_tlast``, which

@@ -238,10 +238,10 @@ The four partition instances share one netlist, so their segments are equal.
        of the partition's first scan flop tied low, its steps repeated on the
        closing run's netlists
      - Fails, as it must, with a mismatch on chains 3, 7, 11 and 15.
-   * - shift mode of the top's whole sign-off run in the sign-off pass, on the
+   * - shift mode of the top's whole sign-off in the closing run, on the
        partitions' timing views
-     - setup +1.176 ns (slow corner), hold +0.016 ns (fast corner)
-   * - shift mode of the partition's whole sign-off run in the sign-off pass
+     - setup +1.470 ns (slow corner), hold +0.076 ns (fast corner)
+   * - shift mode of the partition's whole sign-off in the closing run
      - setup +9.823 ns (slow corner), hold +0.118 ns (fast corner)
 
 The scan-shift check simulates the netlists without delays, so it proves the
@@ -500,8 +500,8 @@ Ring frames
    * - the same netlists with one bit stuck at 1 (partition 2, background
        window, address 77, bit 13)
      - ``bist_done`` after 10,253 cycles, ``bist_fail`` 1, as expected
-   * - the bench's BIST run on the RTL, in the top's whole sign-off run of the
-       sign-off pass
+   * - the bench's BIST run on the RTL, in the top's whole sign-off in the
+       closing run
      - pass: every frame shows ``bist_done`` set and no result bit
    * - the unit bench of the controller and wrapper, one stuck bit in each
        macro in turn
