@@ -406,28 +406,35 @@ Views against flat timing
    views and flat, with the partition's netlist and parasitics, at both
    corners, and writes the comparison to
    ``build/checks_timing/views/table.txt``. A view may be at most 0.05 ns
-   optimistic. The current build has no such table yet. The hand-off note
-   (section "Views") gives the optimism of the fast view that was seen
-   before.
+   optimistic. The check compares 77 outputs and 208 inputs. ``core_rst_n``
+   and ``scan_in[3]`` are left out, because their paths are bounded only by
+   maximum delays, which a view cannot carry. A negative figure means that
+   the view is pessimistic.
 
-.. list-table:: Optimism of the views against flat timing, ns (view-correlation check)
+.. list-table:: Optimism of the views against flat timing, ns (view-correlation check in the closing run)
    :header-rows: 1
 
    * - ports, check
      - slow, worst port
      - fast, worst port
    * - outputs, hold
-     - not run
-     - not run
+     - 0.044 (``out_data[37]``)
+     - 0.015 (``out_data[37]``)
    * - outputs, setup
-     - not run
-     - not run
+     - -0.017 (``bist_fail``)
+     - -0.006 (``bist_fail``)
    * - inputs, hold
-     - not run
-     - not run
+     - 0.007 (``ring_capture``)
+     - 0.003 (``ring_capture``)
    * - inputs, setup
-     - not run
-     - not run
+     - 0.051 (``bc_data[64]``)
+     - 0.028 (``bc_data[64]``)
+
+The check failed in the closing run, because the slow view is 0.051 ns
+optimistic in setup at ``bc_data[64]``, 0.001 ns beyond the tolerance. This
+miss is open. ``bc_data[64]`` is the input with the largest capacitance,
+0.18 pF of wire to its first cell (see the note on input capacitance
+above). Every other figure lies within the tolerance.
 
 Delivered clock
    The table gives the top's clock at each partition's clock pins, read in a

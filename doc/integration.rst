@@ -406,7 +406,7 @@ periods (14.28 ns), the sum of both levels' bounds. In shift, hold is cut at
 the D pins of the scan flops whose ``SCE`` the timer finds held at 1, since
 those flops take their scan input and do not sample D.
 
-.. list-table:: Flat timing, register paths, ns (flat-timing check on the top's layout 11 and the partition's whole sign-off run, sign-off pass)
+.. list-table:: Flat timing, register paths, ns (flat-timing check in the closing run, on both levels' sign-off netlists and extraction)
    :header-rows: 1
 
    * - mode
@@ -415,23 +415,25 @@ those flops take their scan input and do not sample D.
      - hold, slow
      - hold, fast
    * - func
-     - +1.110
-     - +2.525
-     - -0.157
-     - -0.112
+     - +0.133
+     - +2.087
+     - +0.198
+     - +0.044
    * - bist
-     - +1.110
-     - +2.525
-     - -0.157
-     - -0.112
+     - +0.133
+     - +2.087
+     - +0.198
+     - +0.044
    * - shift
-     - +17.798
-     - +18.955
-     - -0.157
-     - -0.112
+     - +16.605
+     - +18.467
+     - +0.378
+     - +0.121
 
-In this run the hold misses lie across the partition boundary and at SRAM
-data and enable pins, and they are open.
+Every mode passes at both corners. The worst register paths across the
+partition boundary keep +0.242 ns of setup at the slow corner and +0.227 ns
+of hold at the fast corner in func and bist, and +16.639 ns and +0.330 ns in
+shift.
 
 Antenna protection
 ------------------
