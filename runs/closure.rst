@@ -115,7 +115,10 @@ view arcs, and the fast hold rows agree within 0.004 ns) and a different
 database (views and sign-off read the same ``6_final.odb``). The cause was
 the extraction: the views now take the flow's extraction with the kit's via
 resistance, scaled to their corner. ``core_rst_n`` and ``scan_in[3]`` are
-not compared, since their paths are bounded only by maximum delays.
+not compared, since their paths are bounded only by maximum delays. The
+right-hand column compared with the flow's extraction of the partition on
+both sides; in the closing run, whose flat side reads sign-off's extraction,
+the worst port read 0.051 ns (closing_run.rst), over the check's 0.05 ns.
 
 Extraction and the ECO margin
 -----------------------------

@@ -146,3 +146,43 @@ next whole run's record check compares.
      - 14
      - 1 (TM2.bR)
      - 384,479
+   * - `closure <closure.rst>`__, paired straps, lane 90 um, two-cut vias
+     - top
+     - a9b8905
+     - GDS merged, ECO
+     - -0.75 (recovery, reset)
+     - -8.7
+     - +0.09
+     - 2 (3 after repairs)
+     - 0 router
+     - -
+   * - closure, trees along the ring, wires per corner
+     - top
+     - 40ed48f
+     - GDS merged, ECO; quick sign-off of slack, electrical, clocks
+     - +0.133
+     - 0
+     - +0.060
+     - 5 (20 after repairs)
+     - 0 router
+     - 379,516
+   * - `closing run <closing_run.rst>`__
+     - partition
+     - 17d782e
+     - clean make signoff, SIGNOFF PASS
+     - +0.715
+     - 0
+     - +0.044
+     - 0
+     - 0 (with extra rules)
+     - 353,583
+   * - closing run
+     - top
+     - 17d782e
+     - clean make signoff, SIGNOFF PASS; project checks pass but view-correlation
+     - +0.133
+     - 0
+     - +0.060
+     - 5 (20 after repairs)
+     - 0 (main rules)
+     - 379,516

@@ -1,0 +1,163 @@
+Closing run
+===========
+
+``make signoff SIGNOFF_RECORD=--record`` ran from a clean clone of commit
+17d782e with ``build/`` empty, and took 8,599 s (2 h 23 min) on this machine:
+both levels from the RTL to GDS, the partition's whole sign-off with the
+simulation checks beside it, the top's whole sign-off, then the timing
+checks. Its layouts have the same DEF, byte for byte, as those that the same
+scripts built incrementally before it. It ended ``signoff: 8599 s, failed``,
+on one project check. runs/signoff.csv holds the figures that it recorded.
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF PASS search_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS motion_search: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Main figures of the whole sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup slack, slow, func
+     - +0.715 ns
+     - +0.133 ns
+   * - hold slack, fast, func
+     - +0.044 ns
+     - +0.060 ns
+   * - shift setup (slow) and hold (fast)
+     - +9.823 and +0.118 ns
+     - +1.470 and +0.076 ns
+   * - DRC
+     - 0, 862 rules (with the kit's extra rules)
+     - 0, 590 rules (main rules; the command leaves the extra rules out above
+       10,000 cells)
+   * - LVS
+     - clean
+     - clean
+   * - static IR drop
+     - 0.021% (0.249 mV)
+     - 0.236% (2.83 mV), partitions by Liberty
+   * - die area (goal)
+     - 1,070,931 um2 (at most 1,071,000)
+     - 6,089,965 um2 (at most 6,090,000)
+   * - placed cells, cell area
+     - 17,980, 353,583 um2
+     - 18,412, 379,516 um2
+   * - lines and branches covered
+     - 99.5% and 97.6%
+     - 99.3% and 97.4%
+   * - mutants caught, all and control
+     - 90% and 75%
+     - 90% and 80%
+   * - gate simulation
+     - 20 of 20
+     - 20 of 20
+   * - power on the workload, typical
+     - 20.76 mW
+     - 91.21 mW, 83.11 of it in the partitions and SRAMs by Liberty
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make xprop``
+     - pass on RTL, synthesis and layout netlists
+   * - ``make record-latency``
+     - pass: 8 cycles with one partition searching, 8 with all four; the
+       closest search ends of the four were 25 cycles apart, so no two
+       records met at the merger
+   * - ``make scan-shift``
+     - pass: 16 chains of 1,078 to 1,082 flops, spread 0.4%
+   * - ``make bist-netlist``
+     - pass in 10,253 cycles; the planted stuck bit (partition 2 background
+       window, address 77, bit 13) fails it
+   * - ``make sram-slack``
+     - pass: 1.110 ns at the partition, 1.035 ns at the top (at least 0.714)
+   * - ``make flat-timing``
+     - pass in every mode at both corners: func and bist +0.133 / +0.198 ns
+       (slow setup / hold), +2.087 / +0.044 ns (fast); shift +16.605 /
+       +0.378 ns and +18.467 / +0.121 ns
+   * - ``make view-correlation``
+     - **fail**: the slow view is 0.051 ns optimistic in input setup at
+       ``bc_data[64]``, tolerance 0.05 ns; every other port within 0.044 ns
+   * - ``make idle-power``
+     - pass: 12.2% of full load (12.5 of 102.4 mW); 873 of 17,293 flops
+       (5.0%) on free-running branches
+   * - ``make ir-split``
+     - pass: 0.021% + 0.236% = 0.257% of the 2.5%
+
+::
+
+   FAIL slow input setup: the view is 0.051 ns optimistic at bc_data[64]
+   view-correlation: FAIL
+
+The failing port's path runs from the top's retiming register through
+0.18 pF of wire inside the partition and one delay cell to
+``bc_data_q[64]``, with 5.0 ns of slack. The view is written from the flow's
+extraction, flat timing reads sign-off's. The pin's net agrees within 1%
+(0.180 and 0.182 pF, 578 and 579 ohm), but on that path the partition's clock
+tree to the port register differs by 0.020 ns between the two extractions and
+the delay cell by 0.022 ns. Before the closing run, with the flow's
+extraction of the partition on both sides, the worst port read 0.014 ns. The
+miss stands in signoff/pending. Flat timing, which judges the path, passes.
+
+While the top's sign-off ran, a ``--release`` run of the partition was
+started in the same build folder, and the timing checks, which take the
+newest sign-off extraction, read its netlist and parasitics. They are
+identical to the closing run's own (compared line by line, the date aside).
+
+Release runs
+------------
+
+``signoff run --release`` on the closing run's layouts, in folders of their
+own:
+
+::
+
+   SIGNOFF PASS search_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Surviving mutants
+-----------------
+
+The bench gained tests for the survivors of the earlier pass: counters and
+their split after stalled pictures, records sent from the prediction unit's
+stored copy, a power-on sequence that starts each reset released. They kill
+three (the strip-wait counter's blocked-ready term, a low-half flag without
+reset, the stored record's cost); each was shown by applying the mutation to
+a copy of the RTL and by the sign-off command's own mutated netlist. Fifteen
+remain; none was removed by a change of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run kills it
+   * - partition 13, counter high half
+     - needs 2^27 strip-wait cycles, about an hour of simulation
+   * - partition 97, top 101, stored picture
+     - the picture field does not change while a record waits; no run
+       assigns the next picture's row in that time
+   * - top 99, test bypass of the reset synchronizer
+     - shows only in scan mode, and every functional run keeps ``test_mode``
+       low; the bench has no scan run
+   * - partition 104, capture acknowledge toggle
+     - at the specified clock ratio the ring sees the acknowledge 14 core
+       cycles or more after the copy, so the loaded snapshot is always fresh
+       (argued, not proven)
+   * - partition 7, top 5, top 90, registers without reset
+     - each is sampled only after being loaded, or its consumers are held by
+       the same reset (believed equivalent in the top's context, not proven)
+   * - top 2, BIST read element
+     - a skipped read is invisible on a fault-free memory, and the bench cannot
+       plant a memory fault
+   * - partition 21, 107, 91, 94, top 11, 93
+     - not analysed

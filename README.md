@@ -14,118 +14,152 @@ three SRAMs and the top four, 16 in all.
 
 ![Routed top](runs/motion_search_routed.png)
 
-**Status.** The partition (`search_partition`) is signed off: its whole
-sign-off run ended in SIGNOFF PASS. The top (`motion_search`) is not: its
-whole run passed 29 checks, gate simulation, LVS, timing in every mode and
-corner and the mutants among them, and failed only DRC, on one TopMetal2
-spacing marker. Flat timing across both levels still misses hold. Both are
-open (see below), so the subsystem is not signed off.
+**Status.** The closing run, `make signoff SIGNOFF_RECORD=--record` from a
+clean checkout of commit 17d782e with `build/` empty, gave SIGNOFF PASS at
+both levels (the partition with 29 checks passed, the top with 30), and every
+project check passed but one: `make view-correlation` found the partition's
+slow timing view 0.051 ns optimistic at one input, against its own tolerance
+of 0.05 ns, on a path with 5.0 ns of slack. That miss stands in
+[signoff/pending](signoff/pending), so by the project's rule (SIGNOFF PASS at
+every level and every project check passing) the subsystem is not fully
+signed off. Flat timing across both levels, which judges those paths, passes
+in every mode at both corners. `signoff run --release` gave SIGNOFF PASS on
+the partition and RELEASE_TOP on the top (see Release 1.0).
 
 RTL freeze is declared at commit 6e59023. Any later change to `rtl/` needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test; none was made after it.
 
 ## Targets
 
-The figures come from the layouts built by the scripts of commit a0a36d4
-(the partition's by those of commit 865da66, which a0a36d4 leaves unchanged
-for it), from the RTL of commit 6e59023 and the bench of commit fa415e6. The
-partition's whole run used the bench before fa415e6, which differs only in
-the top's power-on sequence. Each names the run record in
-[runs/](runs/runs.rst) that made it. Figures that rest on the SRAM Liberty
-alone, or on the partitions' Liberty at the top, are estimates.
+Every figure comes from the closing run at commit 17d782e: its layouts,
+whole sign-off runs and project checks (log lines and reports in
+[runs/closing_run.rst](runs/closing_run.rst)). Figures that rest on the SRAM
+Liberty alone, or on the partitions' Liberty at the top, are estimates.
 
-| target | required | measured | status | run |
+| target | required | measured | status | check |
 |---|---|---|---|---|
-| core clock at the slow corner, partition | 7.14 ns, 5% OCV, 0.2 ns uncertainty | setup +0.715 ns, hold +0.044 ns, every mode and corner | met | sign-off pass, partition whole run |
-| core clock at the slow corner, top | as above | setup +0.250 ns, hold +0.014 ns, every mode and corner, on the partitions' views | met | sign-off pass, top whole run |
-| DRC and LVS, top | clean | LVS clean; DRC one marker of TM2.bR (TopMetal2 wide-line spacing, 4.34 um for 5.0) | open | sign-off pass, top whole run |
-| flat timing across both levels | no negative slack, every mode and corner | setup +1.11 ns; hold -0.157 ns (slow), -0.112 ns (fast), at the partition boundary and SRAM pins | open | sign-off pass, project checks |
-| cycles an MB at 32 columns | at most 4,608 | 4,249 (8,498 at 16 columns) | met | bench, `+test=workload` |
-| search end to record | at most 8 cycles | 8 cycles for all 32 records, all partitions active | met, no margin | `make record-latency` |
+| core clock, partition | 7.14 ns at the slow corner, 5% OCV, 0.2 ns setup and 50 ps hold uncertainty | setup +0.715 ns (slow), hold +0.044 ns (fast), every mode and corner | met | partition sign-off |
+| core clock, top | as above | setup +0.133 ns, hold +0.060 ns, every mode and corner, on the partitions' views | met | top sign-off |
+| flat timing across both levels | no negative slack | func: setup +0.133 ns (slow), hold +0.044 ns (fast), across the boundary +0.242 and +0.227 ns; bist the same; shift +16.605 and +0.121 ns | met | `make flat-timing` |
+| partition views against flat timing | at most 0.05 ns optimistic | 0.051 ns at `bc_data[64]`, slow input setup; every other port within 0.044 ns | missed by 1 ps | `make view-correlation` |
+| DRC and LVS | clean, no waiver | 0 markers at both levels (the partition with the kit's extra rules, the top with its main rules, as the sign-off command runs a release over 10,000 cells); LVS clean | met | both sign-offs |
+| outlines frozen at RTL freeze | partition 1,071,000 um2, top 6,090,000 um2 | 1,070,931 and 6,089,965 um2 | met | sign-off goals |
+| cycles an MB at 32 columns | at most 4,608 | 4,249 (8,498 at 16 columns) | met | sign-off goals, bench `+test=workload` |
+| search end to record | at most 8 cycles | 8 with one partition searching, 8 with all four | met, no margin | `make record-latency` |
 | starting utilization per partition | 52% | 52.23%, core 1,255.2 x 839.2 um | met | `make check-floorplan` |
 | channels between partitions | at most 40 um | 30.2 and 30.0 um | met | `make check-floorplan` |
-| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.021%, top 0.177% (estimate, partitions by Liberty) | met | `make ir-split` on both whole runs |
-| idle standard-cell power | at most 15% of full load | 13.2% (13.7 of 103.7 mW); 873 of 17,293 flops (5.0%) free-running | met | `make idle-power` |
-| SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | 1.110 ns (partition), 1.112 ns (top) | met | `make sram-slack` |
+| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.021%, top 0.236% (estimate, partitions by Liberty), 0.257% together | met | `make ir-split` |
+| idle standard-cell power | at most 15% of full load | 12.2% (12.5 of 102.4 mW); 873 of 17,293 flops (5.0%) on free-running branches | met | `make idle-power` |
+| SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | 1.110 ns (partition), 1.035 ns (top) | met | `make sram-slack` |
 | March C- on all 16 SRAMs, netlist | pass | pass in 10,253 cycles; a planted stuck bit fails it | met | `make bist-netlist` |
 | 16 scan chains balanced within 10% | 10% | 1,078 to 1,082 flops, 0.4% | met | `make scan-shift` |
 | no unknown control output after reset | none | none, on RTL, synthesis and layout netlists | met | `make xprop` |
-| coverage | 90% of lines and branches | partition 99.1% and 96.6%, top 99.0% and 97.0% | met | sign-off whole runs |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built for both levels, with a manifest; the top's GDS holds the open DRC marker | built | `make handoff` |
+| coverage | 90% of lines and branches | partition 99.5% and 97.6%, top 99.3% and 97.4% | met | both sign-offs |
+| mutants | 85% of all, 70% of control | partition 90% and 75%, top 90% and 80% | met | both sign-offs |
+| boundary antennas, stricter deck | ratio at most 220 | no marker (no net at the rule's 200) | met | `make antenna-strict` |
+| placed standard cells | about 76,000 | 90,332: 17,980 a partition, 18,412 at the top | 19% over | [runs/closure.rst](runs/closure.rst) |
 
 ## Status
 
 Closed: the specification and the review table, the reference model and the
-self-checking bench (ten runs, passing on the RTL in Verilator and in the
-four-state simulator, with coverage in CI), `COLUMNS` set to 16 from the first
-synthesis, RTL freeze, both levels routed and merged to GDS, the partition's
-whole sign-off (SIGNOFF PASS), every check of the top's whole sign-off but
-DRC (gate simulation, LVS, equivalence, crossings, timing, electrical, clocks,
-routing, antennas, IR, mutants, levels), idle power, IR split, SRAM slack,
-memory BIST and scan on the netlists, `make signoff`, `make handoff`, and CI.
-Both whole runs wrote their figures to `runs/signoff.csv` with `--record`.
+self-checking bench, `COLUMNS` set to 16 from the first synthesis, RTL
+freeze, outlines frozen as fixed numbers in the floorplan settings, both
+levels to GDS, SIGNOFF PASS at both levels in one clean run, flat timing in
+every mode at both corners, the views one corner a session from an
+extraction scaled to each corner, the flow's extraction within 0.06 ns of
+sign-off's ([runs/extraction_correlation.rst](runs/extraction_correlation.rst)),
+the top's ECO margin derived from that table (0.1 ns), idle power, IR split,
+SRAM slack, memory BIST and scan on the netlists, the stricter boundary
+antenna deck, the hand-off views with the flat-timed design, and CI.
 
-Open, and listed in [signoff/pending](signoff/pending):
+Open:
 
-- DRC of the top: one TM2.bR marker at (1666.1, 981.2) um. The grid
-  generator added a 2 um TopMetal2 strap along the channel between the
-  partition rows, 4.34 um from the 6 um VSS strap, where wide lines need
-  5.0 um. The fix, not made in this pass, is to keep that strap off
-  TopMetal2 or to offset the straps.
-- Flat timing. The partition's fast timing view gives clock-to-output arcs
-  about 0.2 ns later than flat timing of the routed partition finds, so the
-  top's hold repair, which sees only the views, leaves hold misses of up to
-  0.157 ns across the partition boundary and at SRAM pins that
-  `make flat-timing` finds. A hold margin of that size on the top's registers
-  that take partition outputs was tried (layout 6 of the sign-off pass) and
-  dropped: it took about 2,500 hold buffers and padded the reset tree. The
-  check judges register paths only, since the top's port budgets count from
-  its own registers' mean clock arrival, which the top's sign-off checks.
+- The views' correlation with flat timing, listed in
+  [signoff/pending](signoff/pending): 0.051 ns at one input against a
+  tolerance of 0.05 ns, on a path with 5.0 ns of slack.
+- Global-route overflow at the top: 5 tracks after global route and 20 after
+  that stage's repairs, on single gcell edges beside the strip buffers'
+  address pins and at the south mouth of the channel between partitions 2
+  and 3, every edge with free tracks; detailed routing leaves no violation.
+  The partition's global route has none. Five changes were tried
+  ([runs/closure.rst](runs/closure.rst)): the broadcast lane widened from 70
+  to 90 um (57 to 8), cells thinned beside the address pins, supply via
+  stacks two cuts wide (2 and 3), and three that were dropped.
+- 15 mutants survive the bench in the closing run, 8 at the partition and 7
+  at the top, of 18 before it: the high half of a 32-bit counter (no run
+  reaches 2^27 events), registers without reset whose consumers are held by
+  the same reset, the loader's last-word compare, the stored picture of a
+  waiting record, the capture acknowledge toggle, a BIST read element that
+  only a faulty memory shows, and the reset synchronizer's test bypass, which
+  only a scan run would show. Their analysis is in
+  [runs/closing_run.rst](runs/closing_run.rst); the design was not changed
+  for any of them.
 
 Weaknesses and misses that are known:
 
-- The top's global route ends with 14 overflowed tracks on single gcell
-  edges, and the partition's with 2; the detailed router leaves no
-  violation at either level.
-- The ECO on the routed top repairs setup on the flow's own extraction with a
-  0.4 ns margin, because that extraction read the worst path 0.3 ns better
-  than sign-off's; the margin is empirical.
-- The bench opens the clock gates with `test_mode` for the first cycles of
-  its power-on reset, so that flops behind stopped gates take their reset in
-  a simulation from random values; a design that relied on a gate being open
-  in reset would not be caught by gate simulation.
-- Mutants that survive the bench: 9 at the partition and 9 at the top, among
-  them the high halves of the 32-bit counters (no run reaches 2^27 events), a
-  command-valid register without reset, the loader's last-word compare and the
-  capture acknowledge toggle. Both levels pass the mutant bars.
+- The bench asserts each reset twice at power-on: the simulator's flop
+  models clear on an edge, and the internal synchronized resets that start
+  asserted give the flops behind closed clock gates none. Gate simulation
+  from random starts passes so; it would not catch a design that relied on
+  a reset edge.
+- The record latency has no margin under the 8-cycle limit, and the run with
+  four partitions did not make two records meet at the merger (their search
+  ends came 25 cycles apart).
 - The bench cannot inject a memory fault; BIST failure reporting is tested by
   the netlist BIST check and the unit bench only.
-- The record latency has no margin under the 8-cycle limit.
+- In shift, flat timing cuts hold at the D pins of scan flops whose SCE the
+  timer finds at 1, since shift does not sample D; capture cycles, which no
+  mode of the block times, should pulse one clock port at a time.
 - The top's IR figure and its power count the partitions only through their
   Liberty.
+- Placed cells are 19% over the requirements' 76,000, mostly repair
+  repeaters, hold cells (3,182 at the top, 1,311 of them on scan inputs) and
+  partition-boundary diodes.
 - The locked cell budgets (32,000 partition, 24,000 top) are twice the
   requirements' estimates of 16,000 and 12,000; `COLUMNS` was sized against
   16,000.
 
+## Release 1.0
+
+Release 1.0 is commit 17d782e, tagged `v1.0`: the closing run's clean
+`make signoff` reproduces every figure above at that commit (2 h 23 min on
+this machine; later commits change documents and records only). It contains
+the RTL and bench, constraints of every mode, the flow and ECO scripts, the
+sign-off configuration, and `make handoff`, which builds for both levels the
+GDS (the top merged with the partition's final GDS and the SRAMs), LEF,
+Liberty at three corners, the routed netlist, sign-off SPEF at three corners,
+the constraints of every mode resolved and as written, the flat-timed design
+with its run script, and a manifest ([doc/handoff.rst](doc/handoff.rst)).
+Sign-off state: SIGNOFF PASS at both levels in the closing run; `signoff run
+--release` RELEASE_PARTITION on the partition and RELEASE_TOP on the top; one
+project check missed as listed under Status. Known weaknesses are those
+above.
+
 ## Using the repository
 
 The tools needed are the sign-off command `signoff`, OpenROAD-flow-scripts,
-OpenROAD, KLayout, Verilator, and the synthesis, place-and-route, simulation
-and equivalence tools named in [tools/README.rst](tools/README.rst), with the
-IHP SG13G2 kit in `$PDK_ROOT`.
+OpenROAD with OpenSTA, KLayout, Verilator, and the synthesis,
+place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: unit benches, bench, coverage and mutants at both levels, the partition through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan checks |
-| `make signoff` | both levels from the RTL to GDS, the sign-off command on the partition and then the top, and the project's own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
-| `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/` (see [doc/handoff.rst](doc/handoff.rst)) |
-| `make place` | both levels through detailed placement |
-| `make gds-search_partition`, `make gds-motion_search` | each level through clock tree, routing and GDS |
+| `make signoff` | both levels from the RTL to GDS, the sign-off command on the partition with the simulation checks beside it, then on the top, then the timing checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
+| `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/` |
+| `make gds-search_partition`, `make gds-motion_search` | each level to GDS |
 | `make signoff-search_partition`, `make signoff-motion_search` | the whole sign-off of a level |
 | `make checks` | four-state, record latency, scan shift and netlist BIST checks |
-| `make timing-checks` | SRAM slack, flat timing, idle power and IR split |
+| `make timing-checks` | SRAM slack, flat timing, the views against flat timing, idle power and IR split |
+| `make extraction-correlation` | the flow's extraction against sign-off's at both levels |
+| `make antenna-strict` | the stricter antenna deck on the top's GDS (half an hour) |
+| `make outline-derivation` | the outlines derived again from the synthesis, against the frozen ones |
 
-`build/` holds every result and starts empty. The specification is
-[doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst), the
-review of the plan is [doc/design_review.rst](doc/design_review.rst), and the
-runs are recorded in [runs/runs.rst](runs/runs.rst).
+Each project check has a `test-` target that gives it a faulty input and
+passes only if the check fails on it. `build/` holds every result and starts
+empty. The specification is [doc/plan.rst](doc/plan.rst) with
+[doc/interface.rst](doc/interface.rst); the partition budgets, the test note
+and the integration notes are [doc/budgets.rst](doc/budgets.rst),
+[doc/test.rst](doc/test.rst) and [doc/integration.rst](doc/integration.rst);
+the review of the plan is [doc/design_review.rst](doc/design_review.rst), and
+the runs are recorded in [runs/runs.rst](runs/runs.rst).
