@@ -110,6 +110,16 @@ the delay cell by 0.022 ns. Before the closing run, with the flow's
 extraction of the partition on both sides, the worst port read 0.014 ns. The
 miss stands in signoff/pending. Flat timing, which judges the path, passes.
 
+After the run, the partition's slow view was written again from sign-off's
+own slow extraction of the same database, one corner a session as the flow
+writes it, and compared with the closing run's flat tables: every compared
+port then agrees within 0.023 ns (``out_data[37]``, output hold), and
+``bc_data[67]`` is the worst input at 0.014 ns. So the remaining difference is
+the two extractions', not the view writer's. Writing the views from
+sign-off's extraction needs the partition's extraction by the sign-off
+command ahead of the top's clock tree in ``make signoff``; that change was not
+made, since a new clean run would not have ended within the session.
+
 While the top's sign-off ran, a ``--release`` run of the partition was
 started in the same build folder, and the timing checks, which take the
 newest sign-off extraction, read its netlist and parasitics. They are
