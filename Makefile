@@ -492,6 +492,9 @@ $(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.def
 	done
 	cp $(addprefix $(HANDOFF)/$(TOP)/work/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/$(TOP)/
 
+# the netlist is sign-off's export of the final database, which keeps the antenna diodes that the
+# flow's netlist leaves out as physical cells; flat timing loads them
+
 # a file of the hand-off must not be older than the database that it describes: $(1) file, $(2) database
 not_older = test -s $(1) && ! test $(2) -nt $(1) || { echo "$(1) is missing or older than $(2)" ; exit 1 ; }
 
@@ -503,7 +506,7 @@ handoff_libs = $(SLOW_LIBS) $(if $(filter $(TOP),$(1)),$(ROUTED_VIEWS)/$(PARTITI
 handoff: $(TOP_HANDOFF_VIEWS) $(ROUTED_TOP_VIEWS)
 	for level in $(PARTITION) $(TOP) ; do \
 	  database=build/$$level/results/6_final.odb ; \
-	  for file in build/$$level/results/6_final.gds build/$$level/results/6_final.v \
+	  for file in build/$$level/results/6_final.gds build/$$level/signoff/layout/final.v \
 	              $(addprefix build/$$level/signoff/parasitics/,$(addsuffix .spef,$(foreach corner,slow typ fast,$(SPEF_CORNER_$(corner))))) \
 	              build/$$level/signoff/report.json ; do \
 	    $(call not_older,$$file,$$database) ; \
@@ -516,7 +519,7 @@ handoff: $(TOP_HANDOFF_VIEWS) $(ROUTED_TOP_VIEWS)
 	  rm -rf $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/spef ; \
 	  mkdir -p $(HANDOFF)/$$level/sdc/source $(HANDOFF)/$$level/spef ; \
 	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1 ; \
-	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1 ; \
+	  cp build/$$level/signoff/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1 ; \
 	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/source/ || exit 1 ; \
 	  cp build/$$level/signoff/parasitics/*.spef $(HANDOFF)/$$level/spef/ || exit 1 ; \
 	  test $$(ls $(HANDOFF)/$$level/spef | wc -l) -eq 3 || { echo "$$level: no whole sign-off run with three corners" ; exit 1 ; } ; \
