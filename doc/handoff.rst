@@ -26,8 +26,8 @@ Views
      - the top's timing views, one corner a session, written from its
        extraction scaled to the corner, with the partitions' timing views
    * - ``motion_search/motion_search.v``
-     - the routed netlist, with the partitions as instances of
-       ``search_partition``
+     - the routed netlist as sign-off exported it, with the antenna diodes,
+       and the partitions as instances of ``search_partition``
    * - ``motion_search/spef/``
      - the sign-off extraction at the slow, typical and fast corners
    * - ``motion_search/sdc/``
