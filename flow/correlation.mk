@@ -71,3 +71,6 @@ test-extraction-correlation:
 	  $(EXTRACTION_CORRELATION) > $(CORRELATION)/test/absent.log 2>&1 || status=$$? ; \
 	test $$status -eq 1 || { echo "the correlation ran without sign-off's extraction" ; exit 1 ; }
 	grep -q '^missing SIGNOFF_SPEF_SLOW' $(CORRELATION)/test/absent.log || { echo "the absent extraction was not named" ; exit 1 ; }
+
+# the top reads the partition's views under names of their own
+extraction-correlation-$(TOP): $(CORRELATION_VIEWS)/$(PARTITION)_slow.lib $(CORRELATION_VIEWS)/$(PARTITION)_fast.lib
