@@ -209,3 +209,36 @@ not looked into. Only the functional mode was compared. Reading a
 second SPEF into the same corners depends on the timer replacing each net's
 parasitics. The script checks this by reading sign-off's file again and
 comparing the first endpoint's slack.
+
+On the closing run
+------------------
+
+The fix went into the flow (the final report's extraction takes the LEF's
+via resistance, and the views and the ECO take it scaled per corner), the
+ECO margin became 0.1 ns, and the partition's views were written again from
+the scaled extraction. ``make extraction-correlation`` on the closing run's
+layouts and sign-off extractions (commit 17d782e) gives:
+
+.. list-table:: Worst flow minus sign-off slack over the 20 worst endpoints, ns
+   :header-rows: 1
+
+   * - level, check
+     - the platform's extraction
+     - the flow's extraction as it now is
+   * - partition, setup (slow)
+     - +0.075
+     - -0.008
+   * - partition, hold (fast)
+     - +0.024
+     - +0.003
+   * - top, setup (slow)
+     - +0.511
+     - +0.052
+   * - top, hold (fast)
+     - +0.021
+     - +0.003
+
+The target's labels keep the names of the first comparison: "flow" is the
+platform's extraction, which the flow no longer uses, and "candidate" the
+flow's extraction as it now is. The ECO on the closing layout ended at
++0.12 ns on the flow's extraction, and sign-off read +0.133 ns.
