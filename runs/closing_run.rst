@@ -134,6 +134,24 @@ own:
 ::
 
    SIGNOFF PASS search_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS motion_search: 31 passed; not applicable: frozen, rebuilt, faults
+
+Each release run's record check found the figures within 2% of those that the
+closing run wrote to runs/signoff.csv. The top's first release run was
+stopped a minute in, before it wrote its extraction, so that the closing
+run's timing checks would not read a partly written file, and was started
+again in a new folder after them.
+
+Hand-off
+--------
+
+``make handoff`` on the closing run's build passed its freshness checks and
+wrote 48 files with their SHA-256. Built first with the flow's netlists, the
+flat-timed design's run script gave boundary figures up to 0.015 ns away
+from ``make flat-timing``: the flow's netlist leaves out the antenna diodes
+(216 in the partition, 1,198 at the top), which sign-off's export keeps.
+With sign-off's netlists (commit 51053a5) the run script gives exactly the
+figures of ``make flat-timing`` in every mode at both corners.
 
 Surviving mutants
 -----------------

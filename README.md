@@ -24,7 +24,7 @@ of 0.05 ns, on a path with 5.0 ns of slack. That miss stands in
 every level and every project check passing) the subsystem is not fully
 signed off. Flat timing across both levels, which judges those paths, passes
 in every mode at both corners. `signoff run --release` gave SIGNOFF PASS on
-the partition and RELEASE_TOP on the top (see Release 1.0).
+the partition (30 checks) and on the top (31 checks), each with its record check against the closing run's figures (see Release 1.0).
 
 RTL freeze is declared at commit 6e59023. Any later change to `rtl/` needs a
 reason from a report, a review or a failing test; none was made after it.
@@ -130,10 +130,15 @@ GDS (the top merged with the partition's final GDS and the SRAMs), LEF,
 Liberty at three corners, the routed netlist, sign-off SPEF at three corners,
 the constraints of every mode resolved and as written, the flat-timed design
 with its run script, and a manifest ([doc/handoff.rst](doc/handoff.rst)).
+The hand-off delivered with it was built from the closing run with the
+`make handoff` of commit 51053a5, which takes sign-off's netlist with its
+antenna diodes in place of the flow's; with it the flat-timed design's run
+script gives exactly the figures of `make flat-timing` (func slow +0.133 and
++0.198 ns, fast +2.087 and +0.044 ns, boundary +0.242 and +0.227 ns).
 Sign-off state: SIGNOFF PASS at both levels in the closing run; `signoff run
---release` RELEASE_PARTITION on the partition and RELEASE_TOP on the top; one
-project check missed as listed under Status. Known weaknesses are those
-above.
+--release` on the closing layouts gave SIGNOFF PASS on the partition (30
+checks, its record check among them) and SIGNOFF PASS on the top (31 checks); one project
+check missed, as listed under Status. Known weaknesses are those above.
 
 ## Using the repository
 
