@@ -374,15 +374,28 @@ scaled_spef = scale=$$(case $(2) in slow) echo $(SPEF_SCALE_slow) ;; fast) echo 
 corner_spefs = $(foreach corner,slow typ fast,$(call scaled_spef,$(1)/6_final.spef,$(corner)) \
                > $(1)/6_final_$(SPEF_CORNER_$(corner)).spef || exit 1 ;)
 
-# the routed partition's views, one corner a session from its extracted parasitics scaled to the
-# corner and without the port drivers, as for the placed views. Its LEF adds antenna values to the placed one, and must
+# sign-off's own extraction of the routed partition, which flat timing and the partition's sign-off
+# read too. A run of one check ends partial, so its report and files are judged here
+VIEW_EXTRACTION := build/$(PARTITION)/view_extraction
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_EXTRACTION)/parasitics/$(SPEF_CORNER_$(corner)).spef)
+
+$(VIEW_SPEFS) &: $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/$(PARTITION).toml --only parasitics -j $(SIGNOFF_CORES) --out $(VIEW_EXTRACTION) \
+	  > $(VIEW_EXTRACTION).log 2>&1 ; \
+	$(PYTHON) -c "import json, sys ; sys.exit(json.load(open('$(VIEW_EXTRACTION)/report.json'))['checks']['parasitics']['status'] != 'pass')" \
+	  || { tail -5 $(VIEW_EXTRACTION).log ; echo "no passing extraction of the partition" ; exit 1 ; }
+	for spef in $(VIEW_SPEFS) ; do $(call not_older,$$spef,$(PARTITION_RESULTS)/6_final.odb) ; done
+
+# the routed partition's views, one corner a session from sign-off's extraction at that corner and
+# without the port drivers, as for the placed views. Its LEF adds antenna values to the placed one, and must
 # match it otherwise, since the top's database keeps the placed partition's outline and pins
-$(ROUTED_TOP_VIEWS) &: $(PARTITION_RESULTS)/6_final.def $(TOP_VIEWS)
+$(ROUTED_TOP_VIEWS) &: $(PARTITION_RESULTS)/6_final.def $(VIEW_SPEFS) $(TOP_VIEWS)
 	mkdir -p $(ROUTED_VIEWS)/logs
 	cp $(PARTITION_RESULTS)/6_final.odb $(ROUTED_VIEWS)/
 	grep -v '^set_driving_cell' $(PARTITION_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
 	for corner in $(VIEW_CORNERS) ; do \
-	  $(call scaled_spef,$(PARTITION_RESULTS)/6_final.spef,$$corner) > $(ROUTED_VIEWS)/6_final.spef || exit 1 ; \
+	  cp $(VIEW_EXTRACTION)/parasitics/$$(case $$corner in slow) echo $(SPEF_CORNER_slow) ;; typ) echo $(SPEF_CORNER_typ) ;; \
+	    fast) echo $(SPEF_CORNER_fast) ;; esac).spef $(ROUTED_VIEWS)/6_final.spef || exit 1 ; \
 	  $(call ORFS_LEVEL,$(PARTITION)) RESULTS_DIR=$(CURDIR)/$(ROUTED_VIEWS) LOG_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs \
 	    REPORTS_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs OBJECTS_DIR=$(CURDIR)/$(ROUTED_VIEWS)/logs \
 	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract > $(ROUTED_VIEWS)/logs/$$corner.log 2>&1 \
@@ -473,7 +486,7 @@ signoff:
 
 # hand-off to chip integration: each level's GDS, netlist, constraints of every mode and the
 # parasitics of every corner from its last whole sign-off run, the partition's routed views, and the
-# top's own LEF and timing views, written one corner a session from its extracted parasitics and
+# top's own LEF and timing views, written one corner a session from that run's extraction and
 # without the port drivers, as the partition's are
 HANDOFF := build/handoff
 TOP_HANDOFF_VIEWS := $(HANDOFF)/$(TOP)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib)
@@ -484,7 +497,10 @@ $(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.def
 	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/$(TOP)/work/
 	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/$(TOP)/work/6_final.sdc
 	for corner in $(VIEW_CORNERS) ; do \
-	  $(call scaled_spef,$(TOP_RESULTS)/6_final.spef,$$corner) > $(HANDOFF)/$(TOP)/work/6_final.spef || exit 1 ; \
+	  spef=build/$(TOP)/signoff/parasitics/$$(case $$corner in slow) echo $(SPEF_CORNER_slow) ;; \
+	    typ) echo $(SPEF_CORNER_typ) ;; fast) echo $(SPEF_CORNER_fast) ;; esac).spef ; \
+	  $(call not_older,$$spef,$(TOP_RESULTS)/6_final.odb) ; \
+	  cp $$spef $(HANDOFF)/$(TOP)/work/6_final.spef || exit 1 ; \
 	  $(TOP_LATE) RESULTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work LOG_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs \
 	    REPORTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs OBJECTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs \
 	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract > $(HANDOFF)/$(TOP)/work/logs/$$corner.log 2>&1 \
