@@ -23,8 +23,8 @@ Views
    * - ``motion_search/motion_search.lef``
      - the top's abstract: outline, pins and obstructions
    * - ``motion_search/motion_search_{fast,typ,slow}.lib``
-     - the top's timing views, one corner a session, written from its
-       extraction scaled to the corner, with the partitions' timing views
+     - the top's timing views, one corner a session, written from the
+       sign-off extraction at that corner, with the partitions' timing views
    * - ``motion_search/motion_search.v``
      - the routed netlist as sign-off exported it, with the antenna diodes,
        and the partitions as instances of ``search_partition``
@@ -36,7 +36,8 @@ Views
        written, with the files that they source
    * - ``search_partition/...``
      - the same for the partition, with its LEF and timing views as the top
-       was built with them
+       was built with them, written likewise from the partition's sign-off
+       extraction
    * - ``flat/``
      - the assembled flat-timed design (below)
 

@@ -120,6 +120,54 @@ right-hand column compared with the flow's extraction of the partition on
 both sides; in the closing run, whose flat side reads sign-off's extraction,
 the worst port read 0.051 ns (closing_run.rst), over the check's 0.05 ns.
 
+The remaining difference was the two extractions' (0.020 ns in the
+partition's clock tree to the port register and 0.022 ns in the delay cell
+behind ``bc_data[64]``). The partition is now extracted by the sign-off
+command alone (``--only parasitics``, about two minutes) ahead of the views,
+and each corner's view is written from that corner's extraction (commit
+69c704e). On the closing run's layouts, and again after the top was rebuilt
+from its clock tree on the new views (sign-off's extraction of both levels,
+``make view-correlation`` and ``make flat-timing``):
+
+.. list-table:: Worst optimism of the views against flat timing, ns
+   :header-rows: 1
+
+   * - corner, check
+     - closing run, views from the flow's extraction
+     - closing layouts, views from sign-off's
+     - top rebuilt on the new views
+   * - slow, outputs hold
+     - 0.044 (``out_data[37]``)
+     - 0.023 (``out_data[37]``)
+     - 0.022 (``out_data[37]``)
+   * - slow, outputs setup
+     - -0.017
+     - -0.001
+     - -0.001
+   * - slow, inputs hold
+     - 0.007
+     - 0.000
+     - 0.000
+   * - slow, inputs setup
+     - 0.051 (``bc_data[64]``)
+     - 0.014 (``bc_data[67]``)
+     - 0.014 (``bc_data[67]``)
+   * - fast, outputs hold
+     - 0.015
+     - 0.008
+     - 0.008
+   * - fast, inputs setup
+     - 0.028 (``bc_data[64]``)
+     - 0.012
+     - 0.012
+
+On the rebuilt top, flat timing passed every mode at both corners (func slow
++0.094 / +0.205 ns setup / hold, fast +2.218 / +0.044 ns; shift slow
++16.171 / +0.378 ns, fast +18.481 / +0.121 ns), and the flow's ECO ended at
++0.13 / +0.08 ns. Its global route left 12 overflowed tracks, all in the
+south strip beside the mouth of the channel between partitions 2 and 3
+(x 1,613 to 1,663 um, y 22 to 122 um), against 5 in the closing run.
+
 Extraction and the ECO margin
 -----------------------------
 
