@@ -653,7 +653,10 @@ test-xprop:
 
 # search end to record beat with all four partitions searching, once with m_out_tready high after
 # every search end and once with it held low until the record reaches the merger, so that the record
-# meets the prediction words that the other partitions have waiting there
+# meets the prediction words that the other partitions have waiting there. Through the ports, search
+# ends of different partitions stay far apart, so each run also holds two, three and four records at
+# the merger with m_out_tready low, and drives a second merger with records of two to four partitions
+# in one cycle or one or two cycles apart
 
 record-latency:
 	$(call write_list,$(CHECKS)/record/rtl.f,$(CHECK_LIBRARY) $(CHECK_RTL) $(CHECK_MODEL) $(abspath tests/record_latency_tb.sv))
@@ -662,9 +665,9 @@ record-latency:
 	  $(call CHECK_SIM_RTL,$(CHECKS)/record/rtl.f,record_latency_tb) +hold_rows
 
 # the record handed over one cycle late, from the pending register only, then a merger that takes
-# records and prediction rows in turn
+# records and prediction rows in turn, then one that lets a prediction beat between two records
 test-record-latency:
-	mkdir -p $(CHECKS)/record/fault
+	mkdir -p $(CHECKS)/record/fault/alternate
 	sed -f tests/cases/record_latency/search_control.sed rtl/search_control.sv > $(CHECKS)/record/fault/search_control.sv
 	cmp -s rtl/search_control.sv $(CHECKS)/record/fault/search_control.sv && { echo "the fault was not planted" ; exit 1 ; } ; true
 	$(call write_list,$(CHECKS)/record/fault.f,$(CHECK_LIBRARY) $(abspath $(CHECKS)/record/fault/search_control.sv) \
@@ -676,6 +679,14 @@ test-record-latency:
 	  $(filter-out $(abspath rtl/output_merger.sv),$(CHECK_RTL)) $(CHECK_MODEL) $(abspath tests/record_latency_tb.sv))
 	$(CHECK_RUN) $(CHECKS)/record/merger.log RECORD "limit 8" -- \
 	  $(call CHECK_SIM_RTL,$(CHECKS)/record/merger.f,record_latency_tb) +hold_rows
+	grep "^RECORD FAIL: .* stand-alone merger" $(CHECKS)/record/merger.log || { echo "the second merger passed the fault" ; exit 1 ; }
+	sed -f tests/cases/record_latency/output_merger_alternate.sed rtl/output_merger.sv > $(CHECKS)/record/fault/alternate/output_merger.sv
+	cmp -s rtl/output_merger.sv $(CHECKS)/record/fault/alternate/output_merger.sv && { echo "the fault was not planted" ; exit 1 ; } ; true
+	$(call write_list,$(CHECKS)/record/alternate.f,$(CHECK_LIBRARY) $(abspath $(CHECKS)/record/fault/alternate/output_merger.sv) \
+	  $(filter-out $(abspath rtl/output_merger.sv),$(CHECK_RTL)) $(CHECK_MODEL) $(abspath tests/record_latency_tb.sv))
+	$(CHECK_RUN) $(CHECKS)/record/alternate.log RECORD "held records over their limit" -- \
+	  $(call CHECK_SIM_RTL,$(CHECKS)/record/alternate.f,record_latency_tb)
+	grep "^RECORD FAIL: .* stand-alone merger" $(CHECKS)/record/alternate.log || { echo "the second merger passed the fault" ; exit 1 ; }
 
 # shift through every chain of the stitched netlists, lengths traced from the netlists
 
