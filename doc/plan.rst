@@ -634,9 +634,65 @@ Search end to record
    writes each word into its partition's buffer and requests it from there
    before its output register. ``make record-latency`` measures 8 cycles for every record,
    both with partition 0 searching alone (``record_latency_single``) and with
-   all four partitions searching (``record_latency_max``). The merger sends a
-   waiting record ahead of any prediction beat, so only a record of another
-   partition in the same cycles can delay it.
+   all four partitions searching (``record_latency_max``).
+
+   The merger sends one beat a cycle and a waiting record ahead of any
+   prediction beat, so only a record of another partition can delay a record.
+   A partition has at most one record at the merger, because its next record
+   follows a whole MB later. A record therefore waits behind at most three
+   others, one cycle each, and takes at most 8 + 3 = 11 cycles when records
+   meet. The bench holds every record to 8 cycles plus one for each record of
+   another partition that leaves the merger ahead of it, and never to more
+   than 11.
+
+   Records of different partitions do not meet through the ports. The strips
+   of a band reach partition ``p`` 16 strip rows after partition ``p-1``, and
+   a current block that is held back delays every later block of the stream
+   by at least its 128-cycle ingress, so the search ends of the partitions
+   stay apart (25 cycles at the closest, ``search_end_closest``). The bench therefore
+   makes records meet in two other ways. It holds ``m_out_tready`` low from a
+   search end of partition 0 until two, then three, then four records of the
+   band wait at the merger, and checks that each leaves one cycle after each
+   record ahead of it. It also drives a second merger on its word interface
+   with records of two, three and four partitions in one cycle or one or two
+   cycles apart, while the other partitions have prediction rows waiting, and
+   adds the 6 cycles from search end to merger input that it measures on the
+   design.
+
+   .. list-table:: Record latency, ``make record-latency`` at commit 7bdb87e
+      :header-rows: 1
+
+      * - case
+        - worst latency (cycles)
+      * - partition 0 searching alone (``record_latency_single``)
+        - 8
+      * - four partitions searching (``record_latency_max``)
+        - 8
+      * - second merger, no other record there (``record_latency_merger_alone``)
+        - 8
+      * - second merger, records of two partitions meeting
+        - 9
+      * - second merger, records of three partitions meeting
+        - 10
+      * - second merger, records of all four meeting (``record_latency_contended``)
+        - 11
+
+   The held groups of two, three and four records left in the first two,
+   three and four cycles after ``m_out_tready`` rose. In ``make
+   test-record-latency`` at the same commit, a planted merger that lets a
+   prediction beat in between two records passes the uncontended runs and
+   fails both contended cases (14 cycles with four records), and one that
+   takes records and prediction rows in turn fails the second merger.
+
+   The contended figure adds two measurements, the design's path to the
+   merger and the second merger's wait, because no record of the design met
+   another at the merger while ``m_out_tready`` was high. The held groups have
+   no prediction rows waiting, so only the second merger checks that records
+   go ahead of rows there. The 8 cycles also assume that the partition's
+   prediction beats of its previous MB have left, because the beats of one
+   partition keep their order. After ``m_out_tready`` has been low for most
+   of an MB, a record waits behind them. The bench does not measure that
+   case.
 
 .. list-table:: Record path (cycle 0 is the last accumulate)
    :header-rows: 1

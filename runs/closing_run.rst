@@ -74,7 +74,10 @@ Project checks
    * - ``make record-latency``
      - pass: 8 cycles with one partition searching, 8 with all four; the
        closest search ends of the four were 25 cycles apart, so no two
-       records met at the merger
+       records met at the merger. The contended case was added after the
+       closing run, and at commit 7bdb87e records of all four partitions
+       meeting at the merger take 11 cycles, the bound of 8 plus one for each
+       of three records ahead.
    * - ``make scan-shift``
      - pass: 16 chains of 1,078 to 1,082 flops, spread 0.4%
    * - ``make bist-netlist``
