@@ -261,7 +261,12 @@ doubles.
 
 From the search end (the cycle of the last accumulate of the MB) the record
 beat is on ``m_out_`` with ``m_out_tvalid`` high in at most 8 cycles, if
-``m_out_tready`` is high and no record of another partition is waiting.
+``m_out_tready`` is high, no record of another partition is waiting and no
+earlier prediction beat of the same partition is still waiting. The beats of
+one partition keep their order, so after a long stall of ``m_out_tready`` a
+record leaves behind its own partition's queued prediction beats. Each record
+of another partition that is ahead of it adds one cycle, up to 11 cycles with
+all four partitions.
 
 Register ring
 -------------
