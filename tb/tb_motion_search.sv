@@ -25,6 +25,8 @@ module tb_motion_search;
   localparam int BUFFER_BEATS = 2;
   // a record and 16 prediction beats
   localparam int MB_BEATS = 17;
+  // steady-state MB time at 32 columns, search and setup scaling with 32 / COLUMNS
+  localparam longint STEADY_MB_CYCLES = 64'd4160 * 64'd32 / 64'(COLUMNS);
 
   // ports
   logic core_clk;
@@ -137,6 +139,8 @@ module tb_motion_search;
   logic [127:0] stalled_data;
   logic [3:0] stalled_flags;
   int records_seen [PARTITIONS];
+  longint last_record_cycle [PARTITIONS];
+  longint record_interval_max [PARTITIONS];
   int mbs_since_reset [PARTITIONS];
   longint last_beat_cycle;
   real last_beat_ns;
@@ -296,6 +300,10 @@ module tb_motion_search;
                      partition, m_out_tuser, m_out_tlast, m_out_tdata, expected.user, expected.last, expected.data));
     if (expected.user) begin
       records_seen[partition]++;
+      if (expected.data[46:40] != 7'd0 && last_record_cycle[partition] >= 0 &&
+          cycle - last_record_cycle[partition] > record_interval_max[partition])
+        record_interval_max[partition] = cycle - last_record_cycle[partition];
+      last_record_cycle[partition] = cycle;
       band = int'(expected.data[54:48]) / ROWS_PER_BAND;
       if (band_first_record[band] < 0) band_first_record[band] = cycle;
       band_last_record[band] = cycle;
@@ -343,7 +351,11 @@ module tb_motion_search;
   endtask
 
   task automatic clear_records();
-    for (int p = 0; p < PARTITIONS; p++) records_seen[p] = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      records_seen[p] = 0;
+      last_record_cycle[p] = -1;
+      record_interval_max[p] = 0;
+    end
     for (int m = 0; m < MAX_HEIGHT; m++) begin
       band_first_record[m] = -1;
       band_last_record[m] = -1;
@@ -527,6 +539,13 @@ module tb_motion_search;
     // band start: the last record of band 0 to the first of band 1, less the accumulate cycles of one MB
     $display("FIGURE band_start_cycles %0d",
              band_first_record[1] - band_last_record[0] - longint'(search_cycles_per_mb(COLUMNS)));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      $display("throughput: partition %0d, longest record interval within a row %0d cycles", p,
+               record_interval_max[p]);
+      if (record_interval_max[p] > STEADY_MB_CYCLES)
+        fail($sformatf("partition %0d: %0d cycles between records of one row, more than %0d", p,
+                       record_interval_max[p], STEADY_MB_CYCLES));
+    end
     $display("FIGURE load_start_ns %0d", longint'(ref_picture_ns));
     $display("FIGURE load_end_ns %0d", longint'(last_beat_ns));
 
@@ -560,10 +579,10 @@ module tb_motion_search;
   task automatic test_vectors();
     int hits;
     int first;
-    int targets [3][2] = '{'{-12, -8}, '{-16, -8}, '{15, 7}};
+    int targets [4][2] = '{'{-12, -8}, '{-16, -8}, '{15, 7}, '{-3, -8}};
     configure(3, 4, 2);
     prediction_ready_percent = 15;
-    for (int v = 0; v < 3; v++) begin
+    for (int v = 0; v < 4; v++) begin
       start_picture(new_picture(FILL_MOVED, targets[v][0], targets[v][1]));
       hits = 0;
       first = outputs.best_dx.size() - 12;
@@ -885,6 +904,7 @@ module tb_motion_search;
     real start_ns;
     longint window;
     longint grown;
+    longint held;
 
     // m_out_ held once a partition has only the last prediction words of the first MB of its row left, in
     // its buffer in the top, and through its next search end, so that the record of its second MB meets
@@ -893,11 +913,34 @@ module tb_motion_search;
     for (int target = 0; target < PARTITIONS; target++) begin
       start_picture(new_picture(FILL_RANDOM));
       start_picture(new_picture(FILL_RANDOM));
-      while (first_mb_beats_left(target) > BUFFER_BEATS || first_mb_beats_left(target) == 0) @(negedge core_clk);
+      // the hold is set between the edges, so that no further beat is taken
+      do begin
+        @(posedge core_clk);
+        #(period_ns / 4.0);
+      end while (first_mb_beats_left(target) > BUFFER_BEATS || first_mb_beats_left(target) == 0);
       out_hold = 1'b1;
-      core_cycles(search_cycles_per_mb(COLUMNS) + 1000);
-      progress_cycle = cycle;
-      out_hold = 1'b0;
+      held = cycle;
+      start_ns = $realtime;
+
+      // while the second MB is searched the partition has no word to send, so output_wait stands still.
+      // Both captures fall in the hold, and the second read shifts out after it
+      fork
+        begin
+          ring_read(earlier);
+          ring_read(bits);
+        end
+        begin
+          while (cycle - held < longint'(search_cycles_per_mb(COLUMNS)) + 1000 ||
+                 last_capture_ns - start_ns < real'(RING_BITS) * RING_PERIOD_NS)
+            core_cycles(100);
+          progress_cycle = cycle;
+          out_hold = 1'b0;
+        end
+      join
+      if (partition_frame(bits, target).output_wait != partition_frame(earlier, target).output_wait)
+        fail($sformatf("output_wait of partition %0d grew from %0d to %0d while its buffer held its last words",
+                       target, partition_frame(earlier, target).output_wait,
+                       partition_frame(bits, target).output_wait));
       wait_done();
     end
     ring_read(bits);
