@@ -165,30 +165,104 @@ stored copy, a power-on sequence that starts each reset released. They kill
 three (the strip-wait counter's blocked-ready term, a low-half flag without
 reset, the stored record's cost); each was shown by applying the mutation to
 a copy of the RTL and by the sign-off command's own mutated netlist. Fifteen
-remain; none was removed by a change of the design.
+remained; none was removed by a change of the design.
+
+A later pass analysed all fifteen and strengthened two runs, which kill two
+more. Each kill was first shown twice: the mutation applied to a copy of the
+RTL (in the module, so in all four partitions) and run in the simulator, and
+the closing run's mutated netlist of the top built with the new bench, as
+the sign-off command builds it, and run with the mutant's number, which
+mutates one partition. The unmutated RTL passes every run of both levels, and the
+three changed runs pass on both synthesized netlists from random and all-ones
+starts. ``signoff run --only lock,design,bench,coverage -j 4`` passes at
+both levels with the new bench (lines and branches 99.5% and 97.6% in the
+partition, 99.3% and 97.4% at the top). The top's mutants check, run again
+alone with the new bench (``--only mutants -j 4``, 664 s), drew the same
+mutants and caught 28 of 30 and 17 of 20 (93% and 85%, against 90% and 80%
+in the table above): mutant 11 by +test=late_partition and 93 by
++test=vectors. Its survivors are 2, 5, 90, 99 and 101. The partition's,
+run the same way (747 s), still catches 27 of 30 and 15 of 20 (90% and 75%),
+with the same eight survivors.
+
++test=late_partition
+   While the output is held with the last prediction words of a partition's
+   first MB in its buffer in the top, and the partition searches its second
+   MB, it has no word to send, so ``output_wait`` must stand still. Two ring
+   reads inside that hold compare the counter. With top mutant 11
+   ``output_wait`` of P1 grew from 9,183 to 15,030. The hold used to be set
+   on the falling edge at which the receiver drives ``m_out_tready``, so one
+   more beat could be taken after it, and is now set between the edges. The
+   reads overlap the rest of the hold, so the run is 28 cycles longer
+   (306,073).
+
++test=vectors
+   A fourth picture moves every MB by (-3, -8). Its best vector takes window
+   position 26 in the first pass of each MB, whose rows are loaded while the
+   prediction of the MB before reads the window. With top mutant 93 the
+   records of P0 carried costs of 447 and 415 instead of 0. The run takes
+   25,600 cycles more (109,158), about 0.5 s more in the sign-off bench.
+
++test=workload
+   The run now checks the specification's steady-state limit on the interval
+   between two records of one row, 4,160 cycles at 32 columns and 8,320 at
+   16. The RTL gives 8,214. A copy of the RTL that commits an MB only after
+   the prediction before it has finished gives 8,416 and fails. This check
+   adds no cycles and kills no survivor (see partition 21 below).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no run kills it
-   * - partition 13, counter high half
-     - needs 2^27 strip-wait cycles, about an hour of simulation
+     - outcome
+   * - top 11, output wait without a word
+     - killed by +test=late_partition
+   * - top 93, next-row position 26 loaded outside its word
+     - killed by +test=vectors
+   * - partition 21, load engine never idle after the last row
+     - every MB is committed from idle rather than back to back, 12 cycles
+       later (8,226 cycles between records against 8,214). That is inside the
+       specification's 8,320, so no check written from it can fail
+   * - partition 107, load word that follows a row's last word
+     - at 16 columns each row after the first is read as 8 words, of which
+       words 4 to 7 reach no position. These still fit in the cycles that the
+       broadcast leaves (the row-timing assertion held in every run of the
+       mutated copy), so only prediction reads come later, and their timing is
+       not specified
+   * - partition 94, ``sts_searching`` in the last row
+     - the top broadcasts at half rate for up to 15 more cycles at the end of
+       a search with no next MB ready. Strips arrive a few cycles later, and
+       no output or counter value that the specification fixes changes
+   * - partition 91, row width taken without ``cmd_valid``
+     - the top's retiming register changes the partition's ``cmd_`` inputs
+       only together with ``cmd_valid``, so the same width is loaded
+       (equivalent in the top's context, argued, not proven)
+   * - partition 7, top 5, ``cmd_valid_q`` and ``cmd_picture_q`` without reset
+     - ``cmd_valid_q`` runs on the free core clock and takes the top's low
+       ``cmd_valid`` in the two edges for which the local reset synchronizer
+       holds the reset. ``cmd_picture_q`` is read only when a row is
+       activated, which needs a new ``cmd_valid`` (equivalent in the top's
+       context, argued, not proven)
+   * - top 90, tree stage valid without reset
+     - shows only after a core reset in the one cycle after a pass end, which
+       the bench cannot see from the ports. Three exploratory runs placed the
+       reset in that cycle by a probe inside the design (not bench runs, since
+       the bench may not reach inside), at the 1st, 9th and 20th pass end after
+       a record of P3. The flag stayed set through the reset, and every record
+       and prediction of the restarted picture was still right. Why the stale
+       flag does no harm was not traced further
    * - partition 97, top 101, stored picture
-     - the picture field does not change while a record waits; no run
-       assigns the next picture's row in that time
-   * - top 99, test bypass of the reset synchronizer
-     - shows only in scan mode, and every functional run keeps ``test_mode``
-       low; the bench has no scan run
+     - the next row is activated only after the last prediction read of the
+       row's last MB, which follows its record, so the picture field never
+       changes while a record waits (argued, not proven)
    * - partition 104, capture acknowledge toggle
      - at the specified clock ratio the ring sees the acknowledge 14 core
        cycles or more after the copy, so the loaded snapshot is always fresh
        (argued, not proven)
-   * - partition 7, top 5, top 90, registers without reset
-     - each is sampled only after being loaded, or its consumers are held by
-       the same reset (believed equivalent in the top's context, not proven)
+   * - partition 13, counter high half
+     - needs 2^27 strip-wait cycles, and the ring cannot preset a counter
+   * - top 99, test bypass of the reset synchronizer
+     - shows only in scan mode, and every functional run keeps ``test_mode``
+       low; the bench has no scan run
    * - top 2, BIST read element
      - a skipped read is invisible on a fault-free memory, and the bench cannot
        plant a memory fault
-   * - partition 21, 107, 91, 94, top 11, 93
-     - not analysed
