@@ -354,9 +354,11 @@ TOP_SETTINGS := flow/$(TOP)/config.mk flow/floorplan.mk flow/corners.mk tools/la
 ROUTED_VIEWS := build/$(TOP)/partition_views
 ROUTED_TOP_VIEWS := $(ROUTED_VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib)
 TOP_CTS_SCRIPTS := flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl flow/scripts/top_shift_hold.tcl flow/scripts/corner_rc.tcl \
+                   flow/scripts/eco_procs.tcl \
                    constraints/$(TOP)/shift.sdc
 TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl flow/scripts/corner_rc.tcl
-TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl flow/scripts/top_eco.tcl flow/scripts/via_resistance.tcl flow/scripts/corner_spef.tcl
+TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl flow/scripts/top_eco.tcl flow/scripts/top_shift_eco.tcl flow/scripts/eco_procs.tcl \
+                     flow/scripts/via_resistance.tcl flow/scripts/corner_spef.tcl constraints/$(TOP)/shift.sdc
 TOP_LATE = $(call ORFS_LEVEL,$(TOP)) PARTITION_VIEWS=$(CURDIR)/$(ROUTED_VIEWS)
 
 # sign-off's names of the corners
@@ -431,9 +433,12 @@ $(TOP_RESULTS)/5_1_grt.odb: build/$(TOP)/global-route.stamp
 build/$(TOP)/route.stamp: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$< $(TOP_SETTINGS) $(TOP_ROUTE_SCRIPTS),)
 
-# the last setup misses are mended by an ECO on the routed database, in place
+# shift hold and removal, then capacitance, slew and the last setup misses, are mended by ECOs on
+# the routed database, in place
 $(TOP_RESULTS)/5_route.odb: build/$(TOP)/route.stamp
 	$(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	SHIFT_SDC=$(CURDIR)/constraints/$(TOP)/shift.sdc $(TOP_LATE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_shift_eco.tcl RUN_LOG_NAME_STEM=5_4_shift_eco
 	ECO_OUTPUT=5_route.odb $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # final database, DEF, netlist and parasitics

@@ -111,6 +111,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 # worst paths within 0.06 ns of sign-off's once it takes the kit's via resistance and sign-off's
 # corner scaling (runs/extraction_correlation.rst); 0.04 ns more covers the paths not compared
 export ECO_SETUP_MARGIN = 0.1
+# a repeater's routed load reached 318 fF against the 300 fF limit after the 45% margin of global
+# route, so capacitance and slew are mended again on the routed wires with a margin for the
+# extractions' difference
+export ECO_CAP_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+# shift hold and removal on the routed wires, where the flow read the worst ring port 0.034 ns
+# better than sign-off
+export SHIFT_ECO_HOLD_MARGIN = 0.1
+export SHIFT_ECO_HOLD_ARGS = $(ECO_HOLD_TOOL_ARGS)
 
 # detailed route and fill; decap cells would break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

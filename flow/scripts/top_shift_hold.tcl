@@ -15,23 +15,10 @@ set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -match_cell_footprint -verbose
 
-# repair_timing mends hold checks only, and the reset synchronizer's pins, which core_rst_n reaches
-# straight from its port buffer, missed removal in shift by up to 0.04 ns once routed. Every reset
-# pin whose removal slack lies under the margin gets a delay cell in front of it
-set removal {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $::env(SHIFT_REMOVAL_MARGIN)] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin lib_pin_name] eq "RESET_B"} {
-    dict lappend removal [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set step 0
-dict for {net pins} $removal {
-  insert_buffer -load_pins [lsort -unique $pins] -buffer_cell $::env(SHIFT_REMOVAL_CELL) \
-    -buffer_name shift_removal_$step -net_name shift_removal_$step
-  puts "shift removal: [llength [lsort -unique $pins]] reset pins on $net behind a delay cell"
-  incr step
-}
+# the reset synchronizer's pins, which core_rst_n reaches straight from its port buffer, missed
+# removal in shift by up to 0.04 ns once routed
+source $::env(FLOW_SCRIPTS)/eco_procs.tcl
+delay_reset_pins $::env(SHIFT_REMOVAL_MARGIN) shift_removal
 
 # the functional constraints bound scan_in into ring flops by less than its input delay, so later
 # setup repair would size up the cells that hold these paths in shift. The new cells on the buffer
