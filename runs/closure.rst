@@ -168,6 +168,68 @@ On the rebuilt top, flat timing passed every mode at both corners (func slow
 south strip beside the mouth of the channel between partitions 2 and 3
 (x 1,613 to 1,663 um, y 22 to 122 um), against 5 in the closing run.
 
+Shift on the routed top
+-----------------------
+
+The top's sign-off of that rebuilt layout failed two checks:
+
+::
+
+   fail removal/shift/slow_1p08V_125C: -0.13697 ns (at least 0), ring_rst_n to u_ring_node.frame[20]$_DFFE_PN0P_/RESET_B; 6 of 635 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.073397 ns (at least 0), ring_si to u_ring_node.frame[31]$_DFFE_PN0P_/D; 6 of 8329 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst load_slew9044/X 318.4 fF (at most 300)
+
+In shift the tester's ports are timed from the mean arrival of the tester
+clock, which lies on the core tree (3.38 ns at slow), while the ring node's
+flops are clocked at 4.32 ns, behind the ring tree along the strips and the
+node's clock gate. The closing run had the ring node at 3.76 ns and 0.65 ns
+of removal slack there; the new views moved the tree's balance. Shift hold
+and removal were repaired only after the clock tree, on placement wires, and
+the flow's routed extraction read the same path at -0.103 ns, so the miss
+was the flow's and not an extraction difference. The repeater's load came
+from a detour that global route, with its 45% capacitance margin, did not
+see.
+
+The fix is a shift ECO on the routed database ahead of the functional one
+(shift constraints, the flow's extraction at each corner, hold repair and
+delay cells at reset pins to 0.1 ns, incremental routing of the changed
+nets), and capacitance and slew repair with a 10% margin in the functional
+ECO (commit 02d19a1). Asked for 0.1 ns, the hold repair first padded ends
+that already met the margin and added 647 buffers; limited to the ends that
+missed, it added 7.
+
+.. list-table:: Top, rebuilt on the new views
+   :header-rows: 1
+
+   * - figure
+     - before the shift ECO
+     - after
+   * - flow, shift hold and removal (worst)
+     - -0.22
+     - +0.10
+   * - sign-off, removal shift slow
+     - -0.137
+     - +0.417
+   * - sign-off, hold shift slow / fast
+     - -0.073 / n.a.
+     - +0.077 / +0.125
+   * - sign-off, setup func slow / hold func fast
+     - +0.094 (flat) / +0.044 (flat)
+     - +0.107 / +0.084
+   * - sign-off, capacitance
+     - 318.4 fF (limit 300)
+     - no pin over
+   * - ``make flat-timing``, func slow setup / fast hold
+     - +0.094 / +0.044
+     - +0.107 / +0.044
+   * - ``make view-correlation``, worst
+     - 0.022
+     - 0.022
+
+The sign-off figures after the fix come from ``--only timing,layout`` on the
+top (DRC and LVS were left to the closing run). That run passed every
+timing and electrical item.
+
 Extraction and the ECO margin
 -----------------------------
 
