@@ -211,7 +211,7 @@ missed, it added 7.
      - -0.137
      - +0.417
    * - sign-off, hold shift slow / fast
-     - -0.073 / n.a.
+     - -0.073 / passed
      - +0.077 / +0.125
    * - sign-off, setup func slow / hold func fast
      - +0.094 (flat) / +0.044 (flat)
