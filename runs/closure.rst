@@ -118,7 +118,7 @@ resistance, scaled to their corner. ``core_rst_n`` and ``scan_in[3]`` are
 not compared, since their paths are bounded only by maximum delays. The
 right-hand column compared with the flow's extraction of the partition on
 both sides; in the closing run, whose flat side reads sign-off's extraction,
-the worst port read 0.051 ns (closing_run.rst), over the check's 0.05 ns.
+the worst port read 0.051 ns (first_closing_run.rst), over the check's 0.05 ns.
 
 The remaining difference was the two extractions' (0.020 ns in the
 partition's clock tree to the port register and 0.022 ns in the delay cell

@@ -166,7 +166,7 @@ next whole run's record check compares.
      - 5 (20 after repairs)
      - 0 router
      - 379,516
-   * - `closing run <closing_run.rst>`__
+   * - `first closing run <first_closing_run.rst>`__
      - partition
      - 17d782e
      - clean make signoff, SIGNOFF PASS
@@ -176,7 +176,7 @@ next whole run's record check compares.
      - 0
      - 0 (with extra rules)
      - 353,583
-   * - closing run
+   * - first closing run
      - top
      - 17d782e
      - clean make signoff, SIGNOFF PASS; project checks pass but view-correlation
@@ -186,3 +186,24 @@ next whole run's record check compares.
      - 5 (20 after repairs)
      - 0 (main rules)
      - 379,516
+   * - `views from sign-off's extraction <closure.rst>`__
+     - top
+     - 69c704e
+     - rebuilt from the clock tree on the new views; timing and electrical
+       sign-off fail in shift and on one load
+     - +0.094 (flat)
+     - 0
+     - -0.137 (shift removal)
+     - 12
+     - -
+     - -
+   * - `routed shift ECO <closure.rst>`__
+     - top
+     - 02d19a1
+     - sign-off of timing and layout without DRC and LVS
+     - +0.107
+     - 0
+     - +0.077 (shift slow)
+     - 12
+     - -
+     - -

@@ -1,5 +1,5 @@
-Closing run
-===========
+First closing run
+=================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran from a clean clone of commit
 17d782e with ``build/`` empty, and took 8,599 s (2 h 23 min) on this machine:
@@ -8,6 +8,7 @@ simulation checks beside it, the top's whole sign-off, then the timing
 checks. Its layouts have the same DEF, byte for byte, as those that the same
 scripts built incrementally before it. It ended ``signoff: 8599 s, failed``,
 on one project check. runs/signoff.csv holds the figures that it recorded.
+The closing run at commit 02d19a1 (closing_run.rst) replaced it.
 
 Sign-off
 --------
