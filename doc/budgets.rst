@@ -260,8 +260,8 @@ At the clock pins the top must deliver the following.
   drives each clock pin from ``sg13g2_buf_4`` with no wire, which gives about
   0.08 ns at ``core_clk`` (36 fF) and 0.04 ns at ``ring_clk`` (8 fF) at the
   slow corner, from the cell's table. The insertion delay grows with the
-  slew at the pin (at the slow corner, 1.454 ns at zero slew, 1.509 ns at
-  0.097 ns and 1.548 ns at 0.174 ns, from the late arc of the closing run's
+  slew at the pin (at the slow corner, 1.433 ns at zero slew, 1.488 ns at
+  0.097 ns and 1.527 ns at 0.174 ns, from the late arc of the closing run's
   slow view), and the top's tree must count that growth.
 * In shift, the same arrival at both clock pins of a partition, because the
   partition's shift constraints time both ports as one clock.
@@ -273,16 +273,16 @@ Timing views
    The table gives figures of the partition's timing views at the slow and the
    fast corner, ``search_partition_slow.lib`` and
    ``search_partition_fast.lib`` in ``build/motion_search/partition_views``,
-   which the top's flow wrote from the routed partition in the closing run
-   (``make signoff`` on commit 17d782e). Constraint arcs are read at zero
-   clock and data slew, and clock-to-output arcs at zero clock slew and no
-   load beyond the pin's own. All arcs count from the partition's clock pin,
-   so they include its insertion delay *L*. The bound is what the budget
-   allows, with whichever of the view's two arcs for *L* gives the tighter
-   bound, and without the derates: a late clock-to-output of at most
-   *L* + 2.656 ns, an early one of at least *L* + 0.05 ns, an input setup of
-   at most 2.656 ns - *L* and an input hold of at most *L* - 0.05 ns (19.8 ns
-   in place of 2.656 at ``ring_clk``).
+   which the top's flow wrote from the sign-off command's extraction of the
+   routed partition in the closing run (``make signoff`` on commit 02d19a1).
+   Constraint arcs are read at zero clock and data slew, and clock-to-output
+   arcs at zero clock slew and no load beyond the pin's own. All arcs count
+   from the partition's clock pin, so they include its insertion delay *L*.
+   The bound is what the budget allows, with whichever of the view's two arcs
+   for *L* gives the tighter bound, and without the derates: a late
+   clock-to-output of at most *L* + 2.656 ns, an early one of at least
+   *L* + 0.05 ns, an input setup of at most 2.656 ns - *L* and an input hold
+   of at most *L* - 0.05 ns (19.8 ns in place of 2.656 at ``ring_clk``).
 
 .. list-table:: Figures of the timing views, ns (views of the closing run)
    :header-rows: 1
@@ -295,99 +295,99 @@ Timing views
      - fast bound
    * - insertion delay *L*, early and late arc
      - ``core_clk``
-     - 1.298, 1.454
+     - 1.288, 1.433
      - 
-     - 0.547, 0.599
+     - 0.543, 0.595
      - 
    * - insertion delay *L*, early and late arc
      - ``ring_clk``
-     - 1.390, 1.417
+     - 1.384, 1.410
      - 
-     - 0.595, 0.616
+     - 0.593, 0.614
      - 
    * - clock-to-output, late, largest
      - bus outputs
-     - 2.556 (``out_data[25]``)
-     - 3.954
-     - 0.987 (``out_data[25]``)
-     - 3.203
+     - 2.533 (``out_data[25]``)
+     - 3.944
+     - 0.979 (``out_data[25]``)
+     - 3.199
    * - clock-to-output, early, smallest
      - bus outputs
-     - 1.933 (``sts_slot_release``)
-     - 1.504
-     - 0.796 (``sts_slot_release``)
-     - 0.649
+     - 1.909 (``sts_slot_release``)
+     - 1.483
+     - 0.788 (``sts_slot_release``)
+     - 0.645
    * - setup, range
      - bus inputs
-     - -0.731 to 0.474 (``blk_valid``)
-     - 1.202
-     - -0.294 to 0.166 (``blk_valid``)
-     - 2.057
+     - -0.710 to 0.478 (``blk_valid``)
+     - 1.223
+     - -0.287 to 0.168 (``blk_valid``)
+     - 2.061
    * - hold, range
      - bus inputs
-     - 0.830 to 1.017 (``bc_data[64]``)
-     - 1.248
-     - 0.333 to 0.410 (``blk_addr[0]``)
-     - 0.497
+     - 0.817 to 0.992 (``bc_data[70]``)
+     - 1.238
+     - 0.326 to 0.404 (``blk_addr[0]``)
+     - 0.493
    * - clock-to-output, early to late
      - test outputs
-     - 2.021 to 2.423
-     - 1.504, 3.954
-     - 0.815 to 0.956
-     - 0.649, 3.203
+     - 1.998 to 2.412
+     - 1.483, 3.944
+     - 0.808 to 0.952
+     - 0.645, 3.199
    * - setup, range
      - ``scan_in``, ``bist_start``
-     - -0.645 to 0.128
-     - 1.202
-     - -0.277 to -0.041
-     - 2.057
+     - -0.632 to 0.133
+     - 1.223
+     - -0.273 to -0.039
+     - 2.061
    * - hold at ``core_clk``, range
      - test inputs except ``test_mode``
-     - 0.126 to 0.934 (``bist_start``)
-     - 1.248
-     - 0.127 to 0.388 (``bist_start``)
-     - 0.497
+     - 0.115 to 0.921 (``bist_start``)
+     - 1.238
+     - 0.123 to 0.383 (``bist_start``)
+     - 0.493
    * - clock-to-output, early to late
      - ``ring_so``
-     - 1.985 to 2.001
-     - 1.467, 21.190
-     - 0.842 to 0.848
-     - 0.666, 20.395
+     - 1.970 to 1.984
+     - 1.460, 21.184
+     - 0.837 to 0.842
+     - 0.664, 20.393
    * - setup, range
      - ring inputs except ``ring_update``
-     - 0.075 to 4.455 (``ring_shift``)
-     - 18.383
-     - -0.023 to 1.719 (``ring_shift``)
-     - 19.184
+     - 0.069 to 4.388 (``ring_shift``)
+     - 18.390
+     - -0.025 to 1.699 (``ring_shift``)
+     - 19.186
    * - hold, range
      - ring inputs except ``ring_update``
-     - 0.343 to 0.481 (``ring_rst_n``)
-     - 1.340
-     - 0.165 to 0.228 (``ring_rst_n``)
-     - 0.545
+     - 0.351 to 0.480 (``ring_rst_n``)
+     - 1.334
+     - 0.168 to 0.228 (``ring_rst_n``)
+     - 0.543
    * - setup arc at ``core_clk``, at ``ring_clk``
      - ``core_rst_n``
-     - 0.361, -0.228
+     - 0.351, -0.234
      - 
-     - 0.096, -0.110
+     - 0.094, -0.112
      - 
    * - minimum period, ``core_clk`` and ``ring_clk``
      - 
-     - 6.054, 5.747
+     - 6.031, 5.674
      - 
-     - 2.576, 2.387
+     - 2.535, 2.365
      - 
    * - input capacitance, pF
      - bus inputs
-     - 0.0048 to 0.2037 (``bc_data[64]``)
+     - 0.0047 to 0.2059 (``bc_data[64]``)
      - 
-     - 0.0048 to 0.1607
+     - 0.0047 to 0.1625
      - 
    * - input capacitance, pF
      - ``core_clk``, ``ring_clk``
-     - 0.0363, 0.0081
+     - 0.0352, 0.0081
      - 
-     - 0.0323, 0.0078
+     - 0.0315, 0.0078
      - 
 
 Every figure lies inside its bound. Clock-to-output grows with the real load
@@ -395,7 +395,7 @@ and clock slew, which the top's timing reads from the same tables, so the
 margins there are smaller than these.
 
 Note that the input capacitance is far larger than a 50 um wire and a flop
-would give. The median over all inputs is 0.090 pF at the slow corner, and
+would give. The median over all inputs is 0.091 pF at the slow corner, and
 ``bc_data[64]`` drives 0.18 pF of wire to its first cell, a hold delay cell,
 so many inputs reach their first cell over a much longer wire than the
 partition budget assumes. The setup and hold figures above already include
@@ -460,52 +460,52 @@ Delivered clock
      - slew, slow
      - partition registers less the other end, slow and fast
    * - ``u_partition0/core_clk``
-     - 1.925
-     - 0.848
-     - 0.052
-     - -0.122, -0.069
+     - 2.323
+     - 1.087
+     - 0.060
+     - -0.113, -0.053
    * - ``u_partition1/core_clk``
-     - 1.880
-     - 0.834
-     - 0.052
-     - -0.179, -0.081
+     - 2.350
+     - 1.086
+     - 0.045
+     - -0.087, -0.051
    * - ``u_partition2/core_clk``
-     - 2.302
-     - 0.986
-     - 0.057
-     - -0.033, -0.053
+     - 2.281
+     - 1.070
+     - 0.075
+     - -0.039, -0.077
    * - ``u_partition3/core_clk``
-     - 2.050
-     - 0.918
-     - 0.053
-     - -0.189, -0.075
+     - 2.148
+     - 1.064
+     - 0.039
+     - -0.192, -0.055
    * - ``u_partition0/ring_clk``
-     - 2.050
-     - 0.852
-     - 0.056
-     - -0.101, -0.041
+     - 2.308
+     - 0.941
+     - 0.046
+     - -0.259, -0.081
    * - ``u_partition1/ring_clk``
-     - 2.050
-     - 0.854
-     - 0.051
-     - +0.028, -0.012
+     - 2.303
+     - 0.940
+     - 0.057
+     - -0.102, -0.036
    * - ``u_partition2/ring_clk``
-     - 2.060
-     - 0.902
-     - 0.087
-     - +0.094, +0.026
+     - 2.517
+     - 1.030
+     - 0.077
+     - +0.022, +0.015
    * - ``u_partition3/ring_clk``
-     - 1.980
-     - 0.877
-     - 0.065
-     - -0.077, 0.000
+     - 2.510
+     - 1.016
+     - 0.054
+     - +0.092, +0.030
 
 Each partition's port registers are clocked earlier than the retiming
-registers on average, by 0.03 to 0.19 ns at slow and 0.05 to 0.08 ns at
+registers on average, by 0.04 to 0.19 ns at slow and 0.05 to 0.08 ns at
 fast, so the mean skew *d* is positive at every partition. Behind the
-``core_clk`` pin, the partition's port registers are clocked 1.48 ns later
-at slow and 0.60 ns later at fast, as the views' late arcs give at the
-measured slew. The slew at ``core_clk`` lies below the 0.08 ns that the
-partition was signed off with, and at ``ring_clk`` it lies between 0.05 and
-0.09 ns, above the 0.04 ns of the partition's sign-off. The flat timing
-counts both.
+``core_clk`` pin, the partition's port registers are clocked 1.47 to
+1.49 ns later at slow and 0.60 to 0.61 ns later at fast. The views' late
+arcs give 1.46 to 1.48 ns and 0.60 to 0.61 ns at the measured slew. The slew
+at ``core_clk`` lies below the 0.08 ns that the partition was signed off
+with, and at ``ring_clk`` it lies between 0.046 and 0.077 ns, above the
+0.04 ns of the partition's sign-off. The flat timing counts both.

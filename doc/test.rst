@@ -63,7 +63,7 @@ come with the block.
 
 Chains
    The table gives each chain as the final netlists of the closing run
-   (``make signoff`` on commit 17d782e) contain it. The lengths are those that
+   (``make signoff`` on commit 02d19a1) contain it. The lengths are those that
    the scan-shift check traced. The clocks and latches were read from the same
    netlists by following each chain from flop to flop through the scan data
    inputs (``SCD``), as that check's tracer does, and each flop's and latch's
