@@ -15,23 +15,20 @@ three SRAMs and the top four, 16 in all.
 ![Routed top](runs/motion_search_routed.png)
 
 **Status.** The closing run, `make signoff SIGNOFF_RECORD=--record` from a
-clean checkout of commit 17d782e with `build/` empty, gave SIGNOFF PASS at
+clean checkout of commit 9142747 with `build/` empty, gave SIGNOFF PASS at
 both levels (the partition with 29 checks passed, the top with 30), and every
-project check passed but one: `make view-correlation` found the partition's
-slow timing view 0.051 ns optimistic at one input, against its own tolerance
-of 0.05 ns, on a path with 5.0 ns of slack. That miss stands in
-[signoff/pending](signoff/pending), so by the project's rule (SIGNOFF PASS at
-every level and every project check passing) the subsystem is not fully
-signed off. Flat timing across both levels, which judges those paths, passes
-in every mode at both corners. `signoff run --release` gave SIGNOFF PASS on
-the partition (30 checks) and on the top (31 checks), each with its record check against the closing run's figures (see Release 1.0).
+project check passed, flat timing across both levels in every mode at both
+corners among them. `signoff run --release` on its layouts gave SIGNOFF PASS
+on the partition (30 checks) and on the top (31 checks). Global-route
+overflow at the top, 13 surviving mutants and the cell count stay open (see
+Status below).
 
 RTL freeze is declared at commit 6e59023. Any later change to `rtl/` needs a
 reason from a report, a review or a failing test; none was made after it.
 
 ## Targets
 
-Every figure comes from the closing run at commit 17d782e: its layouts,
+Every figure comes from the closing run at commit 9142747: its layouts,
 whole sign-off runs and project checks (log lines and reports in
 [runs/closing_run.rst](runs/closing_run.rst)). Figures that rest on the SRAM
 Liberty alone, or on the partitions' Liberty at the top, are estimates.
@@ -39,25 +36,25 @@ Liberty alone, or on the partitions' Liberty at the top, are estimates.
 | target | required | measured | status | check |
 |---|---|---|---|---|
 | core clock, partition | 7.14 ns at the slow corner, 5% OCV, 0.2 ns setup and 50 ps hold uncertainty | setup +0.715 ns (slow), hold +0.044 ns (fast), every mode and corner | met | partition sign-off |
-| core clock, top | as above | setup +0.133 ns, hold +0.060 ns, every mode and corner, on the partitions' views | met | top sign-off |
-| flat timing across both levels | no negative slack | func: setup +0.133 ns (slow), hold +0.044 ns (fast), across the boundary +0.242 and +0.227 ns; bist the same; shift +16.605 and +0.121 ns | met | `make flat-timing` |
-| partition views against flat timing | at most 0.05 ns optimistic | 0.051 ns at `bc_data[64]`, slow input setup; every other port within 0.044 ns | missed by 1 ps | `make view-correlation` |
+| core clock, top | as above | setup +0.107 ns, hold +0.077 ns (shift, slow), func hold +0.084 ns (fast), every mode and corner, on the partitions' views | met | top sign-off |
+| flat timing across both levels | no negative slack | func: setup +0.107 ns (slow), hold +0.044 ns (fast), across the boundary +0.388 and +0.203 ns; bist the same; shift +16.171 and +0.121 ns | met | `make flat-timing` |
+| partition views against flat timing | at most 0.05 ns optimistic | 0.022 ns at `out_data[37]`, slow output hold; inputs within 0.014 ns | met | `make view-correlation` |
 | DRC and LVS | clean, no waiver | 0 markers at both levels (the partition with the kit's extra rules, the top with its main rules, as the sign-off command runs a release over 10,000 cells); LVS clean | met | both sign-offs |
 | outlines frozen at RTL freeze | partition 1,071,000 um2, top 6,090,000 um2 | 1,070,931 and 6,089,965 um2 | met | sign-off goals |
 | cycles an MB at 32 columns | at most 4,608 | 4,249 (8,498 at 16 columns) | met | sign-off goals, bench `+test=workload` |
 | search end to record | at most 8 cycles without merger contention | 8 with one partition searching and with all four; 9, 10 and 11 when records of two, three and four partitions meet at a copy of the merger (bound 11) | met, no margin | `make record-latency` |
 | starting utilization per partition | 52% | 52.23%, core 1,255.2 x 839.2 um | met | `make check-floorplan` |
 | channels between partitions | at most 40 um | 30.2 and 30.0 um | met | `make check-floorplan` |
-| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.021%, top 0.236% (estimate, partitions by Liberty), 0.257% together | met | `make ir-split` |
-| idle standard-cell power | at most 15% of full load | 12.2% (12.5 of 102.4 mW); 873 of 17,293 flops (5.0%) on free-running branches | met | `make idle-power` |
-| SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | 1.110 ns (partition), 1.035 ns (top) | met | `make sram-slack` |
+| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.021%, top 0.248% (estimate, partitions by Liberty), 0.268% together | met | `make ir-split` |
+| idle standard-cell power | at most 15% of full load | 12.0% (12.2 of 102.2 mW); 873 of 17,293 flops (5.0%) on free-running branches | met | `make idle-power` |
+| SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | 1.110 ns (partition), 1.073 ns (top) | met | `make sram-slack` |
 | March C- on all 16 SRAMs, netlist | pass | pass in 10,253 cycles; a planted stuck bit fails it | met | `make bist-netlist` |
 | 16 scan chains balanced within 10% | 10% | 1,078 to 1,082 flops, 0.4% | met | `make scan-shift` |
 | no unknown control output after reset | none | none, on RTL, synthesis and layout netlists | met | `make xprop` |
 | coverage | 90% of lines and branches | partition 99.5% and 97.6%, top 99.3% and 97.4% | met | both sign-offs |
-| mutants | 85% of all, 70% of control | partition 90% and 75%, top 90% and 80% | met | both sign-offs |
+| mutants | 85% of all, 70% of control | partition 90% and 75%, top 93% and 85% | met | both sign-offs |
 | boundary antennas, stricter deck | ratio at most 220 | no marker (no net at the rule's 200) | met | `make antenna-strict` |
-| placed standard cells | about 76,000 | 90,332: 17,980 a partition, 18,412 at the top | 19% over | [runs/closure.rst](runs/closure.rst) |
+| placed standard cells | about 76,000 | 91,122: 17,980 a partition, 19,202 at the top | 20% over | [runs/closure.rst](runs/closure.rst) |
 
 ## Status
 
@@ -65,35 +62,28 @@ Closed: the specification and the review table, the reference model and the
 self-checking bench, `COLUMNS` set to 16 from the first synthesis, RTL
 freeze, outlines frozen as fixed numbers in the floorplan settings, both
 levels to GDS, SIGNOFF PASS at both levels in one clean run, flat timing in
-every mode at both corners, the views one corner a session from an
-extraction scaled to each corner, the flow's extraction within 0.06 ns of
+every mode at both corners, the views one corner a session from
+sign-off's extraction, within 0.022 ns of flat timing, the flow's extraction within 0.06 ns of
 sign-off's ([runs/extraction_correlation.rst](runs/extraction_correlation.rst)),
 the top's ECO margin derived from that table (0.1 ns), idle power, IR split,
 SRAM slack, memory BIST and scan on the netlists, the stricter boundary
-antenna deck, the hand-off views with the flat-timed design, and CI.
+antenna deck (no marker on the final top GDS), the hand-off views with the flat-timed design, and CI.
 
 Open:
 
-- The views' correlation with flat timing, listed in
-  [signoff/pending](signoff/pending): 0.051 ns at one input against a
-  tolerance of 0.05 ns, on a path with 5.0 ns of slack.
-- Global-route overflow at the top: 5 tracks after global route and 20 after
-  that stage's repairs, on single gcell edges beside the strip buffers'
-  address pins and at the south mouth of the channel between partitions 2
-  and 3, every edge with free tracks; detailed routing leaves no violation.
-  The partition's global route has none. Five changes were tried
-  ([runs/closure.rst](runs/closure.rst)): the broadcast lane widened from 70
-  to 90 um (57 to 8), cells thinned beside the address pins, supply via
-  stacks two cuts wide (2 and 3), and three that were dropped.
-- 15 mutants survive the bench in the closing run, 8 at the partition and 7
-  at the top, of 18 before it: the high half of a 32-bit counter (no run
-  reaches 2^27 events), registers without reset whose consumers are held by
-  the same reset, the loader's last-word compare, the stored picture of a
-  waiting record, the capture acknowledge toggle, a BIST read element that
-  only a faulty memory shows, and the reset synchronizer's test bypass, which
-  only a scan run would show. Their analysis is in
-  [runs/closing_run.rst](runs/closing_run.rst); the design was not changed
-  for any of them.
+- Global-route overflow at the top: 12 tracks, in the south strip between
+  x 1,613 and 1,663 um beside the channel mouth between partitions 2 and 3,
+  where the frozen strip height leaves two horizontal layers; detailed
+  routing leaves no violation. The partition's global route has none. The
+  changes tried are in [runs/closure.rst](runs/closure.rst).
+- 13 mutants survive the bench, 8 at the partition and 5 at the top. Their
+  analysis is in [runs/first_closing_run.rst](runs/first_closing_run.rst);
+  the design was not changed for any of them. A test-mode run for the reset
+  synchronizer's test bypass (top 99) was worked out but not written.
+- The figures in doc/budgets.rst, doc/integration.rst and doc/test.rst were
+  not read again from the closing run at 9142747; they come from an
+  interrupted run at 02d19a1 (same partition layout) and from earlier runs
+  of the top.
 
 Weaknesses and misses that are known:
 
@@ -117,7 +107,7 @@ Weaknesses and misses that are known:
   mode of the block times, should pulse one clock port at a time.
 - The top's IR figure and its power count the partitions only through their
   Liberty.
-- Placed cells are 19% over the requirements' 76,000, mostly repair
+- Placed cells are 20% over the requirements' 76,000, mostly repair
   repeaters, hold cells (3,182 at the top, 1,311 of them on scan inputs) and
   partition-boundary diodes.
 - The locked cell budgets (32,000 partition, 24,000 top) are twice the
@@ -126,24 +116,17 @@ Weaknesses and misses that are known:
 
 ## Release 1.0
 
-Release 1.0 is commit 17d782e, tagged `v1.0`: the closing run's clean
-`make signoff` reproduces every figure above at that commit (2 h 23 min on
-this machine; later commits change documents and records only). It contains
-the RTL and bench, constraints of every mode, the flow and ECO scripts, the
-sign-off configuration, and `make handoff`, which builds for both levels the
-GDS (the top merged with the partition's final GDS and the SRAMs), LEF,
-Liberty at three corners, the routed netlist, sign-off SPEF at three corners,
-the constraints of every mode resolved and as written, the flat-timed design
-with its run script, and a manifest ([doc/handoff.rst](doc/handoff.rst)).
-The hand-off delivered with it was built from the closing run with the
-`make handoff` of commit 51053a5, which takes sign-off's netlist with its
-antenna diodes in place of the flow's; with it the flat-timed design's run
-script gives exactly the figures of `make flat-timing` (func slow +0.133 and
-+0.198 ns, fast +2.087 and +0.044 ns, boundary +0.242 and +0.227 ns).
-Sign-off state: SIGNOFF PASS at both levels in the closing run; `signoff run
---release` on the closing layouts gave SIGNOFF PASS on the partition (30
-checks, its record check among them) and SIGNOFF PASS on the top (31 checks); one project
-check missed, as listed under Status. Known weaknesses are those above.
+Release 1.0 is commit 17d782e, tagged `v1.0`, from the first closing run
+([runs/first_closing_run.rst](runs/first_closing_run.rst)), which passed both
+sign-offs and missed the views' correlation by 1 ps. Commit 9142747 closes
+that miss: its clean `make signoff` passes every check, `signoff run
+--release` passes at both levels, and `make handoff` built the hand-off from
+it (48 files; the flat-timed design's run script gives exactly the figures
+of `make flat-timing`). No tag has been set on it. The hand-off contains for
+both levels the GDS (the top merged with the partition's final GDS and the
+SRAMs), LEF, Liberty at three corners, the routed netlist, sign-off SPEF at
+three corners, the constraints of every mode, the flat-timed design with its
+run script, and a manifest ([doc/handoff.rst](doc/handoff.rst)).
 
 ## Using the repository
 
