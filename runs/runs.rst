@@ -207,3 +207,24 @@ next whole run's record check compares.
      - 12
      - -
      - -
+   * - `closing run <closing_run.rst>`__
+     - partition
+     - 9142747
+     - clean make signoff, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.715
+     - 0
+     - +0.044
+     - 0
+     - 0 (with extra rules)
+     - 353,583
+   * - `closing run <closing_run.rst>`__
+     - top
+     - 9142747
+     - clean make signoff, SIGNOFF PASS, every project check passes; release
+       run SIGNOFF PASS
+     - +0.107
+     - 0
+     - +0.077 (shift slow)
+     - 12
+     - 0 (main rules)
+     - 385,346

@@ -67,7 +67,9 @@ sign-off's extraction, within 0.022 ns of flat timing, the flow's extraction wit
 sign-off's ([runs/extraction_correlation.rst](runs/extraction_correlation.rst)),
 the top's ECO margin derived from that table (0.1 ns), idle power, IR split,
 SRAM slack, memory BIST and scan on the netlists, the stricter boundary
-antenna deck (no marker on the final top GDS), the hand-off views with the flat-timed design, and CI.
+antenna deck (no marker on the final top GDS), the hand-off views with the
+flat-timed design, and CI (last run in a fresh clone at commit 27f3b68,
+not again at 9142747).
 
 Open:
 
@@ -86,6 +88,9 @@ Open:
   of the top.
 
 Weaknesses and misses that are known:
+
+- doc/plan.rst says each partition retimes its reset in one local stage;
+  the reset synchronizer has two. The document has not been corrected.
 
 - The bench asserts each reset twice at power-on: the simulator's flop
   models clear on an edge, and the internal synchronized resets that start
