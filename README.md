@@ -68,8 +68,8 @@ sign-off's ([runs/extraction_correlation.rst](runs/extraction_correlation.rst)),
 the top's ECO margin derived from that table (0.1 ns), idle power, IR split,
 SRAM slack, memory BIST and scan on the netlists, the stricter boundary
 antenna deck (no marker on the final top GDS), the hand-off views with the
-flat-timed design, and CI (last run in a fresh clone at commit 27f3b68,
-not again at 9142747).
+flat-timed design, and CI (`.ci/run` passed in a fresh clone of commit aa63130 with an empty
+HOME, 608 s).
 
 Open:
 
