@@ -301,7 +301,9 @@ Clocks, resets and modes
 Resets
    Each reset is asserted asynchronously and released synchronously in its
    own domain. The top synchronizes ``core_rst_n`` in two stages, and each
-   partition retimes the released reset in one local stage. The ring master
+   partition retimes the released reset in two local stages of its own
+   synchronizer, so the partitions leave reset two core cycles after the top's
+   own logic. The ring master
    releases ``ring_rst_n`` on a ring clock edge, so it is timed as a ring port
    (recovery and removal against ``ring_clk``) and passes through no
    synchronizer. A synchronizer there could lose the first one or two edges

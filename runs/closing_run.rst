@@ -142,7 +142,7 @@ Open after the run
   or run. Top 2 (a March C- element that writes zeros where it should read
   them) leaves memory contents, run length and result flags unchanged on a
   fault-free memory, by reading the RTL; that was not simulated.
-* Placed cells 89,122 (4 x 17,980 + 19,202) against the requirements' about
+* Placed cells 91,122 (4 x 17,980 + 19,202) against the requirements' about
   76,000.
 * The figures in doc/budgets.rst, doc/integration.rst and doc/test.rst were
   not read again from this run. They come from the partition steps of an

@@ -89,9 +89,6 @@ Open:
 
 Weaknesses and misses that are known:
 
-- doc/plan.rst says each partition retimes its reset in one local stage;
-  the reset synchronizer has two. The document has not been corrected.
-
 - The bench asserts each reset twice at power-on: the simulator's flop
   models clear on an edge, and the internal synchronized resets that start
   asserted give the flops behind closed clock gates none. Gate simulation
