@@ -118,13 +118,16 @@ Weaknesses and misses that are known:
 
 ## Release 1.0
 
-Release 1.0 is commit 17d782e, tagged `v1.0`, from the first closing run
-([runs/first_closing_run.rst](runs/first_closing_run.rst)), which passed both
-sign-offs and missed the views' correlation by 1 ps. Commit 9142747 closes
-that miss: its clean `make signoff` passes every check, `signoff run
+Release 1.0 is commit 17d782e. Its clean `make signoff` passed both
+sign-offs, but it missed one project check: the view correlation failed by
+1 ps, the partition's slow view being 0.051 ns optimistic in input setup at
+`bc_data[64]` against the limit of 0.05 ns
+([runs/first_closing_run.rst](runs/first_closing_run.rst)). Commit 9142747
+closes that miss: its clean `make signoff` passes every check, `signoff run
 --release` passes at both levels, and `make handoff` built the hand-off from
 it (48 files; the flat-timed design's run script gives exactly the figures
-of `make flat-timing`). No tag has been set on it. The hand-off contains for
+of `make flat-timing`). Releases are named by commit; the repository relies
+on no tag. The hand-off contains for
 both levels the GDS (the top merged with the partition's final GDS and the
 SRAMs), LEF, Liberty at three corners, the routed netlist, sign-off SPEF at
 three corners, the constraints of every mode, the flat-timed design with its
