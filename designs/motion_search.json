@@ -79,6 +79,7 @@
       "+test=counters",
       "+test=lambda",
       "+test=bist",
+      "+test=bist_fault",
       "+test=late_partition"
     ]
   },

@@ -40,8 +40,11 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the bench's model keeps the kit's storage and adds a memory fault that only
+# the run bist_fault switches on
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_256x32_fault.sv"]
 
 [[macro]]
 name = "search_partition"

@@ -487,14 +487,14 @@ module tb_motion_search;
   endtask
 
   task automatic check_frames(ring_bits_t bits, string when, logic bist_done_expected = 1'b0,
-                              logic bist_fail_expected = 1'b0);
+                              logic [3:0] top_fail_expected = '0, logic [2:0] partition_fail_expected = '0);
     string found;
     found = top_frame_errors(top_frame(bits), held_width, held_height, held_lambda, bist_done_expected,
-                             {4{bist_fail_expected}});
+                             top_fail_expected);
     if (found != "") fail({"top frame ", when, ":", found});
     for (int p = 0; p < PARTITIONS; p++) begin
       found = partition_frame_errors(partition_frame(bits, p), mbs_since_reset[p], COLUMNS, since_reset(),
-                                     bist_done_expected, {3{bist_fail_expected}});
+                                     bist_done_expected, partition_fail_expected);
       if (found != "") fail($sformatf("partition %0d frame %s:%s", p, when, found));
     end
   endtask
@@ -846,16 +846,9 @@ module tb_motion_search;
     wait_done();
   endtask
 
-  task automatic test_bist();
-    ring_bits_t bits;
+  task automatic run_bist();
     longint started;
     longint took;
-    configure(2, 4, 2);
-    core_cycles(20);
-    bist_en = 1'b1;
-    core_cycles(8);
-    // offered during the run, taken only after bist_en falls
-    start_picture(new_picture(FILL_RANDOM));
     bist_start = 1'b1;
     started = cycle;
     while (bist_done !== 1'b1 && cycle - started < longint'(BIST_CYCLES) + 200) begin
@@ -867,6 +860,17 @@ module tb_motion_search;
     if (bist_done !== 1'b1) fail("bist_done did not rise");
     if (took < longint'(BIST_CYCLES) - longint'(BIST_TOLERANCE) || took > longint'(BIST_CYCLES) + longint'(BIST_TOLERANCE))
       fail($sformatf("bist_done rose %0d cycles after bist_start", took));
+  endtask
+
+  task automatic test_bist();
+    ring_bits_t bits;
+    configure(2, 4, 2);
+    core_cycles(20);
+    bist_en = 1'b1;
+    core_cycles(8);
+    // offered during the run, taken only after bist_en falls
+    start_picture(new_picture(FILL_RANDOM));
+    run_bist();
     if (bist_fail !== 1'b0) fail("bist_fail is high");
     if (cur_taken != 0 || ref_taken != 0) fail("a beat was taken during the BIST run");
     bist_start = 1'b0;
@@ -878,6 +882,25 @@ module tb_motion_search;
     if (bist_done !== 1'b1) fail("bist_done fell without a start or a core reset");
     ring_read(bits);
     check_frames(bits, "after a picture that followed the BIST run", 1'b1, 1'b0);
+  endtask
+
+  // the bench's 256x32 model plants a coupling fault in every such macro: both block stagings in the top
+  // and the current-difference store of each partition, the last macro of every controller's order
+  task automatic test_bist_fault();
+    ring_bits_t bits;
+    sram_fault = 1'b1;
+    core_cycles(20);
+    bist_en = 1'b1;
+    core_cycles(8);
+    run_bist();
+    if (bist_fail !== 1'b1) fail("bist_fail is low with a fault in six macros");
+    bist_start = 1'b0;
+    ring_read(bits);
+    check_frames(bits, "after the BIST run with faulty macros", 1'b1, 4'b1100, 3'b100);
+    bist_en = 1'b0;
+    sram_fault = 1'b0;
+    core_cycles(8);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1) fail("the BIST results changed after bist_en fell");
   endtask
 
   task automatic test_late_partition();
@@ -1083,6 +1106,7 @@ module tb_motion_search;
       "counters": test_counters();
       "lambda": test_lambda();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "late_partition": test_late_partition();
       default: fail({"unknown test ", test_name});
     endcase

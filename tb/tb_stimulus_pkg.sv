@@ -6,6 +6,14 @@ package tb_stimulus_pkg;
 
   import ms_model_pkg::*;
 
+  // memory fault of the bench's 256x32 macro model, off unless a run sets it. A write that takes bit
+  // SRAM_FAULT_BIT of word SRAM_FAULT_AGGRESSOR from 1 to 0 sets the same bit of word SRAM_FAULT_VICTIM,
+  // which March C- reads wrong only in its last element
+  bit sram_fault = 1'b0;
+  localparam int SRAM_FAULT_AGGRESSOR = 37;
+  localparam int SRAM_FAULT_VICTIM = 162;
+  localparam int SRAM_FAULT_BIT = 21;
+
   typedef enum int {
     FILL_RANDOM,
     FILL_EXTREMES,
