@@ -80,6 +80,7 @@
       "+test=lambda",
       "+test=bist",
       "+test=bist_fault",
+      "+test=test_mode_reset",
       "+test=late_partition"
     ]
   },

@@ -903,6 +903,44 @@ module tb_motion_search;
     if (bist_done !== 1'b1 || bist_fail !== 1'b1) fail("the BIST results changed after bist_en fell");
   endtask
 
+  // test mode takes the core reset straight from the pin at every level, so the four partitions leave
+  // reset on the same edge. scan_en stays low, which is capture, and capture is not specified: with every
+  // clock gate open each counter is clocked in every cycle. The run therefore checks only that the four
+  // identical partitions give identical frames, and not what the counters count
+  task automatic test_test_mode_reset();
+    ring_bits_t bits;
+    string found;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    test_mode = 1'b1;
+    core_cycles(8);
+    core_rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    core_cycles(100);
+    ring_read(bits);
+    $display("test mode: idle %0d, %0d, %0d and %0d in P0 to P3", partition_frame(bits, 0).idle,
+             partition_frame(bits, 1).idle, partition_frame(bits, 2).idle, partition_frame(bits, 3).idle);
+    found = top_frame_errors(top_frame(bits), held_width, held_height, held_lambda, 1'b0, '0);
+    if (found != "") fail({"top frame in test mode:", found});
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!partition_frame(bits, p).loaded) fail($sformatf("partition %0d frame in test mode: loaded clear", p));
+      if (partition_frame(bits, p) != partition_frame(bits, 1))
+        fail($sformatf("partition %0d frame in test mode differs from partition 1: idle %0d against %0d", p,
+                       partition_frame(bits, p).idle, partition_frame(bits, 1).idle));
+    end
+
+    // back to function through a reset, since test_mode changes only in reset
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    test_mode = 1'b0;
+    core_cycles(8);
+    core_rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    core_cycles(100);
+    ring_read(bits);
+    check_frames(bits, "after test mode");
+  endtask
+
   task automatic test_late_partition();
     picture first;
     configure(3, 5, 3);
@@ -1107,6 +1145,7 @@ module tb_motion_search;
       "lambda": test_lambda();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "test_mode_reset": test_test_mode_reset();
       "late_partition": test_late_partition();
       default: fail({"unknown test ", test_name});
     endcase
