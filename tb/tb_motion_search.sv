@@ -918,14 +918,14 @@ module tb_motion_search;
     reset_release_cycle = cycle;
     core_cycles(100);
     ring_read(bits);
-    $display("test mode: idle %0d, %0d, %0d and %0d in P0 to P3", partition_frame(bits, 0).idle,
+    $display("test mode: idle %h, %h, %h and %h in P0 to P3", partition_frame(bits, 0).idle,
              partition_frame(bits, 1).idle, partition_frame(bits, 2).idle, partition_frame(bits, 3).idle);
     found = top_frame_errors(top_frame(bits), held_width, held_height, held_lambda, 1'b0, '0);
     if (found != "") fail({"top frame in test mode:", found});
     for (int p = 0; p < PARTITIONS; p++) begin
       if (!partition_frame(bits, p).loaded) fail($sformatf("partition %0d frame in test mode: loaded clear", p));
       if (partition_frame(bits, p) != partition_frame(bits, 1))
-        fail($sformatf("partition %0d frame in test mode differs from partition 1: idle %0d against %0d", p,
+        fail($sformatf("partition %0d frame in test mode differs from partition 1: idle %h against %h", p,
                        partition_frame(bits, p).idle, partition_frame(bits, 1).idle));
     end
 
