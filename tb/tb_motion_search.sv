@@ -20,6 +20,8 @@ module tb_motion_search;
   localparam longint RUN_LIMIT_CYCLES = 1500000;
   localparam int ERROR_LIMIT = 20;
   localparam int READY_LIMIT = CONFIG_LOAD_CYCLES + 4;
+  // stages of the top's core reset synchronizer, which test mode bypasses
+  localparam int TOP_RESET_STAGES = 2;
   localparam int HOLD_SLACK = 64;
   // a partition's output buffer in the top holds 4 words, two beats
   localparam int BUFFER_BEATS = 2;
@@ -903,19 +905,42 @@ module tb_motion_search;
     if (bist_done !== 1'b1 || bist_fail !== 1'b1) fail("the BIST results changed after bist_en fell");
   endtask
 
-  // test mode takes the core reset straight from the pin at every level, so the four partitions leave
-  // reset on the same edge. scan_en stays low, which is capture, and capture is not specified: with every
-  // clock gate open each counter is clocked in every cycle. The run therefore checks only that the four
-  // identical partitions give identical frames, and not what the counters count
-  task automatic test_test_mode_reset();
-    ring_bits_t bits;
-    string found;
+  // a core reset with test_mode as given, changed only while the reset is asserted, and the cycles from
+  // its release to s_ref_tready
+  task automatic reset_until_ready(logic mode, output int ready);
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    test_mode = 1'b1;
+    test_mode = mode;
     core_cycles(8);
     core_rst_n = 1'b1;
     reset_release_cycle = cycle;
+    ready = 0;
+    for (int count = 1; count <= READY_LIMIT && ready == 0; count++) begin
+      @(posedge core_clk);
+      if (s_ref_tready === 1'b1) ready = count;
+    end
+    @(negedge core_clk);
+    if (ready == 0) fail($sformatf("s_ref_ is not ready %0d cycles after the core reset, test_mode %b", READY_LIMIT, mode));
+  endtask
+
+  // test mode takes the core reset straight from the pin, past the top's synchronizer and each partition's
+  // local stage. So s_ref_tready rises exactly the top's stages earlier than in function, and the four
+  // partitions leave reset on the same edge. scan_en stays low, which is capture, and capture is not
+  // specified: with every clock gate open each counter is clocked in every cycle, so the frames are only
+  // compared with each other
+  task automatic test_test_mode_reset();
+    ring_bits_t bits;
+    string found;
+    int ready_function;
+    int ready_test;
+
+    reset_until_ready(1'b0, ready_function);
+    reset_until_ready(1'b1, ready_test);
+    $display("test mode: s_ref_tready %0d cycles after the core reset, %0d in function", ready_test, ready_function);
+    if (ready_function - ready_test != TOP_RESET_STAGES)
+      fail($sformatf("s_ref_tready rose %0d cycles after the core reset in test mode and %0d in function", ready_test,
+                     ready_function));
+
     core_cycles(100);
     ring_read(bits);
     $display("test mode: idle %h, %h, %h and %h in P0 to P3", partition_frame(bits, 0).idle,
@@ -929,13 +954,8 @@ module tb_motion_search;
                        partition_frame(bits, p).idle, partition_frame(bits, 1).idle));
     end
 
-    // back to function through a reset, since test_mode changes only in reset
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    test_mode = 1'b0;
-    core_cycles(8);
-    core_rst_n = 1'b1;
-    reset_release_cycle = cycle;
+    // back to function
+    reset_until_ready(1'b0, ready_function);
     core_cycles(100);
     ring_read(bits);
     check_frames(bits, "after test mode");
