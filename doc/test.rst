@@ -61,6 +61,29 @@ port. Capture (``scan_en`` low with ``test_mode`` high) is not part of the
 specification. It has no timing mode in the sign-off, and no test patterns
 come with the block.
 
+Test-mode reset run
+   The bench's run ``+test=test_mode_reset`` checks the part of test mode
+   that the interface specification states and that can be seen outside
+   shift: every reset comes straight from its pin. It applies a core reset
+   with ``test_mode`` low and then one with ``test_mode`` high, changing
+   ``test_mode`` only while ``core_rst_n`` is low, and counts the cycles from
+   the release of ``core_rst_n`` to the rise of ``s_ref_tready``. Test mode
+   bypasses the top's two-stage synchronizer, so the count must be exactly
+   two lower (8 against 10 on the RTL). A ring read in test mode must then
+   give four equal partition frames, because the partitions are identical
+   and leave reset on the same edge once each local stage is bypassed too.
+   The run returns to function through a third reset and checks the frames
+   as every other run does.
+
+   Note that the run holds ``scan_en`` low with ``test_mode`` high, which is
+   capture, and capture is not specified. The run therefore rests only on the
+   reset bypass and on the symmetry of the partitions, and reads no counter
+   against its definition. With every clock gate open, both halves of every
+   counter are clocked in every cycle in this state, and the snapshot
+   follows the counters until the ring node loads it. A change of the
+   design's behaviour in capture can therefore fail this run without
+   breaking the specification, and the run must then be rewritten.
+
 Chains
    The table gives each chain as the final netlists of the closing run
    (``make signoff`` on commit 02d19a1) contain it. The lengths are those that
@@ -506,9 +529,25 @@ Ring frames
    * - the unit bench of the controller and wrapper, one stuck bit in each
        macro in turn
      - pass: only that macro's result bit is set
+   * - the bench's run ``+test=bist_fault`` on the RTL, in the sign-off bench
+       of both levels and in the simulator
+     - pass: ``bist_done`` after 10,253 cycles, ``bist_fail`` 1, and the
+       result bits of the six 256x32 macros set in the frames, those of the
+       256x64 macros clear
 
-No run checks a result bit set by a fault all the way to the ring frames of
-the top, because the bench cannot inject a memory fault and the netlist run
-looks only at the ``bist_done`` and ``bist_fail`` pins. The path from a
-result bit to its frame is the same as that of ``bist_done``, which the
-bench checks.
+Memory fault run
+   The 256x32 macro's model in the bench (``tb/sram_256x32_fault.sv``, named
+   as the macro's model in the sign-off configuration of each level) keeps
+   the kit's behavioural storage and adds a coupling fault beside it. A write
+   that takes bit 21 of word 37 from 1 to 0 sets bit 21 of word 162, which
+   then reads 1 until word 162 is written again. March C- finds this fault in
+   its final read element alone, because the last falling write of word 37
+   (read 1 and write 0, downward) follows the last write of word 162. The
+   fault is switched on only by ``+test=bist_fault``, through a variable of
+   the bench's stimulus package, and every other run sees the kit's
+   behaviour. All six 256x32 macros carry it, so each controller has one
+   failing macro. The run checks ``bist_done`` within the specified window,
+   ``bist_fail`` high, and the frames: bits 28 and 29 set and 26 and 27 clear
+   in the top frame, and bit 4 set and bits 2 and 3 clear in each partition
+   frame. The netlist run still uses the kit's model with its planted stuck
+   bit.

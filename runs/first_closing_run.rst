@@ -210,6 +210,79 @@ with the same eight survivors.
    the prediction before it has finished gives 8,416 and fails. This check
    adds no cycles and kills no survivor (see partition 21 below).
 
+A third pass added two runs, one for each of the top's survivors in the test
+and BIST logic, and kills both. Each kill was shown on a copy of the RTL in
+the sign-off bench and in the simulator, and then by the sign-off command's
+own mutants check. The unmutated RTL passes all twelve runs in both. The
+top's check (``signoff run signoff/motion_search.toml --only
+design,bench,coverage,mutants -j 4``, 9 min 18 s, mutants 557 s) drew the
+same mutants as before. The partition's (9 min 23 s, mutants 563 s) catches
+the same mutants as before, and its eight survivors are unchanged.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 557 s
+           note: survivor 5 (all): rtl/search_partition.sv:227: u_partition1.cmd_picture_q is never reset
+           note: survivor 90 (control): rtl/compare_tree.sv:123: u_partition3.u_tree.valid1 is never reset
+           note: survivor 101 (control): rtl/prediction_unit.sv:132: u_partition2.u_control.handover stuck at 1 ...
+   2,all,caught,test=bist_fault,"rtl/march_bist.sv:149: 'element_next == READ_ZERO' stuck at 0 in
+     'element_next == READ_ZERO || (paired_next && !second_next)', in the logic of u_partition3.u_bist.read_next"
+   99,control,caught,test=test_mode_reset,"rtl/reset_sync.sv:21: ... test_mode stuck at 0 as the condition of
+     'test_mode ? rst_n_in : released', in the logic of u_partition0.u_reset.rst_n_in"
+
+.. list-table:: Third pass, before and after
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - top mutants caught, all and control
+     - 28 of 30 and 17 of 20 (93% and 85%)
+     - 29 of 30 and 18 of 20 (97% and 90%)
+   * - top survivors
+     - 2, 5, 90, 99, 101
+     - 5, 90, 101
+   * - partition mutants caught, all and control
+     - 27 of 30 and 15 of 20
+     - 27 of 30 and 15 of 20
+   * - lines and branches covered, top
+     - 99.3% and 97.4%
+     - 99.5% and 98.3%
+   * - lines and branches covered, partition
+     - 99.5% and 97.6%
+     - 99.7% and 99.0%
+   * - bench runs and their simulation time, top
+     - 10 runs, 20.4 s
+     - 12 runs, 21.2 s
+
++test=test_mode_reset
+   Top mutant 99 sits in the test bypass of the top's own core reset
+   synchronizer, whose output is the reset input of every partition (the
+   net that the mutant's line names). The analysis below had placed it in
+   partition 0's synchronizer. In test mode it delays the whole core by two
+   cycles, which no comparison of the partitions can see. The run therefore
+   counts the cycles from the release of ``core_rst_n`` to the rise of
+   ``s_ref_tready`` after a reset in function and after one in test mode,
+   which must be exactly the top synchronizer's two stages apart. The RTL
+   gives 10 and 8, and a copy with the top's bypass stuck at 0 gives 10 and
+   10. A ring read in test mode must then show four equal partition frames,
+   which a copy with only partition 0's bypass stuck fails (idle
+   ``00890089`` against ``008b008b``). The run holds ``scan_en`` low, which
+   is capture, and capture is not specified. It rests only on the reset
+   bypass and the symmetry of the partitions, as the test description,
+   section "Scan", says. The run takes under 0.3 s of simulation.
+
++test=bist_fault
+   The bench's model of the 256x32 macro keeps the kit's storage model and
+   adds a coupling fault beside it, which only this run switches on: a
+   falling write of bit 21 of word 37 sets bit 21 of word 162. March C- finds
+   it only in its final read element, and all six 256x32 macros carry it.
+   The RTL gives ``bist_fail`` 1 and exactly the six 256x32 result bits in
+   the frames. A copy with ``read_next`` stuck low in the last element (top
+   mutant 2) gives ``bist_fail`` 0 and no result bit. The sign-off bench
+   still compiles the kit's storage model beside the project's model. The
+   run takes under 0.4 s.
+
 .. list-table::
    :header-rows: 1
 
@@ -219,6 +292,10 @@ with the same eight survivors.
      - killed by +test=late_partition
    * - top 93, next-row position 26 loaded outside its word
      - killed by +test=vectors
+   * - top 99, test bypass of the top's core reset synchronizer
+     - killed by +test=test_mode_reset
+   * - top 2, BIST read element
+     - killed by +test=bist_fault
    * - partition 21, load engine never idle after the last row
      - every MB is committed from idle rather than back to back, 12 cycles
        later (8,226 cycles between records against 8,214). That is inside the
@@ -261,9 +338,3 @@ with the same eight survivors.
        (argued, not proven)
    * - partition 13, counter high half
      - needs 2^27 strip-wait cycles, and the ring cannot preset a counter
-   * - top 99, test bypass of the reset synchronizer
-     - shows only in scan mode, and every functional run keeps ``test_mode``
-       low; the bench has no scan run
-   * - top 2, BIST read element
-     - a skipped read is invisible on a fault-free memory, and the bench cannot
-       plant a memory fault
