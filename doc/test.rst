@@ -85,16 +85,18 @@ Test-mode reset run
    breaking the specification, and the run must then be rewritten.
 
 Chains
-   The table gives each chain as the final netlists of the closing run
-   (``make signoff`` on commit 02d19a1) contain it. The lengths are those that
-   the scan-shift check traced. The clocks and latches were read from the same
-   netlists by following each chain from flop to flop through the scan data
-   inputs (``SCD``), as that check's tracer does, and each flop's and latch's
-   clock pin back through the clock buffers and gates to its port. The last
-   latch of every top segment stands at the partition's pin. Its clock is that
-   of the last top flop, which in chain 3 is ``ring_clk``.
+   The table gives each chain as the final netlists of make signoff at 6171a96
+   contain it. The lengths are those that the scan-shift check traced. The
+   clocks and latches were read from the same netlists by following each chain
+   from flop to flop through the scan data inputs (``SCD``), as that check's
+   tracer does, and each flop's and latch's clock pin back through the clock
+   buffers and gates to its port. The last latch of every top segment feeds
+   the partition's pin, and its clock is that of the last top flop, which in
+   chain 3 is ``ring_clk``. In the top's final layout this latch stands within
+   35 um of the pin in twelve chains, and 0.7 to 3.1 mm from it, over a
+   buffered wire, in chains 1, 3, 4 and 7.
 
-.. list-table:: Scan chains (final netlists of the closing run)
+.. list-table:: Scan chains (final netlists of make signoff at 6171a96)
    :header-rows: 1
 
    * - chain
@@ -222,7 +224,7 @@ row. Latch names are instance names of the top's netlist, and the latches
 inside a partition carry names of the same form in the partition's netlist.
 The four partition instances share one netlist, so their segments are equal.
 
-.. list-table:: Partition segments (final netlist of the closing run)
+.. list-table:: Partition segments (final netlist of make signoff at 6171a96)
    :header-rows: 1
 
    * - segment
@@ -297,7 +299,7 @@ core edge after the edge that first samples ``bist_start`` high, which is
 within the 16 cycles that the interface specification allows around 10,240.
 The cycles in the table are counted from that edge.
 
-.. list-table:: BIST order (macro places from the top's final layout of the closing run)
+.. list-table:: BIST order (macro places from the top's final layout of make signoff at 6171a96)
    :header-rows: 1
 
    * - controller
