@@ -258,11 +258,11 @@ At the clock pins the top must deliver the following.
   registers.
 * A slew near the one that the partition was signed off with. Its sign-off
   drives each clock pin from ``sg13g2_buf_4`` with no wire, which gives about
-  0.08 ns at ``core_clk`` (36 fF) and 0.04 ns at ``ring_clk`` (8 fF) at the
+  0.08 ns at ``core_clk`` (35 fF) and 0.04 ns at ``ring_clk`` (8 fF) at the
   slow corner, from the cell's table. The insertion delay grows with the
   slew at the pin (at the slow corner, 1.433 ns at zero slew, 1.488 ns at
-  0.097 ns and 1.527 ns at 0.174 ns, from the late arc of the closing run's
-  slow view), and the top's tree must count that growth.
+  0.097 ns and 1.527 ns at 0.174 ns, from the late arc of the slow view of
+  make signoff at 6171a96), and the top's tree must count that growth.
 * In shift, the same arrival at both clock pins of a partition, because the
   partition's shift constraints time both ports as one clock.
 
@@ -274,17 +274,17 @@ Timing views
    fast corner, ``search_partition_slow.lib`` and
    ``search_partition_fast.lib`` in ``build/motion_search/partition_views``,
    which the top's flow wrote from the sign-off command's extraction of the
-   routed partition in the closing run (``make signoff`` on commit 02d19a1).
-   Constraint arcs are read at zero clock and data slew, and clock-to-output
-   arcs at zero clock slew and no load beyond the pin's own. All arcs count
-   from the partition's clock pin, so they include its insertion delay *L*.
+   routed partition in make signoff at 6171a96. Constraint arcs are read at
+   zero clock and data slew, and clock-to-output arcs at zero clock slew and
+   no load beyond the pin's own. All arcs count from the partition's clock
+   pin, so they include its insertion delay *L*, read from the rising arcs.
    The bound is what the budget allows, with whichever of the view's two arcs
    for *L* gives the tighter bound, and without the derates: a late
    clock-to-output of at most *L* + 2.656 ns, an early one of at least
    *L* + 0.05 ns, an input setup of at most 2.656 ns - *L* and an input hold
    of at most *L* - 0.05 ns (19.8 ns in place of 2.656 at ``ring_clk``).
 
-.. list-table:: Figures of the timing views, ns (views of the closing run)
+.. list-table:: Figures of the timing views, ns (views of make signoff at 6171a96)
    :header-rows: 1
 
    * - figure
@@ -396,7 +396,7 @@ margins there are smaller than these.
 
 Note that the input capacitance is far larger than a 50 um wire and a flop
 would give. The median over all inputs is 0.091 pF at the slow corner, and
-``bc_data[64]`` drives 0.18 pF of wire to its first cell, a hold delay cell,
+``bc_data[64]`` drives 0.20 pF of wire to its first cell, a hold delay cell,
 so many inputs reach their first cell over a much longer wire than the
 partition budget assumes. The setup and hold figures above already include
 these wires.
