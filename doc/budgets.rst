@@ -242,9 +242,11 @@ registers, the top must meet the following.
      - wire + setup - *d* at most 4.284 ns
      - *d* at most wire - hold of the retiming register, early
 
-A pin flop's clock-to-output is about 0.29 ns at the slow corner, so the setup
-conditions leave the top most of its 4.284 ns for up to 400 um of wire and for
-skew. The hold conditions bind. A retiming register may be clocked earlier
+The retiming registers that drive partition inputs have a late
+clock-to-output of 0.33 to 1.31 ns at the slow corner (median 0.80 ns), the
+load of their wire and pin included, in the timing session of the delivered
+clock below. The setup conditions therefore leave the top most of its
+4.284 ns for the rest of the wire and for skew. The hold conditions bind. A retiming register may be clocked earlier
 than the partition's registers by no more than its own early clock-to-output
 and wire, and later by no more than its early wire delay less its hold time.
 Each level adds its own 0.05 ns of hold uncertainty.
@@ -438,20 +440,21 @@ above). Every other figure lies within the tolerance.
 
 Delivered clock
    The table gives the top's clock at each partition's clock pins, read in a
-   timing session outside ``make`` on the closing run's sign-off netlists and
-   extraction of both levels, loaded as the flat-timing check loads them, in
-   func and at one corner a session. The build keeps no file with these
-   figures. Each arrival is taken at the input of the partition's first
-   clock cell behind its pin and is the late one, with the 5% derate, so the
-   early arrival is 0.95/1.05 of it. The last column is the mean clock
-   arrival at the partition's port registers less that at the registers at
-   the other end of the same register paths across its pins. At
-   ``core_clk`` these are the top's retiming registers. The ``ring_clk``
-   paths carry only the ring frames, which pass from the top's ring node
-   through P0, P1, P3 and P2 to ``ring_so``, so there the other end is the
-   neighbouring ring node.
+   timing session outside ``make`` on the sign-off netlists and extraction of
+   both levels of make signoff at 6171a96, loaded as the flat-timing check
+   loads them, in func and at one corner a session. The build keeps no file
+   with these figures. Each arrival is taken at the input of the partition's
+   first clock cell behind its pin and is the late one, with the 5% derate,
+   so the early arrival is 0.95/1.05 of it. The last column is the mean late
+   clock arrival at the partition's port registers less that at the registers
+   at the other end of the same register paths across its pins. At
+   ``core_clk`` these are the top's retiming registers, one at each of 273
+   pins (the bus pins, ``bist_start``, ``bist_done`` and ``bist_fail``). The
+   ``ring_clk`` paths carry only the ring frames, which pass from the top's
+   ring node through P0, P1, P3 and P2 to ``ring_so``, so there the other end
+   is the neighbouring ring node.
 
-.. list-table:: Clock delivered by the top, ns (timing session on the closing run's sign-off netlists and extraction)
+.. list-table:: Clock delivered by the top, ns (timing session on the sign-off netlists and extraction of make signoff at 6171a96)
    :header-rows: 1
 
    * - pin
@@ -463,22 +466,22 @@ Delivered clock
      - 2.323
      - 1.087
      - 0.060
-     - -0.113, -0.053
+     - -0.099, -0.041
    * - ``u_partition1/core_clk``
      - 2.350
      - 1.086
      - 0.045
-     - -0.087, -0.051
+     - -0.094, -0.053
    * - ``u_partition2/core_clk``
      - 2.281
      - 1.070
      - 0.075
-     - -0.039, -0.077
+     - -0.047, -0.071
    * - ``u_partition3/core_clk``
      - 2.148
      - 1.064
      - 0.039
-     - -0.192, -0.055
+     - -0.195, -0.055
    * - ``u_partition0/ring_clk``
      - 2.308
      - 0.941
@@ -501,7 +504,7 @@ Delivered clock
      - +0.092, +0.030
 
 Each partition's port registers are clocked earlier than the retiming
-registers on average, by 0.04 to 0.19 ns at slow and 0.05 to 0.08 ns at
+registers on average, by 0.05 to 0.20 ns at slow and 0.04 to 0.07 ns at
 fast, so the mean skew *d* is positive at every partition. Behind the
 ``core_clk`` pin, the partition's port registers are clocked 1.47 to
 1.49 ns later at slow and 0.60 to 0.61 ns later at fast. The views' late
