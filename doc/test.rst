@@ -248,25 +248,26 @@ The four partition instances share one netlist, so their segments are equal.
      - ``core_clk`` 639, ``ring_clk`` 208
      - 18
 
-.. list-table:: Scan results
+.. list-table:: Scan results (make signoff at 6171a96)
    :header-rows: 1
 
    * - run
      - result
-   * - scan-shift check (``make scan-shift``) in the closing run, on its final
-       netlists
+   * - scan-shift check (``make scan-shift``) in make signoff at 6171a96, on
+       its final netlists
      - Pass. 256 random bits went through each chain, each chain's delay
        equal to its traced length. The chains hold 1,078 to 1,082 flops,
        0.4% apart, so a full load takes 1,082 shift cycles. All 3,697 scan
        flops of the top and 3,399 of the partition are on a chain.
    * - the check's failure test (``make test-scan-shift``), the scan enable
        of the partition's first scan flop tied low, its steps repeated on the
-       closing run's netlists
+       netlists of make signoff at 6171a96, which does not run it
      - Fails, as it must, with a mismatch on chains 3, 7, 11 and 15.
-   * - shift mode of the top's whole sign-off in the closing run, on the
-       partitions' timing views
-     - setup +1.470 ns (slow corner), hold +0.076 ns (fast corner)
-   * - shift mode of the partition's whole sign-off in the closing run
+   * - shift mode of the top's whole sign-off in make signoff at 6171a96, on
+       the partitions' timing views
+     - setup +0.934 ns (slow corner), hold +0.077 ns (slow corner)
+   * - shift mode of the partition's whole sign-off in
+       make signoff at 6171a96
      - setup +9.823 ns (slow corner), hold +0.118 ns (fast corner)
 
 The scan-shift check simulates the netlists without delays, so it proves the
@@ -513,24 +514,26 @@ Ring frames
      - 825
      - 826 to 829
 
-.. list-table:: BIST results
+.. list-table:: BIST results (make signoff at 6171a96, and one unit bench run)
    :header-rows: 1
 
    * - run
      - result
-   * - netlist BIST check (``make bist-netlist``) in the closing run, on its
-       final netlists, with the kit's behavioural SRAM models and no delays
+   * - netlist BIST check (``make bist-netlist``) in make signoff at 6171a96,
+       on its final netlists, with the kit's behavioural SRAM models and no
+       delays
      - pass: ``bist_done`` after 10,253 core cycles counted from the one in
        which ``bist_start`` was raised, ``bist_fail`` 0
    * - the same netlists with one bit stuck at 1 (partition 2, background
        window, address 77, bit 13)
      - ``bist_done`` after 10,253 cycles, ``bist_fail`` 1, as expected
-   * - the bench's BIST run on the RTL, in the top's whole sign-off in the
-       closing run
+   * - the bench's BIST run on the RTL (``+test=bist``), in the top's whole
+       sign-off in make signoff at 6171a96
      - pass: every frame shows ``bist_done`` set and no result bit
-   * - the unit bench of the controller and wrapper, one stuck bit in each
-       macro in turn
-     - pass: only that macro's result bit is set
+   * - the unit bench of the controller and wrapper (``sram_march``), one
+       stuck bit in each macro in turn, run alone on the same RTL, because
+       make signoff does not run the unit benches
+     - pass: 5,128 cycles a run, and only that macro's result bit is set
    * - the bench's run ``+test=bist_fault`` on the RTL, in the sign-off bench
        of both levels and in the simulator
      - pass: ``bist_done`` after 10,253 cycles, ``bist_fail`` 1, and the
