@@ -413,30 +413,26 @@ Views against flat timing
    maximum delays, which a view cannot carry. A negative figure means that
    the view is pessimistic.
 
-.. list-table:: Optimism of the views against flat timing, ns (view-correlation check in the closing run)
+.. list-table:: Optimism of the views against flat timing, ns (view-correlation check in make signoff at 6171a96)
    :header-rows: 1
 
    * - ports, check
      - slow, worst port
      - fast, worst port
    * - outputs, hold
-     - 0.044 (``out_data[37]``)
-     - 0.015 (``out_data[37]``)
+     - 0.022 (``out_data[37]``)
+     - 0.008 (``out_data[37]``)
    * - outputs, setup
-     - -0.017 (``bist_fail``)
-     - -0.006 (``bist_fail``)
+     - -0.001 (``ring_so``)
+     - -0.001 (``ring_so``)
    * - inputs, hold
-     - 0.007 (``ring_capture``)
-     - 0.003 (``ring_capture``)
+     - 0.000 (``ring_shift``)
+     - 0.000 (``ring_capture``)
    * - inputs, setup
-     - 0.051 (``bc_data[64]``)
-     - 0.028 (``bc_data[64]``)
+     - 0.014 (``bc_data[67]``)
+     - 0.012 (``bc_data[67]``)
 
-The check failed in the closing run, because the slow view is 0.051 ns
-optimistic in setup at ``bc_data[64]``, 0.001 ns beyond the tolerance. This
-miss is open. ``bc_data[64]`` is the input with the largest capacitance,
-0.18 pF of wire to its first cell (see the note on input capacitance
-above). Every other figure lies within the tolerance.
+The check passed, with every figure within the tolerance.
 
 Delivered clock
    The table gives the top's clock at each partition's clock pins, read in a
