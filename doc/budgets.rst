@@ -2,12 +2,20 @@ Partition budgets
 =================
 
 The partition ``search_partition`` is hardened once and placed four times in
-the top. Every partition port is registered within about 50 um of its pin,
-and the top places a retiming register within about 400 um of every partition
-port, so each path across the boundary runs from a register of one level to a
-register of the other in one clock. The specification's partition budget
-(section "Timing budgets") gives 60% of each period to the top, where the
-longer wire and the skew between the two trees lie, and 40% to the partition.
+the top. Every partition port is registered, and the top places a retiming
+register at every partition port, so each path across the boundary runs from
+a register of one level to a register of the other in one clock. The
+specification's partition budget (section "Timing budgets") gives 60% of
+each period to the top, where the longer wire and the skew between the two
+trees lie, and 40% to the partition.
+
+The same section puts the port registers within about 50 um of their pins
+and the retiming registers within about 400 um of the partition's, and the
+final layouts of make signoff at 6171a96 hold to neither. Measured along the
+axes, the partition's bus input registers stand a median 520 um from their
+pins (at most 1,010 um) and its bus output registers a median 230 um (at
+most 390 um). Of the top's 1,080 bus retiming registers, 819 stand within
+400 um of their partition pin and the farthest 3,020 um away.
 
 The budgets count from the mean clock arrival at the partition's own
 registers. Each delay is set with the options that ``at_mean_arrival`` of the
