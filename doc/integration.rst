@@ -17,7 +17,7 @@ Metal4 at the south edge, each 0.20 um wide and 0.72 um deep. Positions are
 pin centres in the block's coordinates, with the origin at the lower-left
 corner.
 
-.. list-table:: Outline and pins (top's final layout of the closing run)
+.. list-table:: Outline and pins (top's final layout in make signoff at 6171a96)
    :header-rows: 1
 
    * - pins, in order along the edge
@@ -83,7 +83,7 @@ them inside the block. The block's grid ends in TopMetal2 straps that run
 east to west across the whole die, and the chip feeds every strap at both of
 its ends.
 
-.. list-table:: TopMetal2 supply straps (top's final layout of the closing run)
+.. list-table:: TopMetal2 supply straps (top's final layout in make signoff at 6171a96)
    :header-rows: 1
 
    * - net
@@ -108,7 +108,7 @@ the last ``VSS`` strap at 1,940.72 um has no partner. The pair at 980.72 and
 nets cross the channel and feed its rows. No other TopMetal2 shape belongs to
 the grid. The straps of a pair stand 6 um apart, more than the 5.0 um that the
 kit asks between wide TopMetal2 lines, and the DRC check of the top's whole
-sign-off in the closing run finds no marker.
+sign-off in make signoff at 6171a96 finds no marker.
 
 Each strap is a pin shape of its net that reaches both die edges, so a chip
 strap on TopMetal2 that continues it at either edge joins it. The block's IR
