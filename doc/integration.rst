@@ -122,7 +122,7 @@ the block's two levels add, so the limit is shared out between them: 1.0% to
 the top, from the feed points to the partitions' TopMetal1 supply pins, and
 1.5% to each partition inside its own grid.
 
-.. list-table:: Static IR drop (ir check of each level's whole sign-off in the closing run)
+.. list-table:: Static IR drop (ir check of each level's whole sign-off in make signoff at 6171a96)
    :header-rows: 1
 
    * - level
@@ -187,7 +187,7 @@ arrival, so the chip's registers on the other side of a port must be clocked
 at the pin's arrival plus the insertion delay of the table. The chip's tree
 should treat each clock pin as a sink with that delay.
 
-.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in the closing run)
+.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in make signoff at 6171a96)
    :header-rows: 1
 
    * - level
@@ -198,22 +198,22 @@ should treat each clock pin as a sink with that delay.
      - skew at slow, typical, fast
    * - top
      - ``core_clk``, func and bist
-     - 3.368
-     - 2.135
-     - 1.458
-     - 0.338, 0.184, 0.109
+     - 3.548
+     - 2.285
+     - 1.588
+     - 0.220, 0.140, 0.123
    * - top
      - ``ring_clk``, func and bist
-     - 3.591
-     - 2.251
-     - 1.509
-     - 0.020, 0.005, 0.007
+     - 4.108
+     - 2.532
+     - 1.657
+     - 0.008, 0.007, 0.011
    * - top
      - ``scan_clk``, shift
-     - 3.372
-     - 2.137
-     - 1.459
-     - 0.360, 0.198, 0.126
+     - 3.558
+     - 2.290
+     - 1.589
+     - 0.558, 0.250, 0.124
    * - partition
      - ``core_clk``, func and bist
      - 1.443
