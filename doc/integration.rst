@@ -406,7 +406,7 @@ periods (14.28 ns), the sum of both levels' bounds. In shift, hold is cut at
 the D pins of the scan flops whose ``SCE`` the timer finds held at 1, since
 those flops take their scan input and do not sample D.
 
-.. list-table:: Flat timing, register paths, ns (flat-timing check in the closing run, on both levels' sign-off netlists and extraction)
+.. list-table:: Flat timing, register paths, ns (flat-timing check in make signoff at 6171a96, on both levels' sign-off netlists and extraction)
    :header-rows: 1
 
    * - mode
@@ -415,24 +415,24 @@ those flops take their scan input and do not sample D.
      - hold, slow
      - hold, fast
    * - func
-     - +0.133
-     - +2.087
-     - +0.198
+     - +0.107
+     - +2.219
+     - +0.205
      - +0.044
    * - bist
-     - +0.133
-     - +2.087
-     - +0.198
+     - +0.107
+     - +2.219
+     - +0.205
      - +0.044
    * - shift
-     - +16.605
-     - +18.467
+     - +16.171
+     - +18.481
      - +0.378
      - +0.121
 
 Every mode passes at both corners. The worst register paths across the
-partition boundary keep +0.242 ns of setup at the slow corner and +0.227 ns
-of hold at the fast corner in func and bist, and +16.639 ns and +0.330 ns in
+partition boundary keep +0.388 ns of setup at the slow corner and +0.203 ns
+of hold at the fast corner in func and bist, and +16.171 ns and +0.395 ns in
 shift.
 
 Antenna protection
