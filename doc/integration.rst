@@ -131,16 +131,16 @@ the top, from the feed points to the partitions' TopMetal1 supply pins, and
      - ``VSS``
    * - top, feed points to partition pins
      - 1.0%
-     - 0.236% (2.83 mV), estimate
-     - 0.236% (2.83 mV), estimate
+     - 0.248% (2.97 mV), estimate
+     - 0.238% (2.85 mV), estimate
    * - partition, its supply pins to its cells
      - 1.5%
      - 0.021% (0.248 mV)
      - 0.021% (0.249 mV)
    * - sum
      - 2.5%
-     - 0.257%
-     - 0.256%
+     - 0.268%
+     - 0.259%
 
 The top's figures are estimates, because the partitions draw their current
 in that analysis through their Liberty views only.
