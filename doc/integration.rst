@@ -441,18 +441,22 @@ Antenna protection
 The partition's timing views carry no antenna values that the top's checks
 trust, so every gate at the end of a wire that crosses a partition boundary
 has a diode (``sg13g2_antennanp``) beside it. Inside the partition a diode
-stands beside every input port. In the top a diode stands just outside every
-partition input pin, on the edge that the pin is on, and beside every top gate
-that a partition output drives. Antenna repair after global routing at both
-levels keeps a 30% margin on the ratios, and the antenna check of both levels'
-whole sign-off in the closing run finds no net over a rule.
+stands beside every input port. In the top a diode is placed before global
+routing just outside every partition input pin, on the edge that the pin is
+on, and beside every top gate that a partition output drives. On 77 of the 864
+partition input pins in make signoff at 6171a96, timing and electrical repair
+later put a buffer or a hold delay cell between that diode and the pin, so the
+wire to each of these pins ends only on the partition's own input diode.
+Antenna repair after global routing at both levels keeps a 30% margin on the
+ratios, and the antenna check of both levels' whole sign-off in
+make signoff at 6171a96 finds no net over a rule.
 
-The block's own pins have no diode, except the few input pins where the
-router's antenna repair added one. ``s_cur_tlast`` and ``s_ref_tlast``, which
-the design does not read, end on no gate. Every other input pin drives a
-single cell (a buffer, an inverter or a hold delay cell), and each output pin
-is driven by one. The block's LEF gives for each of these pins the gate or
-diffusion area behind it and the partial metal areas of the wire inside the
-block, so the chip's antenna check can count the chip's wire on that pin.
-Where that check asks for it, the chip places the diode or the layer change on
-its own side of the pin.
+The block's own pins have no diode, except the 19 input pins where the
+router's antenna repair added one in make signoff at 6171a96. ``s_cur_tlast``
+and ``s_ref_tlast``, which the design does not read, end on no gate. Every
+other input pin drives a single cell (a buffer, an inverter or a hold delay
+cell), and each output pin is driven by one. The block's LEF gives for each of
+these pins the gate or diffusion area behind it and the partial metal areas of
+the wire inside the block, so the chip's antenna check can count the chip's
+wire on that pin. Where that check asks for it, the chip places the diode or
+the layer change on its own side of the pin.
