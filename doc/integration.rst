@@ -149,7 +149,7 @@ Routing above the block
 -----------------------
 
 The chip routes nothing over the block. The top routes signals on Metal2 to
-TopMetal1 and the partitions on Metal1 to Metal5. The top's grid has
+TopMetal1 and the partitions on Metal2 to Metal5. The top's grid has
 TopMetal1 straps that reach the rows and the SRAMs, and the TopMetal2 straps
 above. The block's LEF therefore obstructs every layer from Metal1 to
 TopMetal2 over the whole outline, and the chip reaches the block only at its
