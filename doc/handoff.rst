@@ -4,15 +4,18 @@ Hand-off
 Chip integration receives the top, ``motion_search``, as one hard block with
 the four partitions and all 16 SRAMs merged into its GDS, and the partition,
 ``search_partition``, for flat timing. ``make handoff``, run after
-``make signoff``, collects the views into ``build/handoff/`` and writes a
-manifest with the SHA-256 of every file. It fails if any file is older than
-the final database that it describes, or if the top's GDS is older than the
-partition's.
+``make signoff``, collects the views into ``build/handoff/`` and writes
+``manifest.txt`` with the SHA-256 of every file but the constraint sources
+under ``sdc/source/``. It fails if any file is older than the final database
+that it describes, or if the top's GDS is older than the partition's. After
+make signoff at 6171a96 the manifest lists 48 files. The folder
+``motion_search/work/`` holds the database and logs of the sessions that
+wrote the top's views, and is not part of the hand-off.
 
 Views
 -----
 
-.. list-table::
+.. list-table:: Views (``make handoff`` after make signoff at 6171a96)
    :header-rows: 1
 
    * - file
@@ -33,7 +36,9 @@ Views
    * - ``motion_search/sdc/``
      - ``func.sdc``, ``bist.sdc`` and ``shift.sdc`` with every value resolved
        on the signed-off netlist, and under ``source/`` the constraints as
-       written, with the files that they source
+       written. These source the sign-off command's SDC helper, which the
+       hand-off does not hold, so only the resolved files can be read
+       outside the project.
    * - ``search_partition/...``
      - the same for the partition, with its LEF and timing views as the top
        was built with them, written likewise from the partition's sign-off
@@ -43,9 +48,11 @@ Views
 
 The timing views carry no port drivers, so a driver of the integrator's
 choice can be set on them. The partition's views agree with flat timing of
-the routed partition within 0.05 ns at every port that ``make
-view-correlation`` compares, except ``core_rst_n`` and ``scan_in[3]``, whose
-paths are bounded only by maximum delays that a view cannot carry.
+the routed partition within 0.05 ns at every port that
+``make view-correlation`` compares, except ``core_rst_n`` and ``scan_in[3]``,
+whose paths are bounded only by maximum delays that a view cannot carry. In
+make signoff at 6171a96 the views were at most 0.022 ns optimistic (output
+hold at ``out_data[37]``, slow corner).
 
 Supplies are ``VDD`` and ``VSS`` on TopMetal2 straps that run east to west
 across the die in pairs 12 um apart, to be fed at both the west and the east
@@ -64,6 +71,10 @@ netlist into each of the four instances with its own extraction and times
 every mode at both corners, one corner a session, as ``make flat-timing``
 does. It judges register paths only: the top's port budgets count from its
 own registers' mean clock arrival, which the top's sign-off checks.
+``make handoff`` runs the script once with the kit's Liberty, and its reports
+(``flat_timing_MODE_CORNER.txt``) and logs stay in ``flat/``. After
+make signoff at 6171a96 they give exactly the figures of ``make flat-timing``
+in the integration notes, section "Flat timing".
 
 Scan
 ----
