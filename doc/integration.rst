@@ -179,8 +179,9 @@ Clocks
      - shift
 
 The clocks are timed with 0.2 ns of setup and 0.05 ns of hold uncertainty
-and 5% early and late derates on cells and wires. Each clock pin drives one
-buffer at the root of its tree. The insertion delay of a level is the mean
+and 5% early and late derates on cells and wires. Each clock pin drives a
+single cell at the root of its tree (an inverter at ``core_clk`` and a buffer
+at ``ring_clk``). The insertion delay of a level is the mean
 arrival of its clock at its port registers, measured from the clock pin, as
 the sign-off's clocks check reports it. Every port budget counts from that
 arrival, so the chip's registers on the other side of a port must be clocked
