@@ -450,7 +450,10 @@ later put a buffer or a hold delay cell between that diode and the pin, so the
 wire to each of these pins ends only on the partition's own input diode.
 Antenna repair after global routing at both levels keeps a 30% margin on the
 ratios, and the antenna check of both levels' whole sign-off in
-make signoff at 6171a96 finds no net over a rule.
+make signoff at 6171a96 finds no net over a rule. ``make antenna-strict`` runs
+the kit's antenna deck on the top's merged GDS, with a diode counted only on
+its own net. After make signoff at 6171a96 it finds no marker, the 77 pins
+above included.
 
 The block's own pins have no diode, except the 19 input pins where the
 router's antenna repair added one in make signoff at 6171a96. ``s_cur_tlast``
