@@ -495,23 +495,25 @@ signoff:
 # without the port drivers, as the partition's are
 HANDOFF := build/handoff
 TOP_HANDOFF_VIEWS := $(HANDOFF)/$(TOP)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib)
+HANDOFF_WORK := build/$(TOP)/handoff_views
 
 $(TOP_HANDOFF_VIEWS) &: $(TOP_RESULTS)/6_final.def
-	rm -rf $(HANDOFF)/$(TOP)/work
-	mkdir -p $(HANDOFF)/$(TOP)/work/logs
-	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/$(TOP)/work/
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/$(TOP)/work/6_final.sdc
+	rm -rf $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)/logs
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF_WORK)/
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF_WORK)/6_final.sdc
 	for corner in $(VIEW_CORNERS) ; do \
 	  spef=build/$(TOP)/signoff/parasitics/$$(case $$corner in slow) echo $(SPEF_CORNER_slow) ;; \
 	    typ) echo $(SPEF_CORNER_typ) ;; fast) echo $(SPEF_CORNER_fast) ;; esac).spef ; \
 	  $(call not_older,$$spef,$(TOP_RESULTS)/6_final.odb) ; \
-	  cp $$spef $(HANDOFF)/$(TOP)/work/6_final.spef || exit 1 ; \
-	  $(TOP_LATE) RESULTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work LOG_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs \
-	    REPORTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs OBJECTS_DIR=$(CURDIR)/$(HANDOFF)/$(TOP)/work/logs \
-	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract > $(HANDOFF)/$(TOP)/work/logs/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$(TOP)/work/logs/$$corner.log ; exit 1 ; } ; \
+	  cp $$spef $(HANDOFF_WORK)/6_final.spef || exit 1 ; \
+	  $(TOP_LATE) RESULTS_DIR=$(CURDIR)/$(HANDOFF_WORK) LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs \
+	    REPORTS_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs OBJECTS_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs \
+	    ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract > $(HANDOFF_WORK)/logs/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/$$corner.log ; exit 1 ; } ; \
 	done
-	cp $(addprefix $(HANDOFF)/$(TOP)/work/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/$(TOP)/
+	mkdir -p $(HANDOFF)/$(TOP)
+	cp $(addprefix $(HANDOFF_WORK)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/$(TOP)/
 
 # the netlist is sign-off's export of the final database, which keeps the antenna diodes that the
 # flow's netlist leaves out as physical cells; flat timing loads them
@@ -552,7 +554,7 @@ handoff: $(TOP_HANDOFF_VIEWS) $(ROUTED_TOP_VIEWS)
 	  rm $(HANDOFF)/$(level)/sdc/$(mode).log ;))
 	cp $(ROUTED_TOP_VIEWS) $(HANDOFF)/$(PARTITION)/
 	$(MAKE) --no-print-directory handoff-flat
-	cd $(HANDOFF) && find $(PARTITION) $(TOP) flat -maxdepth 2 -type f -not -path '*/work/*' | sort | xargs sha256sum > manifest.txt
+	cd $(HANDOFF) && find $(PARTITION) $(TOP) flat -type f | sort | xargs sha256sum > manifest.txt
 	cat $(HANDOFF)/manifest.txt
 
 # the assembled flat-timed design: both netlists and their sign-off extractions, the top's modes and

@@ -5,12 +5,11 @@ Chip integration receives the top, ``motion_search``, as one hard block with
 the four partitions and all 16 SRAMs merged into its GDS, and the partition,
 ``search_partition``, for flat timing. ``make handoff``, run after
 ``make signoff``, collects the views into ``build/handoff/`` and writes
-``manifest.txt`` with the SHA-256 of every file but the constraint sources
-under ``sdc/source/``. It fails if any file is older than the final database
-that it describes, or if the top's GDS is older than the partition's. After
-make signoff at 6171a96 the manifest lists 48 files. The folder
-``motion_search/work/`` holds the database and logs of the sessions that
-wrote the top's views, and is not part of the hand-off.
+``manifest.txt`` with the SHA-256 of every file in it. It fails if any file
+is older than the final database that it describes, or if the top's GDS is
+older than the partition's. After make signoff at 6171a96 the manifest lists
+59 files. The sessions that write the top's views keep their database and
+logs outside the hand-off, in ``build/motion_search/handoff_views/``.
 
 Views
 -----
