@@ -11,7 +11,7 @@ trees lie, and 40% to the partition.
 
 The same section puts the port registers within about 50 um of their pins
 and the retiming registers within about 400 um of the partition's, and the
-final layouts of make signoff at 6171a96 hold to neither. Measured along the
+final layouts of make signoff at bd70a0d hold to neither. Measured along the
 axes, the partition's bus input registers stand a median 520 um from their
 pins (at most 1,010 um) and its bus output registers a median 230 um (at
 most 390 um). Of the top's 1,080 bus retiming registers, 819 stand within
@@ -272,7 +272,7 @@ At the clock pins the top must deliver the following.
   slow corner, from the cell's table. The insertion delay grows with the
   slew at the pin (at the slow corner, 1.433 ns at zero slew, 1.488 ns at
   0.097 ns and 1.527 ns at 0.174 ns, from the late arc of the slow view of
-  make signoff at 6171a96), and the top's tree must count that growth.
+  make signoff at bd70a0d), and the top's tree must count that growth.
 * In shift, the same arrival at both clock pins of a partition, because the
   partition's shift constraints time both ports as one clock.
 
@@ -284,7 +284,7 @@ Timing views
    fast corner, ``search_partition_slow.lib`` and
    ``search_partition_fast.lib`` in ``build/motion_search/partition_views``,
    which the top's flow wrote from the sign-off command's extraction of the
-   routed partition in make signoff at 6171a96. Constraint arcs are read at
+   routed partition in make signoff at bd70a0d. Constraint arcs are read at
    zero clock and data slew, and clock-to-output arcs at zero clock slew and
    no load beyond the pin's own. All arcs count from the partition's clock
    pin, so they include its insertion delay *L*, read from the rising arcs.
@@ -294,7 +294,7 @@ Timing views
    *L* + 0.05 ns, an input setup of at most 2.656 ns - *L* and an input hold
    of at most *L* - 0.05 ns (19.8 ns in place of 2.656 at ``ring_clk``).
 
-.. list-table:: Figures of the timing views, ns (views of make signoff at 6171a96)
+.. list-table:: Figures of the timing views, ns (views of make signoff at bd70a0d)
    :header-rows: 1
 
    * - figure
@@ -421,7 +421,7 @@ Views against flat timing
    maximum delays, which a view cannot carry. A negative figure means that
    the view is pessimistic.
 
-.. list-table:: Optimism of the views against flat timing, ns (view-correlation check in make signoff at 6171a96)
+.. list-table:: Optimism of the views against flat timing, ns (view-correlation check in make signoff at bd70a0d)
    :header-rows: 1
 
    * - ports, check
@@ -445,7 +445,7 @@ The check passed, with every figure within the tolerance.
 Delivered clock
    The table gives the top's clock at each partition's clock pins, read in a
    timing session outside ``make`` on the sign-off netlists and extraction of
-   both levels of make signoff at 6171a96, loaded as the flat-timing check
+   both levels of make signoff at bd70a0d, loaded as the flat-timing check
    loads them, in func and at one corner a session. The build keeps no file
    with these figures. Each arrival is taken at the input of the partition's
    first clock cell behind its pin and is the late one, with the 5% derate,
@@ -458,7 +458,7 @@ Delivered clock
    ring node through P0, P1, P3 and P2 to ``ring_so``, so there the other end
    is the neighbouring ring node.
 
-.. list-table:: Clock delivered by the top, ns (timing session on the sign-off netlists and extraction of make signoff at 6171a96)
+.. list-table:: Clock delivered by the top, ns (timing session on the sign-off netlists and extraction of make signoff at bd70a0d)
    :header-rows: 1
 
    * - pin

@@ -17,7 +17,7 @@ Metal4 at the south edge, each 0.20 um wide and 0.72 um deep. Positions are
 pin centres in the block's coordinates, with the origin at the lower-left
 corner.
 
-.. list-table:: Outline and pins (top's final layout in make signoff at 6171a96)
+.. list-table:: Outline and pins (top's final layout in make signoff at bd70a0d)
    :header-rows: 1
 
    * - pins, in order along the edge
@@ -83,7 +83,7 @@ them inside the block. The block's grid ends in TopMetal2 straps that run
 east to west across the whole die, and the chip feeds every strap at both of
 its ends.
 
-.. list-table:: TopMetal2 supply straps (top's final layout in make signoff at 6171a96)
+.. list-table:: TopMetal2 supply straps (top's final layout in make signoff at bd70a0d)
    :header-rows: 1
 
    * - net
@@ -108,7 +108,7 @@ the last ``VSS`` strap at 1,940.72 um has no partner. The pair at 980.72 and
 nets cross the channel and feed its rows. No other TopMetal2 shape belongs to
 the grid. The straps of a pair stand 6 um apart, more than the 5.0 um that the
 kit asks between wide TopMetal2 lines, and the DRC check of the top's whole
-sign-off in make signoff at 6171a96 finds no marker.
+sign-off in make signoff at bd70a0d finds no marker.
 
 Each strap is a pin shape of its net that reaches both die edges, so a chip
 strap on TopMetal2 that continues it at either edge joins it. The block's IR
@@ -122,7 +122,7 @@ the block's two levels add, so the limit is shared out between them: 1.0% to
 the top, from the feed points to the partitions' TopMetal1 supply pins, and
 1.5% to each partition inside its own grid.
 
-.. list-table:: Static IR drop (ir check of each level's whole sign-off in make signoff at 6171a96)
+.. list-table:: Static IR drop (ir check of each level's whole sign-off in make signoff at bd70a0d)
    :header-rows: 1
 
    * - level
@@ -188,7 +188,7 @@ arrival, so the chip's registers on the other side of a port must be clocked
 at the pin's arrival plus the insertion delay of the table. The chip's tree
 should treat each clock pin as a sink with that delay.
 
-.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in make signoff at 6171a96)
+.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in make signoff at bd70a0d)
    :header-rows: 1
 
    * - level
@@ -407,7 +407,7 @@ periods (14.28 ns), the sum of both levels' bounds. In shift, hold is cut at
 the D pins of the scan flops whose ``SCE`` the timer finds held at 1, since
 those flops take their scan input and do not sample D.
 
-.. list-table:: Flat timing, register paths, ns (flat-timing check in make signoff at 6171a96, on both levels' sign-off netlists and extraction)
+.. list-table:: Flat timing, register paths, ns (flat-timing check in make signoff at bd70a0d, on both levels' sign-off netlists and extraction)
    :header-rows: 1
 
    * - mode
@@ -445,18 +445,18 @@ has a diode (``sg13g2_antennanp``) beside it. Inside the partition a diode
 stands beside every input port. In the top a diode is placed before global
 routing just outside every partition input pin, on the edge that the pin is
 on, and beside every top gate that a partition output drives. On 77 of the 864
-partition input pins in make signoff at 6171a96, timing and electrical repair
+partition input pins in make signoff at bd70a0d, timing and electrical repair
 later put a buffer or a hold delay cell between that diode and the pin, so the
 wire to each of these pins ends only on the partition's own input diode.
 Antenna repair after global routing at both levels keeps a 30% margin on the
 ratios, and the antenna check of both levels' whole sign-off in
-make signoff at 6171a96 finds no net over a rule. ``make antenna-strict`` runs
+make signoff at bd70a0d finds no net over a rule. ``make antenna-strict`` runs
 the kit's antenna deck on the top's merged GDS, with a diode counted only on
-its own net. After make signoff at 6171a96 it finds no marker, the 77 pins
+its own net. After make signoff at bd70a0d it finds no marker, the 77 pins
 above included.
 
 The block's own pins have no diode, except the 19 input pins where the
-router's antenna repair added one in make signoff at 6171a96. ``s_cur_tlast``
+router's antenna repair added one in make signoff at bd70a0d. ``s_cur_tlast``
 and ``s_ref_tlast``, which the design does not read, end on no gate. Every
 other input pin drives a single cell (a buffer, an inverter or a hold delay
 cell), and each output pin is driven by one. The block's LEF gives for each of

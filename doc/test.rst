@@ -85,7 +85,7 @@ Test-mode reset run
    breaking the specification, and the run must then be rewritten.
 
 Chains
-   The table gives each chain as the final netlists of make signoff at 6171a96
+   The table gives each chain as the final netlists of make signoff at bd70a0d
    contain it. The lengths are those that the scan-shift check traced. The
    clocks and latches were read from the same netlists by following each chain
    from flop to flop through the scan data inputs (``SCD``), as that check's
@@ -96,7 +96,7 @@ Chains
    35 um of the pin in twelve chains, and 0.7 to 3.1 mm from it, over a
    buffered wire, in chains 1, 3, 4 and 7.
 
-.. list-table:: Scan chains (final netlists of make signoff at 6171a96)
+.. list-table:: Scan chains (final netlists of make signoff at bd70a0d)
    :header-rows: 1
 
    * - chain
@@ -224,7 +224,7 @@ row. Latch names are instance names of the top's netlist, and the latches
 inside a partition carry names of the same form in the partition's netlist.
 The four partition instances share one netlist, so their segments are equal.
 
-.. list-table:: Partition segments (final netlist of make signoff at 6171a96)
+.. list-table:: Partition segments (final netlist of make signoff at bd70a0d)
    :header-rows: 1
 
    * - segment
@@ -248,12 +248,12 @@ The four partition instances share one netlist, so their segments are equal.
      - ``core_clk`` 639, ``ring_clk`` 208
      - 18
 
-.. list-table:: Scan results (make signoff at 6171a96)
+.. list-table:: Scan results (make signoff at bd70a0d)
    :header-rows: 1
 
    * - run
      - result
-   * - scan-shift check (``make scan-shift``) in make signoff at 6171a96, on
+   * - scan-shift check (``make scan-shift``) in make signoff at bd70a0d, on
        its final netlists
      - Pass. 256 random bits went through each chain, each chain's delay
        equal to its traced length. The chains hold 1,078 to 1,082 flops,
@@ -261,13 +261,13 @@ The four partition instances share one netlist, so their segments are equal.
        flops of the top and 3,399 of the partition are on a chain.
    * - the check's failure test (``make test-scan-shift``), the scan enable
        of the partition's first scan flop tied low, its steps repeated on the
-       netlists of make signoff at 6171a96, which does not run it
+       netlists of make signoff at bd70a0d, which does not run it
      - Fails, as it must, with a mismatch on chains 3, 7, 11 and 15.
-   * - shift mode of the top's whole sign-off in make signoff at 6171a96, on
+   * - shift mode of the top's whole sign-off in make signoff at bd70a0d, on
        the partitions' timing views
      - setup +0.934 ns (slow corner), hold +0.077 ns (slow corner)
    * - shift mode of the partition's whole sign-off in
-       make signoff at 6171a96
+       make signoff at bd70a0d
      - setup +9.823 ns (slow corner), hold +0.118 ns (fast corner)
 
 The scan-shift check simulates the netlists without delays, so it proves the
@@ -300,7 +300,7 @@ core edge after the edge that first samples ``bist_start`` high, which is
 within the 16 cycles that the interface specification allows around 10,240.
 The cycles in the table are counted from that edge.
 
-.. list-table:: BIST order (macro places from the top's final layout of make signoff at 6171a96)
+.. list-table:: BIST order (macro places from the top's final layout of make signoff at bd70a0d)
    :header-rows: 1
 
    * - controller
@@ -514,12 +514,12 @@ Ring frames
      - 825
      - 826 to 829
 
-.. list-table:: BIST results (make signoff at 6171a96, and one unit bench run)
+.. list-table:: BIST results (make signoff at bd70a0d, and one unit bench run)
    :header-rows: 1
 
    * - run
      - result
-   * - netlist BIST check (``make bist-netlist``) in make signoff at 6171a96,
+   * - netlist BIST check (``make bist-netlist``) in make signoff at bd70a0d,
        on its final netlists, with the kit's behavioural SRAM models and no
        delays
      - pass: ``bist_done`` after 10,253 core cycles counted from the one in
@@ -528,7 +528,7 @@ Ring frames
        window, address 77, bit 13)
      - ``bist_done`` after 10,253 cycles, ``bist_fail`` 1, as expected
    * - the bench's BIST run on the RTL (``+test=bist``), in the top's whole
-       sign-off in make signoff at 6171a96
+       sign-off in make signoff at bd70a0d
      - pass: every frame shows ``bist_done`` set and no result bit
    * - the unit bench of the controller and wrapper (``sram_march``), one
        stuck bit in each macro in turn, run alone on the same RTL, because
