@@ -228,3 +228,24 @@ next whole run's record check compares.
      - 12
      - 0 (main rules)
      - 385,346
+   * - `release 1.0.1 run <release_1_0_1.rst>`__
+     - partition
+     - bd70a0d
+     - clean make signoff, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.715
+     - 0
+     - +0.044
+     - 0
+     - 0 (with extra rules)
+     - 353,583
+   * - `release 1.0.1 run <release_1_0_1.rst>`__
+     - top
+     - bd70a0d
+     - clean make signoff, SIGNOFF PASS, every project check passes; release
+       run SIGNOFF PASS; hand-off and stricter antenna deck
+     - +0.107
+     - 0
+     - +0.077 (shift slow)
+     - 12
+     - 0 (main rules)
+     - 385,346

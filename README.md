@@ -14,23 +14,25 @@ three SRAMs and the top four, 16 in all.
 
 ![Routed top](runs/motion_search_routed.png)
 
-**Status.** The closing run, `make signoff SIGNOFF_RECORD=--record` from a
-clean checkout of commit 9142747 with `build/` empty, gave SIGNOFF PASS at
-both levels (the partition with 29 checks passed, the top with 30), and every
-project check passed, flat timing across both levels in every mode at both
-corners among them. `signoff run --release` on its layouts gave SIGNOFF PASS
-on the partition (30 checks) and on the top (31 checks). Global-route
-overflow at the top, 13 surviving mutants and the cell count stay open (see
-Status below).
+**Status.** Release 1.0.1 is commit bd70a0d. Its release run, `make signoff
+SIGNOFF_RECORD=--record` from a clean clone of that commit with `build/`
+empty, gave SIGNOFF PASS at both levels (the partition with 29 checks
+passed, the top with 30), and every project check passed, flat timing
+across both levels in every mode at both corners among them. On the same
+build `signoff run --release` gave SIGNOFF PASS on the partition (30
+checks) and on the top (31 checks), `make antenna-strict` found no marker
+and `make handoff` wrote the 59 files of the hand-off. Global-route overflow
+at the top, 11 surviving mutants, record latency at its limit and the cell
+count stay open (see Status below).
 
 RTL freeze is declared at commit 6e59023. Any later change to `rtl/` needs a
 reason from a report, a review or a failing test; none was made after it.
 
 ## Targets
 
-Every figure comes from the closing run at commit 9142747: its layouts,
+Every figure comes from the release run at commit bd70a0d: its layouts,
 whole sign-off runs and project checks (log lines and reports in
-[runs/closing_run.rst](runs/closing_run.rst)). Figures that rest on the SRAM
+[runs/release_1_0_1.rst](runs/release_1_0_1.rst)). Figures that rest on the SRAM
 Liberty alone, or on the partitions' Liberty at the top, are estimates.
 
 | target | required | measured | status | check |
@@ -51,8 +53,8 @@ Liberty alone, or on the partitions' Liberty at the top, are estimates.
 | March C- on all 16 SRAMs, netlist | pass | pass in 10,253 cycles; a planted stuck bit fails it | met | `make bist-netlist` |
 | 16 scan chains balanced within 10% | 10% | 1,078 to 1,082 flops, 0.4% | met | `make scan-shift` |
 | no unknown control output after reset | none | none, on RTL, synthesis and layout netlists | met | `make xprop` |
-| coverage | 90% of lines and branches | partition 99.5% and 97.6%, top 99.3% and 97.4% | met | both sign-offs |
-| mutants | 85% of all, 70% of control | partition 90% and 75%, top 93% and 85% | met | both sign-offs |
+| coverage | 90% of lines and branches | partition 99.7% and 99.0%, top 99.5% and 98.3% | met | both sign-offs |
+| mutants | 85% of all, 70% of control | partition 90% and 75%, top 97% and 90% | met | both sign-offs |
 | boundary antennas, stricter deck | ratio at most 220 | no marker (no net at the rule's 200) | met | `make antenna-strict` |
 | placed standard cells | about 76,000 | 91,122: 17,980 a partition, 19,202 at the top | 20% over | [runs/closure.rst](runs/closure.rst) |
 
@@ -63,13 +65,15 @@ self-checking bench, `COLUMNS` set to 16 from the first synthesis, RTL
 freeze, outlines frozen as fixed numbers in the floorplan settings, both
 levels to GDS, SIGNOFF PASS at both levels in one clean run, flat timing in
 every mode at both corners, the views one corner a session from
-sign-off's extraction, within 0.022 ns of flat timing, the flow's extraction within 0.06 ns of
-sign-off's ([runs/extraction_correlation.rst](runs/extraction_correlation.rst)),
+sign-off's extraction, within 0.022 ns of flat timing, the flow's
+extraction within 0.06 ns of sign-off's ([runs/extraction_correlation.rst](runs/extraction_correlation.rst)),
 the top's ECO margin derived from that table (0.1 ns), idle power, IR split,
 SRAM slack, memory BIST and scan on the netlists, the stricter boundary
 antenna deck (no marker on the final top GDS), the hand-off views with the
-flat-timed design, and CI (`.ci/run` passed in a fresh clone of commit aa63130 with an empty
-HOME, 608 s).
+flat-timed design, the hand-off notes read again from the release run,
+bench runs that kill the top's mutants 2 (a memory fault) and 99 (the
+reset synchronizer's test bypass), and CI (`.ci/run` passed in a fresh
+clone of commit bd70a0d with an empty HOME, 627 s).
 
 Open:
 
@@ -78,14 +82,14 @@ Open:
   where the frozen strip height leaves two horizontal layers; detailed
   routing leaves no violation. The partition's global route has none. The
   changes tried are in [runs/closure.rst](runs/closure.rst).
-- 13 mutants survive the bench, 8 at the partition and 5 at the top. Their
-  analysis is in [runs/first_closing_run.rst](runs/first_closing_run.rst);
-  the design was not changed for any of them. A test-mode run for the reset
-  synchronizer's test bypass (top 99) was worked out but not written.
-- The figures in doc/budgets.rst, doc/integration.rst and doc/test.rst were
-  not read again from the closing run at 9142747; they come from an
-  interrupted run at 02d19a1 (same partition layout) and from earlier runs
-  of the top.
+- 11 mutants survive the bench, 8 at the partition (7, 13, 21, 91, 94, 97,
+  104, 107) and 3 at the top (5, 90, 101). Their analysis, which argues each
+  equivalent at the outputs or out of reach of a short run, is in
+  [runs/first_closing_run.rst](runs/first_closing_run.rst); the design was
+  not changed for any of them.
+- The record latency is 8 cycles against the limit of 8 without merger
+  contention, with no margin (below).
+- Placed cells are 91,122 against about 76,000 (below).
 
 Weaknesses and misses that are known:
 
@@ -102,8 +106,30 @@ Weaknesses and misses that are known:
   stall of `m_out_tready` a record also waits behind its own partition's
   queued prediction beats, which the interface description now states and
   no check measures.
-- The bench cannot inject a memory fault; BIST failure reporting is tested by
-  the netlist BIST check and the unit bench only.
+- The sign-off configurations simulate the 256x32 SRAM through a bench
+  model (`tb/sram_256x32_fault.sv`) that wraps the kit's behavioural storage
+  and adds a coupling fault, switched on only by `+test=bist_fault`. Every
+  other run sees the kit's behaviour, but not through the kit's own
+  top-level model file. The fault sits in all six 256x32 macros at once; a
+  single failing macro is tested only by the unit bench.
+- `+test=test_mode_reset` holds `scan_en` low with `test_mode` high, which
+  is capture, and capture is not specified. The run reads no counter
+  against its definition, only the four partitions' frames against each
+  other and the reset-to-ready count, but a change of the design's
+  behaviour in capture could fail it without breaking the specification.
+- The port registers do not stand where the specification's timing budget
+  places them: the partition's bus input registers lie a median 520 um from
+  their pins (the budget assumes about 50 um), and 261 of the top's 1,080
+  bus retiming registers lie more than 400 um from their partition pin.
+  Timing closes at both levels and flat, with the measured wires
+  ([doc/budgets.rst](doc/budgets.rst)).
+- In 4 of the 16 chains the last lockup latch of the top segment lies 0.7
+  to 3.1 mm from the partition pin it feeds; shift timing passes.
+- On 77 of the 864 partition input pins at the top, a repair buffer or hold
+  cell inserted after global route stands between the top's antenna diode
+  and the pin, so that wire ends on the partition's own input diode only.
+  The antenna checks and the stricter deck pass
+  ([doc/integration.rst](doc/integration.rst)).
 - In shift, flat timing cuts hold at the D pins of scan flops whose SCE the
   timer finds at 1, since shift does not sample D; capture cycles, which no
   mode of the block times, should pulse one clock port at a time.
@@ -115,6 +141,31 @@ Weaknesses and misses that are known:
 - The locked cell budgets (32,000 partition, 24,000 top) are twice the
   requirements' estimates of 16,000 and 12,000; `COLUMNS` was sized against
   16,000.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit bd70a0d. It puts the hand-off on one signed-off run:
+doc/budgets.rst, doc/integration.rst, doc/test.rst and doc/handoff.rst give
+the figures of its release run ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)),
+whose layouts, netlists, extraction and timing reports equal those of a
+clean run of 6171a96, and whose recorded figures equal those of 9142747. The
+design, its constraints and its layout scripts are those of 9142747. At
+bd70a0d the notes' tables name the run of 6171a96 that they were read from;
+commit 08f7b3e names the release run instead, and changes nothing else.
+Changes since 9142747:
+
+- the bench: `+test=bist_fault` (March C- on a coupling fault that only its
+  last element finds, with `bist_fail` and each macro's result bit in the
+  ring frames checked) and `+test=test_mode_reset` (the reset bypass of test
+  mode), which kill the top's mutants 2 and 99, with the 256x32 SRAM
+  simulated in both sign-off configurations through a bench model around
+  the kit's storage;
+- `make handoff`: the manifest covers every file (59), and the sessions that
+  write the top's views work outside the hand-off folder;
+- documents: the plan's reset synchronizer (two stages in each partition),
+  the hand-off notes' figures, and releases named by commit.
+
+Sign-off state and known weaknesses are those of Status above.
 
 ## Release 1.0
 
