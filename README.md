@@ -84,10 +84,11 @@ Open:
   changes tried are in [runs/closure.rst](runs/closure.rst).
 - 11 mutants survive the bench, 8 at the partition (7, 13, 21, 91, 94, 97,
   104, 107) and 3 at the top (5, 90, 101). Their analysis is in
-  [runs/first_closing_run.rst](runs/first_closing_run.rst): most change only
+  [runs/first_closing_run.rst](runs/first_closing_run.rst). Most change only
   timing that the specification leaves free, or are equivalent in the top's
-  context by argument, not proof; partition 13 needs 2^27 cycles; why top 90
-  does no harm was not traced. The design was not changed for any of them.
+  context by argument, not by proof. Partition 13 needs 2^27 cycles, and why
+  top 90 does no harm was not traced. The design was not changed for any of
+  them.
 - The record latency is 8 cycles against the limit of 8 without merger
   contention, with no margin (below).
 - Placed cells are 91,122 against about 76,000 (below).
