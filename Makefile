@@ -129,7 +129,8 @@ build/%/results/2_floorplan.odb: build/%/floorplan.stamp
 # placement: global, then electrical repair, detailed placement and timing repair
 
 PLACE_SCRIPTS := flow/scripts/check_supplies.tcl flow/scripts/check_legal.tcl flow/scripts/post_global_place.tcl \
-                 flow/scripts/scan_stitch.tcl flow/scripts/fanout_tree.tcl flow/scripts/corner_rc.tcl
+                 flow/scripts/scan_stitch.tcl flow/scripts/fanout_tree.tcl flow/scripts/corner_rc.tcl \
+                 flow/scripts/post_place_repair.tcl
 
 .PHONY: $(addprefix place-global-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 $(addprefix place-global-,$(LEVELS)): place-global-%: build/%/results/3_3_place_gp.odb
@@ -283,7 +284,7 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%: build/%/placed.def
 
 PARTITION_RESULTS := build/$(PARTITION)/results
 PARTITION_SETTINGS := flow/$(PARTITION)/config.mk flow/floorplan.mk flow/corners.mk tools/layout.mk
-CTS_SCRIPTS := flow/scripts/partition_clock_groups.tcl flow/scripts/partition_cts.tcl \
+CTS_SCRIPTS := flow/scripts/partition_clock_groups.tcl flow/scripts/partition_cts.tcl flow/scripts/clock_procs.tcl \
                flow/scripts/partition_shift_hold.tcl constraints/$(PARTITION)/shift.sdc
 GLOBAL_ROUTE_SCRIPTS := flow/scripts/partition_port_diodes.tcl flow/scripts/partition_global_route.tcl \
                         flow/scripts/partition_shift_hold.tcl constraints/$(PARTITION)/shift.sdc
@@ -353,8 +354,8 @@ TOP_RESULTS := build/$(TOP)/results
 TOP_SETTINGS := flow/$(TOP)/config.mk flow/floorplan.mk flow/corners.mk tools/layout.mk
 ROUTED_VIEWS := build/$(TOP)/partition_views
 ROUTED_TOP_VIEWS := $(ROUTED_VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/$(PARTITION)_$(corner).lib)
-TOP_CTS_SCRIPTS := flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl flow/scripts/top_shift_hold.tcl flow/scripts/corner_rc.tcl \
-                   flow/scripts/eco_procs.tcl \
+TOP_CTS_SCRIPTS := flow/scripts/top_clock_groups.tcl flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl \
+                   flow/scripts/top_shift_hold.tcl flow/scripts/corner_rc.tcl flow/scripts/eco_procs.tcl \
                    constraints/$(TOP)/shift.sdc
 TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl flow/scripts/corner_rc.tcl
 TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl flow/scripts/top_eco.tcl flow/scripts/top_shift_eco.tcl flow/scripts/eco_procs.tcl \

@@ -58,7 +58,7 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_groups.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export FANOUT_TREE_PORTS = scan_en
 # the synchronized core reset reaches every column and partition, and repair strung it through a
@@ -67,7 +67,7 @@ export FANOUT_TREE_RESET_PINS = 100
 # the top's cells stand in a ring round the partitions, and its trees follow the ring
 export FANOUT_TREE_RING = search_partition
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/post_place_repair.tcl
 
 # clock tree, balanced against the partitions' insertion delay that their timing views give
 export CTS_CLUSTER_SIZE = 8
@@ -77,6 +77,10 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_bu
                   $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts.tcl
+export MEMORY_MASTERS = RM_IHPSG13_1P_*
+export MEMORY_CLOCK_PINS = A_CLK A_BIST_CLK
+export MEMORY_CLOCK_BUFFER = sg13g2_buf_8
+export MEMORY_HOLD_CELL = sg13g2_dlygate4sd3_1
 export BALANCED_CLOCKS = core_clk ring_clk
 export CLOCK_ROOT_BUFFER = sg13g2_buf_16
 export PORT_BUFFER = sg13g2_buf_2

@@ -58,3 +58,168 @@ proc balance_clock_roots {clocks buffer limit tolerance} {
       $clock $added [mean_arrival $clock] [mean_arrival $reference] $reference]
   }
 }
+
+# the memories' inputs need up to 0.9 ns of hold at the slow corner, which a memory clocked with
+# the registers around it paid for in delay cells. Their clock pins come off the tree before it is
+# built, and each memory takes its edge after the tree from a buffer on the first net below the root
+# of its gated branch that has the root's polarity. A buffer on the root net itself loaded the
+# clock gate and made the whole branch late
+proc detach_memory_clocks {pattern terms} {
+  set ::memory_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach term $terms {
+      set iterm [$inst findITerm $term]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      dict lappend ::memory_clocks [[$iterm getNet] getName] [list [$inst getName] $term]
+      $iterm disconnect
+    }
+  }
+  puts "memory clocks: [llength [concat {*}[dict values $::memory_clocks]]] pins off [dict size $::memory_clocks] clock nets"
+}
+
+proc tree_output {inst} {
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# the nets of the first tree level below a root with the root's polarity
+proc first_level_nets {root} {
+  set level [list [list $root 0]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach entry $level {
+      lassign $entry net inverted
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set output [tree_output $inst]
+        if {$output eq ""} {
+          continue
+        }
+        lappend next [list $output [expr {$inverted ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]]
+      }
+    }
+    set found [lmap entry $next {expr {[lindex $entry 1] ? [continue] : [lindex $entry 0]}}]
+    if {[llength $found] > 0} {
+      return $found
+    }
+    set level $next
+  }
+  return ""
+}
+
+proc attach_memory_clocks {buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set index 0
+  dict for {root pins} $::memory_clocks {
+    set net [$block findNet $root]
+    if {$net eq "NULL"} {
+      utl::error FLW 945 "memory clock net $root is gone after the clock tree"
+    }
+    set taps [first_level_nets $net]
+    if {[llength $taps] == 0} {
+      utl::error FLW 946 "no tree level below memory clock net $root"
+    }
+    set macros {}
+    foreach pin $pins {
+      dict lappend macros [lindex $pin 0] [lindex $pin 1]
+    }
+    dict for {name terms} $macros {
+      set inst [$block findInst $name]
+      set box [[$inst findITerm [lindex $terms 0]] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+      # the tap whose driver stands nearest the memory's clock pin
+      set best ""
+      foreach tap $taps {
+        foreach iterm [$tap getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+              set best [list $distance $tap $x $y]
+            }
+          }
+        }
+      }
+      lassign $best distance tap x y
+
+      set clock [odb::dbInst_create $block $master memory_clock_buffer_$index]
+      set output [odb::dbNet_create $block memory_clock_$index]
+      $output setSigType CLOCK
+      [$clock findITerm A] connect $tap
+      [$clock findITerm X] connect $output
+      foreach term $terms {
+        [$inst findITerm $term] connect $output
+      }
+      $clock setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+      $clock setPlacementStatus PLACED
+      $clock setDoNotTouch 1
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# the advance of each memory's clock on the mean arrival at the registers of its clock
+proc report_memory_clocks {} {
+  foreach clock [all_clocks] {
+    set mean([get_full_name $clock]) [mean_arrival $clock]
+  }
+  dict for {root pins} $::memory_clocks {
+    foreach pin $pins {
+      set name [join $pin /]
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      set clocks [get_property [get_pins $name] clocks]
+      set advance [expr {$mean([get_full_name [lindex $clocks 0]]) - $arrival}]
+      puts [format "memory clocks: %s at %.3f ns, %.3f ns ahead of the registers" $name $arrival $advance]
+    }
+  }
+}
+
+# the memories' inputs then miss hold by less than one delay cell gives, where the repair strung two
+# or more, so each net into a memory that misses takes one delay cell at its memory pins first
+proc delay_memory_inputs {pattern cell margin} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set path [find_timing_paths -to $pin -path_delay min]
+      if {[llength $path] > 0 && [get_property [lindex $path 0] slack] < $margin} {
+        dict lappend groups [$net getName] [get_full_name $pin]
+      }
+    }
+  }
+  set index 0
+  dict for {net pins} $groups {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name memory_hold \
+      -net_name memory_hold_net
+    incr index
+  }
+  estimate_parasitics -placement
+  puts "memory inputs: $index delay cells on [llength [concat {*}[dict values $groups]]] pins"
+}

@@ -1,9 +1,10 @@
+source $::env(FLOW_SCRIPTS)/clock_procs.tcl
 set block [ord::get_db_block]
 
-# lockstep pair and its capture flops on a branch of their own, so that both windows and the
-# flops that take their words are clocked from one point and capture in the same cycle. The pins
-# stay listed for the check after the tree
-set pins {}
+# lockstep pair and its capture flops, clocked from one net, so that both windows capture in the
+# same cycle. The pins stay listed for the check after the tree
+set memory_pins {}
+set capture_pins {}
 set nets {}
 foreach pattern [list $::env(REFERENCE_WINDOW) $::env(BACKGROUND_WINDOW)] {
   foreach inst [$block getInsts] {
@@ -12,15 +13,13 @@ foreach pattern [list $::env(REFERENCE_WINDOW) $::env(BACKGROUND_WINDOW)] {
       continue
     }
     if {[[$inst getMaster] getType] eq "BLOCK"} {
-      set terms {A_CLK A_BIST_CLK}
+      foreach term $::env(MEMORY_CLOCK_PINS) {
+        lappend memory_pins $name/$term
+        lappend nets [[[$inst findITerm $term] getNet] getName]
+      }
     } elseif {[string match $::env(CAPTURE_FLOPS) $name] && [$inst findITerm CLK] ne "NULL"} {
-      set terms {CLK}
-    } else {
-      continue
-    }
-    foreach term $terms {
-      lappend pins $name/$term
-      lappend nets [[[$inst findITerm $term] getNet] getName]
+      lappend capture_pins $name/CLK
+      lappend nets [[[$inst findITerm CLK] getNet] getName]
     }
   }
 }
@@ -29,7 +28,10 @@ set nets [lsort -unique $nets]
 if {[llength $nets] != 1} {
   utl::error FLW 940 "the window pair and its capture flops are clocked by [llength $nets] nets, not one"
 }
-insert_buffer -buffer_cell $::env(CLOCK_GROUP_BUFFER) -load_pins [get_pins $pins] \
+detach_memory_clocks $::env(MEMORY_MASTERS) $::env(MEMORY_CLOCK_PINS)
+
+insert_buffer -buffer_cell $::env(CLOCK_GROUP_BUFFER) -load_pins [get_pins $capture_pins] \
   -buffer_name window_pair_clock -net_name window_pair_clock
-set ::window_pair_clock_pins $pins
-puts "clock groups: window pair branch with [llength $pins] clock pins from [lindex $nets 0]"
+set ::window_pair_clock_pins $capture_pins
+set ::window_pair_memory_pins $memory_pins
+puts "clock groups: capture flops of the window pair on a branch of [llength $capture_pins] clock pins from [lindex $nets 0]"

@@ -58,23 +58,32 @@ foreach clock [lrange $::env(BALANCED_CLOCKS) 1 end] {
     $clock $added [mean_arrival $clock] [mean_arrival $reference] $reference]
 }
 
+attach_memory_clocks $::env(MEMORY_CLOCK_BUFFER)
+report_memory_clocks
+delay_memory_inputs $::env(MEMORY_MASTERS) $::env(MEMORY_HOLD_CELL) $::env(HOLD_SLACK_MARGIN)
+
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/partition_shift_hold.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_memory_clocks
 
-# the window pair and its capture flops must take one edge together
-set arrivals {}
-foreach pin [get_pins $::window_pair_clock_pins] {
-  lappend arrivals [get_property $pin arrival_max_rise]
+# both windows take one edge, and their capture flops another
+proc spread {name pins} {
+  set arrivals {}
+  foreach pin [get_pins $pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  puts [format "clock tree: %s, %d clock pins, late arrivals %.3f to %.3f ns" $name [llength $arrivals] $low $high]
+  if {$high - $low > $::env(CLOCK_GROUP_SPREAD)} {
+    utl::error FLW 941 "$name spreads [format %.3f [expr {$high - $low}]] ns, over $::env(CLOCK_GROUP_SPREAD) ns"
+  }
 }
-set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-puts [format "clock tree: window pair branch, %d clock pins, late arrivals %.3f to %.3f ns" \
-  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-if {$spread > $::env(CLOCK_GROUP_SPREAD)} {
-  utl::error FLW 941 "window pair branch spreads [format %.3f $spread] ns, over $::env(CLOCK_GROUP_SPREAD) ns"
-}
+spread "window pair" $::window_pair_memory_pins
+spread "window pair capture flops" $::window_pair_clock_pins
 
 foreach scene {slow fast} {
   puts [format "clock tree: %s corner, worst setup %.3f ns, worst hold %.3f ns" $scene \

@@ -37,6 +37,10 @@ estimate_parasitics -placement
 balance_clock_roots $::env(BALANCED_CLOCKS) $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_BUFFERS) \
   $::env(CLOCK_BALANCE_TOLERANCE)
 
+attach_memory_clocks $::env(MEMORY_CLOCK_BUFFER)
+report_memory_clocks
+delay_memory_inputs $::env(MEMORY_MASTERS) $::env(MEMORY_HOLD_CELL) $::env(HOLD_SLACK_MARGIN)
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

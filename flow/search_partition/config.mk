@@ -54,7 +54,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export FANOUT_TREE_PORTS = scan_en
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/post_place_repair.tcl
 
 # clock tree, its skew limit passed among the layout tool's own options
 export CTS_CLUSTER_SIZE = 8
@@ -66,6 +66,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/partition_clock_groups.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/partition_cts.tcl
 export CLOCK_ROOT_BUFFER = sg13g2_buf_8
+
+# memories clocked from the root of their gated branch, ahead of the registers
+export MEMORY_MASTERS = RM_IHPSG13_1P_*
+export MEMORY_CLOCK_PINS = A_CLK A_BIST_CLK
+export MEMORY_CLOCK_BUFFER = sg13g2_buf_8
+export MEMORY_HOLD_CELL = sg13g2_dlygate4sd3_1
 
 # lockstep pair branch
 export CAPTURE_FLOPS = *.dout_q*
