@@ -106,7 +106,7 @@ export SHIFT_REMOVAL_CELL = sg13g2_dlygate4sd3_1
 # instead left weak inverter pairs on long paths, 1.3 ns over in setup
 export GLOBAL_ROUTE_CAP_MARGIN = 45
 export GLOBAL_ROUTE_SLEW_MARGIN = 20
-export PORT_DIODE_CELL = sg13g2_antennanp
+export PARTITION_MASTER = search_partition
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_pre_global_route.tcl
 export ANTENNA_RATIO_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl

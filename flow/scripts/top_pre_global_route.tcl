@@ -6,65 +6,58 @@ source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 set ::env(CAP_MARGIN) $::env(GLOBAL_ROUTE_CAP_MARGIN)
 set ::env(SLEW_MARGIN) $::env(GLOBAL_ROUTE_SLEW_MARGIN)
 
-set block [ord::get_db_block]
-set master [[ord::get_db] findMaster $::env(PORT_DIODE_CELL)]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-# a kept net takes its diode and stays kept
-proc add_diode {block master name net x y} {
-  set diode [odb::dbInst_create $block $master $name]
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$diode findITerm A] connect $net
-  $net setDoNotTouch $kept
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-}
-
-# the partition's views carry no antenna values that the top's checks trust, so a long top wire can
-# end on an input that reads as safe, or a partition output can charge a long wire into a top gate.
-# A diode goes beside every partition input pin, just outside the partition edge that the pin is
-# on, and beside every top gate that a partition output drives
-set inputs 0
-set loads 0
-foreach partition [$block getInsts] {
-  if {[[$partition getMaster] getName] ne "search_partition"} {
+# the top's database keeps the placed partition's abstract, which has no antenna values, so the
+# routed partition's values are copied onto its pins: the gate area and the partition's own diode on
+# each input, the partition's metal and its driver's diffusion on each output. Antenna repair after
+# global route then sees every net across the partition edge as it is
+set master [[ord::get_db] findMaster $::env(PARTITION_MASTER)]
+set tech [[ord::get_db] getTech]
+set lef [open $::env(PARTITION_VIEWS)/$::env(PARTITION_MASTER).lef]
+set pin ""
+set entries 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin [$master findMTerm $name]
+    if {$pin eq "NULL"} {
+      utl::error FLW 950 "partition pin $name of the routed view is missing from the placed one"
+    }
+    if {[$pin hasDefaultAntennaModel] || [llength [$pin getDiffArea]] > 0} {
+      utl::error FLW 951 "partition pin $name already has antenna values"
+    }
     continue
   }
-  set outline [$partition getBBox]
-  foreach iterm [$partition getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-      continue
+  if {![regexp {^\s*(ANTENNA\w+)\s+(\S+)(?:\s+LAYER\s+(\S+))?\s*;} $line -> key value layer_name]} {
+    continue
+  }
+  if {$pin eq ""} {
+    utl::error FLW 952 "antenna value outside a pin: $line"
+  }
+  set layer NULL
+  if {$layer_name ne ""} {
+    set layer [$tech findLayer $layer_name]
+  }
+  switch $key {
+    ANTENNAMODEL {
+      if {![$pin hasDefaultAntennaModel]} {
+        $pin createDefaultAntennaModel
+      }
     }
-    if {[$iterm getIoType] eq "INPUT"} {
-      set box [$iterm getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
-      if {[$box yMax] >= [$outline yMax]} {
-        set y [expr {[$outline yMax] + $row_height}]
-      } elseif {[$box yMin] <= [$outline yMin]} {
-        set y [expr {[$outline yMin] - 2 * $row_height}]
-      } elseif {[$box xMin] <= [$outline xMin]} {
-        set x [expr {[$outline xMin] - 2 * $row_height}]
-      } else {
-        set x [expr {[$outline xMax] + $row_height}]
-      }
-      add_diode $block $master partition_input_diode_$inputs $net $x $y
-      incr inputs
-    } elseif {[$iterm getIoType] eq "OUTPUT"} {
-      foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {[$load isInputSignal] && [[$inst getMaster] getType] eq "CORE"} {
-          set location [$inst getLocation]
-          add_diode $block $master partition_load_diode_$loads $net [lindex $location 0] [lindex $location 1]
-          incr loads
-        }
-      }
+    ANTENNAPARTIALMETALAREA { $pin addPartialMetalAreaEntry $value $layer }
+    ANTENNAPARTIALMETALSIDEAREA { $pin addPartialMetalSideAreaEntry $value $layer }
+    ANTENNAPARTIALCUTAREA { $pin addPartialCutAreaEntry $value $layer }
+    ANTENNADIFFAREA { $pin addDiffAreaEntry $value $layer }
+    ANTENNAGATEAREA { [$pin getDefaultAntennaModel] addGateAreaEntry $value $layer }
+    ANTENNAMAXAREACAR { [$pin getDefaultAntennaModel] addMaxAreaCAREntry $value $layer }
+    ANTENNAMAXSIDEAREACAR { [$pin getDefaultAntennaModel] addMaxSideAreaCAREntry $value $layer }
+    ANTENNAMAXCUTCAR { [$pin getDefaultAntennaModel] addMaxCutCAREntry $value $layer }
+    default {
+      utl::error FLW 953 "antenna value $key not understood"
     }
   }
+  incr entries
 }
-global_connect
-detailed_placement
-check_placement -verbose
-puts "partition diodes: $inputs beside partition inputs, $loads beside the gates that partitions drive"
+close $lef
+if {$entries == 0} {
+  utl::error FLW 954 "the routed partition's view has no antenna values"
+}
+puts "partition antennas: $entries values from the routed view"
