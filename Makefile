@@ -737,6 +737,38 @@ test-bist-netlist: $(LAYOUT_NETLISTS)
 	$(CHECK_RUN) $(CHECKS)/bist/fault.log BIST "bist_fail is 1, 0 expected" -- \
 	  $(call CHECK_SIM_NETLIST,$(CHECKS)/bist/layout.f,bist_netlist_tb) $(BIST_STUCK)
 
+# placed cells of each final layout by class, the hold and tie cells traced to the pins that they
+# serve, and the distances of the port and retiming registers from their pins. The top takes the
+# routed partition's LEF for the partition's pins
+
+CELL_CLASSES_DIR := $(CHECKS)/cell_classes
+BUS_PORTS := 'bc_*' 'blk_*' 'cmd_*' 'sts_*' 'out_*'
+CELL_CLASSES = $(PYTHON) scripts/cell_classes.py --bus-ports $(BUS_PORTS)
+cell_class_views = --lef $(CELL_LEF) $(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(ROUTED_VIEWS)/$(PARTITION).lef --partition $(PARTITION))
+
+.PHONY: cell-classes test-cell-classes $(addprefix cell-classes-,$(LEVELS))
+cell-classes:
+	$(MAKE) --no-print-directory -k $(addprefix cell-classes-,$(LEVELS))
+
+$(addprefix cell-classes-,$(LEVELS)): cell-classes-%:
+	mkdir -p $(CELL_CLASSES_DIR)
+	$(CELL_CLASSES) --level $* --def build/$*/results/6_final.def --synthesis build/$*/synth/netlist.v \
+	  $(call cell_class_views,$*) --output $(CELL_CLASSES_DIR)/$*.txt
+
+# a buffer of a name that neither synthesis nor the flow gives, then a small layout counted
+test-cell-classes:
+	mkdir -p $(CELL_CLASSES_DIR)/test
+	status=0 ; $(CELL_CLASSES) --level unknown_name --def tests/cases/cell_classes/unknown_name.def --lef $(CELL_LEF) \
+	  > $(CELL_CLASSES_DIR)/test/unknown_name.txt || status=$$? ; cat $(CELL_CLASSES_DIR)/test/unknown_name.txt ; \
+	test $$status -eq 1 || { echo "the script passed a cell of no known name" ; exit 1 ; }
+	grep -q '^FAIL unknown_name: spare_buffer7 ' $(CELL_CLASSES_DIR)/test/unknown_name.txt || { echo "the cell was not named" ; exit 1 ; }
+	$(CELL_CLASSES) --level good_case --def tests/cases/cell_classes/good.def --lef $(CELL_LEF) \
+	  --output $(CELL_CLASSES_DIR)/test/good_case.txt > /dev/null
+	while IFS= read -r line ; do \
+	  grep -qxF "$$line" $(CELL_CLASSES_DIR)/test/good_case.txt || { echo "not counted: $$line" ; exit 1 ; } ; \
+	done < tests/cases/cell_classes/expected.txt
+	echo "cell classes of the small layout as expected"
+
 # timing and power checks of the project beyond sign-off's: memory path slack, flat timing across
 # both levels, idle power and the split of the IR drop. Each has a test-* target that gives it a
 # faulty input from tests/cases/ and passes only if the check fails on it
