@@ -1036,6 +1036,7 @@ idle-power: $(POWER)/load.saif $(POWER)/idle.saif
 	  LOAD_SAIF=$(POWER)/load.saif IDLE_SAIF=$(POWER)/idle.saif LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) \
 	  REPORT=$(POWER)/idle_power.txt $(POWER_ANALYSIS) > $(POWER)/idle_power.log 2>&1 || status=$$? ; \
 	sed -n '/^$$/q;p' $(POWER)/idle_power.txt 2>/dev/null || true ; \
+	sed -n '/^level /,/^$$/p' $(POWER)/idle_power.txt 2>/dev/null || true ; \
 	grep -h '^missing' $(POWER)/idle_power.log || true ; \
 	$(UNGATED_FLOPS) --netlist $(POWER_NETLISTS) > $(POWER)/ungated_flops.txt || status=1 ; \
 	cat $(POWER)/ungated_flops.txt ; \

@@ -103,6 +103,47 @@ proc annotate {file scope} {
   return [list $nets $annotated $duration]
 }
 
+proc value_of {table key} {
+  return [expr {[dict exists $table $key] ? [dict get $table $key] : 0.0}]
+}
+
+# power of every leaf instance, summed by level: the top's own cells, each partition's cells and
+# the memories of each
+proc level_power {partitions macros} {
+  set memories {}
+  foreach macro $macros {
+    dict set memories [get_full_name $macro] 1
+  }
+  set leaves [get_cells -hierarchical -filter "is_hierarchical == 0" *]
+  if {[llength $leaves] == 0} {
+    error "no leaf instance"
+  }
+  sta::redirect_string_begin
+  report_power -instances $leaves -digits 9
+  set text [sta::redirect_string_end]
+  set levels {}
+  set counted 0
+  foreach line [split $text "\n"] {
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]]} {
+      continue
+    }
+    set name [lindex $line 4]
+    set level $::env(TOP)
+    foreach partition $partitions {
+      if {[string first "$partition/" $name] == 0} {
+        set level $partition
+      }
+    }
+    set key "$level [expr {[dict exists $memories $name] ? "memories" : "cells"}]"
+    dict set levels $key [expr {[value_of $levels $key] + [lindex $line 3]}]
+    incr counted
+  }
+  if {$counted != [llength $leaves]} {
+    error "power of $counted of [llength $leaves] leaf instances in the report"
+  }
+  return $levels
+}
+
 proc design_power {} {
   sta::redirect_string_begin
   report_power -digits 6
@@ -126,6 +167,7 @@ foreach window {load idle} {
   dict set figures $window [expr {$total - $memories}]
   dict set figures ${window}_memories $memories
   dict set figures ${window}_annotation $annotation
+  dict set figures ${window}_levels [level_power [lmap partition $partitions {get_full_name $partition}] $macros]
 }
 
 set load [dict get $figures load]
@@ -140,6 +182,27 @@ if {$failed} {
   puts $report "FAIL idle power [format %.1f $ratio]% of full load, above $::env(LIMIT_PCT)%"
 }
 puts $report ""
+
+# each level apart, the partitions by instance
+puts $report [format "%-36s %12s %12s %8s" "level" "load mW" "idle mW" "idle"]
+set rows [concat [list "$::env(TOP) cells"] [lmap partition $partitions {format "%s cells" [get_full_name $partition]}] \
+  [list "$::env(TOP) memories"] [lmap partition $partitions {format "%s memories" [get_full_name $partition]}]]
+foreach row $rows {
+  set load_row [value_of [dict get $figures load_levels] $row]
+  set idle_row [value_of [dict get $figures idle_levels] $row]
+  set share [expr {$load_row > 0 ? [format %.1f%% [expr {100.0 * $idle_row / $load_row}]] : "-"}]
+  puts $report [format "%-36s %12.3f %12.3f %8s" $row [expr {1e3 * $load_row}] [expr {1e3 * $idle_row}] $share]
+}
+foreach window {load idle} {
+  set sum [tcl::mathop::+ {*}[dict values [dict get $figures ${window}_levels]]]
+  set total [expr {[dict get $figures $window] + [dict get $figures ${window}_memories]}]
+  puts $report [format "%s window: levels add up to %.3f mW against %.3f mW for the design" $window [expr {1e3 * $sum}] [expr {1e3 * $total}]]
+  if {abs($sum - $total) > 0.01 * $total} {
+    error "the levels of the $window window do not add up to the design's power"
+  }
+}
+puts $report ""
+
 foreach window {load idle} {
   puts $report "$window window: [dict get $figures ${window}_annotation]"
   puts $report [dict get $figures ${window}_table]
