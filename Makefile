@@ -1039,3 +1039,58 @@ test-timing-checks: test-sram-slack test-flat-timing test-view-correlation test-
 
 # the flow's extraction against sign-off's
 include flow/correlation.mk
+
+# the tables of the documents that quote a run, written from build/ into doc/generated/. The build
+# records no commit, so RUN_COMMIT must name the commit that the build was run at whenever HEAD
+# has moved on since
+
+RUN_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
+DOC_GENERATED := doc/generated
+DOC_TABLES_WORK := build/doc_tables
+DOC_TABLES = $(PYTHON) scripts/doc_tables.py --commit $(RUN_COMMIT) --signoff-config signoff/$(TOP).toml \
+             --macro-lef $(MACRO_LEFS) --ir-total-pct $(IR_DROP_TOTAL_PCT)
+DOC_TABLE_INPUTS := checks_timing/views/table.txt \
+                    $(foreach mode,func bist shift,$(foreach corner,slow fast,checks_timing/flat_timing_$(mode)_$(corner).txt)) \
+                    $(foreach level,$(LEVELS),$(level)/results/6_final.def $(level)/signoff/report.json)
+
+.PHONY: doc-tables check-doc-tables test-doc-tables
+doc-tables:
+	$(DOC_TABLES) --build build --output $(DOC_GENERATED)
+
+check-doc-tables:
+	rm -rf $(DOC_TABLES_WORK)/check
+	$(DOC_TABLES) --build build --output $(DOC_TABLES_WORK)/check > /dev/null
+	status=0 ; \
+	for name in $$(ls $(DOC_GENERATED) $(DOC_TABLES_WORK)/check | grep '\.rst$$' | sort -u) ; do \
+	  cmp -s $(DOC_GENERATED)/$$name $(DOC_TABLES_WORK)/check/$$name \
+	    || { echo "differs from the build: $(DOC_GENERATED)/$$name" ; status=1 ; } ; \
+	done ; \
+	test $$status -eq 0 || { echo "run make doc-tables and commit $(DOC_GENERATED)" ; exit 1 ; }
+
+# a shadow build of links to the real reports, and one of them removed or replaced by a changed copy:
+# $(1) file, $(2) sed script, empty to remove it
+doc_tables_links = rm -rf $(DOC_TABLES_WORK)/test && \
+  for file in $(DOC_TABLE_INPUTS) ; do \
+    mkdir -p $(DOC_TABLES_WORK)/test/build/$$(dirname $$file) && ln -s $(CURDIR)/build/$$file $(DOC_TABLES_WORK)/test/build/$$file ; \
+  done
+doc_tables_shadow = $(doc_tables_links) && rm $(DOC_TABLES_WORK)/test/build/$(1) && \
+  $(if $(2),sed '$(2)' build/$(1) > $(DOC_TABLES_WORK)/test/build/$(1) && \
+    ! cmp -s build/$(1) $(DOC_TABLES_WORK)/test/build/$(1),true)
+
+# $(1) file, $(2) sed script or empty, $(3) message expected
+define doc_tables_fault
+	$(call doc_tables_shadow,$(1),$(2)) || { echo "the fault in $(1) was not planted" ; exit 1 ; }
+	status=0 ; $(DOC_TABLES) --build $(DOC_TABLES_WORK)/test/build --output $(DOC_TABLES_WORK)/test/out \
+	  2> $(DOC_TABLES_WORK)/test/errors.txt || status=$$? ; cat $(DOC_TABLES_WORK)/test/errors.txt ; \
+	test $$status -eq 1 || { echo "the tables were written with $(1) broken" ; exit 1 ; }
+	grep -qF '$(3)' $(DOC_TABLES_WORK)/test/errors.txt || { echo "the message does not name $(1)" ; exit 1 ; }
+	test ! -e $(DOC_TABLES_WORK)/test/out || { echo "a table was written with $(1) broken" ; exit 1 ; }
+endef
+
+# a view-correlation table removed, a flat-timing summary line and an IR drop of the partition mangled
+test-doc-tables:
+	$(doc_tables_links)
+	$(DOC_TABLES) --build $(DOC_TABLES_WORK)/test/build --output $(DOC_TABLES_WORK)/test/intact > /dev/null
+	$(call doc_tables_fault,checks_timing/views/table.txt,,views/table.txt is missing)
+	$(call doc_tables_fault,checks_timing/flat_timing_bist_fast.txt,s/^bist  *fast .*/bist   fast   n.a./,flat_timing_bist_fast.txt has no summary line)
+	$(call doc_tables_fault,$(PARTITION)/signoff/report.json,s/"0\.02075 % /"unknown % /,drop/VSS reads)
