@@ -421,24 +421,7 @@ Views against flat timing
    maximum delays, which a view cannot carry. A negative figure means that
    the view is pessimistic.
 
-.. list-table:: Optimism of the views against flat timing, ns (view-correlation check in make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - ports, check
-     - slow, worst port
-     - fast, worst port
-   * - outputs, hold
-     - 0.022 (``out_data[37]``)
-     - 0.008 (``out_data[37]``)
-   * - outputs, setup
-     - -0.001 (``ring_so``)
-     - -0.001 (``ring_so``)
-   * - inputs, hold
-     - 0.000 (``ring_shift``)
-     - 0.000 (``ring_capture``)
-   * - inputs, setup
-     - 0.014 (``bc_data[67]``)
-     - 0.012 (``bc_data[67]``)
+.. include:: generated/view_correlation.rst
 
 The check passed, with every figure within the tolerance.
 

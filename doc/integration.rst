@@ -17,58 +17,7 @@ Metal4 at the south edge, each 0.20 um wide and 0.72 um deep. Positions are
 pin centres in the block's coordinates, with the origin at the lower-left
 corner.
 
-.. list-table:: Outline and pins (top's final layout in make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - pins, in order along the edge
-     - side
-     - layer, pitch
-     - position, um
-   * - outline
-     - 
-     - 
-     - 3,109.60 by 1,958.44
-   * - ``s_ref_tdata[0]`` to ``[63]``, reference half
-     - west
-     - Metal3, 2.52 um
-     - y 1,310.40 down to 1,151.64
-   * - ``s_ref_tvalid``, ``s_ref_tready``, ``s_ref_tlast``, ``s_ref_tuser``,
-       ``s_cur_tvalid``, ``s_cur_tready``, ``s_cur_tlast``, ``s_cur_tuser``
-     - west
-     - Metal3, 2.52 um
-     - y 1,149.12 down to 1,131.48
-   * - ``s_cur_tdata``, bits ``k`` and ``64+k`` side by side from ``k`` = 0
-     - west
-     - Metal3, 2.52 um
-     - y 1,128.96 down to 808.92
-   * - ``s_ref_tdata[64]`` to ``[127]``, background half
-     - west
-     - Metal3, 2.52 um
-     - y 806.40 down to 647.64
-   * - ``m_out_tdata[0]`` to ``[127]``
-     - east
-     - Metal3, 2.52 um
-     - y 1,146.60 down to 826.56
-   * - ``m_out_tvalid``, ``m_out_tready``, ``m_out_tlast``, ``m_out_tuser``,
-       ``m_out_tid[0]``, ``m_out_tid[1]``
-     - east
-     - Metal3, 2.52 um
-     - y 824.04 down to 811.44
-   * - ``core_clk``, ``core_rst_n``, ``ring_capture``, ``ring_clk``,
-       ``ring_rst_n``, ``ring_shift``, ``ring_si``, ``ring_so``,
-       ``ring_update``, ``scan_en``, ``test_mode``, ``bist_done``,
-       ``bist_en``, ``bist_fail``, ``bist_start``
-     - south
-     - Metal4, 54.24 um
-     - x 400.32 to 1,159.68
-   * - ``scan_in[0]`` to ``[15]``
-     - south
-     - Metal4, 54.24 um
-     - x 1,213.92 to 2,027.52
-   * - ``scan_out[0]`` to ``[15]``
-     - south
-     - Metal4, 54.24 um
-     - x 2,081.76 to 2,895.36
+.. include:: generated/pins.rst
 
 The halves of ``s_ref_tdata`` lie beside the reference and the background
 strip buffers, and each current pixel lies next to its background pixel,
@@ -83,24 +32,7 @@ them inside the block. The block's grid ends in TopMetal2 straps that run
 east to west across the whole die, and the chip feeds every strap at both of
 its ends.
 
-.. list-table:: TopMetal2 supply straps (top's final layout in make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - net
-     - straps
-     - width
-     - centres, y
-     - feed points
-   * - ``VDD``
-     - 32, across the die
-     - 6.0 um
-     - 32.72 to 1,892.72 um, every 60 um
-     - both ends of every strap, x 3.0 and 3,106.6 um
-   * - ``VSS``
-     - 33, across the die
-     - 6.0 um
-     - 20.72 to 1,940.72 um, every 60 um
-     - both ends of every strap, x 3.0 and 3,106.6 um
+.. include:: generated/supply_straps.rst
 
 The straps run in pairs, each ``VDD`` strap 12 um above a ``VSS`` strap, and
 the last ``VSS`` strap at 1,940.72 um has no partner. The pair at 980.72 and
@@ -122,25 +54,7 @@ the block's two levels add, so the limit is shared out between them: 1.0% to
 the top, from the feed points to the partitions' TopMetal1 supply pins, and
 1.5% to each partition inside its own grid.
 
-.. list-table:: Static IR drop (ir check of each level's whole sign-off in make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - level
-     - share
-     - ``VDD``
-     - ``VSS``
-   * - top, feed points to partition pins
-     - 1.0%
-     - 0.248% (2.97 mV), estimate
-     - 0.238% (2.85 mV), estimate
-   * - partition, its supply pins to its cells
-     - 1.5%
-     - 0.021% (0.248 mV)
-     - 0.021% (0.249 mV)
-   * - sum
-     - 2.5%
-     - 0.268%
-     - 0.259%
+.. include:: generated/ir_drop.rst
 
 The top's figures are estimates, because the partitions draw their current
 in that analysis through their Liberty views only.
@@ -188,51 +102,7 @@ arrival, so the chip's registers on the other side of a port must be clocked
 at the pin's arrival plus the insertion delay of the table. The chip's tree
 should treat each clock pin as a sink with that delay.
 
-.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - level
-     - clock, modes
-     - slow, 1.08 V 125 C
-     - typical, 1.20 V 25 C
-     - fast, 1.32 V -40 C
-     - skew at slow, typical, fast
-   * - top
-     - ``core_clk``, func and bist
-     - 3.548
-     - 2.285
-     - 1.588
-     - 0.220, 0.140, 0.123
-   * - top
-     - ``ring_clk``, func and bist
-     - 4.108
-     - 2.532
-     - 1.657
-     - 0.008, 0.007, 0.011
-   * - top
-     - ``scan_clk``, shift
-     - 3.558
-     - 2.290
-     - 1.589
-     - 0.558, 0.250, 0.124
-   * - partition
-     - ``core_clk``, func and bist
-     - 1.443
-     - 0.900
-     - 0.601
-     - 0.074, 0.035, 0.026
-   * - partition
-     - ``ring_clk``, func and bist
-     - 1.424
-     - 0.898
-     - 0.612
-     - 0.014, 0.013, 0.013
-   * - partition
-     - ``scan_clk``, shift
-     - 1.442
-     - 0.900
-     - 0.602
-     - 0.076, 0.045, 0.032
+.. include:: generated/insertion_delay.rst
 
 Skew is the largest distance of a port register's clock from the mean. The
 top's figures count only the top's own registers, and its analysis takes the
@@ -407,29 +277,7 @@ periods (14.28 ns), the sum of both levels' bounds. In shift, hold is cut at
 the D pins of the scan flops whose ``SCE`` the timer finds held at 1, since
 those flops take their scan input and do not sample D.
 
-.. list-table:: Flat timing, register paths, ns (flat-timing check in make signoff at bd70a0d, on both levels' sign-off netlists and extraction)
-   :header-rows: 1
-
-   * - mode
-     - setup, slow
-     - setup, fast
-     - hold, slow
-     - hold, fast
-   * - func
-     - +0.107
-     - +2.219
-     - +0.205
-     - +0.044
-   * - bist
-     - +0.107
-     - +2.219
-     - +0.205
-     - +0.044
-   * - shift
-     - +16.171
-     - +18.481
-     - +0.378
-     - +0.121
+.. include:: generated/flat_timing.rst
 
 Every mode passes at both corners. The worst register paths across the
 partition boundary keep +0.388 ns of setup at the slow corner and +0.203 ns
