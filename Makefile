@@ -1048,10 +1048,11 @@ RUN_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 DOC_GENERATED := doc/generated
 DOC_TABLES_WORK := build/doc_tables
 DOC_TABLES = $(PYTHON) scripts/doc_tables.py --commit $(RUN_COMMIT) --signoff-config signoff/$(TOP).toml \
-             --macro-lef $(MACRO_LEFS) --ir-total-pct $(IR_DROP_TOTAL_PCT)
+             --partition-sdc constraints/$(PARTITION)/functional.sdc --macro-lef $(MACRO_LEFS) --ir-total-pct $(IR_DROP_TOTAL_PCT)
 DOC_TABLE_INPUTS := checks_timing/views/table.txt \
                     $(foreach mode,func bist shift,$(foreach corner,slow fast,checks_timing/flat_timing_$(mode)_$(corner).txt)) \
-                    $(foreach level,$(LEVELS),$(level)/results/6_final.def $(level)/signoff/report.json)
+                    $(foreach level,$(LEVELS),$(level)/results/6_final.def $(level)/signoff/report.json) \
+                    $(foreach corner,slow fast,$(TOP)/partition_views/$(PARTITION)_$(corner).lib)
 
 .PHONY: doc-tables check-doc-tables test-doc-tables
 doc-tables:
@@ -1087,10 +1088,12 @@ define doc_tables_fault
 	test ! -e $(DOC_TABLES_WORK)/test/out || { echo "a table was written with $(1) broken" ; exit 1 ; }
 endef
 
-# a view-correlation table removed, a flat-timing summary line and an IR drop of the partition mangled
+# a view-correlation table removed, and a flat-timing summary line, an IR drop of the partition and
+# the late insertion delay arcs of the slow view mangled
 test-doc-tables:
 	$(doc_tables_links)
 	$(DOC_TABLES) --build $(DOC_TABLES_WORK)/test/build --output $(DOC_TABLES_WORK)/test/intact > /dev/null
 	$(call doc_tables_fault,checks_timing/views/table.txt,,views/table.txt is missing)
 	$(call doc_tables_fault,checks_timing/flat_timing_bist_fast.txt,s/^bist  *fast .*/bist   fast   n.a./,flat_timing_bist_fast.txt has no summary line)
 	$(call doc_tables_fault,$(PARTITION)/signoff/report.json,s/"0\.02075 % /"unknown % /,drop/VSS reads)
+	$(call doc_tables_fault,$(TOP)/partition_views/$(PARTITION)_slow.lib,s/max_clock_tree_path/max_clock_tree/,core_clk has no max_clock_tree_path arc)

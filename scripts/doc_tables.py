@@ -188,6 +188,189 @@ def view_correlation(build, commit):
     return list_table(caption, ["ports, check", "slow, worst port", "fast, worst port"], rows)
 
 
+# liberty views
+
+def parse_liberty(path):
+    text = re.sub(r"/\*.*?\*/", "", read(path), flags=re.S).replace("\\\n", " ")
+    token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*(\{|;)?|(\w+)\s*:\s*([^;]*);|(\}))')
+    root = {"type": "", "name": "", "attrs": {}, "complex": [], "groups": []}
+    stack = [root]
+    position = 0
+    while True:
+        found = token.match(text, position)
+        if not found:
+            if text[position:].strip():
+                raise Missing(f"{path}: unparsed text at '{text[position:position + 40].strip()}'")
+            break
+        position = found.end()
+        kind, arguments, brace, attribute, value, close = found.groups()
+        if close:
+            stack.pop()
+            if not stack:
+                raise Missing(f"{path}: unbalanced braces")
+        elif attribute:
+            stack[-1]["attrs"][attribute] = value.strip().strip('"')
+        elif brace == "{":
+            group = {"type": kind, "name": arguments.strip().strip('"'), "attrs": {}, "complex": [], "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        else:
+            stack[-1]["complex"].append((kind, arguments))
+    cells = [group for library in root["groups"] for group in library["groups"] if group["type"] == "cell"]
+    if len(stack) != 1 or len(cells) != 1:
+        raise Missing(f"{path} does not hold exactly one cell")
+    pins = {}
+    for group in cells[0]["groups"]:
+        members = [group] if group["type"] == "pin" else group["groups"] if group["type"] == "bus" else []
+        pins.update({pin["name"]: pin for pin in members if pin["type"] == "pin"})
+    return pins
+
+
+class View:
+    def __init__(self, path):
+        self.path = path
+        self.pins = parse_liberty(path)
+
+    def ports(self, names):
+        ports = [pin for pin in self.pins if re.sub(r"\[\d+\]$", "", pin) in names]
+        if not ports:
+            raise Missing(f"{self.path} has none of the ports {', '.join(sorted(names))}")
+        return ports
+
+    # the first entry of every table of the arcs: zero slew, and no load beyond the pin's own
+    def arcs(self, port, types, related=None, tables=None):
+        values = []
+        for arc in self.pins[port]["groups"]:
+            if arc["type"] != "timing" or arc["attrs"].get("timing_type") not in types:
+                continue
+            if related and arc["attrs"].get("related_pin") != related:
+                continue
+            for table in arc["groups"]:
+                if tables and table["type"] not in tables:
+                    continue
+                entries = [arguments for kind, arguments in table["complex"] if kind == "values"]
+                first = re.match(r'\s*"\s*(-?\d+\.?\d*(?:[eE]-?\d+)?)', entries[0]) if entries else None
+                if not first:
+                    raise Missing(f"{self.path}: no values in a {table['type']} table of {port}")
+                values.append(float(first.group(1)))
+        if not values:
+            raise Missing(f"{self.path}: {port} has no {' or '.join(types)} arc"
+                          + (f" to {related}" if related else ""))
+        return values
+
+    def worst_by_port(self, names, types, related=None):
+        return sorted((max(self.arcs(port, types, related)), port) for port in self.ports(names))
+
+    def clock_to_output(self, names):
+        return sorted((value, port) for port in self.ports(names)
+                      for value in self.arcs(port, ("rising_edge",), tables=("cell_rise", "cell_fall")))
+
+    def insertion(self, clock):
+        return [self.arcs(clock, (kind,), tables=("cell_rise",))[0]
+                for kind in ("min_clock_tree_path", "max_clock_tree_path")]
+
+    def capacitance(self, port):
+        try:
+            return float(self.pins[port]["attrs"]["capacitance"])
+        except (KeyError, ValueError):
+            raise Missing(f"{self.path}: {port} has no capacitance")
+
+
+BUS_INPUTS = {"bc_data", "bc_slot", "bc_valid", "blk_data", "blk_addr", "blk_valid", "cmd_row", "cmd_width",
+              "cmd_lambda", "cmd_picture", "cmd_valid", "out_credit"}
+BUS_OUTPUTS = {"sts_slot_release", "sts_buffer_release", "sts_cmd_taken", "sts_searching", "out_data", "out_kind",
+               "out_valid"}
+TEST_OUTPUTS = {"scan_out", "bist_done", "bist_fail"}
+RING_INPUTS = {"ring_rst_n", "ring_si", "ring_shift", "ring_capture"}
+PARTITION_SHARE = Decimal("0.4")
+
+
+def uncertainty(sdc, kind):
+    found = re.search(rf"^set_clock_uncertainty -{kind} (\d+\.?\d*) \[all_clocks\]", read(sdc), re.M)
+    if not found:
+        raise Missing(f"{sdc} sets no {kind} uncertainty for all clocks")
+    return Decimal(found.group(1))
+
+
+def timing_views(build, sdc, commit):
+    report = Report(build, PARTITION)
+    setup, hold = uncertainty(sdc, "setup"), uncertainty(sdc, "hold")
+    inside = {clock: Decimal(str(report.figure(f"period_{clock}_ns"))) * PARTITION_SHARE - setup
+              for clock in ("core_clk", "ring_clk")}
+    views = {corner: View(os.path.join(build, TOP, "partition_views", f"{PARTITION}_{corner}.lib"))
+             for corner in ("slow", "fast")}
+
+    def figure(value):
+        return rounded(f"{value:.6f}", 3)
+
+    def named(entry):
+        return f"{figure(entry[0])} ({literal(entry[1])})"
+
+    def span(entries, name=True):
+        text = f"{figure(entries[0][0])} to {figure(entries[-1][0])}"
+        return f"{text} ({literal(entries[-1][1])})" if name else text
+
+    rows = {}
+    for corner, view in views.items():
+        insertion = {clock: [Decimal(f"{value:.6f}") for value in view.insertion(clock)]
+                     for clock in ("core_clk", "ring_clk")}
+
+        def bounds(clock):
+            early, late = insertion[clock]
+            return {"late": figure(early + inside[clock]), "early": figure(late + hold),
+                    "setup": figure(inside[clock] - late), "hold": figure(early - hold)}
+
+        core, ring = bounds("core_clk"), bounds("ring_clk")
+        bus_out = view.clock_to_output(BUS_OUTPUTS)
+        test_out = view.clock_to_output(TEST_OUTPUTS)
+        ring_out = view.clock_to_output({"ring_so"})
+        capacitances = sorted((view.capacitance(port), port) for port in view.ports(BUS_INPUTS))
+        rst_core = view.worst_by_port({"core_rst_n"}, ("setup_rising",), "core_clk")
+        rst_ring = view.worst_by_port({"core_rst_n"}, ("setup_rising",), "ring_clk")
+        periods = [view.arcs(clock, ("minimum_period",), tables=("rise_constraint",))[0]
+                   for clock in ("core_clk", "ring_clk")]
+        rows[corner] = [
+            (", ".join(figure(value) for value in insertion["core_clk"]), ""),
+            (", ".join(figure(value) for value in insertion["ring_clk"]), ""),
+            (named(bus_out[-1]), core["late"]),
+            (named(bus_out[0]), core["early"]),
+            (span(view.worst_by_port(BUS_INPUTS, ("setup_rising",))), core["setup"]),
+            (span(view.worst_by_port(BUS_INPUTS, ("hold_rising",))), core["hold"]),
+            (span(test_out, False), f"{core['early']}, {core['late']}"),
+            (span(view.worst_by_port({"scan_in", "bist_start"}, ("setup_rising",)), False), core["setup"]),
+            (span(view.worst_by_port({"scan_in", "scan_en", "bist_en", "bist_start"}, ("hold_rising",), "core_clk")),
+             core["hold"]),
+            (span(ring_out, False), f"{ring['early']}, {ring['late']}"),
+            (span(view.worst_by_port(RING_INPUTS, ("setup_rising",))), ring["setup"]),
+            (span(view.worst_by_port(RING_INPUTS, ("hold_rising",))), ring["hold"]),
+            (f"{figure(rst_core[0][0])}, {figure(rst_ring[0][0])}", ""),
+            (", ".join(figure(value) for value in periods), ""),
+            (f"{capacitances[0][0]:.4f} to {capacitances[-1][0]:.4f} ({literal(capacitances[-1][1])})", ""),
+            (", ".join(f"{view.capacitance(clock):.4f}" for clock in ("core_clk", "ring_clk")), ""),
+        ]
+    labels = [
+        ("insertion delay *L*, early and late arc", "``core_clk``"),
+        ("insertion delay *L*, early and late arc", "``ring_clk``"),
+        ("clock-to-output, late, largest", "bus outputs"),
+        ("clock-to-output, early, smallest", "bus outputs"),
+        ("setup, range", "bus inputs"),
+        ("hold, range", "bus inputs"),
+        ("clock-to-output, early to late", "test outputs"),
+        ("setup, range", "``scan_in``, ``bist_start``"),
+        ("hold at ``core_clk``, range", "test inputs except ``test_mode``"),
+        ("clock-to-output, early to late", "``ring_so``"),
+        ("setup, range", "ring inputs except ``ring_update``"),
+        ("hold, range", "ring inputs except ``ring_update``"),
+        ("setup arc at ``core_clk``, at ``ring_clk``", "``core_rst_n``"),
+        ("minimum period, ``core_clk`` and ``ring_clk``", ""),
+        ("input capacitance, pF", "bus inputs"),
+        ("input capacitance, pF", "``core_clk``, ``ring_clk``"),
+    ]
+    table = [[label, ports, *rows["slow"][index], *rows["fast"][index]] for index, (label, ports) in enumerate(labels)]
+    caption = f"Figures of the timing views, ns (views of make signoff at {commit})"
+    return list_table(caption, ["figure", "ports", "slow", "slow bound", "fast", "fast bound"], table)
+
+
 # integration notes
 
 PIN_ROWS = [
@@ -442,6 +625,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--signoff-config", required=True)
+    parser.add_argument("--partition-sdc", required=True)
     parser.add_argument("--macro-lef", nargs="+", required=True)
     parser.add_argument("--ir-total-pct", required=True)
     parser.add_argument("--output", required=True)
@@ -453,6 +637,7 @@ def main():
     commit = options.commit[:7]
     build = options.build
     tables = {
+        "timing_views": lambda: timing_views(build, options.partition_sdc, commit),
         "view_correlation": lambda: view_correlation(build, commit),
         "pins": lambda: outline_pins(build, commit),
         "supply_straps": lambda: supply_straps(build, options.signoff_config, commit),
