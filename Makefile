@@ -1052,7 +1052,8 @@ DOC_TABLES = $(PYTHON) scripts/doc_tables.py --commit $(RUN_COMMIT) --signoff-co
 DOC_TABLE_INPUTS := checks_timing/views/table.txt \
                     $(foreach mode,func bist shift,$(foreach corner,slow fast,checks_timing/flat_timing_$(mode)_$(corner).txt)) \
                     $(foreach level,$(LEVELS),$(level)/results/6_final.def $(level)/signoff/report.json) \
-                    $(foreach corner,slow fast,$(TOP)/partition_views/$(PARTITION)_$(corner).lib)
+                    $(foreach corner,slow fast,$(TOP)/partition_views/$(PARTITION)_$(corner).lib) \
+                    $(foreach level,$(LEVELS),checks/netlists/$(level).v checks/netlists/$(level).v.source) checks/scan/chains.txt
 
 .PHONY: doc-tables check-doc-tables test-doc-tables
 doc-tables:
@@ -1088,8 +1089,8 @@ define doc_tables_fault
 	test ! -e $(DOC_TABLES_WORK)/test/out || { echo "a table was written with $(1) broken" ; exit 1 ; }
 endef
 
-# a view-correlation table removed, and a flat-timing summary line, an IR drop of the partition and
-# the late insertion delay arcs of the slow view mangled
+# a view-correlation table removed, and a flat-timing summary line, an IR drop of the partition, the
+# late insertion delay arcs of the slow view and the length of the first scan chain mangled
 test-doc-tables:
 	$(doc_tables_links)
 	$(DOC_TABLES) --build $(DOC_TABLES_WORK)/test/build --output $(DOC_TABLES_WORK)/test/intact > /dev/null
@@ -1097,3 +1098,4 @@ test-doc-tables:
 	$(call doc_tables_fault,checks_timing/flat_timing_bist_fast.txt,s/^bist  *fast .*/bist   fast   n.a./,flat_timing_bist_fast.txt has no summary line)
 	$(call doc_tables_fault,$(PARTITION)/signoff/report.json,s/"0\.02075 % /"unknown % /,drop/VSS reads)
 	$(call doc_tables_fault,$(TOP)/partition_views/$(PARTITION)_slow.lib,s/max_clock_tree_path/max_clock_tree/,core_clk has no max_clock_tree_path arc)
+	$(call doc_tables_fault,checks/scan/chains.txt,1s/^1081 /1080 /,chain 0 has 1080 flops)

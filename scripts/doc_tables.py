@@ -9,6 +9,8 @@ import textwrap
 import tomllib
 from decimal import ROUND_HALF_UP, Decimal
 
+import scan_chains
+
 PARTITION = "search_partition"
 TOP = "motion_search"
 CORNERS = [("slow", "slow_1p08V_125C"), ("typ", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C")]
@@ -620,6 +622,117 @@ def bist_order(build, lefs, commit):
     return list_table(caption, header, rows)
 
 
+# scan chains, traced as the scan-shift check traces them, with each clock pin followed back to its port
+
+CLOCK_PORTS = ("core_clk", "ring_clk")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+")
+
+
+class Chains:
+    def __init__(self, build):
+        folder = os.path.join(build, "checks", "netlists")
+        paths = []
+        for level in (TOP, PARTITION):
+            path = os.path.join(folder, f"{level}.v")
+            source = read(path + ".source").strip()
+            if source != f"build/{level}/results/6_final.v":
+                raise Missing(f"{path} was written from {source}, not from the final layout")
+            read(path)
+            paths.append(path)
+        self.where = " and ".join(paths)
+        self.modules = scan_chains.read_modules(paths)
+        if TOP not in self.modules or PARTITION not in self.modules:
+            raise Missing(f"{self.where} do not hold {TOP} and {PARTITION}")
+        scan_chains.split_partition_pins(self.modules, PARTITION)
+        self.tracer = scan_chains.Tracer(self.modules, PARTITION)
+        self.drivers = {}
+        for level, module in self.modules.items():
+            self.drivers[level] = {net: instance for instance, (cell, pins) in module.instances.items()
+                                   for pin, net in pins.items() if pin in ("X", "Y", "GCLK")}
+
+    def clock(self, level, net):
+        module = self.modules[level]
+        for _ in range(1000):
+            if net in CLOCK_PORTS:
+                return net
+            instance = self.drivers[level].get(net)
+            if instance is None:
+                raise Missing(f"{self.where}: clock net {net} of {level} has no driver")
+            cell, pins = module.instances[instance]
+            if cell == "assign" or scan_chains.BUFFER.fullmatch(cell) or scan_chains.INVERTER.fullmatch(cell):
+                net = pins["A"]
+            elif CLOCK_GATE.fullmatch(cell):
+                net = pins["CLK"]
+            else:
+                raise Missing(f"{self.where}: the clock of {level} passes through {instance} ({cell})")
+        raise Missing(f"{self.where}: clock net {net} of {level} leads to no port")
+
+    # flops and lockup latches from a net on, with their clocks, up to a partition pin or an end port
+    def segment(self, level, net, end=None):
+        module = self.modules[level]
+        elements = []
+        for _ in range(100000):
+            if end and self.tracer.port_parity(module, net, end, 0, set()) is not None:
+                return elements, None
+            found = self.tracer.next_elements(module, net, 0, set())
+            if len(found) != 1:
+                raise Missing(f"{self.where}: {len(found)} chain elements on net {net} of {level}")
+            instance, kind, output, _ = found[0]
+            if kind == "partition":
+                return elements, (instance, int(re.search(r"\[(\d+)\]", output).group(1)))
+            pins = module.instances[instance][1]
+            elements.append((kind, instance, self.clock(level, pins["CLK" if kind == "flop" else "GATE_N"])))
+            net = output
+        raise Missing(f"{self.where}: no end of the chain from {net} of {level}")
+
+
+def clocks_of(elements):
+    counts = {clock: sum(1 for kind, _, name in elements if kind == "flop" and name == clock) for clock in CLOCK_PORTS}
+    used = [clock for clock in CLOCK_PORTS if counts[clock]]
+    if len(used) == 1:
+        return literal(used[0])
+    return ", ".join(f"{literal(clock)} {counts[clock]}" for clock in used)
+
+
+def scan_tables(build, commit):
+    chains = Chains(build)
+    lengths_path = os.path.join(build, "checks", "scan", "chains.txt")
+    lengths = re.findall(r"^(\d+) [01]$", read(lengths_path), re.M)
+    if len(lengths) != 16:
+        raise Missing(f"{lengths_path} does not give 16 chain lengths")
+    segments = {}
+    rows = []
+    for chain in range(16):
+        elements, partition = chains.segment(TOP, f"scan_in[{chain}]")
+        if partition is None or not elements or elements[-1][0] != "latch":
+            raise Missing(f"{chains.where}: chain {chain} does not reach a partition through a lockup latch")
+        instance, index = partition
+        if index not in segments:
+            segments[index] = chains.segment(PARTITION, f"scan_in[{index}]", f"scan_out[{index}]")[0]
+        flops = sum(1 for kind, _, _ in elements if kind == "flop")
+        inner = sum(1 for kind, _, _ in segments[index] if kind == "flop")
+        if flops + inner != int(lengths[chain]):
+            raise Missing(f"{lengths_path}: chain {chain} has {lengths[chain]} flops, {flops + inner} traced")
+        _, latch, latch_clock = elements[-1]
+        latches = sum(1 for kind, _, _ in elements if kind == "latch") - 1
+        rows.append([str(chain), str(flops), clocks_of(elements), str(latches),
+                     f"{literal(latch)}, {literal(latch_clock)}", f"{literal(instance)} segment {index}",
+                     f"{int(lengths[chain]):,}"])
+    caption = f"Scan chains (final netlists of make signoff at {commit})"
+    header = ["chain", "top segment, flops", "top segment clocks, flops", "latches in the top segment",
+              "latch at the partition pin, clock", "partition segment", "chain, flops"]
+    chain_table = list_table(caption, header, rows)
+
+    rows = []
+    for index in sorted(segments):
+        elements = segments[index]
+        rows.append([str(index), f"{sum(1 for kind, _, _ in elements if kind == 'flop'):,}", clocks_of(elements),
+                     str(sum(1 for kind, _, _ in elements if kind == "latch"))])
+    caption = f"Partition segments (final netlist of make signoff at {commit})"
+    segment_table = list_table(caption, ["segment", "flops", "clocks, flops", "lockup latches"], rows)
+    return chain_table, segment_table
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
@@ -650,6 +763,10 @@ def main():
     # nothing is written unless every table could be read
     written = {}
     failures = []
+    try:
+        written["scan_chains"], written["partition_segments"] = scan_tables(build, commit)
+    except Missing as error:
+        failures.append(f"scan_chains: {error}")
     for name, make in tables.items():
         try:
             written[name] = make()
