@@ -96,157 +96,14 @@ Chains
    35 um of the pin in twelve chains, and 0.7 to 3.1 mm from it, over a
    buffered wire, in chains 1, 3, 4 and 7.
 
-.. list-table:: Scan chains (final netlists of make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - chain
-     - top segment, flops
-     - top segment clocks, flops
-     - latches in the top segment
-     - latch at the partition pin, clock
-     - partition segment
-     - chain, flops
-   * - 0
-     - 231
-     - ``core_clk``
-     - 2
-     - ``scan_lockup_0_2``, ``core_clk``
-     - ``u_partition0`` segment 0
-     - 1,081
-   * - 1
-     - 231
-     - ``core_clk``
-     - 2
-     - ``scan_lockup_1_2``, ``core_clk``
-     - ``u_partition0`` segment 1
-     - 1,082
-   * - 2
-     - 231
-     - ``core_clk``
-     - 1
-     - ``scan_lockup_2_1``, ``core_clk``
-     - ``u_partition0`` segment 2
-     - 1,082
-   * - 3
-     - 231
-     - ``core_clk`` 189, ``ring_clk`` 42
-     - 4
-     - ``scan_lockup_3_4``, ``ring_clk``
-     - ``u_partition0`` segment 3
-     - 1,078
-   * - 4
-     - 231
-     - ``core_clk`` 208, ``ring_clk`` 23
-     - 4
-     - ``scan_lockup_4_4``, ``core_clk``
-     - ``u_partition1`` segment 0
-     - 1,081
-   * - 5
-     - 231
-     - ``core_clk``
-     - 0
-     - ``scan_lockup_5_0``, ``core_clk``
-     - ``u_partition1`` segment 1
-     - 1,082
-   * - 6
-     - 231
-     - ``core_clk``
-     - 4
-     - ``scan_lockup_6_4``, ``core_clk``
-     - ``u_partition1`` segment 2
-     - 1,082
-   * - 7
-     - 231
-     - ``core_clk``
-     - 4
-     - ``scan_lockup_7_4``, ``core_clk``
-     - ``u_partition1`` segment 3
-     - 1,078
-   * - 8
-     - 231
-     - ``core_clk``
-     - 4
-     - ``scan_lockup_8_4``, ``core_clk``
-     - ``u_partition2`` segment 0
-     - 1,081
-   * - 9
-     - 231
-     - ``core_clk``
-     - 2
-     - ``scan_lockup_9_2``, ``core_clk``
-     - ``u_partition2`` segment 1
-     - 1,082
-   * - 10
-     - 231
-     - ``core_clk``
-     - 5
-     - ``scan_lockup_10_5``, ``core_clk``
-     - ``u_partition2`` segment 2
-     - 1,082
-   * - 11
-     - 231
-     - ``core_clk``
-     - 3
-     - ``scan_lockup_11_3``, ``core_clk``
-     - ``u_partition2`` segment 3
-     - 1,078
-   * - 12
-     - 231
-     - ``core_clk``
-     - 4
-     - ``scan_lockup_12_4``, ``core_clk``
-     - ``u_partition3`` segment 0
-     - 1,081
-   * - 13
-     - 231
-     - ``core_clk``
-     - 3
-     - ``scan_lockup_13_3``, ``core_clk``
-     - ``u_partition3`` segment 1
-     - 1,082
-   * - 14
-     - 231
-     - ``core_clk``
-     - 3
-     - ``scan_lockup_14_3``, ``core_clk``
-     - ``u_partition3`` segment 2
-     - 1,082
-   * - 15
-     - 232
-     - ``core_clk``
-     - 3
-     - ``scan_lockup_15_3``, ``core_clk``
-     - ``u_partition3`` segment 3
-     - 1,079
+.. include:: generated/scan_chains.rst
 
 Chain ``c`` enters at ``scan_in[c]`` and leaves at ``scan_out[c]`` in every
 row. Latch names are instance names of the top's netlist, and the latches
 inside a partition carry names of the same form in the partition's netlist.
 The four partition instances share one netlist, so their segments are equal.
 
-.. list-table:: Partition segments (final netlist of make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - segment
-     - flops
-     - clocks, flops
-     - lockup latches
-   * - 0
-     - 850
-     - ``core_clk``
-     - 1
-   * - 1
-     - 851
-     - ``core_clk``
-     - 2
-   * - 2
-     - 851
-     - ``core_clk``
-     - 3
-   * - 3
-     - 847
-     - ``core_clk`` 639, ``ring_clk`` 208
-     - 18
+.. include:: generated/partition_segments.rst
 
 .. list-table:: Scan results (make signoff at bd70a0d)
    :header-rows: 1
