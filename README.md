@@ -205,6 +205,7 @@ place-and-route, simulation and equivalence tools named in
 | `make extraction-correlation` | the flow's extraction against sign-off's at both levels |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (half an hour) |
 | `make outline-derivation` | the outlines derived again from the synthesis, against the frozen ones |
+| `make doc-tables RUN_COMMIT=...`, `make check-doc-tables RUN_COMMIT=...` | the documents' tables of a run written from `build/` into `doc/generated/`, or compared with the committed ones. The build records no commit, so `RUN_COMMIT` names the one it was run at |
 
 Each project check has a `test-` target that gives it a faulty input and
 passes only if the check fails on it. `build/` holds every result and starts
