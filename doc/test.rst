@@ -96,157 +96,14 @@ Chains
    35 um of the pin in twelve chains, and 0.7 to 3.1 mm from it, over a
    buffered wire, in chains 1, 3, 4 and 7.
 
-.. list-table:: Scan chains (final netlists of make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - chain
-     - top segment, flops
-     - top segment clocks, flops
-     - latches in the top segment
-     - latch at the partition pin, clock
-     - partition segment
-     - chain, flops
-   * - 0
-     - 231
-     - ``core_clk``
-     - 2
-     - ``scan_lockup_0_2``, ``core_clk``
-     - ``u_partition0`` segment 0
-     - 1,081
-   * - 1
-     - 231
-     - ``core_clk``
-     - 2
-     - ``scan_lockup_1_2``, ``core_clk``
-     - ``u_partition0`` segment 1
-     - 1,082
-   * - 2
-     - 231
-     - ``core_clk``
-     - 1
-     - ``scan_lockup_2_1``, ``core_clk``
-     - ``u_partition0`` segment 2
-     - 1,082
-   * - 3
-     - 231
-     - ``core_clk`` 189, ``ring_clk`` 42
-     - 4
-     - ``scan_lockup_3_4``, ``ring_clk``
-     - ``u_partition0`` segment 3
-     - 1,078
-   * - 4
-     - 231
-     - ``core_clk`` 208, ``ring_clk`` 23
-     - 4
-     - ``scan_lockup_4_4``, ``core_clk``
-     - ``u_partition1`` segment 0
-     - 1,081
-   * - 5
-     - 231
-     - ``core_clk``
-     - 0
-     - ``scan_lockup_5_0``, ``core_clk``
-     - ``u_partition1`` segment 1
-     - 1,082
-   * - 6
-     - 231
-     - ``core_clk``
-     - 4
-     - ``scan_lockup_6_4``, ``core_clk``
-     - ``u_partition1`` segment 2
-     - 1,082
-   * - 7
-     - 231
-     - ``core_clk``
-     - 4
-     - ``scan_lockup_7_4``, ``core_clk``
-     - ``u_partition1`` segment 3
-     - 1,078
-   * - 8
-     - 231
-     - ``core_clk``
-     - 4
-     - ``scan_lockup_8_4``, ``core_clk``
-     - ``u_partition2`` segment 0
-     - 1,081
-   * - 9
-     - 231
-     - ``core_clk``
-     - 2
-     - ``scan_lockup_9_2``, ``core_clk``
-     - ``u_partition2`` segment 1
-     - 1,082
-   * - 10
-     - 231
-     - ``core_clk``
-     - 5
-     - ``scan_lockup_10_5``, ``core_clk``
-     - ``u_partition2`` segment 2
-     - 1,082
-   * - 11
-     - 231
-     - ``core_clk``
-     - 3
-     - ``scan_lockup_11_3``, ``core_clk``
-     - ``u_partition2`` segment 3
-     - 1,078
-   * - 12
-     - 231
-     - ``core_clk``
-     - 4
-     - ``scan_lockup_12_4``, ``core_clk``
-     - ``u_partition3`` segment 0
-     - 1,081
-   * - 13
-     - 231
-     - ``core_clk``
-     - 3
-     - ``scan_lockup_13_3``, ``core_clk``
-     - ``u_partition3`` segment 1
-     - 1,082
-   * - 14
-     - 231
-     - ``core_clk``
-     - 3
-     - ``scan_lockup_14_3``, ``core_clk``
-     - ``u_partition3`` segment 2
-     - 1,082
-   * - 15
-     - 232
-     - ``core_clk``
-     - 3
-     - ``scan_lockup_15_3``, ``core_clk``
-     - ``u_partition3`` segment 3
-     - 1,079
+.. include:: generated/scan_chains.rst
 
 Chain ``c`` enters at ``scan_in[c]`` and leaves at ``scan_out[c]`` in every
 row. Latch names are instance names of the top's netlist, and the latches
 inside a partition carry names of the same form in the partition's netlist.
 The four partition instances share one netlist, so their segments are equal.
 
-.. list-table:: Partition segments (final netlist of make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - segment
-     - flops
-     - clocks, flops
-     - lockup latches
-   * - 0
-     - 850
-     - ``core_clk``
-     - 1
-   * - 1
-     - 851
-     - ``core_clk``
-     - 2
-   * - 2
-     - 851
-     - ``core_clk``
-     - 3
-   * - 3
-     - 847
-     - ``core_clk`` 639, ``ring_clk`` 208
-     - 18
+.. include:: generated/partition_segments.rst
 
 .. list-table:: Scan results (make signoff at bd70a0d)
    :header-rows: 1
@@ -300,128 +157,7 @@ core edge after the edge that first samples ``bist_start`` high, which is
 within the 16 cycles that the interface specification allows around 10,240.
 The cycles in the table are counted from that edge.
 
-.. list-table:: BIST order (macro places from the top's final layout of make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - controller
-     - order
-     - macro instance
-     - macro
-     - place, lower-left corner, um
-     - cycles
-     - result bit, frame and stream
-   * - top (``u_march_bist``)
-     - 1
-     - ``u_strip_buffer.u_reference.g_macro.u_macro``
-     - 256x64
-     - 191.04, 999.22, R90
-     - 0 to 2,562
-     - top 26, stream 826
-   * -
-     - 2
-     - ``u_strip_buffer.u_background.g_macro.u_macro``
-     - 256x64
-     - 191.04, 174.74, MYR90
-     - 2,562 to 5,124
-     - top 27, stream 827
-   * -
-     - 3
-     - ``u_block_staging.g_staging[0].u_staging.g_macro.u_macro``
-     - 256x32
-     - 62.40, 999.22, R270
-     - 5,124 to 7,686
-     - top 28, stream 828
-   * -
-     - 4
-     - ``u_block_staging.g_staging[1].u_staging.g_macro.u_macro``
-     - 256x32
-     - 62.40, 542.58, MXR90
-     - 7,686 to 10,248
-     - top 29, stream 829
-   * - ``u_partition0/u_bist``
-     - 1
-     - ``u_partition0/u_window.u_reference.g_macro.u_macro``
-     - 256x64
-     - 404.64, 1,725.88, R0
-     - 2 to 2,564
-     - P0 2, stream 602
-   * -
-     - 2
-     - ``u_partition0/u_window.u_background.g_macro.u_macro``
-     - 256x64
-     - 404.64, 1,005.50, MX
-     - 2,564 to 5,126
-     - P0 3, stream 603
-   * -
-     - 3
-     - ``u_partition0/u_current.u_current.g_macro.u_macro``
-     - 256x32
-     - 1,243.20, 1,005.50, MX
-     - 5,126 to 7,688
-     - P0 4, stream 604
-   * - ``u_partition1/u_bist``
-     - 1
-     - ``u_partition1/u_window.u_reference.g_macro.u_macro``
-     - 256x64
-     - 1,699.68, 1,725.88, R0
-     - 2 to 2,564
-     - P1 2, stream 402
-   * -
-     - 2
-     - ``u_partition1/u_window.u_background.g_macro.u_macro``
-     - 256x64
-     - 1,699.68, 1,005.50, MX
-     - 2,564 to 5,126
-     - P1 3, stream 403
-   * -
-     - 3
-     - ``u_partition1/u_current.u_current.g_macro.u_macro``
-     - 256x32
-     - 2,538.24, 1,005.50, MX
-     - 5,126 to 7,688
-     - P1 4, stream 404
-   * - ``u_partition2/u_bist``
-     - 1
-     - ``u_partition2/u_window.u_reference.g_macro.u_macro``
-     - 256x64
-     - 404.64, 128.78, MX
-     - 2 to 2,564
-     - P2 2, stream 2
-   * -
-     - 2
-     - ``u_partition2/u_window.u_background.g_macro.u_macro``
-     - 256x64
-     - 404.64, 849.16, R0
-     - 2,564 to 5,126
-     - P2 3, stream 3
-   * -
-     - 3
-     - ``u_partition2/u_current.u_current.g_macro.u_macro``
-     - 256x32
-     - 1,243.20, 849.16, R0
-     - 5,126 to 7,688
-     - P2 4, stream 4
-   * - ``u_partition3/u_bist``
-     - 1
-     - ``u_partition3/u_window.u_reference.g_macro.u_macro``
-     - 256x64
-     - 1,699.68, 128.78, MX
-     - 2 to 2,564
-     - P3 2, stream 202
-   * -
-     - 2
-     - ``u_partition3/u_window.u_background.g_macro.u_macro``
-     - 256x64
-     - 1,699.68, 849.16, R0
-     - 2,564 to 5,126
-     - P3 3, stream 203
-   * -
-     - 3
-     - ``u_partition3/u_current.u_current.g_macro.u_macro``
-     - 256x32
-     - 2,538.24, 849.16, R0
-     - 5,126 to 7,688
-     - P3 4, stream 204
+.. include:: generated/bist_order.rst
 
 The macros are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
 ``RM_IHPSG13_1P_256x32_c2_bm_bist``. The places are in the top's coordinates
