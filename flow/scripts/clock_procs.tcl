@@ -145,9 +145,13 @@ proc attach_memory_clocks {buffer} {
       set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-      # the tap whose driver stands nearest the memory's clock pin
+      # the tap whose driver stands nearest the memory's clock pin, among those under the library's
+      # fanout limit of 8
       set best ""
       foreach tap $taps {
+        if {[llength [$tap getITerms]] > 8} {
+          continue
+        }
         foreach iterm [$tap getITerms] {
           if {[$iterm isOutputSignal]} {
             lassign [$iterm getAvgXY] found x y
@@ -157,6 +161,9 @@ proc attach_memory_clocks {buffer} {
             }
           }
         }
+      }
+      if {$best eq ""} {
+        utl::error FLW 948 "every tree net below $root drives 8 loads"
       }
       lassign $best distance tap x y
 
