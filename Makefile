@@ -823,6 +823,28 @@ $(addprefix sram-slack-,$(LEVELS)): sram-slack-%:
 	grep -h '^missing' $(TIMING_CHECKS)/sram_slack_$*.log || true ; \
 	test $$status -eq 0 || { echo "sram-slack $*: failed, see $(TIMING_CHECKS)/sram_slack_$*.log" ; exit 1 ; }
 
+# each memory's clock against the registers that drive its inputs, a corner a session. A report:
+# the clock plan places the memories ahead, and sram-slack judges the paths
+MEMORY_CLOCKS = $(OPENROAD) -no_splash -no_init -threads $(TIMING_THREADS) -exit flow/scripts/memory_clocks.tcl
+
+.PHONY: memory-clocks
+memory-clocks:
+	mkdir -p $(TIMING_CHECKS)
+	for level in $(LEVELS) ; do \
+	  for corner in slow fast ; do \
+	    if [ $$corner = slow ] ; then libs="$(SLOW_LIBS)" ; spef=$(call final_spef,$$level,slow_1p08V_125C) ; \
+	    else libs="$(FAST_LIBS)" ; spef=$(call final_spef,$$level,fast_1p32V_m40C) ; fi ; \
+	    if [ $$level = $(TOP) ] ; then libs="$$libs $(CHECK_VIEWS)/$(PARTITION)_$$corner.lib" ; lefs="$(CHECK_LEFS) $(CHECK_VIEWS)/$(PARTITION).lef" ; \
+	    else lefs="$(CHECK_LEFS)" ; fi ; \
+	    LEVEL=$$level CORNER=$$corner LIBS="$$libs" LEFS="$$lefs" SPEF=$$spef SDC=constraints/$$level/func.sdc \
+	      NETLIST=$$(case $$level in $(PARTITION)) echo $(call final_netlist,$(PARTITION)) ;; *) echo $(call final_netlist,$(TOP)) ;; esac) \
+	      REPORT=$(TIMING_CHECKS)/memory_clocks_$${level}_$$corner.txt \
+	      $(MEMORY_CLOCKS) > $(TIMING_CHECKS)/memory_clocks_$${level}_$$corner.log 2>&1 \
+	      || { tail -5 $(TIMING_CHECKS)/memory_clocks_$${level}_$$corner.log ; exit 1 ; } ; \
+	    cat $(TIMING_CHECKS)/memory_clocks_$${level}_$$corner.txt ; \
+	  done ; \
+	done
+
 # a read path through twelve buffers after the memory
 test-sram-slack:
 	mkdir -p $(TIMING_CHECKS)/test
