@@ -1,5 +1,5 @@
-Baseline for release 1.1 (draft)
-================================
+Baseline for release 1.1
+========================
 
 Every figure below was read from the release build of commit bd70a0d
 (release 1.0.1), with no layout stage run again. The cell classes, traces
@@ -400,7 +400,7 @@ are scan data inputs, and 833 of those join two flops on the same clock leaf
 buffer (504 on different leaf buffers, 5 start at a scan port). Skew
 between leaf buffers cannot explain those 833, which points at the top's
 shift hold margin (``SHIFT_HOLD_MARGIN``, 0.2 ns) on short Q to SCD
-connections, so the margin is the first setting to revisit. In the
+connections rather than at the order of the chains. In the
 partition, 683 of the 1,016 hold cells serve the SRAM inputs, 520 of them on
 A_DIN, about three cells a pin where the plan (section Timing budgets)
 budgets two. The partition's port buffers also include
