@@ -157,5 +157,27 @@ column names the run of the top-level testbench (``tb_motion_search`` with its
        same picture.
      - ``+test=core_reset``
 
+   * - C1
+     - The plan hung both SRAMs of the window pair and their capture flops on
+       one leaf group, with every other SRAM clocked like the registers
+       around it. The SRAM inputs need up to 1.11 ns of hold at the slow
+       corner, so each timed input took two or three delay cells: 683 hold
+       cells in a partition and 512 at the top in release 1.0.1.
+     - cost
+     - Each SRAM is clocked from the first tree level below the root of its
+       gated branch, ahead of the registers that drive its inputs, and from
+       the root where that level would be late. The pair takes one edge and
+       its capture flops another, each within 0.08 ns, so the pair still
+       captures in the same cycle, and the read path gains the advance.
+       Setup into the SRAMs keeps over 4 ns, the buffers stay behind the
+       clock gates, and one delay cell serves each input that still misses
+       the hold margin.
+     - the flow's check of both groups after the tree, ``make sram-slack``
+       (read and write paths at both corners), ``make memory-clocks``, both
+       levels' sign-off timing and ``make idle-power``
+
 The budgets were recomputed during the review and are derived in the plan,
-section "Derivations".
+section "Derivations". The change of the clock plan in release 1.1 (C1) was
+reviewed once against the requirements in the same way: the same-cycle
+capture of the window pair, the 10% slack of every path to and from an SRAM
+after BIST and scan, and idle power.

@@ -521,9 +521,16 @@ estimated 15,600, which keeps idle standard-cell power near 10% of full load
 against the limit of 15%. Synchronizer stages and the ``idle`` counter are
 among them, because they must see every edge.
 
-Both SRAMs of the window pair and their capture flops hang on one leaf group,
-so the pair captures in the same cycle, and the SRAM clock pins must not be
-clocked later than the capture flops (section "Timing budgets").
+Every SRAM is clocked ahead of the registers of its branch. Its clock pins
+(``A_CLK`` and ``A_BIST_CLK``) are left out when the tree is built. Afterwards
+a buffer (``sg13g2_buf_8``) drives them from the first net below the root of
+the memory's gated branch that has the root's polarity, the one nearest the
+memory among those under the fanout limit. The memories then take each edge
+ahead of the registers that drive their inputs, which cuts the hold delay on
+those inputs (section "Derivations") and gives the read path the same time.
+Both SRAMs of the window pair hang on one level of the tree and take one
+edge within 0.08 ns, and their capture flops hang on one leaf group and take
+another within 0.08 ns, so the pair captures in the same cycle.
 
 Test
 ----
@@ -577,8 +584,11 @@ SRAM inputs
    The SRAM inputs need up to 1.11 ns of hold at the slow corner (``A_DIN`` of
    the 256x64) and 0.43 ns at the fast one, and the BIST pins carry the same
    arcs. With the tied and shared pins, 87 pins of each 256x64 and 55 of each
-   256x32 are timed, and each takes two ``sg13g2_dlygate4sd3_1`` cells, about
-   460 in a partition. Setup into the SRAM keeps more than 4 ns after them.
+   256x32 are timed. Clocked with the registers around it, each would take
+   two ``sg13g2_dlygate4sd3_1`` cells, about 460 in a partition. The SRAMs
+   are therefore clocked ahead of those registers (section "Clock tree and
+   gating"), and one delay cell serves each input that still misses the hold
+   margin. Setup into the SRAM keeps more than 4 ns after it.
 
 Partition budget
    The partition's constraints give 60% of the period to the top (4.28 ns of
@@ -858,16 +868,28 @@ Hold into the SRAMs
      - up to 0.49
      - 0.94
 
-A pin flop (clock to Q 0.29 ns at the slow corner) and two
-``sg13g2_dlygate4sd3_1`` cells (0.58 ns each, lightly loaded) give 1.45 ns,
-1.38 ns with a 5% early derate, against 1.11 + 0.05 = 1.16 ns. At the fast
-corner they give 0.14 + 2 x 0.28 = 0.70 ns against 0.48 ns. One delay cell
-would leave 0.87 ns at the slow corner, too little. A 256x64 has 75
-functional pins and 12 timed BIST pins (the eight address bits, three
-enables and the shared pattern bit), and a 256x32 has 43 and 12, so a
-partition has 2 x 87 + 55 = 229 timed pins and 458 delay cells. The clock
-slews of the SRAM leaf group must stay near 0.2 ns, because the address
-hold rises to 1.38 ns at 0.6 ns.
+With the SRAM clocked with its registers, a pin flop (clock to Q 0.29 ns at
+the slow corner) and two ``sg13g2_dlygate4sd3_1`` cells (0.58 ns each,
+lightly loaded) give 1.45 ns, 1.38 ns with a 5% early derate, against
+1.11 + 0.05 = 1.16 ns. At the fast corner they give 0.14 + 2 x 0.28 =
+0.70 ns against 0.48 ns. One delay cell would leave 0.87 ns at the slow
+corner, too little. A 256x64 has 75 functional pins and 12 timed BIST pins
+(the eight address bits, three enables and the shared pattern bit), and a
+256x32 has 43 and 12, so a partition has 2 x 87 + 55 = 229 timed pins and
+458 delay cells. The clock slews at the SRAM clock pins must stay near
+0.2 ns, because the address hold rises to 1.38 ns at 0.6 ns.
+
+A buffer on the first tree level below the root of the memory's gated branch
+puts the SRAM clock 0.33 to 0.41 ns ahead of its registers at the slow
+corner and 0.13 to 0.17 ns at the fast, in the partition (``make
+memory-clocks``). One delay cell then gives 0.29 + 0.58 + 0.33 = 1.20 ns
+against 1.16 ns at the slow corner, and 0.14 + 0.28 + 0.13 = 0.55 ns against
+0.48 ns at the fast. The flow's hold margin of 0.1 ns is still short by a
+few picoseconds on most ``A_DIN`` pins, which the repair closes with a
+small buffer. The root of the branch would give more advance, but a buffer
+on it loads the clock gate and delays every register of the branch, which
+cost more hold cells elsewhere than it saved. It serves only a branch so
+shallow that its first level stands behind the registers.
 
 Search columns
    ``COLUMNS`` is set once, from the first synthesis of the partition, to the

@@ -122,6 +122,37 @@ proc first_level_nets {root} {
   return ""
 }
 
+# the register clock pins of the branch below a root net, through its tree
+proc branch_registers {root} {
+  set pins {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [tree_output $inst]
+      if {$output ne ""} {
+        lappend nets $output
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 proc attach_memory_clocks {buffer} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
@@ -134,6 +165,10 @@ proc attach_memory_clocks {buffer} {
     set taps [first_level_nets $net]
     if {[llength $taps] == 0} {
       utl::error FLW 946 "no tree level below memory clock net $root"
+    }
+    set registers [branch_registers $net]
+    if {[llength $registers] == 0} {
+      utl::error FLW 949 "no register below memory clock net $root"
     }
     set macros {}
     foreach pin $pins {
@@ -177,6 +212,32 @@ proc attach_memory_clocks {buffer} {
       }
       $clock setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
       $clock setPlacementStatus PLACED
+
+      # on a shallow branch the first level can stand so close to the registers that the memory
+      # takes its edge after them, and the root serves instead, from a buffer beside the clock gate.
+      # Elsewhere the root is left alone, since a load on it delays the whole branch
+      estimate_parasitics -placement
+      set level_advance [expr {[mean_pin_arrival $registers] - [get_property [get_pins $name/[lindex $terms 0]] arrival_max_rise]}]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$level_advance <= 0 && $driver ne "" && [llength [$net getITerms]] <= 8} {
+        [$clock findITerm A] disconnect
+        [$clock findITerm A] connect $net
+        $clock setLocation {*}[$driver getLocation]
+        estimate_parasitics -placement
+        set root_advance [expr {[mean_pin_arrival $registers] - [get_property [get_pins $name/[lindex $terms 0]] arrival_max_rise]}]
+        if {$root_advance <= $level_advance} {
+          [$clock findITerm A] disconnect
+          [$clock findITerm A] connect $tap
+          $clock setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+        }
+        puts [format "memory clocks: %s %.3f ns ahead from the first tree level, %.3f ns from the root, %s taken" \
+          $name $level_advance $root_advance [expr {$root_advance > $level_advance ? "the root" : "the first level"}]]
+      }
       $clock setDoNotTouch 1
       incr index
     }
