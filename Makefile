@@ -899,6 +899,44 @@ test-flat-timing:
 	test $$status -eq 1 || { echo "the check passed a path of a hundred buffers" ; exit 1 ; }
 	grep -q '^FAIL flat_case slow setup:' $(TIMING_CHECKS)/test/flat_timing.txt || { echo "the long path was not found" ; exit 1 ; }
 
+# the top's clock at each partition's clock pins, taken flat at the first clock cell behind the pin,
+# and the mean skew of the partition's port registers against the registers at the other end of
+# the register paths across its pins: the retiming registers at core_clk, the neighbouring ring
+# node at ring_clk
+
+DELIVERED_CLOCK = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/delivered_clock.tcl
+DELIVERED_PINS := core_clk {bc_* blk_* cmd_* out_* sts_* bist_start bist_done bist_fail} ring_clk {ring_si ring_so}
+
+.PHONY: delivered-clock test-delivered-clock
+delivered-clock:
+	mkdir -p $(TIMING_CHECKS)
+	status=0 ; \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_levels,$(corner)) SDC=constraints/$(TOP)/func.sdc FLAT_SDC=constraints/$(TOP)/flat.sdc \
+	  CLOCK_PINS='$(DELIVERED_PINS)' REPORT=$(TIMING_CHECKS)/delivered_clock_$(corner).txt \
+	  $(DELIVERED_CLOCK) > $(TIMING_CHECKS)/delivered_clock_$(corner).log 2>&1 || status=1 ; \
+	grep -q '^delivered-clock func $(corner): PASS$$' $(TIMING_CHECKS)/delivered_clock_$(corner).txt 2>/dev/null || status=1 ; \
+	cat $(TIMING_CHECKS)/delivered_clock_$(corner).txt 2>/dev/null || true ; \
+	grep -h '^missing\|^expected\|^Error' $(TIMING_CHECKS)/delivered_clock_$(corner).log || true ; ) \
+	test $$status -eq 0 || { echo "delivered-clock: failed, see $(TIMING_CHECKS)/delivered_clock_*.log" ; exit 1 ; }
+
+# the release layouts with a partition count of three, and a partition extraction that is not there
+test-delivered-clock:
+	mkdir -p $(TIMING_CHECKS)/test
+	status=0 ; $(call flat_levels,fast) PARTITION_COUNT=3 SDC=constraints/$(TOP)/func.sdc FLAT_SDC=constraints/$(TOP)/flat.sdc \
+	  CLOCK_PINS='$(DELIVERED_PINS)' REPORT=$(TIMING_CHECKS)/test/delivered_clock.txt \
+	  $(DELIVERED_CLOCK) > $(TIMING_CHECKS)/test/delivered_clock.log 2>&1 || status=$$? ; \
+	grep -h '^expected' $(TIMING_CHECKS)/test/delivered_clock.log ; \
+	test $$status -eq 1 || { echo "the check passed four partitions counted as three" ; exit 1 ; }
+	grep -q '^expected 3 instances of $(PARTITION), found 4' $(TIMING_CHECKS)/test/delivered_clock.log \
+	  || { echo "the partition count was not checked" ; exit 1 ; }
+	status=0 ; $(call flat_levels,fast) PARTITION_SPEF=$(TIMING_CHECKS)/test/absent.spef SDC=constraints/$(TOP)/func.sdc \
+	  FLAT_SDC=constraints/$(TOP)/flat.sdc CLOCK_PINS='$(DELIVERED_PINS)' REPORT=$(TIMING_CHECKS)/test/delivered_clock.txt \
+	  $(DELIVERED_CLOCK) > $(TIMING_CHECKS)/test/delivered_clock.log 2>&1 || status=$$? ; \
+	grep -h '^missing' $(TIMING_CHECKS)/test/delivered_clock.log ; \
+	test $$status -eq 1 || { echo "the check passed without the partition's extraction" ; exit 1 ; }
+	grep -q '^missing PARTITION_SPEF' $(TIMING_CHECKS)/test/delivered_clock.log \
+	  || { echo "the missing extraction was not named" ; exit 1 ; }
+
 # the partition's timing views against flat timing at each corner, port by port on partition 0, where
 # the top's wiring meets each port. Every port is timed in func, the mode whose budgets the views
 # serve; a view may be at most VIEW_TOLERANCE_NS optimistic
@@ -1089,9 +1127,9 @@ test-idle-power:
 
 .PHONY: timing-checks test-timing-checks
 timing-checks:
-	$(MAKE) --no-print-directory -k sram-slack flat-timing view-correlation idle-power ir-split
+	$(MAKE) --no-print-directory -k sram-slack flat-timing delivered-clock view-correlation idle-power ir-split
 
-test-timing-checks: test-sram-slack test-flat-timing test-view-correlation test-idle-power test-ir-split
+test-timing-checks: test-sram-slack test-flat-timing test-delivered-clock test-view-correlation test-idle-power test-ir-split
 
 # the flow's extraction against sign-off's
 include flow/correlation.mk
