@@ -1145,6 +1145,7 @@ DOC_TABLES = $(PYTHON) scripts/doc_tables.py --commit $(RUN_COMMIT) --signoff-co
              --partition-sdc constraints/$(PARTITION)/functional.sdc --macro-lef $(MACRO_LEFS) --ir-total-pct $(IR_DROP_TOTAL_PCT)
 DOC_TABLE_INPUTS := checks_timing/views/table.txt \
                     $(foreach mode,func bist shift,$(foreach corner,slow fast,checks_timing/flat_timing_$(mode)_$(corner).txt)) \
+                    $(foreach corner,slow fast,checks_timing/delivered_clock_$(corner).txt) \
                     $(foreach level,$(LEVELS),$(level)/results/6_final.def $(level)/signoff/report.json) \
                     $(foreach corner,slow fast,$(TOP)/partition_views/$(PARTITION)_$(corner).lib) \
                     $(foreach level,$(LEVELS),checks/netlists/$(level).v checks/netlists/$(level).v.source) checks/scan/chains.txt
@@ -1183,13 +1184,15 @@ define doc_tables_fault
 	test ! -e $(DOC_TABLES_WORK)/test/out || { echo "a table was written with $(1) broken" ; exit 1 ; }
 endef
 
-# a view-correlation table removed, and a flat-timing summary line, an IR drop of the partition, the
-# late insertion delay arcs of the slow view and the length of the first scan chain mangled
+# a view-correlation table removed, and a flat-timing summary line, the fast line of the delivered
+# clock at u_partition3/ring_clk, an IR drop of the partition, the late insertion delay arcs of the
+# slow view and the length of the first scan chain mangled
 test-doc-tables:
 	$(doc_tables_links)
 	$(DOC_TABLES) --build $(DOC_TABLES_WORK)/test/build --output $(DOC_TABLES_WORK)/test/intact > /dev/null
 	$(call doc_tables_fault,checks_timing/views/table.txt,,views/table.txt is missing)
 	$(call doc_tables_fault,checks_timing/flat_timing_bist_fast.txt,s/^bist  *fast .*/bist   fast   n.a./,flat_timing_bist_fast.txt has no summary line)
+	$(call doc_tables_fault,checks_timing/delivered_clock_fast.txt,/^u_partition3\/ring_clk /s/[-+]\([0-9.]*\)$$/n.a./,delivered_clock_fast.txt has no line for u_partition3/ring_clk)
 	$(call doc_tables_fault,$(PARTITION)/signoff/report.json,s/"0\.02075 % /"unknown % /,drop/VSS reads)
 	$(call doc_tables_fault,$(TOP)/partition_views/$(PARTITION)_slow.lib,s/max_clock_tree_path/max_clock_tree/,core_clk has no max_clock_tree_path arc)
 	$(call doc_tables_fault,checks/scan/chains.txt,1s/^1081 /1080 /,chain 0 has 1080 flops)

@@ -536,6 +536,35 @@ def flat_timing(build, commit):
     return list_table(caption, ["mode", "setup, slow", "setup, fast", "hold, slow", "hold, fast"], rows)
 
 
+def delivered_clock(build, commit):
+    figures = {}
+    paths = {}
+    for corner in ("slow", "fast"):
+        path = paths[corner] = os.path.join(build, "checks_timing", f"delivered_clock_{corner}.txt")
+        text = read(path)
+        if not re.search(rf"^delivered-clock func {corner}: PASS$", text, re.M):
+            raise Missing(f"{path} has no passing verdict for func at {corner}")
+        for pin, late, slew, skew in re.findall(
+                r"^(u_partition\d/\w+)\s+\S+\s+(\d+\.\d+)\s+\d+\.\d+\s+(\d+\.\d+)\s+\d+\s+\d+\s+\d+\s+([-+]\d+\.\d+)$",
+                text, re.M):
+            figures[(pin, corner)] = (late, slew, skew)
+    rows = []
+    for clock in ("core_clk", "ring_clk"):
+        for index in range(4):
+            pin = f"u_partition{index}/{clock}"
+            for corner in ("slow", "fast"):
+                if (pin, corner) not in figures:
+                    raise Missing(f"{paths[corner]} has no line for {pin}")
+            (slow, slew, slow_skew), (fast, _, fast_skew) = figures[(pin, "slow")], figures[(pin, "fast")]
+            rows.append([literal(pin), rounded(slow, 3), rounded(fast, 3), rounded(slew, 3),
+                         f"{signed(slow_skew, 3)}, {signed(fast_skew, 3)}"])
+    caption = (f"Clock delivered by the top, ns (delivered-clock check in make signoff at {commit}, "
+               "on both levels' sign-off netlists and extraction)")
+    header = ["pin", "arrival, slow", "arrival, fast", "slew, slow",
+              "partition registers less the other end, slow and fast"]
+    return list_table(caption, header, rows)
+
+
 # test note
 
 # DEF orientations as matrices, named as the database names them
@@ -757,6 +786,7 @@ def main():
         "ir_drop": lambda: ir_drop(build, options.ir_total_pct, commit),
         "insertion_delay": lambda: insertion_delay(build, commit),
         "flat_timing": lambda: flat_timing(build, commit),
+        "delivered_clock": lambda: delivered_clock(build, commit),
         "bist_order": lambda: bist_order(build, options.macro_lef, commit),
     }
 
