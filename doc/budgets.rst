@@ -252,8 +252,8 @@ registers, the top must meet the following.
 
 The retiming registers that drive partition inputs have a late
 clock-to-output of 0.33 to 1.31 ns at the slow corner (median 0.80 ns), the
-load of their wire and pin included, in the timing session of the delivered
-clock below. The setup conditions therefore leave the top most of its
+load of their wire and pin included, in a timing session outside ``make``
+on the netlists and extraction that the delivered clock below is read from. The setup conditions therefore leave the top most of its
 4.284 ns for the rest of the wire and for skew. The hold conditions bind. A retiming register may be clocked earlier
 than the partition's registers by no more than its own early clock-to-output
 and wire, and later by no more than its early wire delay less its hold time.
@@ -322,69 +322,23 @@ Views against flat timing
 The check passed, with every figure within the tolerance.
 
 Delivered clock
-   The table gives the top's clock at each partition's clock pins, read in a
-   timing session outside ``make`` on the sign-off netlists and extraction of
-   both levels of make signoff at bd70a0d, loaded as the flat-timing check
-   loads them, in func and at one corner a session. The build keeps no file
-   with these figures. Each arrival is taken at the input of the partition's
-   first clock cell behind its pin and is the late one, with the 5% derate,
-   so the early arrival is 0.95/1.05 of it. The last column is the mean late
-   clock arrival at the partition's port registers less that at the registers
-   at the other end of the same register paths across its pins. At
+   ``make delivered-clock`` reads the top's clock at each partition's clock
+   pins on the sign-off netlists and extraction of both levels, loaded as the
+   flat-timing check loads them, in func and at one corner a session, and
+   writes ``build/checks_timing/delivered_clock_slow.txt`` and
+   ``delivered_clock_fast.txt``. Each arrival is taken at the input of the
+   partition's first clock cell behind its pin and is the late one, with the
+   5% derate, so the early arrival is 0.95/1.05 of it. The last column is the
+   mean late clock arrival at the partition's port registers less that at the
+   registers at the other end of the same register paths across its pins. At
    ``core_clk`` these are the top's retiming registers, one at each of 273
    pins (the bus pins, ``bist_start``, ``bist_done`` and ``bist_fail``). The
    ``ring_clk`` paths carry only the ring frames, which pass from the top's
    ring node through P0, P1, P3 and P2 to ``ring_so``, so there the other end
-   is the neighbouring ring node.
+   is the neighbouring ring node. The check fails where a pin, its clock cell
+   or a register path across the pins is not found.
 
-.. list-table:: Clock delivered by the top, ns (timing session on the sign-off netlists and extraction of make signoff at bd70a0d)
-   :header-rows: 1
-
-   * - pin
-     - arrival, slow
-     - arrival, fast
-     - slew, slow
-     - partition registers less the other end, slow and fast
-   * - ``u_partition0/core_clk``
-     - 2.323
-     - 1.087
-     - 0.060
-     - -0.099, -0.041
-   * - ``u_partition1/core_clk``
-     - 2.350
-     - 1.086
-     - 0.045
-     - -0.094, -0.053
-   * - ``u_partition2/core_clk``
-     - 2.281
-     - 1.070
-     - 0.075
-     - -0.047, -0.071
-   * - ``u_partition3/core_clk``
-     - 2.148
-     - 1.064
-     - 0.039
-     - -0.195, -0.055
-   * - ``u_partition0/ring_clk``
-     - 2.308
-     - 0.941
-     - 0.046
-     - -0.259, -0.081
-   * - ``u_partition1/ring_clk``
-     - 2.303
-     - 0.940
-     - 0.057
-     - -0.102, -0.036
-   * - ``u_partition2/ring_clk``
-     - 2.517
-     - 1.030
-     - 0.077
-     - +0.022, +0.015
-   * - ``u_partition3/ring_clk``
-     - 2.510
-     - 1.016
-     - 0.054
-     - +0.092, +0.030
+.. include:: generated/delivered_clock.rst
 
 Each partition's port registers are clocked earlier than the retiming
 registers on average, by 0.05 to 0.20 ns at slow and 0.04 to 0.07 ns at
