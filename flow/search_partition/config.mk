@@ -67,15 +67,17 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/partition_clock_groups.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/partition_cts.tcl
 export CLOCK_ROOT_BUFFER = sg13g2_buf_8
 
-# memories clocked from the root of their gated branch, ahead of the registers
+# memories clocked from the first tree level of their gated branch, ahead of the registers
 export MEMORY_MASTERS = RM_IHPSG13_1P_*
 export MEMORY_CLOCK_PINS = A_CLK A_BIST_CLK
 export MEMORY_CLOCK_BUFFER = sg13g2_buf_8
 export MEMORY_HOLD_CELL = sg13g2_dlygate4sd3_1
 
-# lockstep pair branch
+# capture flops of the lockstep pair on one branch. Without the memories on it the tree builder
+# copies the branch buffer for each cluster of flops, and 15 copies of a sg13g2_buf_16 took
+# 0.37 mW at full load in each partition
 export CAPTURE_FLOPS = *.dout_q*
-export CLOCK_GROUP_BUFFER = sg13g2_buf_16
+export CLOCK_GROUP_BUFFER = sg13g2_buf_4
 export CLOCK_GROUP_SPREAD = 0.08
 
 # ring tree delayed to the core tree's mean latency
