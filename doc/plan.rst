@@ -525,12 +525,16 @@ Every SRAM is clocked ahead of the registers of its branch. Its clock pins
 (``A_CLK`` and ``A_BIST_CLK``) are left out when the tree is built. Afterwards
 a buffer (``sg13g2_buf_8``) drives them from the first net below the root of
 the memory's gated branch that has the root's polarity, the one nearest the
-memory among those under the fanout limit. The memories then take each edge
-ahead of the registers that drive their inputs, which cuts the hold delay on
-those inputs (section "Derivations") and gives the read path the same time.
-Both SRAMs of the window pair hang on one level of the tree and take one
-edge within 0.08 ns, and their capture flops hang on one leaf group and take
-another within 0.08 ns, so the pair captures in the same cycle.
+memory among those under the fanout limit. Where that level would still
+clock the memory after its registers, as on a shallow branch, the buffer
+stands beside the clock gate on the root net instead. The memories then take
+each edge ahead of the registers that drive their inputs, which cuts the
+hold delay on those inputs (section "Derivations") and gives the read path
+the same time. Both SRAMs of the window pair hang on one level of the tree
+and take one edge within 0.08 ns, and their capture flops hang on one branch
+buffer (``sg13g2_buf_4``, which the tree builder copies for each cluster)
+and take another edge within 0.08 ns, so the pair captures in the same
+cycle.
 
 Test
 ----
