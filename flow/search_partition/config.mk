@@ -74,10 +74,11 @@ export MEMORY_CLOCK_BUFFER = sg13g2_buf_8
 export MEMORY_HOLD_CELL = sg13g2_dlygate4sd3_1
 
 # capture flops of the lockstep pair on one branch. Without the memories on it the tree builder
-# copies the branch buffer for each cluster of flops, and 15 copies of a sg13g2_buf_16 took
-# 0.37 mW at full load in each partition
+# copies the branch buffer for each cluster of flops (15 copies, 0.37 mW at full load in each
+# partition). A smaller buffer cut that power, but each size tried left the top's sign-off short
+# or the partition's power higher
 export CAPTURE_FLOPS = *.dout_q*
-export CLOCK_GROUP_BUFFER = sg13g2_buf_4
+export CLOCK_GROUP_BUFFER = sg13g2_buf_16
 export CLOCK_GROUP_SPREAD = 0.08
 
 # ring tree delayed to the core tree's mean latency
