@@ -532,7 +532,7 @@ each edge ahead of the registers that drive their inputs, which cuts the
 hold delay on those inputs (section "Derivations") and gives the read path
 the same time. Both SRAMs of the window pair hang on one level of the tree
 and take one edge within 0.08 ns, and their capture flops hang on one branch
-buffer (``sg13g2_buf_4``, which the tree builder copies for each cluster)
+buffer (``sg13g2_buf_16``, which the tree builder copies for each cluster)
 and take another edge within 0.08 ns, so the pair captures in the same
 cycle.
 
