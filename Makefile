@@ -1193,6 +1193,6 @@ test-doc-tables:
 	$(call doc_tables_fault,checks_timing/views/table.txt,,views/table.txt is missing)
 	$(call doc_tables_fault,checks_timing/flat_timing_bist_fast.txt,s/^bist  *fast .*/bist   fast   n.a./,flat_timing_bist_fast.txt has no summary line)
 	$(call doc_tables_fault,checks_timing/delivered_clock_fast.txt,/^u_partition3\/ring_clk /s/[-+]\([0-9.]*\)$$/n.a./,delivered_clock_fast.txt has no line for u_partition3/ring_clk)
-	$(call doc_tables_fault,$(PARTITION)/signoff/report.json,s/"0\.02075 % /"unknown % /,drop/VSS reads)
+	$(call doc_tables_fault,$(PARTITION)/signoff/report.json,/"drop\/VSS"/{n;n;s/"text": "[0-9.]* % /"text": "unknown % /;},drop/VSS reads)
 	$(call doc_tables_fault,$(TOP)/partition_views/$(PARTITION)_slow.lib,s/max_clock_tree_path/max_clock_tree/,core_clk has no max_clock_tree_path arc)
-	$(call doc_tables_fault,checks/scan/chains.txt,1s/^1081 /1080 /,chain 0 has 1080 flops)
+	$(call doc_tables_fault,checks/scan/chains.txt,1s/^[0-9]* /7 /,chain 0 has 7 flops)
