@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: BIST order (macro places from the top's final layout of make signoff at bd70a0d)
+.. list-table:: BIST order (macro places from the top's final layout of make signoff at c240473)
    :header-rows: 1
 
    * - controller

@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Flat timing, register paths, ns (flat-timing check in make signoff at bd70a0d, on both levels' sign-off netlists and extraction)
+.. list-table:: Flat timing, register paths, ns (flat-timing check in make signoff at c240473, on both levels' sign-off netlists and extraction)
    :header-rows: 1
 
    * - mode
@@ -9,17 +9,17 @@
      - hold, slow
      - hold, fast
    * - func
-     - +0.107
-     - +2.219
-     - +0.205
-     - +0.044
+     - +0.056
+     - +2.207
+     - +0.232
+     - +0.088
    * - bist
-     - +0.107
-     - +2.219
-     - +0.205
-     - +0.044
+     - +0.056
+     - +2.207
+     - +0.232
+     - +0.088
    * - shift
-     - +16.171
-     - +18.481
-     - +0.378
-     - +0.121
+     - +15.880
+     - +18.341
+     - +0.364
+     - +0.124

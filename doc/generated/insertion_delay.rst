@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in make signoff at bd70a0d)
+.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in make signoff at c240473)
    :header-rows: 1
 
    * - level
@@ -11,37 +11,37 @@
      - skew at slow, typical, fast
    * - top
      - ``core_clk``, func and bist
-     - 3.548
-     - 2.285
-     - 1.588
-     - 0.220, 0.140, 0.123
+     - 3.881
+     - 2.425
+     - 1.620
+     - 0.260, 0.159, 0.105
    * - top
      - ``ring_clk``, func and bist
-     - 4.108
-     - 2.532
-     - 1.657
-     - 0.008, 0.007, 0.011
+     - 4.375
+     - 2.676
+     - 1.731
+     - 0.021, 0.012, 0.009
    * - top
      - ``scan_clk``, shift
-     - 3.558
-     - 2.290
-     - 1.589
-     - 0.558, 0.250, 0.124
+     - 3.890
+     - 2.430
+     - 1.622
+     - 0.506, 0.259, 0.117
    * - partition
      - ``core_clk``, func and bist
-     - 1.443
-     - 0.900
-     - 0.601
-     - 0.074, 0.035, 0.026
+     - 1.417
+     - 0.895
+     - 0.610
+     - 0.074, 0.047, 0.022
    * - partition
      - ``ring_clk``, func and bist
-     - 1.424
-     - 0.898
-     - 0.612
-     - 0.014, 0.013, 0.013
+     - 1.416
+     - 0.894
+     - 0.610
+     - 0.013, 0.013, 0.012
    * - partition
      - ``scan_clk``, shift
-     - 1.442
-     - 0.900
-     - 0.602
-     - 0.076, 0.045, 0.032
+     - 1.417
+     - 0.895
+     - 0.610
+     - 0.080, 0.052, 0.028

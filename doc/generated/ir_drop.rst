@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Static IR drop (ir check of each level's whole sign-off in make signoff at bd70a0d)
+.. list-table:: Static IR drop (ir check of each level's whole sign-off in make signoff at c240473)
    :header-rows: 1
 
    * - level
@@ -9,13 +9,13 @@
      - ``VSS``
    * - top, feed points to partition pins
      - 1.0%
-     - 0.248% (2.97 mV), estimate
-     - 0.238% (2.85 mV), estimate
+     - 0.224% (2.69 mV), estimate
+     - 0.245% (2.94 mV), estimate
    * - partition, its supply pins to its cells
      - 1.5%
-     - 0.021% (0.248 mV)
-     - 0.021% (0.249 mV)
+     - 0.024% (0.288 mV)
+     - 0.023% (0.275 mV)
    * - sum
      - 2.5%
-     - 0.268%
-     - 0.259%
+     - 0.248%
+     - 0.267%
