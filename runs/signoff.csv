@@ -6,20 +6,20 @@ motion_search,bench_idle_start_ns,529402
 motion_search,bench_load_end_ns,527971
 motion_search,bench_load_start_ns,42576
 motion_search,bench_mb_cycles,8498
-motion_search,cell_area_um2,385346
+motion_search,cell_area_um2,365404
 motion_search,core_area_um2,5.97887e+06
 motion_search,die_area_um2,6.08997e+06
 motion_search,excepted_endpoints,200
 motion_search,exceptions,17
-motion_search,hold_slack_ns,0.076925
+motion_search,hold_slack_ns,0.074852
 motion_search,max_delays_ns,39.28
 motion_search,mb_cycles_at_32_columns,4249
 motion_search,period_ns,7.14
-motion_search,power_mw,90.9233
-motion_search,setup_slack_ns,0.107014
+motion_search,power_mw,91.9013
+motion_search,setup_slack_ns,0.055791
 motion_search,synth_cells,7948
 motion_search,timed_endpoints,28282
-motion_search,wire_length_um,3.21636e+06
+motion_search,wire_length_um,3.16114e+06
 search_partition,bench_band_start_cycles,900
 search_partition,bench_columns,16
 search_partition,bench_idle_end_ns,550822
@@ -27,16 +27,16 @@ search_partition,bench_idle_start_ns,529402
 search_partition,bench_load_end_ns,527971
 search_partition,bench_load_start_ns,42576
 search_partition,bench_mb_cycles,8498
-search_partition,cell_area_um2,353583
+search_partition,cell_area_um2,348338
 search_partition,core_area_um2,1.05331e+06
 search_partition,die_area_um2,1.07093e+06
 search_partition,excepted_endpoints,844
 search_partition,exceptions,14
-search_partition,hold_slack_ns,0.043958
+search_partition,hold_slack_ns,0.094087
 search_partition,max_delays_ns,7.14
 search_partition,period_ns,7.14
-search_partition,power_mw,20.7629
-search_partition,setup_slack_ns,0.715194
+search_partition,power_mw,21.0836
+search_partition,setup_slack_ns,0.749813
 search_partition,synth_cells,14007
 search_partition,timed_endpoints,29997
-search_partition,wire_length_um,991290
+search_partition,wire_length_um,984935
