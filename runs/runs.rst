@@ -249,3 +249,47 @@ next whole run's record check compares.
      - 12
      - 0 (main rules)
      - 385,346
+   * - `release 1.1 candidate <release_1_1.rst>`__, capture branch on a
+       ``sg13g2_buf_4``
+     - both
+     - a320772
+     - clean make signoff: partition SIGNOFF PASS, top SIGNOFF FAIL (port
+       register skew 0.505 ns, slew 2.562 ns)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `release 1.1 run <release_1_1.rst>`__
+     - partition
+     - c240473
+     - clean make signoff, SIGNOFF PASS; release run SIGNOFF PASS
+     - +0.750
+     - 0
+     - +0.094
+     - 0
+     - 0 (with extra rules)
+     - 348,338
+   * - `release 1.1 run <release_1_1.rst>`__
+     - top
+     - c240473
+     - clean make signoff, SIGNOFF PASS, every project check passes; release
+       run SIGNOFF PASS; hand-off and stricter antenna deck
+     - +0.056
+     - 0
+     - +0.075 (shift fast)
+     - 27
+     - 0 (main rules)
+     - 365,404
+   * - `overflow attempts <release_1_1.rst>`__ (wider lane, one-cut via
+       stacks, whole route, straps moved), on the partition of c240473
+     - top
+     - c240473 with each change
+     - global route
+     - -0.04 to -1.19 (flow; -0.10 at c240473)
+     - -0.08 to -29.4 (flow; -0.47 at c240473)
+     - +0.10 to -0.15 (flow)
+     - 8 to 66
+     - -
+     - -
