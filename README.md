@@ -152,8 +152,10 @@ Weaknesses and misses that are known:
   to 3.1 mm from the partition pin it feeds; shift timing passes.
 - The strip buffers are clocked 1.23 to 1.35 ns ahead of the registers
   that drive their inputs at the slow corner, against 0.33 to 0.57 ns at
-  the other memories (`make memory-clocks`). The cause was not traced.
-  Their input setup keeps 3.77 ns and the SRAM slack check passes.
+  the other memories (`make memory-clocks`). Their clock arrives 3.10 ns
+  after the edge at the clock pin, and that of the registers 4.32 to
+  4.45 ns. Their input setup keeps 3.77 ns and the SRAM slack check passes,
+  but why the first level of their branch comes so early was not traced.
 - In shift, flat timing cuts hold at the D pins of scan flops whose SCE the
   timer finds at 1, since shift does not sample D; capture cycles, which no
   mode of the block times, should pulse one clock port at a time.
