@@ -257,7 +257,7 @@ Repeaters and port registers
    them repeaters on the wires from the registers to their logic, and took
    0.15 ns of setup at global route, so it was dropped. The partition's bus
    input registers stand a median 548 um from their pins and its output
-   registers 233 um, and 261 of the top's 1,080 retiming registers stand
+   registers 232 um, and 261 of the top's 1,080 retiming registers stand
    beyond 400 um from their partition pin. The partition budgets derive the
    port budget again from these wires. A power recovery of the partition at
    global route (``repair_timing -recover_power`` with 0.5 ns of setup kept)
