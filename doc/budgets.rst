@@ -11,11 +11,13 @@ trees lie, and 40% to the partition.
 
 The same section puts the port registers within about 50 um of their pins
 and the retiming registers within about 400 um of the partition's, and the
-final layouts of make signoff at bd70a0d hold to neither. Measured along the
-axes, the partition's bus input registers stand a median 520 um from their
-pins (at most 1,010 um) and its bus output registers a median 230 um (at
-most 390 um). Of the top's 1,080 bus retiming registers, 819 stand within
-400 um of their partition pin and the farthest 3,020 um away.
+final layouts of make signoff at c240473 hold to neither. ``make
+cell-classes`` measures each distance along the axes from the cell's origin
+to the pin. On those layouts the partition's bus input registers stand a
+median 548 um from their pins (at most 1,008 um) and its bus output
+registers a median 232 um (at most 385 um). Of the top's 1,080 bus retiming
+registers, 819 stand within 400 um of their partition pin and the farthest
+3,021 um away.
 
 The budgets count from the mean clock arrival at the partition's own
 registers. Each delay is set with the options that ``at_mean_arrival`` of the
@@ -250,14 +252,16 @@ registers, the top must meet the following.
      - wire + setup - *d* at most 4.284 ns
      - *d* at most wire - hold of the retiming register, early
 
-The retiming registers that drive partition inputs have a late
-clock-to-output of 0.33 to 1.31 ns at the slow corner (median 0.80 ns), the
-load of their wire and pin included, in a timing session outside ``make``
-on the netlists and extraction that the delivered clock below is read from. The setup conditions therefore leave the top most of its
-4.284 ns for the rest of the wire and for skew. The hold conditions bind. A retiming register may be clocked earlier
-than the partition's registers by no more than its own early clock-to-output
-and wire, and later by no more than its early wire delay less its hold time.
-Each level adds its own 0.05 ns of hold uncertainty.
+The 804 retiming registers that drive partition inputs have a late
+clock-to-output of 0.32 to 1.23 ns at the slow corner (median 0.79 ns), the
+load of their wire and pin included. These figures come from a timing session
+outside ``make`` on the netlists and extraction of make signoff at c240473,
+loaded as for the delivered clock below. The setup conditions therefore leave
+the top most of its 4.284 ns for the rest of the wire and for skew. The hold
+conditions bind. A retiming register may be clocked earlier than the
+partition's registers by no more than its own early clock-to-output and wire,
+and later by no more than its early wire delay less its hold time. Each level
+adds its own 0.05 ns of hold uncertainty.
 
 At the clock pins the top must deliver the following.
 
@@ -268,11 +272,11 @@ At the clock pins the top must deliver the following.
   registers.
 * A slew near the one that the partition was signed off with. Its sign-off
   drives each clock pin from ``sg13g2_buf_4`` with no wire, which gives about
-  0.08 ns at ``core_clk`` (35 fF) and 0.04 ns at ``ring_clk`` (8 fF) at the
-  slow corner, from the cell's table. The insertion delay grows with the
-  slew at the pin (at the slow corner, 1.433 ns at zero slew, 1.488 ns at
-  0.097 ns and 1.527 ns at 0.174 ns, from the late arc of the slow view of
-  make signoff at bd70a0d), and the top's tree must count that growth.
+  0.05 ns at ``core_clk`` (13.5 fF) and 0.04 ns at ``ring_clk`` (6.8 fF) at
+  the slow corner, from the cell's table. The insertion delay grows with the
+  slew at the pin (at the slow corner, 1.454 ns at zero slew, 1.509 ns at
+  0.097 ns and 1.548 ns at 0.174 ns, from the late arc of the slow view of
+  make signoff at c240473), and the top's tree must count that growth.
 * In shift, the same arrival at both clock pins of a partition, because the
   partition's shift constraints time both ports as one clock.
 
@@ -284,7 +288,7 @@ Timing views
    fast corner, ``search_partition_slow.lib`` and
    ``search_partition_fast.lib`` in ``build/motion_search/partition_views``,
    which the top's flow wrote from the sign-off command's extraction of the
-   routed partition in make signoff at bd70a0d. Constraint arcs are read at
+   routed partition in make signoff at c240473. Constraint arcs are read at
    zero clock and data slew, and clock-to-output arcs at zero clock slew and
    no load beyond the pin's own. All arcs count from the partition's clock
    pin, so they include its insertion delay *L*, read from the rising arcs.
@@ -296,14 +300,24 @@ Timing views
 
 .. include:: generated/timing_views.rst
 
-Every figure lies inside its bound. Clock-to-output grows with the real load
-and clock slew, which the top's timing reads from the same tables, so the
-margins there are smaller than these.
+Every figure lies inside its bound except some input hold arcs. At the slow
+corner the hold arc of ``bc_data[47]`` is 0.997 ns against a bound of
+0.992 ns. At the fast corner the hold arcs of 71 of the 200 bus inputs and
+those of ``bist_en`` and ``bist_start`` exceed 0.403 ns, by up to 0.023 ns
+(0.426 ns at ``bc_data[47]``). That bound takes the early arc of *L*. Since
+release 1.0.1 every SRAM is clocked ahead of its registers (the plan, section
+"Clock tree and gating"), so the early arc now comes from the SRAM clock pins
+and lies 0.41 ns below the late arc at slow and 0.17 ns at fast. Every one of
+these arcs lies inside the bound of the late arc (1.404 and 0.573 ns).
+Neither the top's sign-off, which times these arcs, nor the flat timing finds
+a hold violation. Clock-to-output grows with the real load and clock slew,
+which the top's timing reads from the same tables, so the margins there are
+smaller than these.
 
 Note that the input capacitance is far larger than a 50 um wire and a flop
-would give. The median over all inputs is 0.091 pF at the slow corner, and
-``bc_data[64]`` drives 0.20 pF of wire to its first cell, a hold delay cell,
-so many inputs reach their first cell over a much longer wire than the
+would give. The median over the bus inputs is 0.092 pF at the slow corner,
+and ``bc_data[66]`` drives 0.20 pF of wire to its first cell, a hold delay
+cell, so many inputs reach their first cell over a much longer wire than the
 partition budget assumes. The setup and hold figures above already include
 these wires.
 
@@ -340,12 +354,13 @@ Delivered clock
 
 .. include:: generated/delivered_clock.rst
 
-Each partition's port registers are clocked earlier than the retiming
-registers on average, by 0.05 to 0.20 ns at slow and 0.04 to 0.07 ns at
-fast, so the mean skew *d* is positive at every partition. Behind the
-``core_clk`` pin, the partition's port registers are clocked 1.47 to
-1.49 ns later at slow and 0.60 to 0.61 ns later at fast. The views' late
-arcs give 1.46 to 1.48 ns and 0.60 to 0.61 ns at the measured slew. The slew
-at ``core_clk`` lies below the 0.08 ns that the partition was signed off
-with, and at ``ring_clk`` it lies between 0.046 and 0.077 ns, above the
+At ``core_clk`` each partition's port registers are clocked earlier than the
+retiming registers on average, by 0.12 to 0.28 ns at slow and 0.02 to
+0.07 ns at fast, so the mean skew *d* is positive at every partition. A
+session outside ``make`` on the same netlists and extraction puts the mean
+arrival at the partition's port registers 1.47 ns behind the ``core_clk``
+pin at slow and 0.64 ns at fast, at every partition. The views' late arcs
+give 1.47 ns and 0.63 ns at the measured slew. The slew at ``core_clk`` lies
+between 0.030 and 0.031 ns, below the 0.05 ns that the partition was signed
+off with, and at ``ring_clk`` it lies between 0.043 and 0.070 ns, above the
 0.04 ns of the partition's sign-off. The flat timing counts both.

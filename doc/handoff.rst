@@ -7,14 +7,14 @@ the four partitions and all 16 SRAMs merged into its GDS, and the partition,
 ``make signoff``, collects the views into ``build/handoff/`` and writes
 ``manifest.txt`` with the SHA-256 of every file in it. It fails if any file
 is older than the final database that it describes, or if the top's GDS is
-older than the partition's. After make signoff at bd70a0d the manifest lists
-59 files. The sessions that write the top's views keep their database and
+older than the partition's. Run after make signoff at c240473, it writes a
+manifest of 59 files. The sessions that write the top's views keep their database and
 logs outside the hand-off, in ``build/motion_search/handoff_views/``.
 
 Views
 -----
 
-.. list-table:: Views (``make handoff`` after make signoff at bd70a0d)
+.. list-table:: Views (``make handoff`` after make signoff at c240473)
    :header-rows: 1
 
    * - file
@@ -50,8 +50,8 @@ choice can be set on them. The partition's views agree with flat timing of
 the routed partition within 0.05 ns at every port that
 ``make view-correlation`` compares, except ``core_rst_n`` and ``scan_in[3]``,
 whose paths are bounded only by maximum delays that a view cannot carry. In
-make signoff at bd70a0d the views were at most 0.022 ns optimistic (output
-hold at ``out_data[37]``, slow corner).
+make signoff at c240473 the views were at most 0.027 ns optimistic (output
+hold at ``out_data[33]``, slow corner).
 
 Supplies are ``VDD`` and ``VSS`` on TopMetal2 straps that run east to west
 across the die in pairs 12 um apart, to be fed at both the west and the east
@@ -72,7 +72,7 @@ does. It judges register paths only: the top's port budgets count from its
 own registers' mean clock arrival, which the top's sign-off checks.
 ``make handoff`` runs the script once with the kit's Liberty, and its reports
 (``flat_timing_MODE_CORNER.txt``) and logs stay in ``flat/``. After
-make signoff at bd70a0d they give exactly the figures of ``make flat-timing``
+make signoff at c240473 they give exactly the figures of ``make flat-timing``
 in the integration notes, section "Flat timing".
 
 Scan

@@ -40,7 +40,7 @@ the last ``VSS`` strap at 1,940.72 um has no partner. The pair at 980.72 and
 nets cross the channel and feed its rows. No other TopMetal2 shape belongs to
 the grid. The straps of a pair stand 6 um apart, more than the 5.0 um that the
 kit asks between wide TopMetal2 lines, and the DRC check of the top's whole
-sign-off in make signoff at bd70a0d finds no marker.
+sign-off in make signoff at c240473 finds no marker.
 
 Each strap is a pin shape of its net that reaches both die edges, so a chip
 strap on TopMetal2 that continues it at either edge joins it. The block's IR
@@ -94,13 +94,13 @@ Clocks
 
 The clocks are timed with 0.2 ns of setup and 0.05 ns of hold uncertainty
 and 5% early and late derates on cells and wires. Each clock pin drives a
-single cell at the root of its tree (an inverter at ``core_clk`` and a buffer
-at ``ring_clk``). The insertion delay of a level is the mean
-arrival of its clock at its port registers, measured from the clock pin, as
-the sign-off's clocks check reports it. Every port budget counts from that
-arrival, so the chip's registers on the other side of a port must be clocked
-at the pin's arrival plus the insertion delay of the table. The chip's tree
-should treat each clock pin as a sink with that delay.
+single inverter (``sg13g2_inv_4``) at the root of its tree. The insertion
+delay of a level is the mean arrival of its clock at its port registers,
+measured from the clock pin, as the sign-off's clocks check reports it.
+Every port budget counts from that arrival, so the chip's registers on the
+other side of a port must be clocked at the pin's arrival plus the insertion
+delay of the table. The chip's tree should treat each clock pin as a sink
+with that delay.
 
 .. include:: generated/insertion_delay.rst
 
@@ -280,8 +280,8 @@ those flops take their scan input and do not sample D.
 .. include:: generated/flat_timing.rst
 
 Every mode passes at both corners. The worst register paths across the
-partition boundary keep +0.388 ns of setup at the slow corner and +0.203 ns
-of hold at the fast corner in func and bist, and +16.171 ns and +0.395 ns in
+partition boundary keep +0.409 ns of setup at the slow corner and +0.217 ns
+of hold at the fast corner in func and bist, and +15.880 ns and +0.425 ns in
 shift.
 
 Antenna protection

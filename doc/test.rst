@@ -85,7 +85,7 @@ Test-mode reset run
    breaking the specification, and the run must then be rewritten.
 
 Chains
-   The table gives each chain as the final netlists of make signoff at bd70a0d
+   The table gives each chain as the final netlists of make signoff at c240473
    contain it. The lengths are those that the scan-shift check traced. The
    clocks and latches were read from the same netlists by following each chain
    from flop to flop through the scan data inputs (``SCD``), as that check's
@@ -93,8 +93,9 @@ Chains
    buffers and gates to its port. The last latch of every top segment feeds
    the partition's pin, and its clock is that of the last top flop, which in
    chain 3 is ``ring_clk``. In the top's final layout this latch stands within
-   35 um of the pin in twelve chains, and 0.7 to 3.1 mm from it, over a
-   buffered wire, in chains 1, 3, 4 and 7.
+   32 um of the pin in twelve chains, and 0.7 to 3.1 mm from it, over a
+   buffered wire, in chains 1, 3, 4 and 7. Each distance is taken along the
+   axes from the latch's origin to the pin.
 
 .. include:: generated/scan_chains.rst
 
@@ -105,27 +106,28 @@ The four partition instances share one netlist, so their segments are equal.
 
 .. include:: generated/partition_segments.rst
 
-.. list-table:: Scan results (make signoff at bd70a0d)
+.. list-table:: Scan results (make signoff at c240473)
    :header-rows: 1
 
    * - run
      - result
-   * - scan-shift check (``make scan-shift``) in make signoff at bd70a0d, on
+   * - scan-shift check (``make scan-shift``) in make signoff at c240473, on
        its final netlists
      - Pass. 256 random bits went through each chain, each chain's delay
        equal to its traced length. The chains hold 1,078 to 1,082 flops,
        0.4% apart, so a full load takes 1,082 shift cycles. All 3,697 scan
        flops of the top and 3,399 of the partition are on a chain.
    * - the check's failure test (``make test-scan-shift``), the scan enable
-       of the partition's first scan flop tied low, its steps repeated on the
-       netlists of make signoff at bd70a0d, which does not run it
+       of the partition's first scan flop tied low, its steps repeated
+       outside make on the netlists of make signoff at c240473, which does
+       not run it
      - Fails, as it must, with a mismatch on chains 3, 7, 11 and 15.
-   * - shift mode of the top's whole sign-off in make signoff at bd70a0d, on
+   * - shift mode of the top's whole sign-off in make signoff at c240473, on
        the partitions' timing views
-     - setup +0.934 ns (slow corner), hold +0.077 ns (slow corner)
+     - setup +2.130 ns (slow corner), hold +0.075 ns (fast corner)
    * - shift mode of the partition's whole sign-off in
-       make signoff at bd70a0d
-     - setup +9.823 ns (slow corner), hold +0.118 ns (fast corner)
+       make signoff at c240473
+     - setup +9.939 ns (slow corner), hold +0.108 ns (fast corner)
 
 The scan-shift check simulates the netlists without delays, so it proves the
 connection of every chain but not its timing. Shift across the partition
@@ -250,12 +252,12 @@ Ring frames
      - 825
      - 826 to 829
 
-.. list-table:: BIST results (make signoff at bd70a0d, and one unit bench run)
+.. list-table:: BIST results (make signoff at c240473, and one unit bench run)
    :header-rows: 1
 
    * - run
      - result
-   * - netlist BIST check (``make bist-netlist``) in make signoff at bd70a0d,
+   * - netlist BIST check (``make bist-netlist``) in make signoff at c240473,
        on its final netlists, with the kit's behavioural SRAM models and no
        delays
      - pass: ``bist_done`` after 10,253 core cycles counted from the one in
@@ -264,7 +266,7 @@ Ring frames
        window, address 77, bit 13)
      - ``bist_done`` after 10,253 cycles, ``bist_fail`` 1, as expected
    * - the bench's BIST run on the RTL (``+test=bist``), in the top's whole
-       sign-off in make signoff at bd70a0d
+       sign-off in make signoff at c240473
      - pass: every frame shows ``bist_done`` set and no result bit
    * - the unit bench of the controller and wrapper (``sram_march``), one
        stuck bit in each macro in turn, run alone on the same RTL, because
