@@ -287,24 +287,31 @@ shift.
 Antenna protection
 ------------------
 
-The partition's timing views carry no antenna values that the top's checks
-trust, so every gate at the end of a wire that crosses a partition boundary
-has a diode (``sg13g2_antennanp``) beside it. Inside the partition a diode
-stands beside every input port. In the top a diode is placed before global
-routing just outside every partition input pin, on the edge that the pin is
-on, and beside every top gate that a partition output drives. On 77 of the 864
-partition input pins in make signoff at bd70a0d, timing and electrical repair
-later put a buffer or a hold delay cell between that diode and the pin, so the
-wire to each of these pins ends only on the partition's own input diode.
-Antenna repair after global routing at both levels keeps a 30% margin on the
-ratios, and the antenna check of both levels' whole sign-off in
-make signoff at bd70a0d finds no net over a rule. ``make antenna-strict`` runs
-the kit's antenna deck on the top's merged GDS, with a diode counted only on
-its own net. After make signoff at bd70a0d it finds no marker, the 77 pins
-above included.
+Inside the partition a diode (``sg13g2_antennanp``) stands beside every input
+port. The routed partition's LEF gives each input pin the gate area behind it
+and that diode's diffusion area, and each output pin the metal areas of its
+wire inside the partition and its driver's diffusion area. The top's
+database keeps the placed partition's abstract, which has none of these
+values, so before global routing the top copies them from the routed LEF
+onto the partition's pins. Antenna repair after global routing at both
+levels then sees every wire that crosses a partition boundary whole, and
+keeps a 30% margin on the ratios. Every wire into a partition ends on the
+partition's own input diode, and the top adds a diode only where the rule
+needs one: 35 at the top in make signoff at c240473. The antenna check of
+both levels' whole sign-off in make signoff at c240473 finds no net over a
+rule. ``make antenna-strict`` runs the kit's antenna deck on the top's merged
+GDS, with a diode counted only on its own net, and after make signoff at
+c240473 it finds no marker.
 
-The block's own pins have no diode, except the 19 input pins where the
-router's antenna repair added one in make signoff at bd70a0d. ``s_cur_tlast``
+Release 1.0.1 placed a diode just outside every one of the 864 partition
+input pins and beside every top gate that a partition output drives (1,198
+diodes). On 77 of those pins a repair cell came to stand between the diode
+and the pin, so that wire already ended only on the partition's diode. In
+this release every such wire does, and the stricter deck checks it on the
+merged GDS.
+
+The block's own pins have no diode, except the 23 input pins where the
+router's antenna repair added one in make signoff at c240473. ``s_cur_tlast``
 and ``s_ref_tlast``, which the design does not read, end on no gate. Every
 other input pin drives a single cell (a buffer, an inverter or a hold delay
 cell), and each output pin is driven by one. The block's LEF gives for each of
