@@ -3,13 +3,14 @@ Hand-off
 
 Chip integration receives the top, ``motion_search``, as one hard block with
 the four partitions and all 16 SRAMs merged into its GDS, and the partition,
-``search_partition``, for flat timing. ``make handoff``, run after
-``make signoff``, collects the views into ``build/handoff/`` and writes
+``search_partition``, for flat timing. ``make handoff``, run after ``make
+signoff``, collects the views into ``build/handoff/`` and writes
 ``manifest.txt`` with the SHA-256 of every file in it. It fails if any file
 is older than the final database that it describes, or if the top's GDS is
 older than the partition's. Run after make signoff at c240473, it writes a
-manifest of 59 files. The sessions that write the top's views keep their database and
-logs outside the hand-off, in ``build/motion_search/handoff_views/``.
+manifest of 59 files. The sessions that write the top's views keep their
+database and logs outside the hand-off, in
+``build/motion_search/handoff_views/``.
 
 Views
 -----

@@ -148,6 +148,14 @@ Weaknesses and misses that are known:
   Fixing the partition's port registers at their pins added 323 cells and
   took 0.15 ns of setup, so it was dropped. Timing closes at both levels
   and flat, with the measured wires ([doc/budgets.rst](doc/budgets.rst)).
+- The partition budget bounds the hold arcs of the partition's inputs by
+  its early insertion delay less 0.05 ns. Since the SRAMs are clocked ahead
+  of the registers, that early arc comes from the SRAM clock pins, and the
+  timing views of c240473 exceed the bound at `bc_data[47]` at the slow
+  corner and at 73 inputs at the fast, by up to 0.023 ns. Every arc lies
+  within the bound of the late arc, and neither the top's sign-off nor flat
+  timing finds a hold violation, but the budget was not derived again
+  ([doc/budgets.rst](doc/budgets.rst)).
 - In 4 of the 16 chains the last lockup latch of the top segment lies 0.7
   to 3.1 mm from the partition pin it feeds; shift timing passes.
 - The strip buffers are clocked 1.23 to 1.35 ns ahead of the registers
