@@ -171,8 +171,8 @@ SRAM inputs
 The 128 capture flops of the window pair hang on one branch buffer.
 Without the memories on that branch the tree builder copies the buffer
 for each cluster of eight flops, so that 16 ``sg13g2_buf_16`` drive
-them, and these take 0.433 mW of each partition's full-load power (see
-Power below). Smaller branch buffers were tried:
+them, and these take 0.433 mW of each partition's full-load power, against
+0.305 mW for the branch of release 1.0.1 (see Power below). Smaller branch buffers were tried:
 
 .. list-table:: Attempts on the capture flops' branch buffer
    :header-rows: 1
@@ -372,15 +372,66 @@ and the design as a whole draws 1.2% more at full load and 1.6% less in
 idle. Idle standard-cell power is 11.6% of full load, against the limit of
 15%.
 
-In a timing session outside ``make`` on the same netlists, extraction and
-activity, the 16 ``sg13g2_buf_16`` of the capture flops' branch in
-``u_partition0`` take 0.433 mW at full load and nothing in idle,
-which is more than the partition's rise at full load. With a
-``sg13g2_buf_4`` there (a320772) the partitions drew 23.46 to 23.50 mW, but
-the top failed its sign-off, as the table of branch buffers above records.
-In idle the partition's clock buffers take 0.586 mW and its flops
-0.693 mW. Release 1.0.1's tree was not broken down in the same way, so the
-0.025 mW rise in idle is not traced to a part of the tree.
+A timing session outside ``make`` split the power of ``u_partition0`` by
+its cells, on the sign-off netlists, typical extraction and activity of
+both releases' runs (make signoff at bd70a0d was run again from a clean
+clone for it, and gave the same 102.154 and 12.210 mW). A clock buffer
+counts as free-running where its idle power is more than 30% of its load
+power.
+
+.. list-table:: Power of ``u_partition0`` by part, mW (load, then idle)
+   :header-rows: 1
+
+   * - part
+     - cells, 1.0.1
+     - 1.0.1
+     - cells, 1.1
+     - 1.1
+   * - capture flops' branch buffers
+     - 26
+     - 0.305, 0.000
+     - 16
+     - 0.433, 0.000
+   * - memory clock buffers
+     - 
+     - 
+     - 3
+     - 0.049, 0.000
+   * - clock tree below the clock gates
+     - 472
+     - 5.104, 0.000
+     - 478
+     - 5.305, 0.000
+   * - free-running clock tree
+     - 166
+     - 0.538, 0.563
+     - 169
+     - 0.556, 0.586
+   * - clock gates
+     - 19
+     - 0.052, 0.029
+     - 19
+     - 0.054, 0.030
+   * - flops
+     - 3,399
+     - 15.347, 0.692
+     - 3,399
+     - 15.354, 0.693
+   * - other cells and the memories
+     - 13,901
+     - 4.039, 0.019
+     - 13,574
+     - 4.018, 0.019
+
+At full load the partition's rise of 0.39 mW lies in its clock tree: 0.20 mW
+in the gated tree below the clock gates, which was built again without the
+memories, 0.13 mW in the capture flops' branch buffers, which the tree
+builder now copies as ``sg13g2_buf_16`` for each cluster of eight flops,
+and 0.05 mW in the new memory clock buffers. In idle the free-running tree
+above the gates takes 0.023 mW more, with three more buffers. With a
+``sg13g2_buf_4`` branch buffer (a320772) the partitions drew 23.46 to
+23.50 mW at full load, but the top failed its sign-off, as the table of
+branch buffers above records.
 
 Sign-off
 --------
@@ -492,7 +543,7 @@ release's best figures.
   require (scan inputs at the top, port and retiming registers), a tie
   cell on every memory mask pin, and repair repeaters.
 * Power of each partition 1.7% above release 1.0.1 at full load and 1.9%
-  in idle, most of the first in the capture flops' branch buffers.
+  in idle, all of it in the partition's clock tree.
 * The top's global-route overflow: 27 tracks, 24 after the stage's
   repairs.
 * Scan-input hold cells at the top: 1,131 against the aim of 200.

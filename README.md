@@ -92,12 +92,14 @@ Open:
   when ties are shared; and 12,448 repeaters and tree buffers. The attempts
   and their figures are in [runs/release_1_1.rst](runs/release_1_1.rst).
 - Power of each partition 1.7% above release 1.0.1 at full load and 1.9%
-  in idle. The 16 `sg13g2_buf_16` that drive the capture flops of the
-  window pair take 0.433 mW of it at full load; a `sg13g2_buf_4` there
-  brought the load under release 1.0.1, but the top then failed its
-  sign-off by 5 ps of port register skew and 0.055 ns of slew. The rise in
-  idle is not traced. The top draws less in both windows, and the whole
-  design 1.6% less in idle.
+  in idle, all of it in the clock tree: at full load 0.20 mW in the gated
+  tree, built again without the memories, 0.13 mW in the capture flops'
+  copied `sg13g2_buf_16` branch buffers and 0.05 mW in the memory clock
+  buffers, and in idle 0.023 mW in the free-running tree. A `sg13g2_buf_4`
+  branch buffer brought the load under release 1.0.1, but the top then
+  failed its sign-off by 5 ps of port register skew and 0.055 ns of slew.
+  The top draws less in both windows, and the whole design 1.6% less in
+  idle.
 - Global-route overflow at the top: 27 tracks, in the broadcast lane beside
   the strip buffers' data pins and at the south mouth of the channel
   between partitions 2 and 3, where supply via stacks cross the busiest
@@ -251,13 +253,16 @@ release run instead, and changes nothing else. Changes since 9142747:
   the hand-off notes' figures, and releases named by commit.
 
 Release 1.0.1 is rebuilt from its commit in a fresh clone, with `build/`
-empty: `git checkout bd70a0d`, then `make signoff SIGNOFF_RECORD=--record`
-(the record check then compares with the figures committed at bd70a0d),
+empty: `git checkout bd70a0d`, then `make signoff`, whose record check
+compares the run's figures with runs/signoff.csv as committed there, then
 `signoff run --release` on each level in a folder of its own, `make
 handoff` and `make antenna-strict`. Its figures are those of
 [runs/release_1_0_1.rst](runs/release_1_0_1.rst): 91,122 placed cells,
 setup +0.715 and +0.107 ns at the partition and the top, and the power of
-the table above.
+the table above. A clean `make signoff` of bd70a0d, run beside release
+1.1 to split the partitions' power, ended `signoff: 4240 s, passed`, with
+SIGNOFF PASS at both levels and the record check passing at both, and gave
+the same 102.154 and 12.210 mW.
 
 ## Release 1.0
 
