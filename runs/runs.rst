@@ -293,3 +293,14 @@ next whole run's record check compares.
      - 8 to 66
      - -
      - -
+   * - `release 1.0.1 run again <release_1_1.rst>`__, for the power split
+     - both
+     - bd70a0d
+     - clean make signoff, SIGNOFF PASS at both levels, record check passing,
+       every project check passes
+     - +0.715 and +0.107
+     - 0
+     - +0.044 and +0.077
+     - not read
+     - 0
+     - 353,583 and 385,346
