@@ -297,14 +297,17 @@ place-and-route, simulation and equivalence tools named in
 | `make gds-search_partition`, `make gds-motion_search` | each level to GDS |
 | `make signoff-search_partition`, `make signoff-motion_search` | the whole sign-off of a level |
 | `make checks` | four-state, record latency, scan shift and netlist BIST checks |
-| `make timing-checks` | SRAM slack, flat timing, the views against flat timing, idle power and IR split |
+| `make timing-checks` | SRAM slack, flat timing, the clock that the top delivers at the partitions' pins, the views against flat timing, idle power and IR split |
+| `make cell-classes` | after `make signoff`, the placed cells of both final layouts by class, hold and tie cells traced to the pins they serve, and port register distances, in `build/checks/cell_classes/` |
+| `make memory-clocks` | after `make signoff`, a report of each SRAM's clock against the registers that drive its inputs |
 | `make extraction-correlation` | the flow's extraction against sign-off's at both levels |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (half an hour) |
 | `make outline-derivation` | the outlines derived again from the synthesis, against the frozen ones |
 | `make doc-tables RUN_COMMIT=...`, `make check-doc-tables RUN_COMMIT=...` | the documents' tables of a run written from `build/` into `doc/generated/`, or compared with the committed ones. The build records no commit, so `RUN_COMMIT` names the one it was run at |
 
 Each project check has a `test-` target that gives it a faulty input and
-passes only if the check fails on it. `build/` holds every result and starts
+passes only if the check fails on it; `make memory-clocks` is a report and
+has none. `build/` holds every result and starts
 empty. The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); the partition budgets, the test note
 and the integration notes are [doc/budgets.rst](doc/budgets.rst),
