@@ -84,13 +84,13 @@ Open:
 
 - Placed cells 87,614 against release 1.1's 84,000 and the requirements'
   about 76,000. Three classes hold most of the rest, each at a rule that
-  stays: 5,695 hold cells, 1,131 of them on the top's scan inputs, where
-  the connection from one flop to the next missed the flow's shift hold
-  margin of 0.2 ns by a median 0.017 ns on release 1.0.1's netlist; a tie
-  cell on each memory mask pin
-  (1,664 in all), which the clock tree step's repair gives back to every pin
-  when ties are shared; and 12,448 repeaters and tree buffers. The attempts
-  and their figures are in [runs/release_1_1.rst](runs/release_1_1.rst).
+  stays: 5,695 hold cells, 1,131 of them on the top's scan inputs, where the
+  connection from one flop to the next missed the flow's shift hold margin
+  of 0.2 ns by a median 0.017 ns on release 1.0.1's netlist; a tie cell on
+  each memory mask pin (1,664 in all), which the clock tree step's repair
+  gives back to every pin when ties are shared; and 12,448 repeaters and
+  tree buffers. The attempts and their figures are in
+  [runs/release_1_1.rst](runs/release_1_1.rst).
 - Power of each partition 1.7% above release 1.0.1 at full load and 1.9%
   in idle, all of it in the clock tree: at full load 0.20 mW in the gated
   tree, built again without the memories, 0.13 mW in the capture flops'
