@@ -152,6 +152,82 @@ clocked with the top's own.
 no configuration, and ends on its antenna diode. Its budget matches no path,
 and the views carry no arc for it.
 
+Input hold bound
+----------------
+
+An input's hold arc in the timing views is the late clock at the capturing
+register plus its hold time, less the early delay from the pin to that
+register. It counts from the clock pin, with the derates and without the
+uncertainty. The partition's sign-off launches each ``-min`` delay from the
+early clock at the reference pin, so an input keeps its hold only while its
+arc is at most that arrival less the 0.05 ns of hold uncertainty. The
+reference pin is a register's clock pin
+(``u_columns.g_column[5].u_column.sum[8]$_DFF_PP0_/CLK`` at ``core_clk`` and
+``u_ring_node.frame[106]$_DFFE_PN0P_/CLK`` at ``ring_clk``).
+
+Every SRAM is clocked ahead of its registers (the plan, section "Clock tree
+and gating"), so the earliest sinks of ``core_clk`` are the three SRAM clock
+pins, and the views' early arc of *L* is theirs. Both arcs of *L* also leave
+out the derates that the constraint arcs include. At the slow corner the early
+arc is 1.042 ns, the current store's early arrival of 0.990 ns divided by
+0.95. The early arc less 0.05 ns, the bound used up to release 1.1, therefore
+lies below the clock of every register in the partition. Counted from the
+registers, the bound is the early arc with its derate, plus the memories'
+smallest advance on their registers, less 0.05 ns. The plan gives that
+advance as 0.33 ns at the slow corner and 0.13 ns at the fast one, late, or
+0.30 and 0.12 ns early. The bound is then 0.990 + 0.30 - 0.05 = 1.24 ns at
+slow and 0.430 + 0.12 - 0.05 = 0.50 ns at fast.
+
+The table takes the bound from the reference pin. Its arrivals come from a
+timing session outside ``make`` on the partition's sign-off netlist and
+extraction with the constraints that the views were written from, at zero
+clock slew as the arcs are read. The margin of an arc against this bound is
+the partition's own hold slack at that input, so the bound holds wherever the
+partition's sign-off holds. Counted from the earliest register, the bound
+would be 0.07 ns lower at slow and 0.02 ns lower at fast (1.172 and
+0.489 ns). ``ring_clk`` reaches no SRAM, but its early arc also carries no
+derate, so there the bound is 0.06 ns below the early arc less 0.05 ns.
+
+.. list-table:: Clock arrivals and input hold bound, ns (views, netlists and extraction of make signoff at c240473, read with OpenROAD one corner a session)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typ
+     - fast
+   * - early arc of *L* at ``core_clk``, from the views
+     - 1.042
+     - 0.662
+     - 0.453
+   * - SRAM clock pins, early
+     - 0.990 to 1.017
+     - 0.629 to 0.647
+     - 0.431 to 0.441
+   * - clock pins of the 3,213 registers on ``core_clk``, early
+     - 1.222 to 1.381
+     - 0.778 to 0.875
+     - 0.539 to 0.592
+   * - reference pin at ``core_clk``, early
+     - 1.291
+     - 0.817
+     - 0.558
+   * - bound at ``core_clk``
+     - 1.241
+     - 0.767
+     - 0.508
+   * - early arc less 0.05 ns, the bound up to release 1.1
+     - 0.992
+     - 0.612
+     - 0.403
+   * - reference pin at ``ring_clk``, early
+     - 1.316
+     - 0.833
+     - 0.571
+   * - bound at ``ring_clk``
+     - 1.266
+     - 0.783
+     - 0.521
+
 Exceptions
 ----------
 
