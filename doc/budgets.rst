@@ -372,19 +372,45 @@ Timing views
    for *L* gives the tighter bound, and without the derates: a late
    clock-to-output of at most *L* + 2.656 ns, an early one of at least
    *L* + 0.05 ns, an input setup of at most 2.656 ns - *L* and an input hold
-   of at most *L* - 0.05 ns (19.8 ns in place of 2.656 at ``ring_clk``).
+   of at most *L* - 0.05 ns (19.8 ns in place of 2.656 at ``ring_clk``). The
+   input hold bounds of the table therefore take the early arc, which is the
+   SRAMs' clock, and the bound that applies to the hold arcs is the one
+   derived in section "Input hold bound".
 
 .. include:: generated/timing_views.rst
 
-Every figure lies inside its bound except some input hold arcs. At the slow
-corner the hold arc of ``bc_data[47]`` is 0.997 ns against a bound of
-0.992 ns. At the fast corner the hold arcs of 71 of the 200 bus inputs and
-those of ``bist_en`` and ``bist_start`` exceed 0.403 ns, by up to 0.023 ns
-(0.426 ns at ``bc_data[47]``). That bound takes the early arc of *L*. Since
-release 1.0.1 every SRAM is clocked ahead of its registers (the plan, section
-"Clock tree and gating"), so the early arc now comes from the SRAM clock pins
-and lies 0.41 ns below the late arc at slow and 0.17 ns at fast. Every one of
-these arcs lies inside the bound of the late arc (1.404 and 0.573 ns).
+Every figure lies inside its bound except input hold arcs against the
+table's hold bounds. At the slow corner the hold arc of ``bc_data[47]`` is
+0.997 ns against 0.992 ns, and at the fast corner the arcs of 71 of the 200
+bus inputs and those of ``bist_en`` and ``bist_start`` exceed 0.403 ns, by up
+to 0.023 ns. Against the bound derived from the reference pin, no arc of the
+slow, typical or fast view misses, the ring inputs included. The table gives
+the largest arc of each group and what the bound leaves above it.
+
+.. list-table:: Largest input hold arc of each view against the input hold bound, ns (views of make signoff at c240473)
+   :header-rows: 1
+
+   * - inputs
+     - slow
+     - typ
+     - fast
+   * - bus inputs
+     - 0.997 (``bc_data[47]``), 0.244 left
+     - 0.617 (``bc_data[47]``), 0.150 left
+     - 0.426 (``bc_data[47]``), 0.082 left
+   * - test inputs at ``core_clk``
+     - 0.916 (``scan_in[0]``), 0.325 left
+     - 0.587 (``bist_start``), 0.180 left
+     - 0.414 (``bist_start``), 0.094 left
+   * - ring inputs except ``ring_update``
+     - 0.623 (``ring_si``), 0.643 left
+     - 0.418 (``ring_si``), 0.365 left
+     - 0.303 (``ring_si``), 0.218 left
+   * - bound at ``core_clk`` and ``ring_clk``
+     - 1.241, 1.266
+     - 0.767, 0.783
+     - 0.508, 0.521
+
 Neither the top's sign-off, which times these arcs, nor the flat timing finds
 a hold violation. Clock-to-output grows with the real load and clock slew,
 which the top's timing reads from the same tables, so the margins there are
