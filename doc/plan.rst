@@ -536,6 +536,74 @@ buffer (``sg13g2_buf_16``, which the tree builder copies for each cluster)
 and take another edge within 0.08 ns, so the pair captures in the same
 cycle.
 
+How far a memory leads its registers depends on the depth of its branch
+below the memory's net. At the slow corner the strip buffers take the edge
+1.23 to 1.35 ns ahead of their registers (0.47 to 0.51 ns at fast), against
+0.33 to 0.41 ns in the partition. One clock gate
+(``u_strip_buffer.u_memory_gate``) clocks both strip buffer wrappers. Its
+branch ends on 308 clock pins, among them the 306 flops of the two wrappers,
+which stand at the macro pins in a column about 50 um wide and 1,600 um tall
+with the gate near its middle. The upper levels of the branch run the length
+of that column with a cell every 170 to 320 um, so it is 13 cells deep from
+the gate to the registers (83 cells, 24 of them the only load of their net).
+The path to ``u_strip_buffer.u_reference.wdata_q[0]``, about 190 um from the
+gate, passes through about 2,300 um between its cells. The tree builder
+balances each gate with its branch, so the deeper the branch, the earlier the
+gate. The four gates of the top whose branches are 11 to 14 cells deep take
+the edge at 2.31 to 2.88 ns, and those of 3 to 5 cells at 3.16 to 4.09 ns.
+The strip buffers' gate is the earliest of the 46 (2.31 ns), and their
+registers take the edge at 4.32 to 4.45 ns, against a mean of 4.29 ns over
+the top's registers. The memory's buffer hangs on the first net below the
+gate with the root's polarity, two inverters down at 2.88 ns, as in the
+partition, and 11 cells of the branch still lie between that net and the
+registers. The buffer and its wire add 0.21 to 0.22 ns. The SRAM Liberty
+declares no insertion delay at ``A_CLK``, and the memory pins are off the
+tree while it is built, so the tree builder neither balances nor delays them.
+
+.. list-table:: Memory clocks at the slow corner, late arrivals, ns (the flow's extraction of make signoff at c240473, which make memory-clocks read, in a timing session outside make)
+   :header-rows: 1
+
+   * - memories
+     - gate
+     - memory's net
+     - SRAM clock pins
+     - its registers
+     - cells from the gate to the registers
+     - cells from the memory's net to the registers
+     - memory ahead
+   * - partition, windows and current store
+     - 0.509
+     - 0.99 to 1.02
+     - 1.150 to 1.177
+     - 1.494 to 1.588
+     - 7
+     - 5
+     - 0.33 to 0.41
+   * - top, strip buffers
+     - 2.314
+     - 2.88
+     - 3.096, 3.097
+     - 4.321 to 4.446
+     - 13
+     - 11
+     - 1.23 to 1.35
+   * - top, block staging 0
+     - 3.053
+     - 3.69
+     - 3.858
+     - 4.375 to 4.396
+     - 8
+     - 5
+     - 0.52 to 0.54
+   * - top, block staging 1, from the gate's output
+     - 3.256
+     - 3.48
+     - 3.680
+     - 4.226 to 4.249
+     - 4
+     - 4
+     - 0.55 to 0.57
+
 Test
 ----
 
