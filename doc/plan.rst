@@ -604,6 +604,19 @@ tree while it is built, so the tree builder neither balances nor delays them.
      - 4
      - 0.55 to 0.57
 
+The strip buffers' advance costs nothing that a check sees. It moves about
+1.3 ns of the cycle from their input paths to their read paths. In ``make
+sram-slack`` on the sign-off extraction of make signoff at c240473, the input
+setup of the reference strip buffer keeps 3.767 ns and its read path
+2.177 ns, against the 0.714 ns required, and the hold of its read data keeps
+1.336 ns at the fast corner (1.589 to 1.604 ns at the block stagings). In
+``make cell-classes`` no hold cell serves the strip buffers' address, data or
+enable pins. The branch was built with the memory pins off it, so its depth
+does not come from the memory clocks. On the sign-off extraction the strip
+buffers' pins take the edge at 2.86 ns and their registers at 4.01 to
+4.08 ns, 1.14 to 1.21 ns later. The top's layout keeps this clock in release
+1.2.
+
 Test
 ----
 
