@@ -182,8 +182,8 @@ The table takes the bound from the reference pin. Its arrivals come from a
 timing session outside ``make`` on the partition's sign-off netlist and
 extraction with the constraints that the views were written from, at zero
 clock slew as the arcs are read. The margin of an arc against this bound is
-the partition's own hold slack at that input, so the bound holds wherever the
-partition's sign-off holds. Counted from the earliest register, the bound
+the partition's own hold slack at that input under those constraints, so the
+bound holds wherever the partition's hold holds. Counted from the earliest register, the bound
 would be 0.07 ns lower at slow and 0.02 ns lower at fast (1.172 and
 0.489 ns). ``ring_clk`` reaches no SRAM, but its early arc also carries no
 derate, so there the bound is 0.06 ns below the early arc less 0.05 ns.
