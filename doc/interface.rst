@@ -194,14 +194,18 @@ partitions by ``m_out_tid``.
      - coding
    * - 7:0
      - ``dx``
-     - two's complement, -16 to 15
+     - taken vector, two's complement, -16 to 15
    * - 15:8
      - ``dy``
-     - two's complement, -8 to 7
+     - taken vector, two's complement, -8 to 7
    * - 32:16
      - ``cost``
-     - SAD plus vector cost of the best vector, unsigned
-   * - 39:33
+     - SAD plus vector cost of the taken vector, unsigned
+   * - 33
+     - ``zero_bias``
+     - 1 when the MB took (0, 0) in place of a best vector other than
+       (0, 0), 0 otherwise (zero before release 1.2)
+   * - 39:34
      - zero
      - 
    * - 46:40
@@ -240,13 +244,31 @@ pixels has for each vector ``(dx, dy)``, ``-16 <= dx <= 15`` and
                     - (r(y0+i+dy, x0+j+dx) - g(y0+i+dy, x0+j+dx)) |
    cost(dx, dy) = SAD(dx, dy) + min(511, lambda * (|dx - px| + |dy - py|))
 
-where ``(px, py)`` is the best vector of the MB to the left in the same row of
-the same picture, and ``(0, 0)`` for ``x = 0``. The best vector has the
-smallest cost. Of equal costs the first in scan order wins, scan order being
-``dy`` ascending and, for each ``dy``, ``dx`` ascending. Both differences are
-9-bit signed values, so ``cost`` is at most 131,071 and fits its 17 bits.
+where ``(px, py)`` is the vector taken by the MB to the left in the same row
+of the same picture, and ``(0, 0)`` for ``x = 0``. The best vector
+``(bx, by)`` has the smallest cost ``B``. Of equal costs the first in scan
+order wins, scan order being ``dy`` ascending and, for each ``dy``, ``dx``
+ascending. Both differences are 9-bit signed values, so ``cost`` is at most
+131,071 and fits its 17 bits.
 
-The prediction at the best vector is::
+From release 1.2 the MB prefers the zero vector, so that sensor noise on an
+unchanged background does not pull it to a small vector other than
+``(0, 0)``. With ``C0 = cost(0, 0)``, by the same formula and against the
+same ``(px, py)``, the MB takes::
+
+   (0, 0) with cost C0      when C0 < B + 16 * lambda
+   (bx, by) with cost B     otherwise
+
+The sum is exact and can exceed 131,071. ``lambda`` is the value that the
+MB's vector cost uses, sampled for each picture. With ``lambda`` 0 the MB
+takes ``(bx, by)``, because ``C0`` is never below ``B``, and when
+``(bx, by)`` is ``(0, 0)`` it takes that vector as before. In both cases the
+MB takes its best vector and ``zero_bias`` is 0. The taken vector is the
+MB's result. The prediction is formed at it, the record carries it and its
+cost, and the next MB of the row takes it as ``(px, py)``. Before release
+1.2 the taken vector was always the best vector.
+
+The prediction at the taken vector is::
 
    pred(i, j) = clip(r(y0+i+dy, x0+j+dx) - g(y0+i+dy, x0+j+dx) + g(y0+i, x0+j), 0, 255)
 
@@ -327,7 +349,8 @@ Capture
      - 0
      - 0
    * - 19:16
-     - ``lambda``
+     - ``lambda``, weight of the vector cost and, from release 1.2, of the
+       zero-vector threshold ``16 * lambda``, sampled for each picture
      - read, write
      - 4
      - held value
