@@ -75,9 +75,9 @@ Columns
    pass is added to the column's vector cost instead of to zero, so at the end
    of the pass the accumulator holds SAD plus cost. The cost is
    ``min(511, lambda * (|dx - px| + |dy - py|))``, where ``(px, py)`` is the
-   best vector of the MB to the left in the same row, ``(0, 0)`` at ``x = 0``,
-   and ``lambda`` is the 4-bit setting. It depends on ``dy``, so each column
-   forms it again before every pass.
+   vector taken by the MB to the left in the same row, ``(0, 0)`` at
+   ``x = 0``, and ``lambda`` is the 4-bit setting. It depends on ``dy``, so
+   each column forms it again before every pass.
 
 Best vector
    A compare tree of three pipelined stages (32 to 8, 8 to 2, 2 to 1) finds the
@@ -87,6 +87,39 @@ Best vector
    therefore go to the first candidate in scan order. The first tree stage
    takes the accumulators in the cycle after the last accumulate, in which the
    accumulators already take the first term of the next pass.
+
+Zero-vector bias
+   From release 1.2 an MB takes ``(0, 0)`` in place of its best vector
+   ``(bx, by)`` when ``C0 < B + 16 * lambda`` (interface specification,
+   section "Search result"). ``C0`` is the accumulator of candidate
+   ``(0, 0)``, which a 17-bit register beside the tree's first stage takes
+   when that candidate's pass ends: dy index 8, column 0 of the upper half
+   of the row at 16 columns, and candidate 16 of the row at 32 columns.
+   After the MB's last pass the tree's final register holds ``B`` and
+   ``(bx, by)``, and ``result_valid`` is high for one cycle, cycle 4 of the
+   record path (section "Derivations", "Search end to record"). The decision
+   is combinational in that cycle. It forms ``B + 16 * lambda`` in 18 bits,
+   so that the sum cannot wrap, compares it with ``C0``, tests that
+   ``(bx, by)`` is not ``(0, 0)``, and selects the 27 bits of cost, vector
+   and bias bit.
+
+   The taken vector feeds the hand-over to the prediction unit, the record
+   offered to the output port and the predictor registers. The predictor
+   registers therefore load at the end of the ``result_valid`` cycle from
+   the taken vector, where they loaded one cycle earlier from the tree's
+   chosen vector before release 1.2. The next MB's vector cost starts in
+   the ``result_valid`` cycle and first reads the predictor in the cycle
+   after it, so it sees the taken vector and no cycle is added. Search end
+   to record stays at most 8 cycles, and the workload run's throughput
+   stays 4,249 cycles an MB at 32 columns and 8,498 at 16. The path from
+   the tree's final register through the sum, the compare and the select
+   into the prediction unit's registers and the predictor registers is
+   timed as a single-cycle path by the partition's sign-off.
+
+   The new logic is 18 flip-flops (17 for ``C0`` in the compare tree and 1
+   for the bias bit in the prediction unit) and the decision's gates. It
+   comes in release 1.2 as a functional ECO on release 1.1's routed
+   partition, and the top's layout is that of release 1.1.
 
 Cycle budget
    At 32 columns an MB takes 4,096 accumulate cycles and at most 64 cycles of
