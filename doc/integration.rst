@@ -319,3 +319,27 @@ these pins the gate or diffusion area behind it and the partial metal areas of
 the wire inside the block, so the chip's antenna check can count the chip's
 wire on that pin. Where that check asks for it, the chip places the diode or
 the layer change on its own side of the pin.
+
+Partition views after the ECO
+-----------------------------
+
+Release 1.2 brings the zero-vector bias (interface specification, section
+"Search result") as a functional ECO on the routed partition of release
+1.1, and the top's layout stays that of release 1.1. The partition's port
+list, pins, outline and LEF do not change. A record word on the output port
+now carries ``zero_bias`` on ``out_data[33]``, which was zero in every
+record word before, so the function behind that pin and its timing arcs
+change. In prediction words the pin carries pixel data as before.
+
+The partition's timing views are written again from the ECO'd layout and
+its sign-off extraction. The top is signed off again on these views with
+its layout unchanged, and it cannot be repaired while frozen, so the views'
+port arcs must stay within the +0.056 ns of setup slack that the top kept
+in release 1.1. Flat timing links the ECO'd netlist and parasitics into
+each of the four instances, and the top's GDS is merged with the ECO'd
+partition's GDS.
+
+The partition's layout carries no spare cells, and the ECO places its new
+cells in sites freed of filler. A change of function after masks would
+therefore need new cells, and so new base layers, and could not be made in
+the metal layers alone.
