@@ -181,3 +181,135 @@ section "Derivations". The change of the clock plan in release 1.1 (C1) was
 reviewed once against the requirements in the same way: the same-cycle
 capture of the window pair, the 10% slack of every path to and from an SRAM
 after BIST and scan, and idle power.
+
+Release 1.2
+-----------
+
+The zero-vector bias of release 1.2 (plan, section "Search schedule",
+"Zero-vector bias") was reviewed against the requirements and the plan as a
+functional ECO on the routed partition. The cases were worked cycle by cycle
+through the decision, the predictor of the next MB, resets, lambda updates,
+back-pressure, both column counts, the record path, the test modes and the
+timing of the added logic. The table keeps the faults found and, in short, the
+cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``lambda`` 4, best vector (3, 1) and C0 - B = 40. The record carries
+       (0, 0) with ``zero_bias`` set, but the opening of the plan still
+       predicts at the best vector and its section "Prediction" copies the
+       best vector into the prediction unit, so a prediction built from them
+       is read at (3, 1). Cycle 4 of the record path table does not show the decision.
+     - minor
+     - The opening and the section "Prediction" name the taken vector, and
+       cycle 4 of the record path table names the decision before the
+       hand-over.
+     - the runs with C0 - B at 16 * ``lambda`` - 1 and 16 * ``lambda`` and
+       with ``lambda`` 15, C0 = 100, B = 90, prediction beats checked against
+       the model
+   * - E2
+     - The band-start interval contains the last MB's prediction reads, 80,
+       or 64 when ``dx`` is a multiple of 8. A band's last MB that takes
+       (0, 0) in place of (3, 1) frees its slots 16 cycles sooner, so the
+       first MB of the next band is up to 16 cycles shorter and the workload
+       mean drops by up to 16 / ``W`` cycles. The mean of exactly 8,498
+       cycles holds only where no band's last MB changes its vector. The
+       4,249 cycles are that mean halved, not a run at 32 columns.
+     - minor
+     - The plan states that the decision adds no cycle to an MB in steady
+       state, that the band-start interval can only shorten, by at most
+       16 cycles, and that the workload mean is at most 8,498 cycles at
+       16 columns (4,249 scaled to 32).
+     - ``+test=workload`` with the steady-state MB interval held to release
+       1.1's exactly, the mean to at most 8,498 and the band-start interval
+       printed, and once at ``lambda`` 0 held to release 1.1's run at
+       ``lambda`` 0. Neither is among the release's new runs.
+   * - E3
+     - The plan names the zero vector as dy index 8 and candidate 16 where C0
+       is taken, but tests and selects (0, 0) without giving the coding of a
+       vector in the tree's final register. If that register holds indexes,
+       a constant zero takes (-16, -8), so the record carries (-16, -8) and
+       the prediction reads window row ``i`` from pixel 0.
+     - minor
+     - The plan gives the coding of the vector in the final register, the
+       hand-over and the predictor registers, and the value of (0, 0) in it.
+     - the runs with (bx, by) = (0, 0) and with ``lambda`` 15, C0 = 100,
+       B = 90
+   * - E4
+     - The plan adds 18 flops without a reset or a scan chain. Off the
+       chains, C0, the bias bit and the 18-bit compare are neither set nor
+       observed in scan test. Stitched into one segment, four chains grow by
+       17 or 18 flops, and the chain map of the test note no longer holds.
+     - minor
+     - The 18 flops are scan flops on the partition's core reset, stitched
+       into existing segments on their own clock branch. The growth is at
+       most about 2% of a chain whose partition segment holds about 850
+       flops, so the 10% balance holds, and the test note gives the new
+       lengths.
+     - the scan shift simulation through every chain on the ECO netlist,
+       which is not among the release's new runs, and the run with a core
+       reset in the decision cycle
+   * - E5
+     - MB ``x`` takes (0, 0) in place of (3, 1). The predictor loads (0, 0) at
+       the end of cycle 4 and the next MB's vector cost first reads it in
+       cycle 5. At the last MB of a row the next row is assigned only with
+       the first strip of the next band, after all eight slots are free, so
+       its predictor of (0, 0) follows that load by hundreds of cycles.
+     - none
+     - The plan holds. No cycle is added to the record path or the MB.
+     - the row run where the taken (0, 0) changes the next MB's predictor,
+       and the first MB of a row
+   * - E6
+     - A core reset asserted in cycle 4 clears the final register, C0, the
+       predictor and the output register before the edge that would load
+       them, so no record leaves. A ring update of ``lambda`` in mid-picture
+       changes only the held configuration, because ``lambda`` is sampled at
+       the first beat of a picture and sent with each row assignment.
+     - none
+     - The plan holds, with E4's reset on the new flops.
+     - the runs with a core reset in the decision cycle and with a ring
+       update of ``lambda`` in mid-picture
+   * - E7
+     - ``m_out_tready`` low across a taken (0, 0). The waiting record keeps
+       cost, vector and bias bit in the prediction unit's 27 bits. When that
+       unit is still busy with the MB before, the MB after the waiting one
+       cannot start, because its last two strips go into slots that the busy prediction
+       holds, so B, C0 and ``lambda`` hold until the hand-over.
+     - none
+     - The plan holds. Without contention the record keeps its 8 cycles.
+     - the run with ``m_out_tready`` low across a taken (0, 0) with the
+       record-latency check
+   * - E8
+     - B + 16 * ``lambda`` is at most 131,071 + 240 = 131,311, within 18 bits.
+       At ``lambda`` 0, C0 is never below B. With C0 = B and (bx, by) earlier
+       in scan order, ``lambda`` 1 or more takes (0, 0) at the same cost.
+       ``lambda`` 15, C0 = 100, B = 90 gives 100 < 330 and takes (0, 0).
+       C0 is taken at ``dx`` = 0 at both column counts (column 16 at 32
+       columns, column 0 of the upper pass at 16).
+     - none
+     - The rule and its widths hold.
+     - the runs with ``lambda`` 0 on a noise pattern, C0 - B at
+       16 * ``lambda`` - 1 and 16 * ``lambda``, C0 = B with (bx, by) earlier
+       in scan order, and ``lambda`` 15 with C0 = 100, B = 90. The capture at
+       32 columns needs an RTL run at ``COLUMNS`` = 32, which the list does
+       not hold.
+   * - E9
+     - A synthesis of the decision alone at the slow corner, unplaced, is
+       19 cells deep and arrives 3.14 ns after the clock against 6.74 ns
+       required. The 3.6 ns left must carry release 1.1's select into the
+       output register and the ECO's wires, among them C0's run from the
+       channel. In BIST no MB is searched, and under ``test_mode`` the
+       decision is plain logic between scan flops.
+     - none
+     - The margin is enough as an estimate, and the partition's sign-off
+       times the path.
+     - setup and hold of the partition ECO configuration's sign-off at both
+       corners
