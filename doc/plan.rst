@@ -7,7 +7,9 @@ searches on differences from a long-term background picture. The co-located
 background is subtracted from the current block as it enters, and the
 background is subtracted from the reference at every candidate displacement,
 inside the partition that searches it. A candidate costs its SAD plus a vector
-cost, and the prediction adds the background back at the best vector. The
+cost, and the prediction adds the background back at the vector that the MB
+takes (the best vector, or from release 1.2 the zero vector where the bias
+takes it). The
 result is defined in the interface specification, section "Search result".
 That specification also gives the ports, the streams, the ring frame and the
 partition interface, which are not repeated here.
@@ -101,7 +103,8 @@ Zero-vector bias
    is combinational in that cycle. It forms ``B + 16 * lambda`` in 18 bits,
    so that the sum cannot wrap, compares it with ``C0``, tests that
    ``(bx, by)`` is not ``(0, 0)``, and selects the 27 bits of cost, vector
-   and bias bit.
+   and bias bit. The final register holds ``dx`` and ``dy`` in two's
+   complement, as the record does, so ``(0, 0)`` is zero in both fields.
 
    The taken vector feeds the hand-over to the prediction unit, the record
    offered to the output port and the predictor registers. The predictor
@@ -185,7 +188,8 @@ never has a read, so one register is enough.
 Prediction
 ----------
 
-After the last pass the best vector is copied into a register of the
+After the last pass the taken vector (from release 1.2 the zero vector where
+the bias takes it, else the best vector) is copied into a register of the
 prediction unit, because the next MB's first pass rewrites the running best.
 For prediction row ``i`` the partition reads both windows at the vector
 (window row ``i+8+dy``, window pixels ``16+dx`` to ``31+dx``, three words, or
@@ -836,7 +840,8 @@ Search end to record
    * - 3
      - compare tree, 2 to 1, and compare with the running best
    * - 4
-     - search result register, hand-over, record offered to the output port
+     - search result register, zero-vector decision (from release 1.2),
+       hand-over, record offered to the output port
    * - 5
      - partition output register
    * - 6
