@@ -218,3 +218,25 @@ test-equivalence-eco: $(ECO_EQUIVALENCE)/in/netlist.v $(ECO_EQUIVALENCE)/in/refe
 	cmp -s $(ECO_EQUIVALENCE)/in/netlist.v $(ECO_EQUIVALENCE)/in/changed.v && { echo "no gate of the ECO to change" ; exit 1 ; } ; \
 	status=0 ; $(call PROVE_EQUAL,$(ECO_EQUIVALENCE),$(PARTITION),changed.v) || status=$$? ; \
 	test $$status -eq 1 || { echo "the check did not find the changed gate" ; exit 1 ; }
+
+# the hand-off of release 1.2, the stricter antenna deck on its top's GDS and the documents'
+# tables, all from the copy's build
+.PHONY: handoff-eco antenna-strict-eco doc-tables-eco check-doc-tables-eco
+handoff-eco: eco
+	$(ECO_MAKE) $(ECO_HELD) handoff
+
+antenna-strict-eco: eco
+	$(ECO_MAKE) $(ECO_HELD) antenna-strict
+
+doc-tables-eco:
+	$(DOC_TABLES) --build $(ECO)/build --output $(DOC_GENERATED)
+
+check-doc-tables-eco:
+	rm -rf $(DOC_TABLES_WORK)/check
+	$(DOC_TABLES) --build $(ECO)/build --output $(DOC_TABLES_WORK)/check > /dev/null
+	status=0 ; \
+	for name in $$(ls $(DOC_GENERATED) $(DOC_TABLES_WORK)/check | grep '\.rst$$' | sort -u) ; do \
+	  cmp -s $(DOC_GENERATED)/$$name $(DOC_TABLES_WORK)/check/$$name \
+	    || { echo "differs from the ECO's build: $(DOC_GENERATED)/$$name" ; status=1 ; } ; \
+	done ; \
+	test $$status -eq 0 || { echo "run make doc-tables-eco and commit $(DOC_GENERATED)" ; exit 1 ; }
