@@ -745,6 +745,10 @@ test-bist-netlist: $(LAYOUT_NETLISTS)
 # routed partition's LEF for the partition's pins
 
 CELL_CLASSES_DIR := $(CHECKS)/cell_classes
+
+# after an ECO, the synthesized netlist of the ECO's start, whose cells the layout keeps
+START_SYNTHESIS_$(PARTITION) ?=
+START_SYNTHESIS_$(TOP) ?=
 BUS_PORTS := 'bc_*' 'blk_*' 'cmd_*' 'sts_*' 'out_*'
 CELL_CLASSES = $(PYTHON) scripts/cell_classes.py --bus-ports $(BUS_PORTS)
 cell_class_views = --lef $(CELL_LEF) $(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(ROUTED_VIEWS)/$(PARTITION).lef --partition $(PARTITION))
@@ -755,7 +759,7 @@ cell-classes:
 
 $(addprefix cell-classes-,$(LEVELS)): cell-classes-%:
 	mkdir -p $(CELL_CLASSES_DIR)
-	$(CELL_CLASSES) --level $* --def build/$*/results/6_final.def --synthesis build/$*/synth/netlist.v \
+	$(CELL_CLASSES) --level $* --def build/$*/results/6_final.def --synthesis build/$*/synth/netlist.v $(START_SYNTHESIS_$*) \
 	  $(call cell_class_views,$*) --output $(CELL_CLASSES_DIR)/$*.txt
 
 # a buffer of a name that neither synthesis nor the flow gives, then a small layout counted

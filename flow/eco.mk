@@ -166,7 +166,7 @@ ECO_HELD = $(addprefix -o ,$(foreach level,$(LEVELS),build/$(level)/results/6_fi
 
 .PHONY: checks-eco timing-checks-eco
 checks-eco: eco
-	$(ECO_MAKE) -k $(ECO_HELD) checks cell-classes
+	$(ECO_MAKE) -k $(ECO_HELD) START_SYNTHESIS_$(PARTITION)=$(CURDIR)/build/$(PARTITION)/synth/netlist.v checks cell-classes
 
 timing-checks-eco: eco
 	$(ECO_MAKE) -k $(ECO_HELD) timing-checks

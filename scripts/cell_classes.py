@@ -16,6 +16,7 @@ CLASSES = [
     ("tie", "tie cells"),
     ("port", "port buffers"),
     ("eco", "cells remapped by the ECO"),
+    ("functional", "logic of the functional ECO"),
     ("lockup", "lockup latches"),
 ]
 
@@ -43,6 +44,7 @@ NAME_RULES = [
     (r"\w+_port_buffer\d*", "port"),
     (r"scan_(in|out)_\d+_buffer", "port"),
     (r"remap\d+", "eco"),
+    (r"eco_cell_\d+", "functional"),
     (r"scan_lockup_\d+_\d+", "lockup"),
 ]
 NAME_RULES = [(re.compile(pattern), kind) for pattern, kind in NAME_RULES]
@@ -694,7 +696,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--partition", help="master of the partition, at the top")
     parser.add_argument("--bus-ports", nargs="+", required=True)
-    parser.add_argument("--synthesis", help="synthesized netlist, which must hold every cell of synthesis")
+    parser.add_argument("--synthesis", nargs="+",
+                        help="synthesized netlists, one of which must hold each cell of synthesis")
     parser.add_argument("--source", default="")
     parser.add_argument("--output")
     arguments = parser.parse_args()
@@ -705,7 +708,11 @@ def main():
         if arguments.partition and arguments.partition not in macros:
             raise Failure(f"no LEF of the partition {arguments.partition}")
         design = Design(layout, macros, arguments.partition)
-        synthesized = netlist_instances(arguments.synthesis) if arguments.synthesis else None
+        synthesized = None
+        if arguments.synthesis:
+            synthesized = set()
+            for netlist in arguments.synthesis:
+                synthesized |= set(netlist_instances(netlist))
         classes, blocks = classify(design, synthesized)
         lines = report(design, classes, blocks, arguments.bus_ports, arguments.level,
                        arguments.source or arguments.def_file)
