@@ -212,9 +212,8 @@ cases that held.
      - The opening and the section "Prediction" name the taken vector, and
        cycle 4 of the record path table names the decision before the
        hand-over.
-     - the runs with C0 - B at 16 * ``lambda`` - 1 and 16 * ``lambda`` and
-       with ``lambda`` 15, C0 = 100, B = 90, prediction beats checked against
-       the model
+     - ``+test=lambda``, whose zero-vector cases (the threshold, predictor
+       and wrap pictures) check every prediction beat against the model
    * - E2
      - The band-start interval contains the last MB's prediction reads, 80,
        or 64 when ``dx`` is a multiple of 8. A band's last MB that takes
@@ -228,10 +227,10 @@ cases that held.
        state, that the band-start interval can only shorten, by at most
        16 cycles, and that the workload mean is at most 8,498 cycles at
        16 columns (4,249 scaled to 32).
-     - ``+test=workload`` with the steady-state MB interval held to release
-       1.1's exactly, the mean to at most 8,498 and the band-start interval
-       printed, and once at ``lambda`` 0 held to release 1.1's run at
-       ``lambda`` 0. Neither is among the release's new runs.
+     - ``+test=workload``, which takes no bias on its picture
+       (``zero_bias_mbs`` 0) and keeps 8,498 cycles an MB and a band-start
+       interval of 900. A band start shortened by a taken (0, 0) is not
+       measured
    * - E3
      - The plan names the zero vector as dy index 8 and candidate 16 where C0
        is taken, but tests and selects (0, 0) without giving the coding of a
@@ -241,8 +240,8 @@ cases that held.
      - minor
      - The plan gives the coding of the vector in the final register, the
        hand-over and the predictor registers, and the value of (0, 0) in it.
-     - the runs with (bx, by) = (0, 0) and with ``lambda`` 15, C0 = 100,
-       B = 90
+     - ``+test=lambda``, its cases with (bx, by) = (0, 0) and with ``lambda``
+       15, C0 = 100, B = 90
    * - E4
      - The plan adds 18 flops without a reset or a scan chain. Off the
        chains, C0, the bias bit and the 18-bit compare are neither set nor
@@ -254,9 +253,9 @@ cases that held.
        most about 2% of a chain whose partition segment holds about 850
        flops, so the 10% balance holds, and the test note gives the new
        lengths.
-     - the scan shift simulation through every chain on the ECO netlist,
-       which is not among the release's new runs, and the run with a core
-       reset in the decision cycle
+     - ``make scan-shift`` and ``make bist-netlist`` on the ECO'd netlists
+       (``make checks-eco``), and the core resets of ``+test=lambda``, one of
+       which falls in the decision cycle
    * - E5
      - MB ``x`` takes (0, 0) in place of (3, 1). The predictor loads (0, 0) at
        the end of cycle 4 and the next MB's vector cost first reads it in
@@ -265,8 +264,9 @@ cases that held.
        its predictor of (0, 0) follows that load by hundreds of cycles.
      - none
      - The plan holds. No cycle is added to the record path or the MB.
-     - the row run where the taken (0, 0) changes the next MB's predictor,
-       and the first MB of a row
+     - ``+test=lambda``, its predictor picture, in which a taken (0, 0)
+       changes the next MB's predictor and best vector, and its first MBs
+       of a row
    * - E6
      - A core reset asserted in cycle 4 clears the final register, C0, the
        predictor and the output register before the edge that would load
@@ -275,8 +275,8 @@ cases that held.
        the first beat of a picture and sent with each row assignment.
      - none
      - The plan holds, with E4's reset on the new flops.
-     - the runs with a core reset in the decision cycle and with a ring
-       update of ``lambda`` in mid-picture
+     - ``+test=lambda``, its core resets swept over the ten cycles before a
+       record and its ring update of ``lambda`` in mid-picture
    * - E7
      - ``m_out_tready`` low across a taken (0, 0). The waiting record keeps
        cost, vector and bias bit in the prediction unit's 27 bits. When that
@@ -285,8 +285,9 @@ cases that held.
        holds, so B, C0 and ``lambda`` hold until the hand-over.
      - none
      - The plan holds. Without contention the record keeps its 8 cycles.
-     - the run with ``m_out_tready`` low across a taken (0, 0) with the
-       record-latency check
+     - ``+test=lambda``, its hold of ``m_out_tready`` across a taken (0, 0),
+       and ``make record-latency`` on the patched RTL with a picture whose
+       MBs take the bias
    * - E8
      - B + 16 * ``lambda`` is at most 131,071 + 240 = 131,311, within 18 bits.
        At ``lambda`` 0, C0 is never below B. With C0 = B and (bx, by) earlier
@@ -296,11 +297,10 @@ cases that held.
        columns, column 0 of the upper pass at 16).
      - none
      - The rule and its widths hold.
-     - the runs with ``lambda`` 0 on a noise pattern, C0 - B at
+     - ``+test=lambda``, its cases at ``lambda`` 0 on noise, C0 - B at
        16 * ``lambda`` - 1 and 16 * ``lambda``, C0 = B with (bx, by) earlier
        in scan order, and ``lambda`` 15 with C0 = 100, B = 90. The capture at
-       32 columns needs an RTL run at ``COLUMNS`` = 32, which the list does
-       not hold.
+       32 columns is not run, since the design is built at 16 columns
    * - E9
      - A synthesis of the decision alone at the slow corner, unplaced, is
        19 cells deep and arrives 3.14 ns after the clock against 6.74 ns

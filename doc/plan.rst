@@ -113,8 +113,12 @@ Zero-vector bias
    chosen vector before release 1.2. The next MB's vector cost starts in
    the ``result_valid`` cycle and first reads the predictor in the cycle
    after it, so it sees the taken vector and no cycle is added. Search end
-   to record stays at most 8 cycles, and the workload run's throughput
-   stays 4,249 cycles an MB at 32 columns and 8,498 at 16. The path from
+   to record stays at most 8 cycles, and an MB in steady state keeps its
+   cycles. A taken (0, 0) can shorten only the prediction reads of a band's
+   last MB (64 in place of 80 when ``dx`` is no multiple of 8), so the
+   band-start interval after it can only shorten, by at most 16 cycles.
+   The workload run takes no bias on its random picture and keeps 4,249
+   cycles an MB at 32 columns and 8,498 at 16. The path from
    the tree's final register through the sum, the compare and the select
    into the prediction unit's registers and the predictor registers is
    timed as a single-cycle path by the partition's sign-off.
