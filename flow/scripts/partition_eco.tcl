@@ -445,26 +445,103 @@ foreach flop $eco_flops {
   dict set position $name [lindex [dict get $anchors $name] 0]
 }
 
-# the chains: each new flop goes ahead of the nearest scan flop of the same gated branch, taking
-# over its scan input, so that no net gains a load and the chain lengths grow by one at most
+# the chain segments of the start, traced from each scan input through the scan inputs of flops,
+# lockup latches and the buffers and inverter pairs that repair put between them
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate\w*)_\d+$} $master]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set load [scan_load [$out getNet]]
+        if {$load ne "NULL"} {
+          return $load
+        }
+      }
+    }
+  }
+  return NULL
+}
+set segment_of {}
+set segment_length {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[?(\d+)\]?$} [string map {\\ {}} [$bterm getName]] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  while {$net ne "NULL"} {
+    set load [scan_load $net]
+    if {$load eq "NULL"} {
+      break
+    }
+    set inst [$load getInst]
+    if {[dict exists $segment_of [$inst getName]]} {
+      error "eco: the scan chains of the start meet at [$inst getName]"
+    }
+    dict set segment_of [$inst getName] $chain
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  dict set segment_length $chain $length
+}
+if {[dict size $segment_length] == 0} {
+  error "eco: no scan chain traced from the scan inputs"
+}
+puts "eco: chain segments of the start, by scan input: $segment_length"
+
+# the chains: each new flop goes into a segment that has gained the fewest, ahead of the nearest scan
+# flop of the same gated branch there, taking over its scan input, so that no net gains a load
 set taken {}
+set added {}
+dict for {chain length} $segment_length {
+  dict set added $chain 0
+}
 foreach flop $eco_flops {
   lassign $flop name master d_reference clock_like reset_reference q_net
   set inst [$block findInst $name]
   set point [dict get $position $name]
   set root_leaf [[$inst findITerm CLK] getNet]
   regexp {^clknet_leaf_\d+_(.*)$} [$root_leaf getName] -> root
-  set best NULL
-  set best_distance 1e18
+  set candidates {}
   foreach other [$block getInsts] {
-    if {[[$other getMaster] getName] ne $::env(ECO_SCAN_FLOP) || [dict exists $taken [$other getName]]} {
+    set other_name [$other getName]
+    if {[[$other getMaster] getName] ne $::env(ECO_SCAN_FLOP) || [dict exists $taken $other_name]} {
       continue
     }
-    if {[dict exists $position [$other getName]]} {
+    if {[dict exists $position $other_name] || ![dict exists $segment_of $other_name]} {
       continue
     }
     set clock [[$other findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![string match "clknet_leaf_*_$root" [$clock getName]]} {
+    if {$clock ne "NULL" && [string match "clknet_leaf_*_$root" [$clock getName]]} {
+      lappend candidates $other
+    }
+  }
+  set fewest {}
+  foreach other $candidates {
+    lappend fewest [dict get $added [dict get $segment_of [$other getName]]]
+  }
+  set fewest [expr {[llength $fewest] ? [tcl::mathfunc::min {*}$fewest] : 0}]
+  set best NULL
+  set best_distance 1e18
+  foreach other $candidates {
+    if {[dict get $added [dict get $segment_of [$other getName]]] > $fewest} {
       continue
     }
     set d [distance [center $other] $point]
@@ -476,6 +553,8 @@ foreach flop $eco_flops {
   if {$best eq "NULL"} {
     error "eco: no scan flop of $root ahead of which $name can go"
   }
+  set chain [dict get $segment_of [$best getName]]
+  dict incr added $chain
   dict set taken [$best getName] 1
   dict set taken $name 1
   set scan_in [$best findITerm SCD]
@@ -488,8 +567,9 @@ foreach flop $eco_flops {
     error "eco: no scan enable net with a free load for $name"
   }
   [$inst findITerm SCE] connect $enable
-  puts $record "stitched $name ahead of [$best getName], scan in from [$chain_net getName], enable [$enable getName]"
+  puts $record "stitched $name into the segment of scan input $chain ahead of [$best getName], scan in from [$chain_net getName], enable [$enable getName]"
 }
+puts $record "flops added to the chain segments, by scan input: $added"
 
 # new cells into the sites nearest their place
 dict for {name point} $position {
