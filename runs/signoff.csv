@@ -20,6 +20,28 @@ motion_search,setup_slack_ns,0.055791
 motion_search,synth_cells,7948
 motion_search,timed_endpoints,28282
 motion_search,wire_length_um,3.16114e+06
+motion_search_eco,bench_band_start_cycles,900
+motion_search_eco,bench_columns,16
+motion_search_eco,bench_idle_end_ns,550822
+motion_search_eco,bench_idle_start_ns,529402
+motion_search_eco,bench_load_end_ns,527971
+motion_search_eco,bench_load_start_ns,42576
+motion_search_eco,bench_mb_cycles,8498
+motion_search_eco,bench_zero_bias_mbs,0
+motion_search_eco,cell_area_um2,365404
+motion_search_eco,core_area_um2,5.97887e+06
+motion_search_eco,die_area_um2,6.08997e+06
+motion_search_eco,excepted_endpoints,200
+motion_search_eco,exceptions,17
+motion_search_eco,hold_slack_ns,0.074852
+motion_search_eco,max_delays_ns,39.28
+motion_search_eco,mb_cycles_at_32_columns,4249
+motion_search_eco,period_ns,7.14
+motion_search_eco,power_mw,92.4443
+motion_search_eco,setup_slack_ns,0.055791
+motion_search_eco,synth_cells,7948
+motion_search_eco,timed_endpoints,28282
+motion_search_eco,wire_length_um,3.16114e+06
 search_partition,bench_band_start_cycles,900
 search_partition,bench_columns,16
 search_partition,bench_idle_end_ns,550822
@@ -40,3 +62,24 @@ search_partition,setup_slack_ns,0.749813
 search_partition,synth_cells,14007
 search_partition,timed_endpoints,29997
 search_partition,wire_length_um,984935
+search_partition_eco,bench_band_start_cycles,900
+search_partition_eco,bench_columns,16
+search_partition_eco,bench_idle_end_ns,550822
+search_partition_eco,bench_idle_start_ns,529402
+search_partition_eco,bench_load_end_ns,527971
+search_partition_eco,bench_load_start_ns,42576
+search_partition_eco,bench_mb_cycles,8498
+search_partition_eco,bench_zero_bias_mbs,0
+search_partition_eco,cell_area_um2,351810
+search_partition_eco,core_area_um2,1.05331e+06
+search_partition_eco,die_area_um2,1.07093e+06
+search_partition_eco,excepted_endpoints,844
+search_partition_eco,exceptions,14
+search_partition_eco,hold_slack_ns,0.094024
+search_partition_eco,max_delays_ns,7.14
+search_partition_eco,period_ns,7.14
+search_partition_eco,power_mw,21.2192
+search_partition_eco,setup_slack_ns,0.650143
+search_partition_eco,synth_cells,14198
+search_partition_eco,timed_endpoints,30159
+search_partition_eco,wire_length_um,1.04155e+06
