@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: BIST order (macro places from the top's final layout of make signoff at c240473)
+.. list-table:: BIST order (macro places from the top's final layout of make signoff at 35e851b)
    :header-rows: 1
 
    * - controller

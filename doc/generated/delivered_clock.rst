@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Clock delivered by the top, ns (delivered-clock check in make signoff at c240473, on both levels' sign-off netlists and extraction)
+.. list-table:: Clock delivered by the top, ns (delivered-clock check in make signoff at 35e851b, on both levels' sign-off netlists and extraction)
    :header-rows: 1
 
    * - pin
@@ -12,22 +12,22 @@
      - 2.651
      - 1.106
      - 0.030
-     - -0.122, -0.017
+     - -0.113, -0.014
    * - ``u_partition1/core_clk``
      - 2.498
      - 1.060
      - 0.031
-     - -0.258, -0.059
+     - -0.249, -0.056
    * - ``u_partition2/core_clk``
      - 2.500
      - 1.060
      - 0.030
-     - -0.278, -0.067
+     - -0.268, -0.064
    * - ``u_partition3/core_clk``
      - 2.451
      - 1.070
      - 0.030
-     - -0.271, -0.033
+     - -0.261, -0.030
    * - ``u_partition0/ring_clk``
      - 2.665
      - 1.054

@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in make signoff at c240473)
+.. list-table:: Insertion delay and port register skew, ns (clocks check of each level's whole sign-off in make signoff at 35e851b)
    :header-rows: 1
 
    * - level
@@ -29,19 +29,19 @@
      - 0.506, 0.259, 0.117
    * - partition
      - ``core_clk``, func and bist
-     - 1.417
-     - 0.895
-     - 0.610
-     - 0.074, 0.047, 0.022
+     - 1.429
+     - 0.901
+     - 0.613
+     - 0.071, 0.043, 0.020
    * - partition
      - ``ring_clk``, func and bist
      - 1.416
      - 0.894
      - 0.610
-     - 0.013, 0.013, 0.012
+     - 0.013, 0.012, 0.012
    * - partition
      - ``scan_clk``, shift
-     - 1.417
-     - 0.895
-     - 0.610
-     - 0.080, 0.052, 0.028
+     - 1.428
+     - 0.901
+     - 0.613
+     - 0.294, 0.188, 0.128

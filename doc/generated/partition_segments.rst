@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Partition segments (final netlist of make signoff at c240473)
+.. list-table:: Partition segments (final netlist of make signoff at 35e851b)
    :header-rows: 1
 
    * - segment
@@ -16,7 +16,7 @@
      - ``core_clk``
      - 2
    * - 2
-     - 851
+     - 869
      - ``core_clk``
      - 3
    * - 3

@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Outline and pins (top's final layout in make signoff at c240473)
+.. list-table:: Outline and pins (top's final layout in make signoff at 35e851b)
    :header-rows: 1
 
    * - pins, in order along the edge

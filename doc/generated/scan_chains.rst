@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Scan chains (final netlists of make signoff at c240473)
+.. list-table:: Scan chains (final netlists of make signoff at 35e851b)
    :header-rows: 1
 
    * - chain
@@ -30,7 +30,7 @@
      - 1
      - ``scan_lockup_2_1``, ``core_clk``
      - ``u_partition0`` segment 2
-     - 1,082
+     - 1,100
    * - 3
      - 231
      - ``core_clk`` 189, ``ring_clk`` 42
@@ -58,7 +58,7 @@
      - 4
      - ``scan_lockup_6_4``, ``core_clk``
      - ``u_partition1`` segment 2
-     - 1,082
+     - 1,100
    * - 7
      - 231
      - ``core_clk``
@@ -86,7 +86,7 @@
      - 5
      - ``scan_lockup_10_5``, ``core_clk``
      - ``u_partition2`` segment 2
-     - 1,082
+     - 1,100
    * - 11
      - 231
      - ``core_clk``
@@ -114,7 +114,7 @@
      - 3
      - ``scan_lockup_14_3``, ``core_clk``
      - ``u_partition3`` segment 2
-     - 1,082
+     - 1,100
    * - 15
      - 232
      - ``core_clk``

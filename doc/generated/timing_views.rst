@@ -1,6 +1,6 @@
 .. written by scripts/doc_tables.py from the build with make doc-tables, not to be edited by hand
 
-.. list-table:: Figures of the timing views, ns (views of make signoff at c240473)
+.. list-table:: Figures of the timing views, ns (views of make signoff at 35e851b)
    :header-rows: 1
 
    * - figure
@@ -11,9 +11,9 @@
      - fast bound
    * - insertion delay *L*, early and late arc
      - ``core_clk``
-     - 1.042, 1.454
+     - 1.049, 1.478
      -
-     - 0.453, 0.623
+     - 0.455, 0.627
      -
    * - insertion delay *L*, early and late arc
      - ``ring_clk``
@@ -23,46 +23,46 @@
      -
    * - clock-to-output, late, largest
      - bus outputs
-     - 2.343 (``out_data[25]``)
-     - 3.698
-     - 0.949 (``out_data[25]``)
-     - 3.109
+     - 2.493 (``out_data[25]``)
+     - 3.705
+     - 0.992 (``out_data[25]``)
+     - 3.111
    * - clock-to-output, early, smallest
      - bus outputs
-     - 1.959 (``sts_slot_release``)
-     - 1.504
-     - 0.825 (``out_data[36]``)
-     - 0.673
+     - 1.966 (``sts_slot_release``)
+     - 1.528
+     - 0.829 (``out_data[36]``)
+     - 0.677
    * - setup, range
      - bus inputs
-     - -0.720 to 0.421 (``bc_valid``)
-     - 1.202
-     - -0.316 to 0.117 (``bc_valid``)
-     - 2.033
+     - -0.724 to 0.447 (``bc_valid``)
+     - 1.178
+     - -0.318 to 0.127 (``bc_valid``)
+     - 2.029
    * - hold, range
      - bus inputs
-     - 0.809 to 0.997 (``bc_data[47]``)
-     - 0.992
-     - 0.342 to 0.426 (``bc_data[47]``)
-     - 0.403
+     - 0.822 to 1.002 (``bc_data[47]``)
+     - 0.999
+     - 0.343 to 0.428 (``bc_data[47]``)
+     - 0.405
    * - clock-to-output, early to late
      - test outputs
-     - 1.997 to 2.207
-     - 1.504, 3.698
-     - 0.841 to 0.917
-     - 0.673, 3.109
+     - 2.009 to 2.211
+     - 1.528, 3.705
+     - 0.845 to 0.918
+     - 0.677, 3.111
    * - setup, range
      - ``scan_in``, ``bist_start``
-     - -0.631 to 0.055
-     - 1.202
-     - -0.301 to -0.064
-     - 2.033
+     - -0.646 to 0.028
+     - 1.178
+     - -0.303 to -0.074
+     - 2.029
    * - hold at ``core_clk``, range
      - test inputs except ``test_mode``
-     - 0.197 to 0.916 (``scan_in[0]``)
-     - 0.992
-     - 0.169 to 0.414 (``bist_start``)
-     - 0.403
+     - 0.171 to 0.933 (``scan_in[0]``)
+     - 0.999
+     - 0.161 to 0.416 (``bist_start``)
+     - 0.405
    * - clock-to-output, early to late
      - ``ring_so``
      - 1.968 to 1.983
@@ -83,21 +83,21 @@
      - 0.542
    * - setup arc at ``core_clk``, at ``ring_clk``
      - ``core_rst_n``
-     - 0.378, -0.098
+     - 0.374, -0.098
      -
-     - 0.109, -0.068
+     - 0.108, -0.068
      -
    * - minimum period, ``core_clk`` and ``ring_clk``
      -
-     - 5.808, 5.535
+     - 6.490, 5.535
      -
-     - 2.474, 2.308
+     - 2.541, 2.308
      -
    * - input capacitance, pF
      - bus inputs
-     - 0.0046 to 0.1965 (``bc_data[66]``)
+     - 0.0046 to 0.1974 (``bc_data[66]``)
      -
-     - 0.0046 to 0.1551 (``bc_data[66]``)
+     - 0.0046 to 0.1558 (``bc_data[66]``)
      -
    * - input capacitance, pF
      - ``core_clk``, ``ring_clk``
