@@ -11,16 +11,45 @@ none was made up to release 1.1.
 Release 1.2
 -----------
 
-Release 1.2 brings the zero-vector bias of the interface specification,
-section "Search result", for the encoder's rate control. It is in progress
-and has no commit yet. The change goes in as a functional ECO on the routed
-partition of release 1.1, and the top's layout stays that of release 1.1.
-``rtl/``, the bench and the model stay as at c240473, so that ``make``
-rebuilds release 1.1's databases, and the change of the RTL, the model and
-the bench is kept as patches in ``eco/`` that the build applies to a copy.
-Where the decision sits in the cycle is stated in the plan, section "Search
-schedule", and what the ECO changes in the partition's views in the
-integration notes, section "Partition views after the ECO".
+Release 1.2 is commit 35e851b. It brings the zero-vector bias of the
+interface specification, section "Search result", for the encoder's rate
+control, as a functional ECO on the routed partition of release 1.1; the
+top's layout stays that of release 1.1. ``rtl/``, the bench and the model
+stay as at c240473, so that ``make`` rebuilds release 1.1's databases, and
+the change of the RTL, the model, the bench and the record-latency check is
+kept as patches in ``eco/`` that the build applies to a copy under
+``build/eco``. Where the decision sits in the cycle is stated in the plan,
+section "Search schedule", and what the ECO changes in the partition's views
+in the integration notes, section "Partition views after the ECO".
+
+Changes
+~~~~~~~
+
+* The patched RTL is synthesized in the copy, the changed registers' cones
+  are found by simulating both synthesized netlists and copied into the
+  routed partition by query (472 cells and 18 new scan flops), 212 cells
+  left without a load are swept, and the changed nets are routed again.
+* Two sign-off configurations, ``signoff/search_partition_eco.toml`` and
+  ``signoff/motion_search_eco.toml``, with the same limits and a frozen
+  table each.
+* The bias cases of the bench run inside ``+test=lambda``; the workload
+  prints ``FIGURE zero_bias_mbs``; the record-latency check holds a picture
+  whose MBs take the bias.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+The release run, ``make signoff SIGNOFF_RECORD=--record`` in a clean clone
+of 35e851b, ended ``signoff: 6872 s, passed``: release 1.1's configurations
+passed as before, the partition's ECO configuration passed with 30 checks and
+the top's with 31, and every project check passed on the ECO'd design. The
+run record is `Release 1.2 <../runs/release_1_2.rst>`__.
+
+Rebuild
+~~~~~~~
+
+``git checkout 35e851b``, ``build/`` empty, ``make signoff``. It rebuilds
+release 1.1 first and then the ECO.
 
 Release 1.1
 -----------
