@@ -304,3 +304,15 @@ next whole run's record check compares.
      - not read
      - 0
      - 353,583 and 385,346
+   * - `release 1.2 run <release_1_2.rst>`__, the zero-vector bias as an ECO
+     - both
+     - 35e851b
+     - clean make signoff: release 1.1 again and both ECO configurations,
+       SIGNOFF PASS at every level, every project check passes on the ECO'd
+       design
+     - +0.650 (partition), +0.056 (top)
+     - 0
+     - +0.094 and +0.075 (shift fast)
+     - 27 (top, unchanged)
+     - 0
+     - 351,810 and 365,404
