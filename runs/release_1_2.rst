@@ -90,6 +90,11 @@ writes from that record and ``make signoff`` compares with it.
    * - ports, pins, pin order, outline, clock tree, placement
      - 0 changes beyond the 18 new flops and 212 removed cells listed
 
+.. figure:: search_partition_eco_cells.png
+
+   The ECO's new cells and flops in the partition, its other cells left out
+   (make picture-eco on the release run's layout).
+
 Before and after
 ----------------
 
