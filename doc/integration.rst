@@ -326,7 +326,8 @@ Partition views after the ECO
 Release 1.2 brings the zero-vector bias (interface specification, section
 "Search result") as a functional ECO on the routed partition of release
 1.1, and the top's layout stays that of release 1.1. The partition's port
-list, pins, outline and LEF do not change. A record word on the output port
+list, pins, outline and obstructions do not change; in the LEF the antenna
+values of 11 input pins change, since nets next to them were routed again. A record word on the output port
 now carries ``zero_bias`` on ``out_data[33]``, which was zero in every
 record word before, so the function behind that pin and its timing arcs
 change. In prediction words the pin carries pixel data as before.
@@ -335,7 +336,12 @@ The partition's timing views are written again from the ECO'd layout and
 its sign-off extraction. The top is signed off again on these views with
 its layout unchanged, and it cannot be repaired while frozen, so the views'
 port arcs must stay within the +0.056 ns of setup slack that the top kept
-in release 1.1. Flat timing links the ECO'd netlist and parasitics into
+in release 1.1. In the release run at 35e851b the slow view's latest clock
+tree path grew by 0.026 ns (rise) and 0.050 ns (fall), from the new flops on
+leaves late in the tree, and the output arcs of ``out_data`` moved by up to
+0.17 ns, since the new cones load those registers' outputs. The top's
+sign-off on these views kept setup +0.056 ns and hold +0.075 ns, and the
+views lie within 0.027 ns of flat timing. Flat timing links the ECO'd netlist and parasitics into
 each of the four instances, and the top's GDS is merged with the ECO'd
 partition's GDS.
 
