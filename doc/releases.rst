@@ -42,8 +42,10 @@ Sign-off state
 The release run, ``make signoff SIGNOFF_RECORD=--record`` in a clean clone
 of 35e851b, ended ``signoff: 6872 s, passed``: release 1.1's configurations
 passed as before, the partition's ECO configuration passed with 30 checks and
-the top's with 31, and every project check passed on the ECO'd design. The
-run record is `Release 1.2 <../runs/release_1_2.rst>`__.
+the top's with 31, and every project check passed on the ECO'd design. On
+the same build ``signoff run --release`` passed on both ECO configurations
+(31 and 32 checks), ``make handoff-eco`` wrote 59 files and ``make
+antenna-strict-eco`` found no marker. The run record is `Release 1.2 <../runs/release_1_2.rst>`__.
 
 Rebuild
 ~~~~~~~

@@ -7,10 +7,8 @@ figures below come from one clean run, ``make signoff SIGNOFF_RECORD=--record``
 in a fresh clone of commit 35e851b with ``build/`` empty, which ended
 ``signoff: 6872 s, passed``. It rebuilt release 1.1 from the unchanged
 ``rtl/`` and scripts, signed it off, ran the ECO on its routed partition and
-signed off both ECO configurations. ``signoff run --release`` on both ECO
-configurations, ``make handoff-eco`` and ``make antenna-strict-eco`` ran on
-the same build afterwards (see "Release checks" for what had finished when
-this record was written).
+signed off both ECO configurations. The release checks below ran on the
+same build afterwards.
 
 Start
 -----
@@ -186,9 +184,16 @@ Attempts
 Release checks
 --------------
 
-``signoff run --release`` on both ECO configurations, ``make handoff-eco``
-and ``make antenna-strict-eco`` were started on the same build after
-``make signoff``; their outcome is given in the README's status.
+On the same build after ``make signoff``:
+
+* ``signoff run --release`` on the partition's ECO configuration, in a
+  folder of its own: ``SIGNOFF PASS search_partition_eco: 31 passed``.
+* ``signoff run --release`` on the top's ECO configuration, in a folder of
+  its own: ``SIGNOFF PASS motion_search_eco: 32 passed``.
+* ``make handoff-eco``: 59 files in the manifest.
+* ``make antenna-strict-eco``: ``antenna: 0 markers`` on the top's GDS
+  merged with the ECO'd partition.
+* ``make doc-tables-eco RUN_COMMIT=35e851b``: the documents' tables.
 
 Not checked
 -----------

@@ -23,10 +23,10 @@ empty, rebuilt release 1.1 and signed it off again (SIGNOFF PASS at both
 levels), ran the ECO and gave SIGNOFF PASS on both ECO configurations (the
 partition with 30 checks, the frozen and equivalence checks among them, the
 top with 31), and every project check passed on the ECO'd design. `make
-handoff-eco` wrote the 59 files of the hand-off on the same build. `signoff
-run --release` on both ECO configurations and `make antenna-strict-eco`
-were still running when this status was written; their outcome is not
-recorded here. Release 1.1 (c240473) stays signed off and rebuilds from its
+handoff-eco` wrote the 59 files of the hand-off on the same build. On the same
+build `signoff run --release` gave SIGNOFF PASS on both ECO configurations
+(31 and 32 checks) and `make antenna-strict-eco` found no marker on the
+top's merged GDS. Release 1.1 (c240473) stays signed off and rebuilds from its
 commit. The releases, what each changed and how each is rebuilt are in
 [doc/releases.rst](doc/releases.rst), and the run in
 [runs/release_1_2.rst](runs/release_1_2.rst).
@@ -65,7 +65,7 @@ partitions' Liberty at the top, are estimates.
 | no unknown control output after reset | none | none, on RTL, synthesis and layout netlists | met | `make xprop` |
 | coverage | 90% of lines and branches | partition 99.7% and 99.3%, top 99.7% and 99.0% | met | both ECO sign-offs |
 | mutants | 85% of all, 70% of control | partition 90% and 75%, top 97% and 95% | met | both ECO sign-offs |
-| boundary antennas, stricter deck | ratio at most 220 | release 1.1 (c240473): no marker, 35 diodes at the top against 1,198 in release 1.0.1; on release 1.2's top GDS the deck had not finished when this was written | open for 1.2 | `make antenna-strict-eco` |
+| boundary antennas, stricter deck | ratio at most 220 | no marker on release 1.2's merged top GDS; 35 diodes at the top against 1,198 in release 1.0.1 | met | `make antenna-strict-eco` |
 | placed standard cells | about 76,000; release 1.1: at most 84,000 | 87,614: 17,655 a partition, 16,994 at the top (91,122 in release 1.0.1) | missed | `make cell-classes` |
 | power against release 1.0.1 | release 1.1: load and idle of each level at most those of 1.0.1 | top 7.718 and 6.701 mW (8.024 and 6.999); each partition 23.89 to 23.93 and 1.327 to 1.328 mW (23.50 to 23.55 and 1.302 to 1.303) | met at the top, missed at the partition | `make idle-power` |
 | global-route overflow at the top | release 1.1: none | 27 tracks (24 after the stage's repairs); detailed routing clean | missed | the top's global route |
@@ -80,8 +80,7 @@ partitions' Liberty at the top, are estimates.
   1.2's, 3 of the 30 drawn at the partition and 1 at the top, none in the new
   logic.
 - The record latency has no margin under the limit of 8 cycles.
-- Release 1.2: `signoff run --release` on both ECO configurations and the
-  stricter antenna deck on its top GDS are not recorded yet. The detailed
+- Release 1.2: the detailed
   router moved 396 nets beside the 783 whose pins changed; holding them
   failed (runs/release_1_2.rst). The bias cases run inside `+test=lambda`,
   since a bench holds twelve runs at most. C0's capture at 32 columns is not
