@@ -26,7 +26,8 @@ top with 31), and every project check passed on the ECO'd design. `make
 handoff-eco` wrote the 59 files of the hand-off on the same build. On the same
 build `signoff run --release` gave SIGNOFF PASS on both ECO configurations
 (31 and 32 checks) and `make antenna-strict-eco` found no marker on the
-top's merged GDS. Release 1.1 (c240473) stays signed off and rebuilds from its
+top's merged GDS. CI passed in fresh clones at 35e851b (667 s) and at the
+documents' commit 6ff2172 (724 s). Release 1.1 (c240473) stays signed off and rebuilds from its
 commit. The releases, what each changed and how each is rebuilt are in
 [doc/releases.rst](doc/releases.rst), and the run in
 [runs/release_1_2.rst](runs/release_1_2.rst).
