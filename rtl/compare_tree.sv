@@ -11,11 +11,14 @@ module compare_tree (
   input  logic                              pass_last,
 
   input  logic                              clear_vector,
+  input  logic [3:0]                        lambda,
 
+  // the vector that the MB takes, valid with result_valid and held until the hand-over
   output logic                              result_valid,
-  output logic [16:0]                       best_cost,
-  output logic [4:0]                        best_dx,
-  output logic [3:0]                        best_dy,
+  output logic [16:0]                       result_cost,
+  output logic [4:0]                        result_dx,
+  output logic [3:0]                        result_dy,
+  output logic                              zero_bias,
   output logic [4:0]                        previous_dx,
   output logic [3:0]                        previous_dy
 );
@@ -24,6 +27,10 @@ module compare_tree (
   localparam int INDEX_BITS = $clog2(COLUMNS);
   localparam int GROUPS1 = COLUMNS / 4;
   localparam int GROUPS2 = COLUMNS / 16;
+
+  // the zero vector, dx 0 and dy 0, is candidate 16 of the row at dy index 8
+  localparam int ZERO_COLUMN = 16 % COLUMNS;
+  localparam logic ZERO_HALF = 1'(16 / COLUMNS);
 
   // one-hot choice of the smallest present value, and of equal values the
   // lowest position, which holds the candidate first in scan order
@@ -58,6 +65,12 @@ module compare_tree (
   logic [3:0]                         final_choice;
   logic [16:0]                        chosen_cost;
   logic [4:0]                         chosen_dx;
+  logic [16:0]                        best_cost;
+  logic [4:0]                         best_dx;
+  logic [3:0]                         best_dy;
+  logic [16:0]                        zero_cost;
+  logic [17:0]                        bias_limit;
+  logic                               best_is_zero;
 
   // stage 1, groups of four columns
   for (genvar group = 0; group < GROUPS1; group++) begin : g_stage1
@@ -116,6 +129,15 @@ module compare_tree (
         value2[group] <= value_next;
         index2[group] <= index_next;
       end
+    end
+  end
+
+  // cost of the zero vector, taken from its own pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_cost <= '0;
+    end else if (start && pass_half == ZERO_HALF && pass_dy_index == 4'd8) begin
+      zero_cost <= sums[ZERO_COLUMN];
     end
   end
 
@@ -190,15 +212,24 @@ module compare_tree (
         end
       end
 
-      // the vector cost of the next MB refers to this one
+      // the vector cost of the next MB refers to the vector that this one takes
       if (clear_vector) begin
         previous_dx <= '0;
         previous_dy <= '0;
-      end else if (valid2 && last_stage[1]) begin
-        previous_dx <= chosen_dx;
-        previous_dy <= final_choice[0] ? best_dy : dy_stage[1] ^ 4'b1000;
+      end else if (result_valid) begin
+        previous_dx <= result_dx;
+        previous_dy <= result_dy;
       end
     end
   end
+
+  // the zero vector in place of a best vector that is not better by 16 * lambda.
+  // The sum is 18 bits wide, so that it can't wrap.
+  assign best_is_zero = (best_dx == 5'd0) & (best_dy == 4'd0);
+  assign bias_limit = {1'b0, best_cost} + {10'd0, lambda, 4'd0};
+  assign zero_bias = ~best_is_zero & ({1'b0, zero_cost} < bias_limit);
+  assign result_cost = zero_bias ? zero_cost : best_cost;
+  assign result_dx = zero_bias ? 5'd0 : best_dx;
+  assign result_dy = zero_bias ? 4'd0 : best_dy;
 
 endmodule

@@ -7,6 +7,7 @@ module prediction_unit (
   input  logic [4:0]  handover_dx,
   input  logic [3:0]  handover_dy,
   input  logic [16:0] handover_cost,
+  input  logic        handover_zero_bias,
   input  logic [6:0]  handover_mb_x,
   input  logic [6:0]  handover_mb_y,
   input  logic [7:0]  handover_picture,
@@ -51,17 +52,19 @@ module prediction_unit (
     input logic [4:0]  dx,
     input logic [3:0]  dy,
     input logic [16:0] cost,
+    input logic        bias,
     input logic [6:0]  mb_x,
     input logic [6:0]  mb_y,
     input logic [7:0]  picture
   );
-    return {picture, 1'b0, mb_y, 1'b0, mb_x, 7'd0, cost, {4{dy[3]}}, dy, {3{dx[4]}}, dx};
+    return {picture, 1'b0, mb_y, 1'b0, mb_x, 6'd0, bias, cost, {4{dy[3]}}, dy, {3{dx[4]}}, dx};
   endfunction
 
   step_t       step;
   logic [4:0]  vector_dx;
   logic [3:0]  vector_dy;
   logic [16:0] cost;
+  logic        zero_bias;
   logic [6:0]  mb_x;
   logic [6:0]  mb_y;
   logic [7:0]  picture;
@@ -87,7 +90,7 @@ module prediction_unit (
   logic [7:0][9:0] value;
   logic [63:0]     predicted;
 
-  assign offered_record = record_of(handover_dx, handover_dy, handover_cost, handover_mb_x, handover_mb_y, handover_picture);
+  assign offered_record = record_of(handover_dx, handover_dy, handover_cost, handover_zero_bias, handover_mb_x, handover_mb_y, handover_picture);
 
   // the vector's first pixel is at dx + 16 from the first pixel of the MB's strips
   assign word_base = {~vector_dx[4], vector_dx[3]};
@@ -121,6 +124,7 @@ module prediction_unit (
       vector_dx <= '0;
       vector_dy <= '0;
       cost <= '0;
+      zero_bias <= 1'b0;
       mb_x <= '0;
       mb_y <= '0;
       picture <= '0;
@@ -135,6 +139,7 @@ module prediction_unit (
         vector_dx <= handover_dx;
         vector_dy <= handover_dy;
         cost <= handover_cost;
+        zero_bias <= handover_zero_bias;
         mb_x <= handover_mb_x;
         mb_y <= handover_mb_y;
         picture <= handover_picture;
@@ -235,7 +240,7 @@ module prediction_unit (
 
   assign push = (busy & (step == STEP_RECORD) & (free_words != 2'd0)) | aligned_valid;
   assign push_record = ~aligned_valid;
-  assign push_data = aligned_valid ? predicted : record_of(vector_dx, vector_dy, cost, mb_x, mb_y, picture);
+  assign push_data = aligned_valid ? predicted : record_of(vector_dx, vector_dy, cost, zero_bias, mb_x, mb_y, picture);
   assign push_last = aligned_valid & word_index & (row == 4'd15);
 
 endmodule

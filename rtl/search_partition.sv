@@ -131,9 +131,10 @@ module search_partition (
 
   // columns and tree
   logic [COLUMNS-1:0][16:0] sums;
-  logic [16:0]              best_cost;
-  logic [4:0]               best_dx;
-  logic [3:0]               best_dy;
+  logic [16:0]              result_cost;
+  logic [4:0]               result_dx;
+  logic [3:0]               result_dy;
+  logic                     zero_bias;
   logic [4:0]               previous_dx;
   logic [3:0]               previous_dy;
 
@@ -442,10 +443,12 @@ module search_partition (
     .pass_first   (pass_first),
     .pass_last    (pass_last),
     .clear_vector (clear_vector),
+    .lambda       (lambda),
     .result_valid (result_valid),
-    .best_cost    (best_cost),
-    .best_dx      (best_dx),
-    .best_dy      (best_dy),
+    .result_cost  (result_cost),
+    .result_dx    (result_dx),
+    .result_dy    (result_dy),
+    .zero_bias    (zero_bias),
     .previous_dx  (previous_dx),
     .previous_dy  (previous_dy)
   );
@@ -454,9 +457,10 @@ module search_partition (
     .clk               (tree_clk),
     .rst_n             (rst_n),
     .handover          (handover),
-    .handover_dx       (best_dx),
-    .handover_dy       (best_dy),
-    .handover_cost     (best_cost),
+    .handover_dx       (result_dx),
+    .handover_dy       (result_dy),
+    .handover_cost     (result_cost),
+    .handover_zero_bias(zero_bias),
     .handover_mb_x     (handover_mb_x),
     .handover_mb_y     (handover_mb_y),
     .handover_picture  (handover_picture),
