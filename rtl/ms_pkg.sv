@@ -1,7 +1,7 @@
 package ms_pkg;
 
   // search columns a partition, 16 or 32
-  localparam int COLUMNS = 16;
+  localparam int COLUMNS = 32;
 
   // register ring frames
   localparam int TOP_CONFIG_BITS = 24;
