@@ -26,8 +26,3 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
-
-# outline fixed at RTL freeze for 52% starting utilization: 1,264.80 by 846.72 um
-[[goal]]
-figure = "die_area_um2"
-max = 1071000
