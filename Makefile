@@ -256,7 +256,7 @@ unit:
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES := 4
-CI_STEPS := unit ci-signoff ci-signoff-eco ci-layout equivalence $(addprefix ci-early-,$(LEVELS)) check-floorplan
+CI_STEPS := unit ci-signoff ci-layout equivalence $(addprefix ci-early-,$(LEVELS)) check-floorplan
 
 # the two levels' mutant runs take most of the time, so they run side by side
 .PHONY: ci-signoff
@@ -474,21 +474,19 @@ signoff-partial-$(TOP): $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 signoff-$(TOP): $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml -D partition_views=$(ROUTED_VIEWS) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out build/$(TOP)/signoff
 
-# both levels of release 1.1 from the RTL to GDS, the sign-off command on the partition, with the
-# simulation checks and the ECO of release 1.2 with its partition's sign-off beside it, then on both
-# tops, whose runs need the partitions', and last the timing checks on every run's parasitics.
-# Every step runs, and any failure fails the whole. SIGNOFF_RECORD=--record writes the runs' figures
-# to runs/signoff.csv
+# both levels from the RTL to GDS, the sign-off command on the partition with the simulation
+# checks beside it, then on the top, whose run needs the partition's, and last the timing checks on
+# every run's parasitics. Every step runs, and any failure fails the whole. SIGNOFF_RECORD=--record
+# writes the runs' figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff:
 	@start=$$(date +%s) ; status=0 ; \
 	$(MAKE) --no-print-directory gds-$(PARTITION) gds-$(TOP) || status=1 ; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-$(PARTITION) checks signoff-eco-$(PARTITION) || status=1 ; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-$(TOP) checks-eco cell-classes || status=1 ; \
-	$(MAKE) --no-print-directory -k signoff-eco-$(TOP) || status=1 ; \
-	$(MAKE) --no-print-directory -k timing-checks timing-checks-eco || status=1 ; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-$(PARTITION) checks || status=1 ; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-$(TOP) cell-classes || status=1 ; \
+	$(MAKE) --no-print-directory -k timing-checks || status=1 ; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, $$(test $$status -eq 0 && echo passed || echo failed)" ; \
 	exit $$status
 
@@ -746,9 +744,6 @@ test-bist-netlist: $(LAYOUT_NETLISTS)
 
 CELL_CLASSES_DIR := $(CHECKS)/cell_classes
 
-# after an ECO, the synthesized netlist of the ECO's start, whose cells the layout keeps
-START_SYNTHESIS_$(PARTITION) ?=
-START_SYNTHESIS_$(TOP) ?=
 BUS_PORTS := 'bc_*' 'blk_*' 'cmd_*' 'sts_*' 'out_*'
 CELL_CLASSES = $(PYTHON) scripts/cell_classes.py --bus-ports $(BUS_PORTS)
 cell_class_views = --lef $(CELL_LEF) $(MACRO_LEFS) $(if $(filter $(TOP),$(1)),$(ROUTED_VIEWS)/$(PARTITION).lef --partition $(PARTITION))
@@ -759,7 +754,7 @@ cell-classes:
 
 $(addprefix cell-classes-,$(LEVELS)): cell-classes-%:
 	mkdir -p $(CELL_CLASSES_DIR)
-	$(CELL_CLASSES) --level $* --def build/$*/results/6_final.def --synthesis build/$*/synth/netlist.v $(START_SYNTHESIS_$*) \
+	$(CELL_CLASSES) --level $* --def build/$*/results/6_final.def --synthesis build/$*/synth/netlist.v \
 	  $(call cell_class_views,$*) --output $(CELL_CLASSES_DIR)/$*.txt
 
 # a buffer of a name that neither synthesis nor the flow gives, then a small layout counted
@@ -1202,4 +1197,3 @@ test-doc-tables:
 	$(call doc_tables_fault,$(PARTITION)/signoff/report.json,/"drop\/VSS"/{n;n;s/"text": "[0-9.]* % /"text": "unknown % /;},drop/VSS reads)
 	$(call doc_tables_fault,$(TOP)/partition_views/$(PARTITION)_slow.lib,s/max_clock_tree_path/max_clock_tree/,core_clk has no max_clock_tree_path arc)
 	$(call doc_tables_fault,checks/scan/chains.txt,1s/^[0-9]* /7 /,chain 0 has 7 flops)
-include flow/eco.mk
