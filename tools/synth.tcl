@@ -19,6 +19,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# the count by unit keeps every module, its logic still optimised across the borders
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+  set_keep_hierarchy -all -across
+}
+
 set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $module
@@ -31,5 +36,8 @@ synthesize -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+  report_cell_usage > $out/units.txt
+}
 report_checks -path_count 20 > $out/paths.txt
 write_netlist $out/netlist.v
