@@ -104,6 +104,31 @@ outline-derivation: build/$(PARTITION)/synth/netlist.v
 	  diff <(grep '^export' build/outline/$$level.mk) <(grep '^export' flow/$$level/outline.mk) && echo "  the same" ; \
 	done ; true
 
+# cells of the partition by unit at both accepted column counts, each from a copy of the RTL with
+# COLUMNS set, synthesized with every module kept and optimised across its borders
+
+UNIT_COUNTS := build/unit_counts
+UNIT_COLUMNS := 16 32
+
+.PHONY: unit-counts
+unit-counts: $(foreach columns,$(UNIT_COLUMNS),$(UNIT_COUNTS)/$(columns)/synth/units.txt)
+	$(PYTHON) scripts/unit_counts.py --expand column_array $(foreach columns,$(UNIT_COLUMNS),$(columns)=$(UNIT_COUNTS)/$(columns)/synth/units.txt) \
+	  | tee $(UNIT_COUNTS)/units.txt
+
+$(UNIT_COUNTS)/%/synth/units.txt: $(RTL_FILES_$(PARTITION)) $(SDC_SOURCES_$(PARTITION)) tools/synth.tcl
+	rm -rf $(UNIT_COUNTS)/$*
+	mkdir -p $(UNIT_COUNTS)/$*/rtl
+	cp $(RTL_FILES_$(PARTITION)) $(UNIT_COUNTS)/$*/rtl/
+	sed -i 's/localparam int COLUMNS = [0-9]*;/localparam int COLUMNS = $*;/' $(UNIT_COUNTS)/$*/rtl/ms_pkg.sv
+	grep -q 'localparam int COLUMNS = $*;' $(UNIT_COUNTS)/$*/rtl/ms_pkg.sv || { echo "COLUMNS not set in the copy" ; exit 1 ; }
+	SYNTH_TOP=$(PARTITION) SYNTH_OUT=$(UNIT_COUNTS)/$*/synth SYNTH_BY_UNIT=1 \
+	SYNTH_SOURCES="$(addprefix $(UNIT_COUNTS)/$*/rtl/,$(notdir $(RTL_FILES_$(PARTITION))))" SYNTH_BLACKBOXES= \
+	SYNTH_SDC=$(SDC_$(PARTITION)) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) \
+	SYNTH_LEFS="$(CELL_LEF) $(MACRO_LEFS)" \
+	$(SYNTHESIZE) > $(UNIT_COUNTS)/$*/synth.log 2>&1 || { tail -20 $(UNIT_COUNTS)/$*/synth.log ; exit 1 ; }
+	test -s $@ || { echo "no count by unit" ; exit 1 ; }
+
 # floorplan: pins, macros, keep-outs, scan flops and the power grid
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,tracks.tcl routing_layers.tcl post_floorplan.tcl \

@@ -1,5 +1,5 @@
-# outline frozen at RTL freeze, from the synthesis of 6e59023 by scripts/outline.py partition
-# (14,010 cells, 3,399 flops as scan flops, 3 macros, 52.23% utilization); the derivation is in
-# doc/plan.rst and make outline-derivation repeats it
-export DIE_AREA = 0 0 1264.8 846.72
-export CORE_AREA = 4.8 3.78 1260.0 842.94
+# outline from the synthesis of b55c5fe at 32 columns by scripts/outline.py partition (19,868 cells,
+# 4,391 flops as scan flops, 3 macros, 51.90% utilization); the derivation is in doc/plan.rst and
+# make outline-derivation repeats it
+export DIE_AREA = 0 0 1392.0 926.1
+export CORE_AREA = 4.8 3.78 1387.2 922.32
