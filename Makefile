@@ -154,7 +154,7 @@ build/%/results/2_floorplan.odb: build/%/floorplan.stamp
 # placement: global, then electrical repair, detailed placement and timing repair
 
 PLACE_SCRIPTS := flow/scripts/check_supplies.tcl flow/scripts/check_legal.tcl flow/scripts/post_global_place.tcl \
-                 flow/scripts/scan_stitch.tcl flow/scripts/fanout_tree.tcl flow/scripts/corner_rc.tcl \
+                 flow/scripts/scan_stitch.tcl flow/scripts/fanout_tree.tcl flow/scripts/spare_cells.tcl flow/scripts/corner_rc.tcl \
                  flow/scripts/post_place_repair.tcl
 
 .PHONY: $(addprefix place-global-,$(LEVELS)) $(addprefix place-,$(LEVELS))
@@ -311,7 +311,7 @@ PARTITION_RESULTS := build/$(PARTITION)/results
 PARTITION_SETTINGS := flow/$(PARTITION)/config.mk flow/floorplan.mk flow/corners.mk tools/layout.mk
 CTS_SCRIPTS := flow/scripts/partition_clock_groups.tcl flow/scripts/partition_cts.tcl flow/scripts/clock_procs.tcl \
                flow/scripts/partition_shift_hold.tcl constraints/$(PARTITION)/shift.sdc
-GLOBAL_ROUTE_SCRIPTS := flow/scripts/partition_port_diodes.tcl flow/scripts/partition_global_route.tcl \
+GLOBAL_ROUTE_SCRIPTS := flow/scripts/partition_port_diodes.tcl flow/scripts/partition_global_route.tcl flow/scripts/clock_procs.tcl \
                         flow/scripts/partition_shift_hold.tcl constraints/$(PARTITION)/shift.sdc
 ROUTE_SCRIPTS := flow/scripts/partition_fill.tcl
 
@@ -382,7 +382,8 @@ ROUTED_TOP_VIEWS := $(ROUTED_VIEWS)/$(PARTITION).lef $(foreach corner,$(VIEW_COR
 TOP_CTS_SCRIPTS := flow/scripts/top_clock_groups.tcl flow/scripts/top_cts.tcl flow/scripts/clock_procs.tcl \
                    flow/scripts/top_shift_hold.tcl flow/scripts/corner_rc.tcl flow/scripts/eco_procs.tcl \
                    constraints/$(TOP)/shift.sdc
-TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl flow/scripts/corner_rc.tcl
+TOP_GLOBAL_ROUTE_SCRIPTS := flow/scripts/top_pre_global_route.tcl flow/scripts/top_global_route.tcl flow/scripts/corner_rc.tcl \
+                            flow/scripts/clock_procs.tcl
 TOP_ROUTE_SCRIPTS := flow/scripts/top_fill.tcl flow/scripts/top_eco.tcl flow/scripts/top_shift_eco.tcl flow/scripts/eco_procs.tcl \
                      flow/scripts/via_resistance.tcl flow/scripts/corner_spef.tcl constraints/$(TOP)/shift.sdc
 TOP_LATE = $(call ORFS_LEVEL,$(TOP)) PARTITION_VIEWS=$(CURDIR)/$(ROUTED_VIEWS)
@@ -788,7 +789,7 @@ test-cell-classes:
 	status=0 ; $(CELL_CLASSES) --level unknown_name --def tests/cases/cell_classes/unknown_name.def --lef $(CELL_LEF) \
 	  > $(CELL_CLASSES_DIR)/test/unknown_name.txt || status=$$? ; cat $(CELL_CLASSES_DIR)/test/unknown_name.txt ; \
 	test $$status -eq 1 || { echo "the script passed a cell of no known name" ; exit 1 ; }
-	grep -q '^FAIL unknown_name: spare_buffer7 ' $(CELL_CLASSES_DIR)/test/unknown_name.txt || { echo "the cell was not named" ; exit 1 ; }
+	grep -q '^FAIL unknown_name: stray_buffer7 ' $(CELL_CLASSES_DIR)/test/unknown_name.txt || { echo "the cell was not named" ; exit 1 ; }
 	$(CELL_CLASSES) --level good_case --def tests/cases/cell_classes/good.def --lef $(CELL_LEF) \
 	  --output $(CELL_CLASSES_DIR)/test/good_case.txt > /dev/null
 	while IFS= read -r line ; do \

@@ -18,6 +18,7 @@ CLASSES = [
     ("eco", "cells remapped by the ECO"),
     ("functional", "logic of the functional ECO"),
     ("lockup", "lockup latches"),
+    ("spare", "spare cells, not of the function"),
 ]
 
 SKIPPED_MASTERS = re.compile(r"sg13g2_(fill|decap)_\w+")
@@ -48,6 +49,9 @@ NAME_RULES = [
     (r"scan_lockup_\d+_\d+", "lockup"),
 ]
 NAME_RULES = [(re.compile(pattern), kind) for pattern, kind in NAME_RULES]
+
+# spare gates, flops and their tie cells, placed for a later metal-only change
+SPARE_NAME = re.compile(r"spare_\d+_[a-z]+\d*")
 
 # the synthesized netlist names its cells by number, by register ($) or by the RTL's instance path
 SYNTHESIS_NAME = re.compile(r"_\d+_|\S*\$\S*|[ug]_\w+(\[\d+\])?\.\S+")
@@ -308,7 +312,9 @@ def classify(design, synthesized=None):
         if design.macros[master]["class"] == "BLOCK":
             macros[master] += 1
             continue
-        if ANTENNA_MASTERS.fullmatch(master):
+        if SPARE_NAME.fullmatch(name):
+            kind = "spare"
+        elif ANTENNA_MASTERS.fullmatch(master):
             kind = "antenna"
         elif TIE_MASTERS.fullmatch(master):
             kind = "tie"
@@ -593,6 +599,8 @@ def report(design, classes, macros, bus_patterns, level, source):
     for kind, label in CLASSES:
         lines.append(f"{label:<34} {counts[kind]:>8} {areas[kind]:>12.0f}")
     lines.append(f"{'all standard cells':<34} {sum(counts.values()):>8} {sum(areas.values()):>12.0f}")
+    lines.append(f"{'cells of the function':<34} {sum(counts.values()) - counts['spare']:>8} "
+                 f"{sum(areas.values()) - areas['spare']:>12.0f}")
     for master, count in sorted(macros.items()):
         kind = "partition" if master == design.partition else "macro"
         lines.append(f"{kind} {master}: {count}")

@@ -66,6 +66,12 @@ export FANOUT_TREE_PORTS = scan_en
 export FANOUT_TREE_RESET_PINS = 100
 # the top's cells stand in a ring round the partitions, and its trees follow the ring
 export FANOUT_TREE_RING = search_partition
+# spare cells for a metal-only change, spread over the core after global placement. Their flops
+# hang on a branch whose gate is seldom open, so that they cost no idle power
+export SPARE_SHARE = 0.01
+export SPARE_MIX = nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_2 aoi sg13g2_a21oi_1 \
+                   mux sg13g2_mux2_1 xor sg13g2_xor2_1 buf sg13g2_buf_2 flop sg13g2_sdfrbpq_1
+export SPARE_CLOCK_GATE = *u_strip_ingress.u_settings_gate.u_cell
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/post_place_repair.tcl
 
@@ -87,14 +93,17 @@ export PORT_BUFFER = sg13g2_buf_2
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
 export CLOCK_BALANCE_BUFFERS = 24
 export CLOCK_BALANCE_TOLERANCE = 0.05
+# hold margins for each class of path (doc/plan.rst), the partitions' pins among the ports
 export HOLD_SLACK_MARGIN = 0.1
+export SRAM_HOLD_MARGIN = 0.1
+export PORT_HOLD_MARGIN = 0.1
 # routing took up to 0.07 ns of setup from the memory test compare in the strip buffer
 export SETUP_SLACK_MARGIN = 0.15
 # the shift repair first mends setup, where only paths from a port to a port through logic can
 # miss (bist_en to both tready, 1.2 ns over once routed, since no other mode times them), and then
-# hold, with the margin that a ring to core crossing needed once routed
+# hold, with the margin of the scan connections
 export SHIFT_SETUP_MARGIN = 1.0
-export SHIFT_HOLD_MARGIN = 0.2
+export SCAN_HOLD_MARGIN = 0.2
 # removal at the reset pins is mended with a wider margin, since the typical corner, where it
 # missed most, is not loaded in the flow
 export SHIFT_REMOVAL_MARGIN = 0.3

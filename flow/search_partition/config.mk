@@ -53,6 +53,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supplies.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export FANOUT_TREE_PORTS = scan_en
+# spare cells for a metal-only change, spread over the core after global placement. Their flops
+# hang on a branch whose gate is seldom open, so that they cost no idle power
+export SPARE_SHARE = 0.01
+export SPARE_MIX = nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_2 aoi sg13g2_a21oi_1 \
+                   mux sg13g2_mux2_1 xor sg13g2_xor2_1 buf sg13g2_buf_2 flop sg13g2_sdfrbpq_1
+export SPARE_CLOCK_GATE = *u_bist_gate.u_cell
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_legal.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/post_place_repair.tcl
 
@@ -87,9 +93,12 @@ export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
 export CLOCK_BALANCE_BUFFERS = 24
 export CLOCK_BALANCE_TOLERANCE = 0.05
 
-# hold repair after the tree, at both corners and in the shift mode too. The margin covers the
-# SRAM inputs, whose hold requirement grows with the clock slew at the macro
+# hold repair after the tree and at global route, at both corners and in the shift mode too, with
+# a margin for each class of path (doc/plan.rst)
 export HOLD_SLACK_MARGIN = 0.1
+export SRAM_HOLD_MARGIN = 0.1
+export PORT_HOLD_MARGIN = 0.1
+export SCAN_HOLD_MARGIN = 0.1
 export SHIFT_SDC = $(FLOW_DIR)/../constraints/search_partition/shift.sdc
 
 # global route

@@ -15,7 +15,7 @@ COMPONENTS 21 ;
     - output2 sg13g2_buf_1 + PLACED ( 90240 18900 ) N ;
     - rebuffer5 sg13g2_buf_2 + PLACED ( 75360 18900 ) N ;
     - remap9 sg13g2_nand2_1 + PLACED ( 35040 7560 ) FS ;
-    - spare_buffer7 sg13g2_buf_1 + PLACED ( 70080 7560 ) FS ;
+    - stray_buffer7 sg13g2_buf_1 + PLACED ( 70080 7560 ) FS ;
     - clkbuf_0_clk sg13g2_buf_8 + PLACED ( 50400 3780 ) FS ;
     - clkbuf_leaf_0_clk sg13g2_buf_4 + PLACED ( 15360 3780 ) FS ;
     - clkbuf_leaf_1_clk sg13g2_buf_4 + PLACED ( 45120 3780 ) FS ;
