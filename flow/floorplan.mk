@@ -16,6 +16,11 @@ export PARTITION_CHANNEL = 30
 export CHANNEL_LIMIT = 40
 export TOP_MARGIN = 10
 
+# the specification's hold uncertainty, and the ports that no hold margin by class follows:
+# clocks, resets and the test controls, which case analysis holds in the functional mode
+export CLOCK_HOLD_UNCERTAINTY = 0.05
+export HOLD_CLASS_EXCLUDED_PORTS = core_rst_n ring_rst_n scan_en test_mode bist_en
+
 # macro keep-outs, along and across the rows
 export MACRO_KEEPOUT_X = 10
 export MACRO_KEEPOUT_Y = 5

@@ -291,3 +291,54 @@ proc delay_memory_inputs {pattern cell margin} {
   estimate_parasitics -placement
   puts "memory inputs: $index delay cells on [llength [concat {*}[dict values $groups]]] pins"
 }
+
+# hold margins by class of path. Repair works to HOLD_SLACK_MARGIN everywhere, so the SRAM inputs
+# and the port registers get the difference to their own margin as hold uncertainty at their clock
+# pins, which is taken off again before the stage writes its constraints
+proc set_hold_classes {} {
+  set block [ord::get_db_block]
+  set sram_pins {}
+  set port_pins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match $::env(MEMORY_MASTERS) $master]} {
+      foreach name $::env(MEMORY_CLOCK_PINS) {
+        lappend sram_pins [$inst getName]/$name
+      }
+    } elseif {[info exists ::env(PARTITION_MASTER)] && $master eq $::env(PARTITION_MASTER)} {
+      foreach name $::env(BALANCED_CLOCKS) {
+        lappend port_pins [$inst getName]/$name
+      }
+    }
+  }
+  set inputs [lmap port [all_inputs -no_clocks] {
+    expr {[get_full_name $port] in $::env(HOLD_CLASS_EXCLUDED_PORTS) ? [continue] : $port}
+  }]
+  foreach cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin] == 1} {
+      lappend port_pins [get_full_name $clock_pin]
+    }
+  }
+  set port_pins [lsort -unique $port_pins]
+
+  set ::hold_class_pins {}
+  foreach {class pins margin} [list sram $sram_pins $::env(SRAM_HOLD_MARGIN) port $port_pins $::env(PORT_HOLD_MARGIN)] {
+    set uncertainty [expr {max(0.0, $::env(CLOCK_HOLD_UNCERTAINTY) + $margin - $::env(HOLD_SLACK_MARGIN))}]
+    if {[llength $pins] > 0} {
+      set_clock_uncertainty -hold $uncertainty [get_pins $pins]
+      lappend ::hold_class_pins {*}$pins
+    }
+    puts [format "hold classes: %s margin %.3f ns on %d clock pins" $class $margin [llength $pins]]
+  }
+}
+
+proc clear_hold_classes {} {
+  if {[info exists ::hold_class_pins] && [llength $::hold_class_pins] > 0} {
+    unset_clock_uncertainty -hold [get_pins $::hold_class_pins]
+  }
+  set ::hold_class_pins {}
+}

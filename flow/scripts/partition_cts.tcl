@@ -60,10 +60,12 @@ foreach clock [lrange $::env(BALANCED_CLOCKS) 1 end] {
 
 attach_memory_clocks $::env(MEMORY_CLOCK_BUFFER)
 report_memory_clocks
-delay_memory_inputs $::env(MEMORY_MASTERS) $::env(MEMORY_HOLD_CELL) $::env(HOLD_SLACK_MARGIN)
+delay_memory_inputs $::env(MEMORY_MASTERS) $::env(MEMORY_HOLD_CELL) $::env(SRAM_HOLD_MARGIN)
 
+set_hold_classes
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/partition_shift_hold.tcl
+clear_hold_classes
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,3 +13,5 @@ foreach scene {slow fast} {
   puts [format "global route: %s corner, worst setup %.3f ns, total negative %.3f ns, worst hold %.3f ns" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
+
+clear_hold_classes

@@ -23,3 +23,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 puts "port diodes: $count"
+
+# hold margins by class for the repairs of this stage
+source $::env(FLOW_SCRIPTS)/clock_procs.tcl
+set_hold_classes

@@ -11,7 +11,7 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 read_sdc $::env(SHIFT_SDC)
 set_mode flow
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN)
 foreach scene {shift_slow shift_fast} {
   puts [format "shift hold: %s worst hold %.3f ns" $scene [worst_slack -min -scene $scene]]
 }

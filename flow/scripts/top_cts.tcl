@@ -39,9 +39,11 @@ balance_clock_roots $::env(BALANCED_CLOCKS) $::env(CLOCK_BALANCE_BUFFER) $::env(
 
 attach_memory_clocks $::env(MEMORY_CLOCK_BUFFER)
 report_memory_clocks
-delay_memory_inputs $::env(MEMORY_MASTERS) $::env(MEMORY_HOLD_CELL) $::env(HOLD_SLACK_MARGIN)
+delay_memory_inputs $::env(MEMORY_MASTERS) $::env(MEMORY_HOLD_CELL) $::env(SRAM_HOLD_MARGIN)
 
+set_hold_classes
 repair_timing_helper
+clear_hold_classes
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

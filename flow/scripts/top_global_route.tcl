@@ -15,3 +15,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+clear_hold_classes

@@ -61,3 +61,7 @@ if {$entries == 0} {
   utl::error FLW 954 "the routed partition's view has no antenna values"
 }
 puts "partition antennas: $entries values from the routed view"
+
+# hold margins by class for the repairs of this stage
+source $::env(FLOW_SCRIPTS)/clock_procs.tcl
+set_hold_classes

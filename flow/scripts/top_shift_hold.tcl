@@ -13,7 +13,7 @@ estimate_parasitics -placement
 report_worst_slack -min
 set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -match_cell_footprint -verbose
 
 # the reset synchronizer's pins, which core_rst_n reaches straight from its port buffer, missed
 # removal in shift by up to 0.04 ns once routed
