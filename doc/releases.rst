@@ -2,11 +2,151 @@ Releases
 ========
 
 Releases of the motion search subsystem are named by commit, and the
-repository relies on no tag. A release is rebuilt from its commit in a fresh
-clone with ``build/`` empty, by ``git checkout`` of that commit and then
-``make signoff``. RTL freeze is declared at commit 6e59023. Any later change
-to ``rtl/`` needs a reason from a report, a review or a failing test, and
-none was made up to release 1.1.
+repository relies on no tag. A release is rebuilt from its own commit in a
+fresh clone with ``build/`` empty, by ``git checkout`` of that commit and
+then ``make signoff``. Every file that the rebuild needs stands at that
+commit, so nothing is taken from ``main``.
+
+.. list-table:: Releases and how each is rebuilt
+   :header-rows: 1
+
+   * - release
+     - commit
+     - ``COLUMNS``
+     - state
+     - rebuild
+   * - 2.0
+     - in progress on ``main``
+     - 32
+     - not signed off
+     - none yet
+   * - 1.2
+     - 35e851b
+     - 16
+     - signed off
+     - ``make signoff`` builds release 1.1 and then runs the ECO, with the
+       patches in ``eco/`` and the ECO configurations in ``signoff/`` that
+       exist only at this commit
+   * - 1.1
+     - c240473
+     - 16
+     - signed off
+     - ``make signoff``
+   * - 1.0.1
+     - bd70a0d
+     - 16
+     - signed off
+     - ``make signoff``, whose record check compares the run with
+       ``runs/signoff.csv`` as committed there
+   * - 1.0
+     - 17d782e
+     - 16
+     - both sign-offs passed, one project check missed
+     - ``make signoff``
+
+The RTL freeze of releases 1.0 to 1.2 is at commit 6e59023. Any later change
+to ``rtl/`` needed a reason from a report, a review or a failing test, none
+was made up to release 1.1, and release 1.2 changed the RTL only through its
+patches. Release 2.0 changes the RTL and has not reached its own RTL freeze.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 32-column grade of the plan, in progress on ``main`` and
+not signed off. ``COLUMNS`` is 32, so a pass covers all 32 horizontal
+offsets of one ``dy`` and an MB needs half the accumulate cycles of release
+1.2. 720p is then searched within the 30 pictures a second of the
+requirements, where release 1.2 reaches about 17.7 (plan, section
+"Derivations", "720p30").
+
+The function is that of release 1.2. Levels, modules, clocks, modes, port
+names and widths, the ring frames, the record layout and the 16 SRAMs do not
+change. The layout is made anew from the RTL at both levels, with new
+outlines, floorplan, clock trees and routing, and nothing of release 1.2's
+databases is reused.
+
+Changes
+~~~~~~~
+
+Changes since 35e851b:
+
+* Release 1.2's patches of the RTL, the model, the bench and the
+  record-latency check are merged exactly into ``rtl/``, ``model/``,
+  ``tb/`` and ``tests/`` (05b16e1), so the zero-vector bias is part of the
+  sources of record.
+* ``COLUMNS`` is 32 in ``ms_pkg`` (b55c5fe).
+* Release 1.2's ECO configurations, patches, make targets and ECO stage are
+  removed from ``main`` (5f63bd1), and ``make signoff`` builds and signs off
+  the two levels from the RTL alone. They remain at 35e851b.
+* The scenarios of ``+test=lambda`` and ``+test=late_partition`` are
+  rewritten so that their premise holds at any accepted ``COLUMNS``
+  (294851f). The ring steps wait for events seen at the ports, and the held
+  output waits a quarter of a search, taken from the model's search time.
+  No expectation and no other run changed.
+* The outlines are derived from the first synthesis at 32 columns (add4eee),
+  and ``make unit-counts`` reports the partition's cells by unit at 16 and
+  32 columns.
+* Spare cells at both levels, about 1% of the cells (f68b8bd), reported by
+  ``make cell-classes`` as a class of their own (integration notes, section
+  "Spare cells").
+* Hold margins for each class of path (3bc4532) in place of one margin for
+  every path (plan, section "Timing budgets", "Hold margins").
+
+State
+~~~~~
+
+.. list-table:: Figures of release 2.0 so far, beside release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, 16 columns
+     - release 2.0, 32 columns
+     - source
+   * - cycles an MB, workload picture
+     - 8,498
+     - 4,415
+     - ``+test=workload``
+   * - band-start interval, cycles
+     - 900
+     - 906
+     - ``+test=workload``
+   * - search end to record, cycles
+     - 8
+     - 8, with one partition and with four searching
+     - ``make record-latency``
+   * - partition die, um
+     - 1,264.80 by 846.72
+     - 1,392.0 by 926.1
+     - ``flow/search_partition/outline.mk``
+   * - top die, um
+     - 3,109.60 by 1,958.44
+     - 3,364.0 by 2,117.2
+     - ``flow/motion_search/outline.mk``
+   * - synthesized partition by unit, cells and flops
+     - 14,261 and 3,417
+     - 19,931 and 4,391
+     - ``make unit-counts``
+
+The first synthesis at 32 columns (b55c5fe) gives 19,868 cells and 4,391
+flops in a partition, and 7,956 cells and 3,697 flops at the top. All twelve
+runs of the bench pass at 32 columns, and at 16 columns on release 1.2's
+function in a copy. The first placement of the partition holds 22,546 cells
+before the spare cells, 4,391 of them scan flops, at 53.2% utilization, with
+a worst setup slack of +1.034 ns at the slow corner on ideal clocks. The
+top's first placement holds 12,730 cells with +0.467 ns. No clock tree,
+route or sign-off figure of release 2.0 is recorded yet.
+
+Open
+~~~~
+
+* The clock trees, routing and sign-off of both levels.
+* The values of the hold margins by class, and the source of each.
+* The SRAM path slack, read by ``make sram-slack`` at the first full run.
+* The number of spare cells at the top.
+* Placed size, planned at about 113,000 cells against the requirements'
+  estimate of about 76,000 (plan, section "Derivations", "Size").
+* The record latency keeps no margin under 8 cycles.
+* RTL freeze, which fixes the outlines.
 
 Release 1.2
 -----------
@@ -50,8 +190,10 @@ antenna-strict-eco`` found no marker. The run record is `Release 1.2 <../runs/re
 Rebuild
 ~~~~~~~
 
-``git checkout 35e851b``, ``build/`` empty, ``make signoff``. It rebuilds
-release 1.1 first and then the ECO.
+In a fresh clone with ``build/`` empty, ``git checkout 35e851b``, then
+``make signoff``. It rebuilds release 1.1 first and then the ECO. The ECO's
+patches in ``eco/``, its sign-off configurations, its make targets and its
+stage exist only at that commit, since ``main`` no longer holds them.
 
 Release 1.1
 -----------
