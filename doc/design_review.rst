@@ -313,3 +313,88 @@ cases that held.
        times the path.
      - setup and hold of the partition ECO configuration's sign-off at both
        corners
+
+Release 2.0
+-----------
+
+The 32-column grade of release 2.0 (plan, section "Derivations", "Search
+columns") was reviewed against the requirements, the released design and
+its RTL with release 1.2's patches merged, in one pass over ordinary
+operation, limits and mode changes, and the budgets. Release 1.2's bench was
+run on the merged RTL at 32 columns before it was locked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The grade was held to 4,249 cycles an MB, release 1.2's 8,498
+       halved. Only the steady state halves, to 4,134. The workload picture
+       is 4 MBs wide and 8 rows tall, and for partition 0's 8 MBs the first
+       band's load, a band start and the drain add about 2,250 cycles that
+       do not halve, so the bench measures 4,415, 4% under 4,608. The 720p
+       figure also counted 900 MBs for partition 0, where 12 rows of 80
+       give 960.
+     - serious
+     - The workload's own figure at 32 columns is held to 4,608, with no
+       scaling. 720p30 is derived from the measured steady state and band
+       start, 3.98 M of the 4.67 M cycles of a picture.
+     - ``+test=workload`` at 32 columns, ``bench_mb_cycles`` (4,415) with
+       ``bench_columns`` 32 against the sign-off goal of 4,608
+   * - R21
+     - Six cycles were counted from search end to record, leaving two. The
+       RTL has eight, because the result register and the merger's buffer
+       entry were left out. A register added for 32 columns, such as a
+       fourth tree level or a retimed zero-vector decision, would deliver
+       the record in cycle 9.
+     - serious
+     - The plan lists all eight stages. No register may be added between
+       the last accumulate and ``m_out_``. A timing fault on that path is
+       fixed in its logic or its placement, and the latency is measured at
+       32 columns before the first placement is judged.
+     - ``make record-latency`` at 32 columns, 8 cycles with one partition
+       and with four searching
+   * - R22
+     - On the merged RTL at 32 columns two runs of release 1.2's bench fail
+       although the design is right. In ``+test=lambda`` the ring update of
+       ``lambda`` arrives after row 1's first record. In
+       ``+test=late_partition`` the two ring reads take longer than the next
+       search, so ``output_wait`` grows as specified. A bench locked in that
+       state would carry two permanent failures.
+     - serious
+     - Both scenarios are rewritten so that their premise holds at any
+       accepted ``COLUMNS``. The ring steps wait for events seen at the
+       ports, and the held output waits a quarter of a search, taken from
+       the model's search time. No expectation and no other run changes.
+     - ``+test=lambda`` and ``+test=late_partition`` at 32 columns, and at
+       16 columns on release 1.2's function in a copy
+   * - R23
+     - The pixel channel was taken to run the partition's whole length of
+       about 1,380 um. It lies between the window pair and is only as long
+       as the 784 um macros, yet it holds 47 row-register positions and 32
+       columns, so its density before the clock tree was expected near 55%.
+     - minor
+     - The channel is sized as 784 um long and about 670 um tall between
+       the windows of the 926 um tall partition. Its density and the SRAM
+       path slack are read from the layout.
+     - first placement of the partition, channel density 45.7% before the
+       clock tree, every SRAM output within 26 um of its capture flop.
+       SRAM path slack by ``make sram-slack`` at the first full run:
+       XXX-SRAM-SLACK
+   * - R24
+     - Spare cells could be taken for cells that serve no function, against
+       the rule that every cell serves it, and the measured size could
+       silently replace the requirements' cell estimate.
+     - minor
+     - Spares are about 1% of the cells, form a class of their own and are
+       never counted among the function's cells. The estimate of about
+       76,000 cells stays in the README's targets table beside the measured
+       size and its cause.
+     - ``make cell-classes`` at both levels (the class "spare cells, not of
+       the function" and the line "cells of the function"), and the
+       README's targets table
