@@ -345,7 +345,71 @@ views lie within 0.027 ns of flat timing. Flat timing links the ECO'd netlist an
 each of the four instances, and the top's GDS is merged with the ECO'd
 partition's GDS.
 
-The partition's layout carries no spare cells, and the ECO places its new
+Release 1.2's layouts carry no spare cells, and the ECO placed its new
 cells in sites freed of filler. A change of function after masks would
-therefore need new cells, and so new base layers, and could not be made in
-the metal layers alone.
+therefore have needed new cells, and so new base layers. From release 2.0
+both levels carry spare cells (section "Spare cells").
+
+Spare cells
+-----------
+
+From release 2.0 both levels contain spare cells, so that a change of
+function after masks can be made in the metal layers alone. They stand in
+groups spread over the whole core of each level, outside the macros, the
+partitions with their keep-outs and the placement blockages, and each group
+stands in one row with its cells side by side. A group contains eight cells
+and its own two tie cells.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - cell
+     - name
+     - inputs
+   * - ``sg13g2_nand2_1``
+     - ``spare_N_nand``
+     - tied low
+   * - ``sg13g2_nor2_1``
+     - ``spare_N_nor``
+     - tied low
+   * - ``sg13g2_inv_2``
+     - ``spare_N_inv``
+     - tied low
+   * - ``sg13g2_a21oi_1``
+     - ``spare_N_aoi``
+     - tied low
+   * - ``sg13g2_mux2_1``
+     - ``spare_N_mux``
+     - tied low
+   * - ``sg13g2_xor2_1``
+     - ``spare_N_xor``
+     - tied low
+   * - ``sg13g2_buf_2``
+     - ``spare_N_buf``
+     - tied low
+   * - ``sg13g2_sdfrbpq_1``
+     - ``spare_N_flop``
+     - ``D``, ``SCD`` and ``SCE`` tied low, ``RESET_B`` tied high, ``CLK``
+       on a gated branch of the tree
+   * - ``sg13g2_tielo``
+     - ``spare_N_tielo``
+     - drives net ``spare_N_low``
+   * - ``sg13g2_tiehi``
+     - ``spare_N_tiehi``
+     - drives net ``spare_N_high``
+
+``N`` is the group's number, from 0. The gates, the tie cells and both tie
+nets are marked dont_touch, so no repair step removes or resizes them. The
+flops are not, because a dont_touch flop stops the tree builder on its
+clock. Each flop is clocked from a branch behind a clock gate that is seldom
+open, the BIST controller's gate in a partition and the picture settings
+gate of the strip ingress at the top, so the spares draw no idle power and
+still have a clock that is timed like any other. The spares are added after
+the scan chains are stitched and lie on no chain.
+
+A level takes one group for every 8 cells of 1% of the cells placed before
+the spares, rounded up. A partition counts 22,700 cells at that point and
+takes 29 groups, 232 spare gates and flops and 58 tie cells. The top takes
+XXX-TOP-SPARES. ``make cell-classes`` reports the spares as the class
+"spare cells, not of the function", and its line "cells of the function"
+leaves them out, so they never count toward the design's size.
