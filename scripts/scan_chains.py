@@ -5,6 +5,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+# spare flops of a metal-only change, tied off and on no chain
+SPARE = re.compile(r"spare_\d+_flop")
 LOCKUP = re.compile(r"sg13g2_dl\w+")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w+")
 INVERTER = re.compile(r"sg13g2_inv_\d+")
@@ -199,9 +201,11 @@ def main():
 
     for name in (arguments.top, arguments.partition):
         module = modules[name]
-        total = sum(1 for cell, _ in module.instances.values() if SCAN_FLOP.fullmatch(cell))
+        spares = sum(1 for instance, (cell, _) in module.instances.items()
+                     if SCAN_FLOP.fullmatch(cell) and SPARE.fullmatch(instance))
+        total = sum(1 for cell, _ in module.instances.values() if SCAN_FLOP.fullmatch(cell)) - spares
         traced = tracer.top_flops if name == arguments.top else sum(flops for flops, _ in tracer.segments.values())
-        print(f"{name}: {total} scan flops, {traced} on the chains")
+        print(f"{name}: {total} scan flops, {traced} on the chains, {spares} spare flops left off")
         if total != traced:
             print(f"FAIL: {total - traced} scan flops of {name} are on no chain")
             status = 1
