@@ -136,5 +136,5 @@ extra_rules = false
 workload = "test=workload"
 # the chip feeds every TopMetal2 strap at the west and east die edges. The
 # points below are written from the routed grid by make power-sources-motion_search
-sources.VDD = [["TopMetal2", 3.000, 1892.720], ["TopMetal2", 3106.600, 1892.720], ["TopMetal2", 3.000, 1832.720], ["TopMetal2", 3106.600, 1832.720], ["TopMetal2", 3.000, 1772.720], ["TopMetal2", 3106.600, 1772.720], ["TopMetal2", 3.000, 1712.720], ["TopMetal2", 3106.600, 1712.720], ["TopMetal2", 3.000, 1652.720], ["TopMetal2", 3106.600, 1652.720], ["TopMetal2", 3.000, 1592.720], ["TopMetal2", 3106.600, 1592.720], ["TopMetal2", 3.000, 1532.720], ["TopMetal2", 3106.600, 1532.720], ["TopMetal2", 3.000, 1472.720], ["TopMetal2", 3106.600, 1472.720], ["TopMetal2", 3.000, 1412.720], ["TopMetal2", 3106.600, 1412.720], ["TopMetal2", 3.000, 1352.720], ["TopMetal2", 3106.600, 1352.720], ["TopMetal2", 3.000, 1292.720], ["TopMetal2", 3106.600, 1292.720], ["TopMetal2", 3.000, 1232.720], ["TopMetal2", 3106.600, 1232.720], ["TopMetal2", 3.000, 1172.720], ["TopMetal2", 3106.600, 1172.720], ["TopMetal2", 3.000, 1112.720], ["TopMetal2", 3106.600, 1112.720], ["TopMetal2", 3.000, 1052.720], ["TopMetal2", 3106.600, 1052.720], ["TopMetal2", 3.000, 992.720], ["TopMetal2", 3106.600, 992.720], ["TopMetal2", 3.000, 932.720], ["TopMetal2", 3106.600, 932.720], ["TopMetal2", 3.000, 872.720], ["TopMetal2", 3106.600, 872.720], ["TopMetal2", 3.000, 812.720], ["TopMetal2", 3106.600, 812.720], ["TopMetal2", 3.000, 752.720], ["TopMetal2", 3106.600, 752.720], ["TopMetal2", 3.000, 692.720], ["TopMetal2", 3106.600, 692.720], ["TopMetal2", 3.000, 632.720], ["TopMetal2", 3106.600, 632.720], ["TopMetal2", 3.000, 572.720], ["TopMetal2", 3106.600, 572.720], ["TopMetal2", 3.000, 512.720], ["TopMetal2", 3106.600, 512.720], ["TopMetal2", 3.000, 452.720], ["TopMetal2", 3106.600, 452.720], ["TopMetal2", 3.000, 392.720], ["TopMetal2", 3106.600, 392.720], ["TopMetal2", 3.000, 332.720], ["TopMetal2", 3106.600, 332.720], ["TopMetal2", 3.000, 272.720], ["TopMetal2", 3106.600, 272.720], ["TopMetal2", 3.000, 212.720], ["TopMetal2", 3106.600, 212.720], ["TopMetal2", 3.000, 152.720], ["TopMetal2", 3106.600, 152.720], ["TopMetal2", 3.000, 92.720], ["TopMetal2", 3106.600, 92.720], ["TopMetal2", 3.000, 32.720], ["TopMetal2", 3106.600, 32.720]]
-sources.VSS = [["TopMetal2", 3.000, 1940.720], ["TopMetal2", 3106.600, 1940.720], ["TopMetal2", 3.000, 1880.720], ["TopMetal2", 3106.600, 1880.720], ["TopMetal2", 3.000, 1820.720], ["TopMetal2", 3106.600, 1820.720], ["TopMetal2", 3.000, 1760.720], ["TopMetal2", 3106.600, 1760.720], ["TopMetal2", 3.000, 1700.720], ["TopMetal2", 3106.600, 1700.720], ["TopMetal2", 3.000, 1640.720], ["TopMetal2", 3106.600, 1640.720], ["TopMetal2", 3.000, 1580.720], ["TopMetal2", 3106.600, 1580.720], ["TopMetal2", 3.000, 1520.720], ["TopMetal2", 3106.600, 1520.720], ["TopMetal2", 3.000, 1460.720], ["TopMetal2", 3106.600, 1460.720], ["TopMetal2", 3.000, 1400.720], ["TopMetal2", 3106.600, 1400.720], ["TopMetal2", 3.000, 1340.720], ["TopMetal2", 3106.600, 1340.720], ["TopMetal2", 3.000, 1280.720], ["TopMetal2", 3106.600, 1280.720], ["TopMetal2", 3.000, 1220.720], ["TopMetal2", 3106.600, 1220.720], ["TopMetal2", 3.000, 1160.720], ["TopMetal2", 3106.600, 1160.720], ["TopMetal2", 3.000, 1100.720], ["TopMetal2", 3106.600, 1100.720], ["TopMetal2", 3.000, 1040.720], ["TopMetal2", 3106.600, 1040.720], ["TopMetal2", 3.000, 980.720], ["TopMetal2", 3106.600, 980.720], ["TopMetal2", 3.000, 920.720], ["TopMetal2", 3106.600, 920.720], ["TopMetal2", 3.000, 860.720], ["TopMetal2", 3106.600, 860.720], ["TopMetal2", 3.000, 800.720], ["TopMetal2", 3106.600, 800.720], ["TopMetal2", 3.000, 740.720], ["TopMetal2", 3106.600, 740.720], ["TopMetal2", 3.000, 680.720], ["TopMetal2", 3106.600, 680.720], ["TopMetal2", 3.000, 620.720], ["TopMetal2", 3106.600, 620.720], ["TopMetal2", 3.000, 560.720], ["TopMetal2", 3106.600, 560.720], ["TopMetal2", 3.000, 500.720], ["TopMetal2", 3106.600, 500.720], ["TopMetal2", 3.000, 440.720], ["TopMetal2", 3106.600, 440.720], ["TopMetal2", 3.000, 380.720], ["TopMetal2", 3106.600, 380.720], ["TopMetal2", 3.000, 320.720], ["TopMetal2", 3106.600, 320.720], ["TopMetal2", 3.000, 260.720], ["TopMetal2", 3106.600, 260.720], ["TopMetal2", 3.000, 200.720], ["TopMetal2", 3106.600, 200.720], ["TopMetal2", 3.000, 140.720], ["TopMetal2", 3106.600, 140.720], ["TopMetal2", 3.000, 80.720], ["TopMetal2", 3106.600, 80.720], ["TopMetal2", 3.000, 20.720], ["TopMetal2", 3106.600, 20.720]]
+sources.VDD = [["TopMetal2", 3.000, 2092.100], ["TopMetal2", 3361.000, 2092.100], ["TopMetal2", 3.000, 2032.100], ["TopMetal2", 3361.000, 2032.100], ["TopMetal2", 3.000, 1972.100], ["TopMetal2", 3361.000, 1972.100], ["TopMetal2", 3.000, 1912.100], ["TopMetal2", 3361.000, 1912.100], ["TopMetal2", 3.000, 1852.100], ["TopMetal2", 3361.000, 1852.100], ["TopMetal2", 3.000, 1792.100], ["TopMetal2", 3361.000, 1792.100], ["TopMetal2", 3.000, 1732.100], ["TopMetal2", 3361.000, 1732.100], ["TopMetal2", 3.000, 1672.100], ["TopMetal2", 3361.000, 1672.100], ["TopMetal2", 3.000, 1612.100], ["TopMetal2", 3361.000, 1612.100], ["TopMetal2", 3.000, 1552.100], ["TopMetal2", 3361.000, 1552.100], ["TopMetal2", 3.000, 1492.100], ["TopMetal2", 3361.000, 1492.100], ["TopMetal2", 3.000, 1432.100], ["TopMetal2", 3361.000, 1432.100], ["TopMetal2", 3.000, 1372.100], ["TopMetal2", 3361.000, 1372.100], ["TopMetal2", 3.000, 1312.100], ["TopMetal2", 3361.000, 1312.100], ["TopMetal2", 3.000, 1252.100], ["TopMetal2", 3361.000, 1252.100], ["TopMetal2", 3.000, 1192.100], ["TopMetal2", 3361.000, 1192.100], ["TopMetal2", 3.000, 1132.100], ["TopMetal2", 3361.000, 1132.100], ["TopMetal2", 3.000, 1072.100], ["TopMetal2", 3361.000, 1072.100], ["TopMetal2", 3.000, 1012.100], ["TopMetal2", 3361.000, 1012.100], ["TopMetal2", 3.000, 952.100], ["TopMetal2", 3361.000, 952.100], ["TopMetal2", 3.000, 892.100], ["TopMetal2", 3361.000, 892.100], ["TopMetal2", 3.000, 832.100], ["TopMetal2", 3361.000, 832.100], ["TopMetal2", 3.000, 772.100], ["TopMetal2", 3361.000, 772.100], ["TopMetal2", 3.000, 712.100], ["TopMetal2", 3361.000, 712.100], ["TopMetal2", 3.000, 652.100], ["TopMetal2", 3361.000, 652.100], ["TopMetal2", 3.000, 592.100], ["TopMetal2", 3361.000, 592.100], ["TopMetal2", 3.000, 532.100], ["TopMetal2", 3361.000, 532.100], ["TopMetal2", 3.000, 472.100], ["TopMetal2", 3361.000, 472.100], ["TopMetal2", 3.000, 412.100], ["TopMetal2", 3361.000, 412.100], ["TopMetal2", 3.000, 352.100], ["TopMetal2", 3361.000, 352.100], ["TopMetal2", 3.000, 292.100], ["TopMetal2", 3361.000, 292.100], ["TopMetal2", 3.000, 232.100], ["TopMetal2", 3361.000, 232.100], ["TopMetal2", 3.000, 172.100], ["TopMetal2", 3361.000, 172.100], ["TopMetal2", 3.000, 112.100], ["TopMetal2", 3361.000, 112.100], ["TopMetal2", 3.000, 52.100], ["TopMetal2", 3361.000, 52.100]]
+sources.VSS = [["TopMetal2", 3.000, 2080.100], ["TopMetal2", 3361.000, 2080.100], ["TopMetal2", 3.000, 2020.100], ["TopMetal2", 3361.000, 2020.100], ["TopMetal2", 3.000, 1960.100], ["TopMetal2", 3361.000, 1960.100], ["TopMetal2", 3.000, 1900.100], ["TopMetal2", 3361.000, 1900.100], ["TopMetal2", 3.000, 1840.100], ["TopMetal2", 3361.000, 1840.100], ["TopMetal2", 3.000, 1780.100], ["TopMetal2", 3361.000, 1780.100], ["TopMetal2", 3.000, 1720.100], ["TopMetal2", 3361.000, 1720.100], ["TopMetal2", 3.000, 1660.100], ["TopMetal2", 3361.000, 1660.100], ["TopMetal2", 3.000, 1600.100], ["TopMetal2", 3361.000, 1600.100], ["TopMetal2", 3.000, 1540.100], ["TopMetal2", 3361.000, 1540.100], ["TopMetal2", 3.000, 1480.100], ["TopMetal2", 3361.000, 1480.100], ["TopMetal2", 3.000, 1420.100], ["TopMetal2", 3361.000, 1420.100], ["TopMetal2", 3.000, 1360.100], ["TopMetal2", 3361.000, 1360.100], ["TopMetal2", 3.000, 1300.100], ["TopMetal2", 3361.000, 1300.100], ["TopMetal2", 3.000, 1240.100], ["TopMetal2", 3361.000, 1240.100], ["TopMetal2", 3.000, 1180.100], ["TopMetal2", 3361.000, 1180.100], ["TopMetal2", 3.000, 1120.100], ["TopMetal2", 3361.000, 1120.100], ["TopMetal2", 3.000, 1060.100], ["TopMetal2", 3361.000, 1060.100], ["TopMetal2", 3.000, 1000.100], ["TopMetal2", 3361.000, 1000.100], ["TopMetal2", 3.000, 940.100], ["TopMetal2", 3361.000, 940.100], ["TopMetal2", 3.000, 880.100], ["TopMetal2", 3361.000, 880.100], ["TopMetal2", 3.000, 820.100], ["TopMetal2", 3361.000, 820.100], ["TopMetal2", 3.000, 760.100], ["TopMetal2", 3361.000, 760.100], ["TopMetal2", 3.000, 700.100], ["TopMetal2", 3361.000, 700.100], ["TopMetal2", 3.000, 640.100], ["TopMetal2", 3361.000, 640.100], ["TopMetal2", 3.000, 580.100], ["TopMetal2", 3361.000, 580.100], ["TopMetal2", 3.000, 520.100], ["TopMetal2", 3361.000, 520.100], ["TopMetal2", 3.000, 460.100], ["TopMetal2", 3361.000, 460.100], ["TopMetal2", 3.000, 400.100], ["TopMetal2", 3361.000, 400.100], ["TopMetal2", 3.000, 340.100], ["TopMetal2", 3361.000, 340.100], ["TopMetal2", 3.000, 280.100], ["TopMetal2", 3361.000, 280.100], ["TopMetal2", 3.000, 220.100], ["TopMetal2", 3361.000, 220.100], ["TopMetal2", 3.000, 160.100], ["TopMetal2", 3361.000, 160.100], ["TopMetal2", 3.000, 100.100], ["TopMetal2", 3361.000, 100.100], ["TopMetal2", 3.000, 40.100], ["TopMetal2", 3361.000, 40.100]]

@@ -62,8 +62,10 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set gap 40.0
 # the four partitions' buses leave the strip buffers through this lane, north and south to the bus
 # strips. At 70 um its vertical layers overflowed global route by up to four tracks a gcell beside
-# the memories, while the ingress lane at the west edge kept spare tracks
-set broadcast_lane 90.0
+# the memories, and at 90 um by up to two beside the lower strip buffer and at the gap between the
+# buffers once the 32-column cluster made the lane longer, while the ingress lane at the west edge
+# kept spare tracks
+set broadcast_lane 110.0
 set buffer_x [snap [expr {$west - $broadcast_lane - $column_width}] 0.48]
 set staging_x [snap [expr {$buffer_x - $::env(MACRO_KEEPOUT_X) - $column_width}] 0.48]
 set upper [snap [expr {$middle + $gap / 2}] 0.005]
