@@ -32,8 +32,9 @@ merger, which puts them on ``m_out_``. Configuration and event counts travel
 on the register ring.
 
 The sizing parameter ``COLUMNS`` is the number of search columns in a
-partition. It must divide 32, so it is 16 or 32. It is planned at 32 and is
-set from the first synthesis (section "Derivations").
+partition. It must divide 32, so it is 16 or 32. It is 32 from release 2.0,
+the grade at which 720p is searched at 30 pictures a second. Releases 1.0 to
+1.2 were built at 16 (section "Derivations", "Search columns").
 
 Search schedule
 ---------------
@@ -117,16 +118,16 @@ Zero-vector bias
    cycles. A taken (0, 0) can shorten only the prediction reads of a band's
    last MB (64 in place of 80 when ``dx`` is no multiple of 8), so the
    band-start interval after it can only shorten, by at most 16 cycles.
-   The workload run takes no bias on its random picture and keeps 4,249
-   cycles an MB at 32 columns and 8,498 at 16. The path from
+   The workload run takes no bias on its random picture. The path from
    the tree's final register through the sum, the compare and the select
    into the prediction unit's registers and the predictor registers is
    timed as a single-cycle path by the partition's sign-off.
 
    The new logic is 18 flip-flops (17 for ``C0`` in the compare tree and 1
-   for the bias bit in the prediction unit) and the decision's gates. It
-   comes in release 1.2 as a functional ECO on release 1.1's routed
-   partition, and the top's layout is that of release 1.1.
+   for the bias bit in the prediction unit) and the decision's gates.
+   Release 1.2 brought it as a functional ECO on release 1.1's routed
+   partition. From release 2.0 it is part of the RTL and is synthesized and
+   placed with the rest of the partition.
 
 Cycle budget
    At 32 columns an MB takes 4,096 accumulate cycles and at most 64 cycles of
@@ -461,10 +462,11 @@ the core is in reset or idle, and it holds off both input streams.
 Floorplan
 ---------
 
-The die is about 3,200 by 2,000 um, 1.6 to 1. The four partitions form a 2x2
-cluster with 30 um channels between them. P0 (north-west) and P1 (north-east)
-are placed R0, and P2 (south-west) and P3 (south-east) are placed MX, so every
-partition has its bus pins on the edge that faces the outside of the cluster.
+The die is about 3,364 by 2,117 um, close to 1.6 to 1. The four partitions
+form a 2x2 cluster with 30 um channels between them. P0 (north-west) and P1
+(north-east) are placed R0, and P2 (south-west) and P3 (south-east) are
+placed MX, so every partition has its bus pins on the edge that faces the
+outside of the cluster.
 
 ::
 
@@ -478,9 +480,9 @@ partition has its bus pins on the edge that faces the outside of the cluster.
    | strip    |  P2, MX                  |  P3, MX                  |        |
    | buffers  |                          |                          | m_out_ |
    | stagings |                          |                          |        |
-   | sched.   +-------------- south bus strip, 110 um --------------+        |
+   | sched.   +-------------- south bus strip, 125 um --------------+        |
    +----------+----------- ring, test, clock, reset pins -----------+--------+
-     400 um                           2,590 um                    150 um
+     400 um                           2,814 um                    150 um
 
 The west column, about 400 um wide, contains the stream ingress at the west
 edge, the differencing, the row scheduler, both strip buffers and both block
@@ -496,8 +498,8 @@ edge, whose strip is the taller because it also carries their wires. The top
 is sparse because its outline is set by the partitions, the bus
 strips and the aspect ratio.
 
-A partition is about 1,280 by 850 um, its outline fixed at RTL freeze for 52%
-starting utilization (section "Derivations"). Its routing uses Metal1 to
+A partition is about 1,392 by 926 um, sized for 52% starting utilization
+(section "Derivations", "Partition outline"). Its routing uses Metal1 to
 Metal5.
 
 ::
@@ -518,11 +520,12 @@ Metal5.
 The reference window lies along the outer edge in R0 with its pins facing
 inward, and the background window lies along the inner edge in MX with its
 pins facing outward, so the two ``A_DOUT`` rows face each other across a
-channel about 500 um tall. Pixel ``k`` of both words lands at the same x. The
-capture flops, the reference minus background subtraction, the row registers,
-the 32 columns with their vector costs and the first two tree stages sit in
-that channel in pixel order. Only the eight tree results, the window write and
-read data, the addresses and a few controls leave through the channel's mouth.
+channel as long as the macros (784 um) and about 670 um tall. Pixel ``k`` of
+both words lands at the same x. The capture flops, the reference minus
+background subtraction, the row registers, the 32 columns with their vector
+costs and the first two tree stages sit in that channel in pixel order.
+Only the eight tree results, the window write and read data, the addresses
+and a few controls leave through the channel's mouth.
 The current-difference SRAM and the control, the last tree stage, the
 prediction, the counters, the ring node and the BIST controller take the
 region beside the pair, next to the bus pins. Every partition port is
@@ -557,10 +560,10 @@ A waiting partition thus stops most of its tree. Below them, synthesis infers
 local gates for registers with a load enable, such as the counters, the
 snapshot and the ring shift stages. In the top, the retiming registers, the
 memory wrappers, the ingress and the merger are gated by their valid signals.
-At most 10% of all flops may stay on free-running branches, about 1,560 of an
-estimated 15,600, which keeps idle standard-cell power near 10% of full load
-against the limit of 15%. Synchronizer stages and the ``idle`` counter are
-among them, because they must see every edge.
+At most 10% of all flops may stay on free-running branches (section
+"Derivations", "Free-running flops"), which keeps idle standard-cell power
+near 10% of full load against the limit of 15%. Synchronizer stages and the
+``idle`` counter are among them, because they must see every edge.
 
 Every SRAM is clocked ahead of the registers of its branch. Its clock pins
 (``A_CLK`` and ``A_BIST_CLK``) are left out when the tree is built. Afterwards
@@ -578,9 +581,11 @@ and take another edge within 0.08 ns, so the pair captures in the same
 cycle.
 
 How far a memory leads its registers depends on the depth of its branch
-below the memory's net. At the slow corner the strip buffers take the edge
-1.23 to 1.35 ns ahead of their registers (0.47 to 0.51 ns at fast), against
-0.33 to 0.41 ns in the partition. One clock gate
+below the memory's net. The figures of this section are those of release
+1.1 (``make signoff`` at c240473), whose top layout release 1.2 keeps. At the
+slow corner the strip buffers take the edge 1.23 to 1.35 ns ahead of their
+registers (0.47 to 0.51 ns at fast), against 0.33 to 0.41 ns in the
+partition. One clock gate
 (``u_strip_buffer.u_memory_gate``) clocks both strip buffer wrappers. Its
 branch ends on 308 clock pins, among them the 306 flops of the two wrappers,
 which stand at the macro pins in a column about 50 um wide and 1,600 um tall
@@ -655,8 +660,32 @@ setup of the reference strip buffer keeps 3.767 ns and its read path
 enable pins. The branch was built with the memory pins off it, so its depth
 does not come from the memory clocks. On the sign-off extraction the strip
 buffers' pins take the edge at 2.86 ns and their registers at 4.01 to
-4.08 ns, 1.14 to 1.21 ns later. The top's layout keeps this clock in release
-1.2.
+4.08 ns, 1.14 to 1.21 ns later. Release 2.0 builds every tree again, and
+``make memory-clocks`` reports its memory clocks after ``make signoff``.
+
+Spare cells
+-----------
+
+Both levels contain spare cells, so that a change of function after masks
+can be made in the metal layers alone. A group holds eight cells
+(``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
+``sg13g2_a21oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``
+and the scan flop ``sg13g2_sdfrbpq_1``) and one tie-low and one tie-high
+cell of its own. Every input is tied low and the flop's ``RESET_B`` high.
+The gates and the tie cells are kept by dont_touch, and the flops are left
+free, because a dont_touch flop stops the tree builder on its clock. The
+flops are clocked behind a gate that is seldom open (the BIST controller's
+gate in a partition, the picture settings gate of the strip ingress at the
+top), so they draw no idle power and are still timed.
+
+The groups are added after global placement. Their number is 1% of the
+cells placed before them, divided by 8 and rounded up. The 22,700 cells of a
+partition at that point give 29 groups, 232 spare gates and flops and 58 tie
+cells. The top takes XXX-TOP-SPARES. A grid is laid over the core and
+refined until enough of its points lie outside the macros, the partitions
+with their keep-outs and the blockages, and every n-th free point takes a
+group, so the spares cover the whole core. Spare cells form a class of their
+own and are never counted among the function's cells.
 
 Test
 ----
@@ -704,7 +733,8 @@ SRAM read path
    of its pin and the SRAM clock does not arrive later than the flop's. The
    requirement of 10% of the period (0.71 ns) leaves about 0.3 ns for that
    skew and the wire. These figures rest on the SRAM Liberty alone and are
-   estimates.
+   estimates. At the first placement of release 2.0 none of the 160 SRAM
+   outputs of a partition lies more than 26 um from its capture flop.
 
 SRAM inputs
    The SRAM inputs need up to 1.11 ns of hold at the slow corner (``A_DIN`` of
@@ -715,6 +745,43 @@ SRAM inputs
    are therefore clocked ahead of those registers (section "Clock tree and
    gating"), and one delay cell serves each input that still misses the hold
    margin. Setup into the SRAM keeps more than 4 ns after it.
+
+Hold margins
+   Hold is repaired to a margin for each class of path, derived from the
+   measured difference between the flow's extraction and sign-off's for that
+   class.
+
+   .. list-table:: Hold margins by class
+      :header-rows: 1
+
+      * - class
+        - setting
+        - applied in
+      * - SRAM inputs
+        - ``SRAM_HOLD_MARGIN``
+        - the memory input delay cells after the tree, and the repairs after
+          the tree and at global route
+      * - registers reached from an input port, and at the top the
+          partitions' clock pins
+        - ``PORT_HOLD_MARGIN``
+        - the repairs after the tree and at global route
+      * - scan connections
+        - ``SCAN_HOLD_MARGIN``
+        - the shift repair
+      * - every other path
+        - ``HOLD_SLACK_MARGIN``
+        - the repairs after the tree and at global route
+
+   The repairs work to ``HOLD_SLACK_MARGIN`` everywhere. The SRAM and port
+   classes therefore get the specification's 50 ps plus the difference
+   between their own margin and that one as hold uncertainty at their clock
+   pins while the repairs run. It is taken off before the stage writes its
+   constraints, so sign-off sees the 50 ps alone. The clock, reset and test
+   control ports (``core_rst_n``, ``ring_rst_n``, ``scan_en``,
+   ``test_mode``, ``bist_en``) belong to no port class. The margins replace
+   the single shift hold margin of 0.2 ns that put 1,131 hold cells on the
+   top's scan inputs in release 1.1. Their values and the extraction
+   comparison they come from: XXX-HOLD-MARGINS.
 
 Partition budget
    The partition's constraints give 60% of the period to the top (4.28 ns of
@@ -744,6 +811,15 @@ Cycles per MB
    requirement of 4,608 leaves 448 cycles an MB for band starts and stalls. At
    16 columns every search figure doubles, to 8,192 and 8,320 cycles.
 
+   The workload run measures the steady state as the longest interval
+   between two records of one row, 4,134 cycles at 32 columns. Its picture
+   is 4 MBs wide and 8 rows tall, so the 8 MBs of partition 0 also carry the
+   first band's load, one band start and the drain, which do not shrink with
+   the columns. The run measures 4,415 cycles an MB over the picture
+   (``mb_cycles``), about 2,250 cycles in all above 8 x 4,134 and 4% under
+   4,608. That figure, at 32 columns and not scaled, is the one held to the
+   requirement. Release 1.2 measured 8,498 at 16 columns.
+
 Band start
    The strip buffer port must carry the broadcast of the three prefetched
    strips (3 x 80 = 240 reads), the ingress of the other three (240 writes)
@@ -753,17 +829,22 @@ Band start
    load itself. The interval is about 820 cycles, and the first MB of a band
    takes about 4,160 + 820 = 4,980. The mean over a band of ``W`` MBs is
    4,160 + 820 / ``W``, which is at most 4,608 for ``W`` of 2 or more
-   (820 / 448 = 1.8). These are estimates until the workload run measures
-   them.
+   (820 / 448 = 1.8). The workload run measures a band-start interval of
+   906 cycles at 32 columns (``band_start_cycles``), and release 1.2
+   measured 900 at 16.
 
 720p30
    A 1280x720 picture is 80 MBs wide and 45 MB rows tall, so it has 12 bands,
    the last holding only row 44, which P0 searches. P0 searches 12 rows of 80
-   MBs, 960 MBs. A band takes 80 x 4,160 + 820 = 333,620 cycles and a picture
-   12 x 333,620 = 4,003,440 cycles, against 140 MHz / 30 = 4,666,667 cycles
-   (86%). At the mean limit of 4,608 cycles the picture takes 960 x 4,608 =
-   4,423,680 cycles (95%). At 16 columns it takes 12 x (80 x 8,320 + 820) =
-   7,997,040 cycles, about 17.5 pictures a second.
+   MBs, 960 MBs. Within the budget a band takes 80 x 4,160 + 820 = 333,620
+   cycles and a picture 12 x 333,620 = 4,003,440 cycles, against 140 MHz /
+   30 = 4,666,667 cycles (86%). With the measured steady state and band
+   start a band takes 80 x 4,134 + 906 = 331,626 cycles and a picture
+   3,979,512 (85%, about 15% to spare). At the mean limit of 4,608 cycles the
+   picture takes 960 x 4,608 = 4,423,680 cycles (95%). At 16 columns
+   releases 1.0 to 1.2 measured 8,214 cycles in steady state and 900 at a
+   band start, so a picture takes 12 x (80 x 8,214 + 900) = 7,896,240
+   cycles, about 17.7 pictures a second.
 
 Search end to record
    The record reaches ``m_out_`` in exactly 8 cycles, the whole limit, so no
@@ -797,7 +878,7 @@ Search end to record
    adds the 6 cycles from search end to merger input that it measures on the
    design.
 
-   .. list-table:: Record latency, ``make record-latency`` at commit 7bdb87e
+   .. list-table:: Record latency at 32 columns, ``make record-latency``
       :header-rows: 1
 
       * - case
@@ -816,9 +897,10 @@ Search end to record
         - 11
 
    The held groups of two, three and four records left in the first two,
-   three and four cycles after ``m_out_tready`` rose. In ``make
-   test-record-latency`` at the same commit, a planted merger that lets a
-   prediction beat in between two records passes the uncontended runs and
+   three and four cycles after ``m_out_tready`` rose. Release 1.2 measured
+   the same figures at 16 columns. In ``make test-record-latency`` at commit
+   7bdb87e, a planted merger that lets a prediction beat in between two
+   records passes the uncontended runs and
    fails both contended cases (14 cycles with four records), and one that
    takes records and prediction rows in turn fails the second merger.
 
@@ -871,8 +953,7 @@ Bus strip wires
    partitions add at most about 50, about 320 in all. The 110 um strip has 261
    horizontal tracks on each of Metal3 and Metal5 at a pitch of 0.42 um, 522
    in all, so the strip is about 61% full. At the platform's default pitch of
-   0.48 um it has 458 tracks and is 70% full. The die height leaves room for
-   strips of up to 135 um (2,000 - 2 x 850 - 30 = 270).
+   0.48 um it has 458 tracks and is 70% full.
 
    The global router keeps back part of each layer's tracks for pin access.
    With the partition's settings (half of Metal3 and 15% of Metal5) the 110 um
@@ -885,53 +966,86 @@ Bus strip wires
    44 south pins join the bus, so it is 125 um tall and offers 491 tracks.
 
 Die outline
-   The cluster is 2 x 1,280 + 30 = 2,590 um wide and 2 x 850 + 30 = 1,730 um
-   tall. With the 400 um west column, the 150 um east column and strips of
-   110 and 125 um the top needs 3,140 by 1,965 um, inside 3,200 by 2,000 um. The
-   rotated top macros are 118.78 um wide, so their two columns take 238 um of
+   The cluster is 2 x 1,392.0 + 30 = 2,814.0 um wide and 2 x 926.1 + 30 =
+   1,882.2 um tall. With the 400 um west column, the 150 um east column and
+   strips of 110 and 125 um the die is 3,364.0 by 2,117.2 um (7,122,261 um2,
+   1.59 to 1), and its core 3,343.68 by 2,094.12 um. The partition's outline
+   is solved for that aspect (section "Partition outline"). The rotated top
+   macros are 118.78 um wide, so their two columns take 238 um of
    the west column and leave about 160 um for the ingress, the differencing,
    the scheduler and the halos.
 
 Partition outline
-   The outline is fixed at RTL freeze for 52% starting utilization, counting
-   the synthesized standard cells with every flop at its scan flop's area
-   (``sg13g2_sdfrbpq_1``, 63.5 um2, against 49.0 um2 for ``sg13g2_dfrbpq_1``)
-   and the three macros (2 x 784.48 x 118.78 + 416.64 x 118.78 = 235,850 um2).
-   The outline area is (cells + 235,850) / 0.52 um2 at the partition's aspect
-   of about 1.5 to 1. The planned 1,280 by 850 um outline holds 565,760 um2 at
-   52%, which leaves 329,910 um2 for standard cells. The macros leave 612 um
-   between them across that height, of which the channel takes about 500.
+   The outline is sized for 52% starting utilization and fixed at RTL
+   freeze. It counts the synthesized standard cells with every flop at its
+   scan flop's area (``sg13g2_sdfrbpq_1``, 63.5 um2, against 49.0 um2 for
+   ``sg13g2_dfrbpq_1``) and the three macros (2 x 784.48 x 118.78 + 416.64 x
+   118.78 = 235,850 um2). The core area is (cells + 235,850) / 0.52 um2. Its
+   width follows from the top's 1.6 to 1 aspect across the west and east
+   columns, the bus strips and the channels, its height is rounded to whole
+   rows and its width to whole sites, so the utilization comes out close to
+   52%. The die adds 4.80 um at each side and 3.78 um at top and bottom.
 
-.. list-table:: Partition outline, from the synthesis at ``COLUMNS`` = 16
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - quantity
+     - releases 1.0 to 1.2, 16 columns, synthesis of 6e59023
+     - release 2.0, 32 columns, synthesis of b55c5fe
+   * - cells of ``search_partition``, flops
+     - 14,010, 3,399
+     - 19,868, 4,391
+   * - logic area without flops
+     - 98,445 um2
+     - 144,343 um2
+   * - flops at 63.504 um2 (``sg13g2_sdfrbpq_1``)
+     - 215,850 um2
+     - 278,846 um2
+   * - macros
+     - 235,850 um2
+     - 235,850 um2
+   * - core area at 52%, (cells + macros) / 0.52
+     - 1,057,971 um2
+     - 1,267,383 um2
+   * - core, width by height
+     - 1,255.20 by 839.16 um, 52.23%
+     - 1,382.40 by 918.54 um, 51.90%
+   * - outline (die), width by height
+     - 1,264.80 by 846.72 um
+     - 1,392.00 by 926.10 um (1,289,131 um2)
+
+Release 2.0's outlines were derived by ``scripts/outline.py`` from the first
+synthesis at 32 columns and set in commit add4eee, the top's from the
+partition's (section "Die outline"). The die and core of both levels stand
+as fixed numbers in the floorplan settings of each level, which the flow
+reads, so that a later synthesis or tool change cannot move the outline, the
+pins or the grid, and they are fixed at the release's RTL freeze. The
+outlines of releases 1.0 to 1.2 came from the synthesis of their frozen RTL
+at 6e59023, with a top of 3,109.60 by 1,958.44 um. ``make
+outline-derivation`` repeats the derivation from the current synthesis and
+compares it with the numbers in the settings.
+
+Pixel channel
+   In the 918.54 um core the windows leave 918.54 - 2 x 118.78 = 680.98 um
+   between them, and the channel between their keep-outs of 5 um is about
+   671 um tall and as long as the macros, 784.48 um. At 32 columns it holds
+   the capture flops, the subtraction, the row registers (846 flops), the
+   32 columns (1,152 flops) with their vector costs and the tree's first two
+   stages. The first placement of release 2.0 gives the figures below.
+
+.. list-table:: Pixel channel at the first placement of release 2.0, before the clock tree
    :header-rows: 1
 
    * - quantity
      - value
-   * - cells of ``search_partition``, flops
-     - 14,010, 3,399
-   * - logic area without flops
-     - 98,445 um2
-   * - flops at 63.504 um2 (``sg13g2_sdfrbpq_1``)
-     - 215,850 um2
-   * - macros
-     - 235,850 um2
-   * - core area at 52%, (cells + macros) / 0.52
-     - 1,057,971 um2
-   * - core, width by height
-     - 1,255.20 by 839.16 um, 52.23%
-   * - outline (die), width by height
-     - 1,264.80 by 846.72 um
-
-The core's width follows from the top's 1.6 to 1 aspect across its west and
-east columns, bus strips and channels, and its height is rounded to whole
-rows, so the starting utilization comes out at 52.23%. These figures come
-from the synthesis of the frozen RTL, which fixed the outline. The die and
-core of both levels (1,264.80 by 846.72 um for the partition, 3,109.60 by
-1,958.44 um for the top) now stand as fixed numbers in the floorplan
-settings of each level, which the flow reads, so that a later synthesis, ECO
-or tool change cannot move the outline, the pins or the grid. ``make
-outline-derivation`` repeats the derivation from the current synthesis and
-compares it with the frozen numbers.
+   * - channel region, width by height
+     - 794.5 by 671.0 um
+   * - cell density
+     - 45.7%
+   * - cell density in bins of 99 um, west to east
+     - 4, 25, 54, 57, 59, 53, 56 and 58%
+   * - nets leaving the channel
+     - 549, against 3,194 horizontal tracks at its mouth
 
 SRAM read slack
    The Liberty of the 256x64 at the slow corner (1.08 V, 125 C) gives a
@@ -1007,54 +1121,154 @@ corner, too little. A 256x64 has 75 functional pins and 12 timed BIST pins
 0.2 ns, because the address hold rises to 1.38 ns at 0.6 ns.
 
 A buffer on the first tree level below the root of the memory's gated branch
-puts the SRAM clock 0.33 to 0.41 ns ahead of its registers at the slow
-corner and 0.13 to 0.17 ns at the fast, in the partition (``make
+put the SRAM clock 0.33 to 0.41 ns ahead of its registers at the slow corner
+and 0.13 to 0.17 ns at the fast, in the partition of release 1.1 (``make
 memory-clocks``). One delay cell then gives 0.29 + 0.58 + 0.33 = 1.20 ns
 against 1.16 ns at the slow corner, and 0.14 + 0.28 + 0.13 = 0.55 ns against
-0.48 ns at the fast. The flow's hold margin of 0.1 ns is still short by a
-few picoseconds on most ``A_DIN`` pins, which the repair closes with a
-small buffer. The root of the branch would give more advance, but a buffer
-on it loads the clock gate and delays every register of the branch, which
-cost more hold cells elsewhere than it saved. It serves only a branch so
+0.48 ns at the fast. Release 1.1's hold margin of 0.1 ns was still short by
+a few picoseconds on most ``A_DIN`` pins, which the repair closed with a
+small buffer. From release 2.0 the delay cells work to the margin of the
+SRAM class (section "Timing budgets", "Hold margins"). The root of the
+branch would give more advance, but a buffer on it loads the clock gate and
+delays every register of the branch, which cost more hold cells elsewhere
+than it saved. It serves only a branch so
 shallow that its first level stands behind the registers.
 
 Search columns
-   ``COLUMNS`` is set once, from the first synthesis of the partition, to the
-   value whose cell count lies nearer the 16,000 cells that the requirements
-   estimate for a partition. Both values were synthesized from the same RTL
-   with the project's synthesis script at the slow corner.
+   Release 2.0 sets ``COLUMNS`` to 32, the grade that the requirements plan,
+   because at 16 columns 720p is searched at about 17.7 pictures a second
+   rather than 30 (section "720p30"). Releases 1.0 to 1.2 were built at 16,
+   the value whose first synthesis lay nearer the 16,000 cells that the
+   requirements estimate for a partition (14,513 cells against 20,194 at
+   32).
 
-.. list-table:: Search columns, from the first synthesis
+   ``make unit-counts`` synthesizes the partition at both values, from the
+   same RTL with the project's synthesis script at the slow corner, and
+   keeps every module, so its totals differ slightly from those of the flat
+   synthesis.
+
+.. list-table:: Partition standard cells by unit, ``make unit-counts``
    :header-rows: 1
 
-   * - ``COLUMNS``
-     - cells
-     - flops
-     - cell and macro area, um2
-     - distance from 16,000 cells
-   * - 32
-     - 20,194
-     - 4,373
-     - 596,850
-     - 4,194
-   * - 16
-     - 14,513
-     - 3,399
-     - 504,548
-     - 1,487
+   * - unit
+     - cells, 16 columns
+     - flops, 16 columns
+     - cells, 32 columns
+     - flops, 32 columns
+   * - search columns (``search_column``)
+     - 3,044
+     - 576
+     - 6,100
+     - 1,152
+   * - compare tree
+     - 1,744
+     - 174
+     - 3,325
+     - 287
+   * - row registers
+     - 1,867
+     - 558
+     - 2,836
+     - 846
+   * - prediction unit
+     - 1,558
+     - 345
+     - 1,553
+     - 345
+   * - output port
+     - 1,189
+     - 205
+     - 1,185
+     - 205
+   * - window store
+     - 1,052
+     - 402
+     - 1,046
+     - 402
+   * - ring node
+     - 920
+     - 208
+     - 923
+     - 208
+   * - partition glue (``search_partition``)
+     - 687
+     - 212
+     - 689
+     - 212
+   * - search control
+     - 638
+     - 162
+     - 619
+     - 158
+   * - event counters
+     - 622
+     - 198
+     - 622
+     - 198
+   * - column array glue (``column_array``)
+     - 138
+     - 9
+     - 229
+     - 9
+   * - vector cost
+     - 207
+     - 22
+     - 214
+     - 23
+   * - ring core port
+     - 211
+     - 207
+     - 211
+     - 207
+   * - March C- BIST
+     - 202
+     - 46
+     - 202
+     - 46
+   * - current store
+     - 169
+     - 91
+     - 164
+     - 91
+   * - clock gates
+     - 11
+     - 0
+     - 11
+     - 0
+   * - reset synchronizer
+     - 2
+     - 2
+     - 2
+     - 2
+   * - total
+     - 14,261
+     - 3,417
+     - 19,931
+     - 4,391
 
-``COLUMNS`` is therefore 16. Each ``dy`` takes two passes, an MB takes 8,192
-accumulate cycles, and the figure held to the 4,608 cycles of the
-requirements, the mean cycles an MB scaled to 32 columns, is half the measured
-mean. 720p is then searched at about 17.5 pictures a second rather than 30.
-The count and the choice are also kept in the run records.
+The search columns and the compare tree double with ``COLUMNS``, and the row
+registers hold ``COLUMNS`` + 15 pixel positions in each of their two
+registers, 47 in place of 31. These three units grow from 6,655 to 12,261
+cells, and every other unit keeps its size.
+
+Size
+   The first synthesis at 32 columns (b55c5fe, slow corner) gives a
+   partition of 19,868 cells, 4,391 flops and 595,306 um2 of cell and macro
+   area, and a top of 7,956 cells and 3,697 flops. Placed, a partition is
+   planned at about 24,700 cells and the subsystem at about 113,000, against
+   the requirements' estimate of about 76,000 (16,000 a partition and
+   12,000 at the top). Release 1.1 already placed 87,614 cells at 16
+   columns, and at 32 columns the search columns and the compare tree
+   double and the row registers grow by half (section "Search columns"). The estimate stays in
+   the README's targets table beside the measured size and its cause.
 
 Free-running flops
-   The budget of 10% is about 1,560 of the 15,600 flops estimated for the
-   whole design. The four ``idle`` counters take 128 of them and the
-   synchronizers a few dozen. The ring's 832 shift stages, which run on
-   ``ring_clk``, would take more than half of the budget if they were not
-   gated by ``ring_shift`` and the frame load.
+   The budget of 10% is about 2,130 of the 21,261 flops of the first
+   synthesis at 32 columns (4 x 4,391 in the partitions and 3,697 at the
+   top). The four ``idle`` counters take 128 of them and the synchronizers
+   a few dozen. The ring's 832 shift stages, which run on ``ring_clk``,
+   would take nearly 40% of the budget if they were not gated by
+   ``ring_shift`` and the frame load.
 
 References
 ----------
