@@ -93,17 +93,17 @@ export PORT_BUFFER = sg13g2_buf_2
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
 export CLOCK_BALANCE_BUFFERS = 24
 export CLOCK_BALANCE_TOLERANCE = 0.05
-# hold margins for each class of path (doc/plan.rst), the partitions' pins among the ports
-export HOLD_SLACK_MARGIN = 0.1
-export SRAM_HOLD_MARGIN = 0.1
-export PORT_HOLD_MARGIN = 0.1
+# hold margins for each class of path (the plan, section "Hold margins"), the partitions' pins among the ports
+export HOLD_SLACK_MARGIN = 0.05
+export SRAM_HOLD_MARGIN = 0.04
+export PORT_HOLD_MARGIN = 0.05
 # routing took up to 0.07 ns of setup from the memory test compare in the strip buffer
 export SETUP_SLACK_MARGIN = 0.15
 # the shift repair first mends setup, where only paths from a port to a port through logic can
 # miss (bist_en to both tready, 1.2 ns over once routed, since no other mode times them), and then
 # hold, with the margin of the scan connections
 export SHIFT_SETUP_MARGIN = 1.0
-export SCAN_HOLD_MARGIN = 0.2
+export SCAN_HOLD_MARGIN = 0.02
 # removal at the reset pins is mended with a wider margin, since the typical corner, where it
 # missed most, is not loaded in the flow
 export SHIFT_REMOVAL_MARGIN = 0.3

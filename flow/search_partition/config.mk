@@ -94,11 +94,11 @@ export CLOCK_BALANCE_BUFFERS = 24
 export CLOCK_BALANCE_TOLERANCE = 0.05
 
 # hold repair after the tree and at global route, at both corners and in the shift mode too, with
-# a margin for each class of path (doc/plan.rst)
-export HOLD_SLACK_MARGIN = 0.1
-export SRAM_HOLD_MARGIN = 0.1
-export PORT_HOLD_MARGIN = 0.1
-export SCAN_HOLD_MARGIN = 0.1
+# a margin for each class of path (the plan, section "Hold margins")
+export HOLD_SLACK_MARGIN = 0.05
+export SRAM_HOLD_MARGIN = 0.04
+export PORT_HOLD_MARGIN = 0.05
+export SCAN_HOLD_MARGIN = 0.02
 export SHIFT_SDC = $(FLOW_DIR)/../constraints/search_partition/shift.sdc
 
 # global route
