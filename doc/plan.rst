@@ -756,20 +756,30 @@ Hold margins
 
       * - class
         - setting
+        - margin, ns
+        - largest optimism, ns
         - applied in
       * - SRAM inputs
         - ``SRAM_HOLD_MARGIN``
+        - 0.04
+        - 0.039
         - the memory input delay cells after the tree, and the repairs after
           the tree and at global route
       * - registers reached from an input port, and at the top the
           partitions' clock pins
         - ``PORT_HOLD_MARGIN``
+        - 0.05
+        - 0.041
         - the repairs after the tree and at global route
       * - scan connections
         - ``SCAN_HOLD_MARGIN``
+        - 0.02
+        - 0.013
         - the shift repair
       * - every other path
         - ``HOLD_SLACK_MARGIN``
+        - 0.05
+        - 0.048
         - the repairs after the tree and at global route
 
    The repairs work to ``HOLD_SLACK_MARGIN`` everywhere. The SRAM and port
@@ -780,8 +790,24 @@ Hold margins
    control ports (``core_rst_n``, ``ring_rst_n``, ``scan_en``,
    ``test_mode``, ``bist_en``) belong to no port class. The margins replace
    the single shift hold margin of 0.2 ns that put 1,131 hold cells on the
-   top's scan inputs in release 1.1. Their values and the extraction
-   comparison they come from: XXX-HOLD-MARGINS.
+   top's scan inputs in release 1.1.
+
+   The optimism is the flow's hold slack minus sign-off's at the same
+   endpoint, both timed on the same routed layout, one with the flow's own
+   extraction and one with sign-off's. ``make hold-correlation`` measures it
+   for every hold endpoint of both levels, in the functional mode at the fast
+   and slow corners and in the shift mode at the fast corner. The figures
+   above come from the routed and signed-off layouts of release 1.1
+   (c240473), whose constraints and extraction settings are those of this
+   release, and count the endpoints within 0.3 ns of their hold, which are
+   the ones that repair acts on. All four largest figures are at the top's
+   fast corner. Each margin is that figure rounded up to the next 0.01 ns,
+   and never less than 0.02 ns. Over every endpoint, slack included, the
+   largest optimism is larger (scan 0.156, SRAM 0.130, ports 0.109, the rest
+   0.272 ns), but all of it lies on endpoints with 0.28 ns or more of hold
+   slack at sign-off, which no margin of this size would repair. The same
+   measurement on this release's layouts is recorded with its first full
+   pass.
 
 Partition budget
    The partition's constraints give 60% of the period to the top (4.28 ns of
