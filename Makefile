@@ -486,6 +486,14 @@ build/$(TOP)/picture/routed.png: $(TOP_RESULTS)/6_final.def flow/scripts/picture
 	LEFS="$(CELL_LEF) $(MACRO_LEFS) $(ROUTED_VIEWS)/$(PARTITION).lef" \
 	$(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(@D)/routed.log 2>&1
 
+# slack by corner on the extracted wires, cells, area, clock skew and latency
+.PHONY: report-routed-$(TOP)
+report-routed-$(TOP): build/$(TOP)/reports/routed.txt
+
+build/$(TOP)/reports/routed.txt: $(TOP_RESULTS)/6_final.def flow/scripts/report_routed.tcl
+	mkdir -p $(@D)
+	REPORT=$(CURDIR)/$@ $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_routed.tcl RUN_LOG_NAME_STEM=report_routed
+
 # the chip's feed points, one at each end of every topmetal2 strap, written into the sign-off
 # configuration
 .PHONY: power-sources-$(TOP)
