@@ -8,6 +8,9 @@ import tomllib
 
 from outline import count_cells, read_liberty
 
+# spare flops of a metal-only change, tied off and on no chain
+SPARE_FLOP = re.compile(r"spare_\d+_flop")
+
 ROW_HEIGHT = 3.78
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -168,7 +171,7 @@ def check_chains(check, level, layout, chains, ends):
     for net, pins in layout.nets.items():
         for component, pin in pins:
             pin_net[(component, pin)] = net
-    flops = {component for component, pin in pin_net if pin == "SCD"}
+    flops = {component for component, pin in pin_net if pin == "SCD" and not SPARE_FLOP.fullmatch(component)}
     if not flops:
         check.rule(level, "chains", False, "no scan flop found")
         return
