@@ -316,3 +316,33 @@ next whole run's record check compares.
      - 27 (top, unchanged)
      - 0
      - 351,810 and 365,404
+   * - `release 2.0 first synthesis <release_2_0_first_pass.rst>`__, 32 columns
+     - partition
+     - b55c5fe
+     - synthesis
+     - -0.59
+     - -6.7
+     - -
+     - -
+     - -
+     - 595,306 with macros
+   * - release 2.0 first placement
+     - both
+     - b55c5fe
+     - placement, ideal clocks
+     - +1.034 and +0.467
+     - 0
+     - -
+     - -
+     - -
+     - 440,097 and 319,258
+   * - `release 2.0 first full pass <release_2_0_first_pass.rst>`__
+     - both
+     - dc65e78 (built), 247111c (signed off)
+     - GDS, SIGNOFF PASS at both levels with --record, every project check passes
+     - +0.679 and +0.035
+     - 0
+     - +0.069 and +0.021
+     - top 5 at the first route
+     - 0
+     - 468,850 and 373,605
