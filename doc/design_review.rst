@@ -385,7 +385,7 @@ run on the merged RTL at 32 columns before it was locked again.
      - first placement of the partition, channel density 45.7% before the
        clock tree, every SRAM output within 26 um of its capture flop.
        SRAM path slack by ``make sram-slack`` at the first full run:
-       XXX-SRAM-SLACK
+       1.499 ns in the partition and 1.335 ns at the top, against 0.714 ns.
    * - R24
      - Spare cells could be taken for cells that serve no function, against
        the rule that every cell serves it, and the measured size could

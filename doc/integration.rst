@@ -410,6 +410,6 @@ the scan chains are stitched and lie on no chain.
 A level takes one group for every 8 cells of 1% of the cells placed before
 the spares, rounded up. A partition counts 22,700 cells at that point and
 takes 29 groups, 232 spare gates and flops and 58 tie cells. The top takes
-XXX-TOP-SPARES. ``make cell-classes`` reports the spares as the class
+19 groups for the 15,053 cells placed before them, 152 spare gates and flops and 38 tie cells. ``make cell-classes`` reports the spares as the class
 "spare cells, not of the function", and its line "cells of the function"
 leaves them out, so they never count toward the design's size.

@@ -681,7 +681,7 @@ top), so they draw no idle power and are still timed.
 The groups are added after global placement. Their number is 1% of the
 cells placed before them, divided by 8 and rounded up. The 22,700 cells of a
 partition at that point give 29 groups, 232 spare gates and flops and 58 tie
-cells. The top takes XXX-TOP-SPARES. A grid is laid over the core and
+cells. The top takes 19 groups for its 15,053 cells, 152 spare gates and flops and 38 tie cells. A grid is laid over the core and
 refined until enough of its points lie outside the macros, the partitions
 with their keep-outs and the blockages, and every n-th free point takes a
 group, so the spares cover the whole core. Spare cells form a class of their
@@ -998,8 +998,9 @@ Die outline
    1.59 to 1), and its core 3,343.68 by 2,094.12 um. The partition's outline
    is solved for that aspect (section "Partition outline"). The rotated top
    macros are 118.78 um wide, so their two columns take 238 um of
-   the west column and leave about 160 um for the ingress, the differencing,
-   the scheduler and the halos.
+   the west column. The broadcast lane between the strip buffers and the
+   cluster is 110 um wide, and the ingress lane at the west edge takes the
+   rest, about 32 um beside the stagings.
 
 Partition outline
    The outline is sized for 52% starting utilization and fixed at RTL
@@ -1050,6 +1051,16 @@ outlines of releases 1.0 to 1.2 came from the synthesis of their frozen RTL
 at 6e59023, with a top of 3,109.60 by 1,958.44 um. ``make
 outline-derivation`` repeats the derivation from the current synthesis and
 compares it with the numbers in the settings.
+
+RTL freeze of release 2.0
+   The RTL of release 2.0 is frozen at commit b55c5fe, the merge of release
+   1.2's patches with ``COLUMNS`` at 32. Both levels were placed within 5%
+   of the period and went through routing, GDS and sign-off in every mode
+   with that RTL, and no report of the first full pass called for an RTL
+   change. The outlines fixed with it are those of add4eee: the partition
+   1,392.0 by 926.1 um (1,289,131 um2) and the top 3,364.0 by 2,117.2 um
+   (7,122,261 um2). A later change to ``rtl/`` needs a reason from a report,
+   a review or a failing test.
 
 Pixel channel
    In the 918.54 um core the windows leave 918.54 - 2 x 118.78 = 680.98 um

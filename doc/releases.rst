@@ -133,20 +133,31 @@ runs of the bench pass at 32 columns, and at 16 columns on release 1.2's
 function in a copy. The first placement of the partition holds 22,546 cells
 before the spare cells, 4,391 of them scan flops, at 53.2% utilization, with
 a worst setup slack of +1.034 ns at the slow corner on ideal clocks. The
-top's first placement holds 12,730 cells with +0.467 ns. No clock tree,
-route or sign-off figure of release 2.0 is recorded yet.
+top's first placement holds 12,730 cells with +0.467 ns.
+
+The first full pass (run record "Release 2.0, first synthesis, placement and
+full pass") built both levels to GDS with the design files of dc65e78 and
+signed them off at 247111c: SIGNOFF PASS on the partition (28 checks, setup
++0.679 ns, hold +0.069 ns) and on the top (30 checks, setup +0.035 ns, hold
++0.021 ns), both recorded, with every project check passing. The RTL is
+frozen at b55c5fe with the outlines of add4eee (plan, section
+"Derivations", "RTL freeze of release 2.0").
 
 Open
 ~~~~
 
-* The clock trees, routing and sign-off of both levels.
-* The values of the hold margins by class, and the source of each.
-* The SRAM path slack, read by ``make sram-slack`` at the first full run.
-* The number of spare cells at the top.
-* Placed size, planned at about 113,000 cells against the requirements'
-  estimate of about 76,000 (plan, section "Derivations", "Size").
+* The top's first global route overflows by 5 tracks on 5 gcell edges,
+  4 of them in the broadcast lane, after the lane was widened from 90 to
+  110 um. Detailed routing is clean.
+* Placed size, 116,614 cells against the requirements' estimate of about
+  76,000 (plan, section "Derivations", "Size").
+* 557 hold cells stand on the top's 141 output ports and shorten their
+  setup (``m_out_tdata[103]`` +0.236 ns at sign-off).
+* The hold margins by class rest on release 1.1's layouts, and ``make
+  hold-correlation`` is not yet recorded on release 2.0's.
 * The record latency keeps no margin under 8 cycles.
-* RTL freeze, which fixes the outlines.
+* Closure and the release: one clean ``make signoff`` from an empty build,
+  with the outlines as goals in the sign-off limits, and the hand-off.
 
 Release 1.2
 -----------
