@@ -12,85 +12,66 @@ differencing, the strip buffers and their broadcast, the row scheduler, the
 output merger, the register ring, memory BIST and scan. Each partition has
 three SRAMs and the top four, 16 in all.
 
-![Routed top](runs/motion_search_routed.png)
+![Routed top, release 2.0 first pass](runs/release_2_0_top_routed.png)
 
-**Status.** Release 1.2 is commit 35e851b. It brings the zero-vector bias,
-by which an MB keeps the vector (0, 0) unless another is better by
-16 * `lambda`, as a functional ECO on release 1.1's routed partition, with
-the top's layout unchanged. Its release run, `make signoff
-SIGNOFF_RECORD=--record` from a clean clone of that commit with `build/`
-empty, rebuilt release 1.1 and signed it off again (SIGNOFF PASS at both
-levels), ran the ECO and gave SIGNOFF PASS on both ECO configurations (the
-partition with 30 checks, the frozen and equivalence checks among them, the
-top with 31), and every project check passed on the ECO'd design. `make
-handoff-eco` wrote the 59 files of the hand-off on the same build. On the same
-build `signoff run --release` gave SIGNOFF PASS on both ECO configurations
-(31 and 32 checks) and `make antenna-strict-eco` found no marker on the
-top's merged GDS. CI passed in fresh clones at 35e851b (667 s) and at the
-documents' commit 6ff2172 (724 s). Release 1.1 (c240473) stays signed off and rebuilds from its
-commit. The releases, what each changed and how each is rebuilt are in
-[doc/releases.rst](doc/releases.rst), and the run in
-[runs/release_1_2.rst](runs/release_1_2.rst).
+**Status.** The signed-off release is release 1.2 at commit 35e851b
+(16 search columns). It stays as it is and rebuilds from its commit
+([doc/releases.rst](doc/releases.rst)). Main holds release 2.0, the plan's
+32-column grade, in progress at its first full pass. Its RTL is frozen at
+commit b55c5fe with the outlines of add4eee. The first full pass built both
+levels to GDS with the design files of dc65e78 and ran `signoff run` on each
+in every mode at 247111c: SIGNOFF PASS on the partition (28 checks) and on
+the top (30 checks), both recorded in `runs/signoff.csv`, and every project
+check passed. Release 2.0 is not signed off: that pass was built stage by
+stage rather than by one `make signoff` from an empty build, the outlines
+are not yet goals in the sign-off limits, and the top's global route still
+overflows. The figures below come from that pass
+([runs/release_2_0_first_pass.rst](runs/release_2_0_first_pass.rst)).
 
 ## Targets
 
-Figures of release 1.2 come from its release run at commit 35e851b
-([runs/release_1_2.rst](runs/release_1_2.rst)); where that run left a figure
-of release 1.1 unchanged (the top's layout, the outlines, the floorplan) it
-is the same as in the release run at c240473
-([runs/release_1_1.rst](runs/release_1_1.rst)). The last rows are release
-1.1's own targets. Figures that rest on the SRAM Liberty alone, or on the
+Figures of release 2.0 come from its first full pass (layouts of dc65e78,
+sign-off at 247111c). Figures that rest on the SRAM Liberty alone, or on the
 partitions' Liberty at the top, are estimates.
 
-| target | required | measured | status | check |
+| target | required | measured, release 2.0 first pass | status | check |
 |---|---|---|---|---|
-| core clock, partition | 7.14 ns at the slow corner, 5% OCV, 0.2 ns setup and 50 ps hold uncertainty | setup +0.650 ns (slow; +0.750 before the ECO), hold +0.094 ns (fast), every mode and corner | met | partition ECO sign-off |
-| core clock, top | as above | setup +0.056 ns (slow), hold +0.088 ns (fast), shift hold +0.075 ns (fast), every mode and corner, on the ECO'd partition's views | met | top ECO sign-off |
-| flat timing across both levels | no negative slack | func: setup +0.056 ns (slow), hold +0.088 ns (fast), across the boundary +0.409 and +0.217 ns; bist the same; shift +15.880 and +0.124 ns | met | `make flat-timing` |
-| partition views against flat timing | at most 0.05 ns optimistic | 0.027 ns at `out_data[33]`, slow output hold; inputs within 0.011 ns | met | `make view-correlation` |
-| zero-vector bias as an ECO | frozen start, equivalence with the patched RTL | 490 cells added, 212 removed, 0 moved or resized, 1,179 nets rerouted (783 with changed pins); equiv, rtl and frozen pass; the top's layout unchanged on every layer | met | both ECO sign-offs, `make equivalence-eco` |
-| placed cells of a partition | release 1.2: reported | 17,934 (17,655 before), 472 of them the ECO's cones | reported | `make checks-eco` |
-| power after the ECO | release 1.2: reported | load 104.058 mW, idle 12.023 mW (103.390 and 12.012 before); a partition 24.06 and 1.330 mW | reported | `make timing-checks-eco` |
-| throughput with the bias | unchanged | 8,498 cycles an MB at 16 columns, band start 900; `zero_bias_mbs` 0 in the workload | met | bench `+test=workload` |
-| DRC and LVS | clean, no waiver | 0 markers at both levels (the partition with the kit's extra rules, the top with its main rules, as the sign-off command runs a release over 10,000 cells); LVS clean | met | both sign-offs |
-| outlines frozen at RTL freeze | partition 1,071,000 um2, top 6,090,000 um2 | 1,070,931 and 6,089,965 um2 | met | sign-off goals |
-| cycles an MB at 32 columns | at most 4,608 | 4,249 (8,498 at 16 columns) | met | sign-off goals, bench `+test=workload` |
-| search end to record | at most 8 cycles without merger contention | 8 with one partition searching and with all four; 9, 10 and 11 when records of two, three and four partitions meet at a copy of the merger (bound 11) | met, no margin | `make record-latency` |
-| starting utilization per partition | 52% | 52.23%, core 1,255.2 x 839.2 um (CI at c240473) | met | `make check-floorplan` |
+| core clock, partition | 7.14 ns at the slow corner, 5% OCV, 0.2 ns setup and 50 ps hold uncertainty | setup +0.679 ns (slow), hold +0.069 ns (fast), every mode and corner | met | partition sign-off |
+| core clock, top | as above | setup +0.035 ns (slow), hold +0.021 ns (fast), shift hold +0.105 ns (fast), every mode and corner, on the partition's views | met | top sign-off |
+| flat timing across both levels | no negative slack | func: setup +0.035 ns (slow), hold +0.021 ns (fast), across the boundary +0.331 and +0.268 ns; bist the same; shift +16.465 and +0.111 ns | met | `make flat-timing` |
+| partition views against flat timing | at most 0.05 ns optimistic | 0.041 ns at `bist_fail`, slow output hold; inputs within 0.012 ns | met | `make view-correlation` |
+| cycles an MB at 32 columns | at most 4,608, measured at 32 columns | 4,415 in the workload picture (4 MBs wide, 8 rows); 4,134 in steady state; band start 906 | met | sign-off goals, bench `+test=workload` |
+| search end to record | at most 8 cycles without merger contention | 8 with one partition searching and with all four; 9 to 11 when records meet at a copy of the merger (bound 11) | met, no margin | `make record-latency` |
+| starting utilization per partition | 52%, outline fixed at RTL freeze | 51.90% of a 1,382.4 by 918.5 um core | met | `make check-floorplan` |
 | channels between partitions | at most 40 um | 30.2 and 30.0 um | met | `make check-floorplan` |
-| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.024%, top 0.245% (estimate, partitions by Liberty), 0.269% together | met | `make ir-split` |
-| idle standard-cell power | at most 15% of full load | 11.6% (12.0 of 104.1 mW); 873 of 17,365 flops (5.0%) on free-running branches | met | `make idle-power` |
-| SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | 1.421 ns (partition), 1.604 ns (top) | met | `make sram-slack` |
+| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.022%, top 0.271% (estimate, partitions by Liberty), 0.293% together | met | `make ir-split` |
+| idle standard-cell power | at most 15% of full load | 8.6% (12.6 of 147.3 mW); 873 of 21,396 flops (4.1%) on free-running branches | met | `make idle-power` |
+| SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | 1.499 ns (partition), 1.335 ns (top) | met | `make sram-slack` |
 | March C- on all 16 SRAMs, netlist | pass | pass in 10,253 cycles; a planted stuck bit fails it | met | `make bist-netlist` |
-| 16 scan chains balanced within 10% | 10% | 1,078 to 1,100 flops, 2.0% (the 18 new flops of each partition on the chains of its `scan_in[2]`) | met | `make scan-shift` |
+| 16 scan chains balanced within 10% | 10% | 1,326 to 1,330 flops, 0.3% | met | `make scan-shift` |
 | no unknown control output after reset | none | none, on RTL, synthesis and layout netlists | met | `make xprop` |
-| coverage | 90% of lines and branches | partition 99.7% and 99.3%, top 99.7% and 99.0% | met | both ECO sign-offs |
-| mutants | 85% of all, 70% of control | partition 90% and 75%, top 97% and 95% | met | both ECO sign-offs |
-| boundary antennas, stricter deck | ratio at most 220 | no marker on release 1.2's merged top GDS; 35 diodes at the top against 1,198 in release 1.0.1 | met | `make antenna-strict-eco` |
-| placed standard cells | about 76,000; release 1.1: at most 84,000 | 87,614: 17,655 a partition, 16,994 at the top (91,122 in release 1.0.1) | missed | `make cell-classes` |
-| power against release 1.0.1 | release 1.1: load and idle of each level at most those of 1.0.1 | top 7.718 and 6.701 mW (8.024 and 6.999); each partition 23.89 to 23.93 and 1.327 to 1.328 mW (23.50 to 23.55 and 1.302 to 1.303) | met at the top, missed at the partition | `make idle-power` |
-| global-route overflow at the top | release 1.1: none | 27 tracks (24 after the stage's repairs); detailed routing clean | missed | the top's global route |
-| hold cells on the top's scan inputs | release 1.1 aim: at most 200 | 1,131 | missed | `make cell-classes` |
+| coverage | 90% of lines and branches | partition 99.7% and 99.3%, top 99.7% and 99.0% | met | both sign-offs |
+| mutants | 85% of all, 70% of control | partition 90% and 80%, top 97% and 90% | met | both sign-offs |
+| DRC and LVS | clean, no waiver | 0 markers at both levels (the partition with the kit's extra rules, the top with its main rules, as the sign-off command runs a design over 10,000 cells); LVS clean | met | both sign-offs |
+| global-route overflow at the top | none | 5 tracks on 5 gcell edges at the first route, 4 of them in the broadcast lane; 3 edges over the adjusted capacity, with free tracks, after the stage's repairs; detailed routing clean | missed | the top's global route |
+| placed standard cells | about 76,000 (requirements' estimate) | 116,614: 24,947 a partition, 16,826 at the top, spare cells included (232 gates and flops and 58 ties a partition, 152 and 38 at the top); the columns, the compare tree and the row registers grow with 32 columns, and the plan's corrected size is about 117,000 | missed, estimate kept | both sign-offs, `make cell-classes` |
 
 ## Open
 
-- The misses of release 1.1 in the table above: placed cells, the
-  partition's power against release 1.0.1, the top's global-route overflow
-  and the hold cells on the top's scan inputs.
-- 11 mutants survive the bench in release 1.1's configurations; in release
-  1.2's, 3 of the 30 drawn at the partition and 1 at the top, none in the new
-  logic.
+- The top's global route still overflows by 5 tracks at the first route, in
+  the broadcast lane, after the lane was widened from 90 to 110 um.
+- The placed size is 116,614 cells against the requirements' estimate of
+  about 76,000, because 32 columns double the array and the compare tree.
 - The record latency has no margin under the limit of 8 cycles.
-- Release 1.2: the detailed
-  router moved 396 nets beside the 783 whose pins changed; holding them
-  failed (runs/release_1_2.rst). The bias cases run inside `+test=lambda`,
-  since a bench holds twelve runs at most. C0's capture at 32 columns is not
-  run. The prose of the test, hand-off, budget and integration notes still
-  quotes release 1.1's run at c240473 where their generated tables now come
-  from 35e851b.
+- Closure and the release follow in a later step, once the outlines stand
+  in the sign-off limits. The budget, test, hand-off and integration notes
+  and their generated tables still quote release 1.1 and 1.2 runs, apart
+  from the new sections on spare cells and hold margins.
+- The hold margins by class were derived on release 1.1's routed layouts;
+  `make hold-correlation` on this release's layouts is not yet recorded.
 
-Each item, the attempts behind it and the weaknesses known at release 1.1
-are in [doc/releases.rst](doc/releases.rst).
+Each item, the attempts behind it and the weaknesses known are in
+[doc/releases.rst](doc/releases.rst) and the run record.
 
 ## Using the repository
 
@@ -103,28 +84,26 @@ place-and-route, simulation and equivalence tools named in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: unit benches, bench, coverage and mutants at both levels, the partition through global placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan checks |
-| `make signoff` | release 1.1 from the RTL to GDS and its sign-off, then the ECO of release 1.2 and the sign-off of both ECO configurations, with the simulation and timing checks on both designs; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
-| `make eco` | applies `eco/*.patch` to a copy under `build/eco/`, synthesizes the patched RTL there, runs the ECO on release 1.1's routed partition and merges the top's unchanged layout with it |
-| `make signoff-eco-search_partition`, `make signoff-eco-motion_search` | the sign-off of each ECO configuration |
-| `make checks-eco`, `make timing-checks-eco`, `make equivalence-eco` | the project's checks on the ECO'd design by the copy's own rules, and its equivalence with the patched RTL |
-| `make handoff-eco`, `make antenna-strict-eco`, `make doc-tables-eco RUN_COMMIT=...` | the hand-off, the stricter antenna deck and the documents' tables from the ECO's build |
-| `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/` |
+| `make signoff` | both levels from the RTL to GDS, the sign-off command on each, and every simulation and timing check; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make gds-search_partition`, `make gds-motion_search` | each level to GDS |
 | `make signoff-search_partition`, `make signoff-motion_search` | the whole sign-off of a level |
+| `make report-routed-search_partition`, `make report-routed-motion_search` | slack by corner on the flow's extraction, cells, skew and latency of a routed level |
 | `make checks` | four-state, record latency, scan shift and netlist BIST checks |
 | `make timing-checks` | SRAM slack, flat timing, the clock that the top delivers at the partitions' pins, the views against flat timing, idle power and IR split |
-| `make cell-classes` | after `make signoff`, the placed cells of both final layouts by class, hold and tie cells traced to the pins they serve, and port register distances, in `build/checks/cell_classes/` |
+| `make cell-classes` | after `make signoff`, the placed cells of both final layouts by class (spare cells apart), hold and tie cells traced to the pins they serve, and port register distances, in `build/checks/cell_classes/` |
+| `make unit-counts` | the partition's cells by unit at 16 and 32 columns, each from a copy of the RTL |
+| `make outline-derivation` | the outlines derived again from the synthesis, against the fixed ones |
+| `make hold-correlation` | hold slack on the flow's extraction against sign-off's at every hold endpoint, by class of path, the source of the hold margins |
 | `make memory-clocks` | after `make signoff`, a report of each SRAM's clock against the registers that drive its inputs |
 | `make extraction-correlation` | the flow's extraction against sign-off's at both levels |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (half an hour) |
-| `make outline-derivation` | the outlines derived again from the synthesis, against the frozen ones |
+| `make handoff` | after `make signoff`, the views for chip integration in `build/handoff/` |
 | `make doc-tables RUN_COMMIT=...`, `make check-doc-tables RUN_COMMIT=...` | the documents' tables of a run written from `build/` into `doc/generated/`, or compared with the committed ones. The build records no commit, so `RUN_COMMIT` names the one it was run at |
 
 Each project check has a `test-` target that gives it a faulty input and
-passes only if the check fails on it. `make memory-clocks` is a report and
-has none. `build/` holds every result and starts empty. `rtl/`, `tb/` and
-`model/` stay as in release 1.1, and release 1.2 keeps its change of the
-RTL, the model and the bench as patches in `eco/`.
+passes only if the check fails on it. `make memory-clocks`, `make
+unit-counts` and `make report-routed-*` are reports and have none. `build/`
+holds every result and starts empty.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst). The partition budgets, the test note
