@@ -234,7 +234,7 @@ fault, as it must.
    * - ``make idle-power``
      - 8.6% of full load (12.6 of 147.3 mW); 873 of 21,396 flops (4.1%) on free-running branches
    * - ``make ir-split``
-     - IR-SPLIT
+     - partition 0.022% of its 1.5% share, top 0.271% of its 1.0% (estimate, partitions by Liberty), 0.293% together of 2.5%
    * - ``make check-floorplan``
      - every rule passes: 51.90% utilization, channels 30.2 and 30.0 um, 16 chains of 231 and 232 top flops and 4 of 1,095 to 1,099 partition flops
    * - ``make equivalence``
@@ -273,6 +273,8 @@ Failing or open
   the margins rest on release 1.1's measurement.
 * The 557 hold cells on the top's output ports cost the output setup and
   are not yet explained.
+* ``make ci`` passed in a fresh clone of d9558d1 with an empty ``HOME`` in
+  875 s.
 * Not run in this pass: ``make antenna-strict``, ``make handoff``,
   ``make extraction-correlation`` and ``signoff run --release``.
 

@@ -25,7 +25,8 @@ the top (30 checks), both recorded in `runs/signoff.csv`, and every project
 check passed. Release 2.0 is not signed off: that pass was built stage by
 stage rather than by one `make signoff` from an empty build, the outlines
 are not yet goals in the sign-off limits, and the top's global route still
-overflows. The figures below come from that pass
+overflows. CI passed in a fresh clone of d9558d1 (875 s). The figures below
+come from that pass
 ([runs/release_2_0_first_pass.rst](runs/release_2_0_first_pass.rst)).
 
 ## Targets
