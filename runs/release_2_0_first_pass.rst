@@ -208,7 +208,8 @@ Project checks
 Every project check passed on the final netlists and the sign-off
 extractions. Each ``test-`` target of the simulation checks, the cell
 classes, the floorplan check and the hold correlation failed on its planted
-fault, as it must.
+fault, as it must. ``make ci`` passed in a fresh clone of d9558d1 with an
+empty ``HOME`` in 875 s.
 
 .. list-table:: Project checks of the first full pass
    :header-rows: 1
@@ -273,8 +274,6 @@ Failing or open
   the margins rest on release 1.1's measurement.
 * The 557 hold cells on the top's output ports cost the output setup and
   are not yet explained.
-* ``make ci`` passed in a fresh clone of d9558d1 with an empty ``HOME`` in
-  875 s.
 * Not run in this pass: ``make antenna-strict``, ``make handoff``,
   ``make extraction-correlation`` and ``signoff run --release``.
 
