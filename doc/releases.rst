@@ -153,8 +153,10 @@ Open
   76,000 (plan, section "Derivations", "Size").
 * 557 hold cells stand on the top's 141 output ports and shorten their
   setup (``m_out_tdata[103]`` +0.236 ns at sign-off).
-* The hold margins by class rest on release 1.1's layouts, and ``make
-  hold-correlation`` is not yet recorded on release 2.0's.
+* The hold margins by class rest on release 1.1's layouts. On release
+  2.0's, the top's scan and rest classes read up to 0.023 and 0.056 ns of
+  optimism at the fast corner, above their margins, on endpoints with
+  ample slack.
 * The record latency keeps no margin under 8 cycles.
 * Closure and the release: one clean ``make signoff`` from an empty build,
   with the outlines as goals in the sign-off limits, and the hand-off.

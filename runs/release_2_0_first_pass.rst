@@ -241,6 +241,28 @@ empty ``HOME`` in 875 s.
    * - ``make equivalence``
      - the partition's netlist after global placement, with scan and spare cells, equal to the RTL
 
+Hold margins on this release's layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-correlation`` on the full pass's layouts, over every hold
+endpoint, gives the flow's largest optimism below (ns). At the fast corner,
+where hold binds, the margins cover every class but the top's scan and rest
+classes, whose largest figures (+0.023 at ``u_partition1/scan_in[0]`` and
++0.056 at ``g_partition[2].u_retiming.bc_data[51]``) lie on endpoints with
+4.231 and 0.911 ns of hold slack at sign-off. The slow corner's larger
+figures lie on endpoints with far more slack.
+
+.. code-block:: text
+
+   level, mode, corner       scan     sram     port     rest
+   partition func fast     +0.008   +0.007   +0.005   +0.022
+   partition func slow     +0.024   +0.026   +0.020   +0.073
+   partition shift fast    +0.008        -   +0.006   +0.028
+   top func fast           +0.023   +0.019   +0.038   +0.056
+   top func slow           +0.084   +0.060   +0.111   +0.135
+   top shift fast          +0.023        -   +0.026   +0.056
+   margin                    0.02     0.04     0.05     0.05
+
 Cells by class
 ~~~~~~~~~~~~~~
 
@@ -270,8 +292,10 @@ Failing or open
   requirement is none. Detailed routing is clean.
 * The placed size is 116,614 cells against the requirements' estimate of
   about 76,000.
-* ``make hold-correlation`` has not been run on this release's layouts, so
-  the margins rest on release 1.1's measurement.
+* The hold margins were derived on release 1.1's layouts. On this
+  release's the top's scan and rest classes read up to 0.023 and 0.056 ns
+  of optimism at the fast corner, above their margins, on endpoints with
+  ample slack.
 * The 557 hold cells on the top's output ports cost the output setup and
   are not yet explained.
 * Not run in this pass: ``make antenna-strict``, ``make handoff``,

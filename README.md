@@ -68,8 +68,11 @@ partitions' Liberty at the top, are estimates.
   in the sign-off limits. The budget, test, hand-off and integration notes
   and their generated tables still quote release 1.1 and 1.2 runs, apart
   from the new sections on spare cells and hold margins.
-- The hold margins by class were derived on release 1.1's routed layouts;
-  `make hold-correlation` on this release's layouts is not yet recorded.
+- The hold margins by class were derived on release 1.1's routed layouts.
+  On this release's, `make hold-correlation` reads up to 0.023 and 0.056 ns
+  of optimism on the top's scan and rest classes at the fast corner, above
+  their margins of 0.02 and 0.05 ns, on endpoints with 4.2 and 0.9 ns of
+  hold slack.
 
 Each item, the attempts behind it and the weaknesses known are in
 [doc/releases.rst](doc/releases.rst) and the run record.
@@ -94,7 +97,7 @@ place-and-route, simulation and equivalence tools named in
 | `make cell-classes` | after `make signoff`, the placed cells of both final layouts by class (spare cells apart), hold and tie cells traced to the pins they serve, and port register distances, in `build/checks/cell_classes/` |
 | `make unit-counts` | the partition's cells by unit at 16 and 32 columns, each from a copy of the RTL |
 | `make outline-derivation` | the outlines derived again from the synthesis, against the fixed ones |
-| `make hold-correlation` | hold slack on the flow's extraction against sign-off's at every hold endpoint, by class of path, the source of the hold margins |
+| `make hold-correlation` | hold slack on the flow's extraction against sign-off's at every hold endpoint, by class of path, the source of the hold margins (`HOLD_CORRELATION_BUILD` names another build) |
 | `make memory-clocks` | after `make signoff`, a report of each SRAM's clock against the registers that drive its inputs |
 | `make extraction-correlation` | the flow's extraction against sign-off's at both levels |
 | `make antenna-strict` | the stricter antenna deck on the top's GDS (half an hour) |
