@@ -57,6 +57,147 @@ The outlines come from this synthesis by the project's rule
 926.1 um (core 1,382.4 by 918.54 um at 51.90%), the top 3,364.0 by 2,117.2
 um.
 
+Bench at 32 columns
+-------------------
+
+Release 1.2's bench (its patch merged at 05b16e1) passed ten of its twelve runs at
+32 columns. The two others, ``lambda`` and ``late_partition``, assumed the
+16-column MB time, and 294851f rewrote their scenarios: the ring steps now
+wait for events seen at the ports, and the held output waits a quarter of a
+search taken from the model. No expectation and no other run changed. All
+twelve runs pass at 32 columns (``mb_cycles`` 4,415, band start 906) and at
+16 columns on release 1.2's function in a copy (8,498 and 900). Its diff
+against release 1.2's bench, ``git diff 05b16e1 294851f -- tb/``:
+
+.. code-block:: diff
+
+   diff --git a/tb/tb_motion_search.sv b/tb/tb_motion_search.sv
+   index f236b05..1826615 100644
+   --- a/tb/tb_motion_search.sv
+   +++ b/tb/tb_motion_search.sv
+   @@ -475,13 +475,18 @@ module tb_motion_search;
+        ring_idle(3);
+      endtask
+    
+   -  task automatic configure(int width, int height, int lambda);
+   +  // the frame alone, which the core takes at the next update
+   +  task automatic write_settings(int width, int height, int lambda);
+        ring_bits_t bits;
+        @(negedge ring_clk);
+        held_width = width;
+        held_height = height;
+        held_lambda = lambda;
+        ring_shift_bits(held_frame_bits(), bits);
+   +  endtask
+   +
+   +  task automatic configure(int width, int height, int lambda);
+   +    write_settings(width, height, lambda);
+        ring_update_settings();
+        core_width = width;
+        core_height = height;
+   @@ -992,19 +997,24 @@ module tb_motion_search;
+      endtask
+    
+      task automatic test_held();
+   +    picture image;
+        ring_bits_t earlier;
+        ring_bits_t bits;
+        real start_ns;
+        longint window;
+        longint grown;
+   -    longint held;
+   +    longint block_end;
+   +    longint released;
+    
+        // m_out_ held once a partition has only the last prediction words of the first MB of its row left, in
+        // its buffer in the top, and through its next search end, so that the record of its second MB meets
+        // no credit and leaves later from the prediction unit's own copy
+        configure(2, 4, 5);
+        for (int target = 0; target < PARTITIONS; target++) begin
+   -      start_picture(new_picture(FILL_RANDOM));
+   +      image = new_picture(FILL_RANDOM);
+   +      cur_hold_at = cur_taken + longint'(stimulus::block_start(image, 1, target));
+   +      block_end = cur_hold_at + longint'(BEATS_PER_BLOCK);
+   +      start_picture(image);
+          start_picture(new_picture(FILL_RANDOM));
+          // the hold is set between the edges, so that no further beat is taken
+          do begin
+   @@ -1012,20 +1022,19 @@ module tb_motion_search;
+            #(period_ns / 4.0);
+          end while (first_mb_beats_left(target) > BUFFER_BEATS || first_mb_beats_left(target) == 0);
+          out_hold = 1'b1;
+   -      held = cycle;
+   -      start_ns = $realtime;
+    
+   -      // while the second MB is searched the partition has no word to send, so output_wait stands still.
+   -      // Both captures fall in the hold, and the second read shifts out after it
+   +      // until the record of its second MB the partition has no word to send, so output_wait stands still.
+   +      // Two ring reads take longer than a search at 32 columns, so s_cur_ keeps back the block of that MB
+   +      // until the first read is done, and the second capture falls a quarter of a search after the block
+   +      ring_read(earlier);
+   +      cur_hold_at = -1;
+   +      while (cur_taken < block_end) @(negedge core_clk);
+   +      released = cycle;
+   +      core_cycles(search_cycles_per_mb(COLUMNS) / 4);
+          fork
+   +        ring_read(bits);
+            begin
+   -          ring_read(earlier);
+   -          ring_read(bits);
+   -        end
+   -        begin
+   -          while (cycle - held < longint'(search_cycles_per_mb(COLUMNS)) + 1000 ||
+   -                 last_capture_ns - start_ns < real'(RING_BITS) * RING_PERIOD_NS)
+   -            core_cycles(100);
+   +          while (cycle - released < longint'(search_cycles_per_mb(COLUMNS)) + 1000) core_cycles(100);
+              progress_cycle = cycle;
+              out_hold = 1'b0;
+            end
+   @@ -1137,22 +1146,31 @@ module tb_motion_search;
+        end
+      endtask
+    
+   -  // an update from lambda 2 to 6 while the first picture is searched, which keeps lambda 2
+   +  // an update from lambda 2 to 6 while the first picture is searched, which keeps lambda 2. A ring write
+   +  // takes longer than the first MB of row 1 at 32 columns, so the frame goes in before the picture and
+   +  // only its update waits for the picture's first beat on s_ref_
+      task automatic bias_update();
+        picture image;
+        bias_case_t cases [$];
+   -    int lambdas [2] = '{2, 6};
+        int started;
+        clear_records();
+   -    foreach (lambdas[phase]) begin
+   -      configure(2, 2, lambdas[phase]);
+   -      if (phase == 1 && records_seen[1] != 0) fail("the update of lambda was loaded after the first record of row 1");
+   -      image = stimulus::bias_picture(BIAS_UPDATE, lambdas[phase], cases);
+   -      check_cases(image, cases);
+   -      started = ref_pictures;
+   -      start_picture(image);
+   -      while (ref_pictures == started) @(negedge core_clk);
+   -    end
+   +    configure(2, 2, 2);
+   +    image = stimulus::bias_picture(BIAS_UPDATE, 2, cases);
+   +    check_cases(image, cases);
+   +    write_settings(2, 2, 6);
+   +    started = ref_pictures;
+   +    start_picture(image);
+   +    while (ref_pictures == started) @(negedge core_clk);
+   +
+   +    @(negedge ring_clk);
+   +    ring_update_settings();
+   +    core_lambda = held_lambda;
+   +    if (records_seen[1] != 0) fail("the update of lambda was loaded after the first record of row 1");
+   +    image = stimulus::bias_picture(BIAS_UPDATE, 6, cases);
+   +    check_cases(image, cases);
+   +    started = ref_pictures;
+   +    start_picture(image);
+   +    while (ref_pictures == started) @(negedge core_clk);
+        wait_done();
+      endtask
+    
+
+
 First placement
 ---------------
 
