@@ -1296,8 +1296,10 @@ Size
    the requirements' estimate of about 76,000 (16,000 a partition and
    12,000 at the top). Release 1.1 already placed 87,614 cells at 16
    columns, and at 32 columns the search columns and the compare tree
-   double and the row registers grow by half (section "Search columns"). The estimate stays in
-   the README's targets table beside the measured size and its cause.
+   double and the row registers grow by half (section "Search columns").
+   The first full pass placed 24,947 cells in a partition and 16,826 at the
+   top, 116,614 in all with the spare cells. The estimate stays in the
+   README's targets table beside the measured size and its cause.
 
 Free-running flops
    The budget of 10% is about 2,130 of the 21,261 flops of the first

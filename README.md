@@ -55,7 +55,7 @@ partitions' Liberty at the top, are estimates.
 | mutants | 85% of all, 70% of control | partition 90% and 80%, top 97% and 90% | met | both sign-offs |
 | DRC and LVS | clean, no waiver | 0 markers at both levels (the partition with the kit's extra rules, the top with its main rules, as the sign-off command runs a design over 10,000 cells); LVS clean | met | both sign-offs |
 | global-route overflow at the top | none | 5 tracks on 5 gcell edges at the first route, 4 of them in the broadcast lane; 3 edges over the adjusted capacity, with free tracks, after the stage's repairs; detailed routing clean | missed | the top's global route |
-| placed standard cells | about 76,000 (requirements' estimate) | 116,614: 24,947 a partition, 16,826 at the top, spare cells included (232 gates and flops and 58 ties a partition, 152 and 38 at the top); the columns, the compare tree and the row registers grow with 32 columns, and the plan's corrected size is about 117,000 | missed, estimate kept | both sign-offs, `make cell-classes` |
+| placed standard cells | about 76,000 (requirements' estimate) | 116,614: 24,947 a partition, 16,826 at the top, spare cells included (232 gates and flops and 58 ties a partition, 152 and 38 at the top); the columns, the compare tree and the row registers grow with 32 columns, against the plan's corrected size of about 113,000 | missed, estimate kept | both sign-offs, `make cell-classes` |
 
 ## Open
 
