@@ -116,3 +116,8 @@ and the integration notes are [doc/budgets.rst](doc/budgets.rst),
 and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 The releases are described in [doc/releases.rst](doc/releases.rst) and the
 runs are recorded in [runs/runs.rst](runs/runs.rst).
+
+The functional ECO of release 1.2 on release 1.1's routed partition, with its
+patches, configurations, stage and scripts, is kept in `eco/release_1_2/`
+under the paths that it has at commit 35e851b. It runs at that commit, where
+`make signoff` builds it, and is not part of this build or of CI.
