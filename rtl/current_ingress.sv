@@ -52,11 +52,11 @@ module current_ingress (
   logic [8:0]   difference_high;
   logic         start_pending_q;
 
-  // bist_en is static, so its gate adds no timed path
+  // bist_en can rise in any idle cycle, so a beat is taken on the pin's own value
   assign s_cur_tready = tready_q & ~bist_en;
 
   // port handshake
-  assign taken = s_cur_tvalid & tready_q;
+  assign taken = s_cur_tvalid & s_cur_tready;
   assign starting = taken & waiting_q & s_cur_tuser;
   assign keep = taken & (~waiting_q | s_cur_tuser);
 

@@ -53,11 +53,11 @@ module strip_ingress (
   logic [1:0]         filled_q;
   logic               strip_written;
 
-  // bist_en is static, so its gate adds no timed path
+  // bist_en can rise in any idle cycle, so a beat is taken on the pin's own value
   assign s_ref_tready = tready_q & ~bist_en;
 
   // port handshake
-  assign taken = s_ref_tvalid & tready_q;
+  assign taken = s_ref_tvalid & s_ref_tready;
   assign starting = taken & waiting_q & s_ref_tuser;
   assign keep = taken & (~waiting_q | s_ref_tuser);
 

@@ -922,6 +922,44 @@ module tb_motion_search;
     if (bist_done !== 1'b1 || bist_fail !== 1'b1) fail("the BIST results changed after bist_en fell");
   endtask
 
+  // bist_en rises in the cycle in which the DMA offers the first beat of a picture, so s_ref_tready is low at the
+  // edge that sees both. The beat stays on offer, and s_cur_ may take nothing before s_ref_ has taken it
+  task automatic test_bist_beat();
+    int high_cycles [2] = '{8, 400};
+    int pictures;
+    longint cur_before;
+    longint lowered;
+    foreach (high_cycles[i]) begin
+      @(negedge core_clk);
+      while (s_ref_tready !== 1'b1) @(negedge core_clk);
+      start_picture(new_picture(FILL_RANDOM));
+      #(period_ns / 8.0);
+      if (s_ref_tvalid !== 1'b1) begin
+        @(negedge core_clk);
+        #(period_ns / 8.0);
+      end
+      if (s_ref_tready !== 1'b1 || s_ref_tvalid !== 1'b1 || s_ref_tuser !== 1'b1)
+        fail("the first beat of the picture is not on offer with s_ref_tready high");
+      bist_en = 1'b1;
+      pictures = ref_pictures;
+      cur_before = cur_taken;
+      core_cycles(high_cycles[i]);
+      bist_en = 1'b0;
+      lowered = cycle;
+      while (ref_pictures == pictures) begin
+        @(negedge core_clk);
+        if (cur_taken != cur_before) begin
+          fail($sformatf("s_cur_ took a beat before s_ref_ took the first beat of the picture, bist_en high %0d cycles",
+                         high_cycles[i]));
+          break;
+        end
+      end
+      $display("bist beat: bist_en high %0d cycles, s_ref_ took the first beat %0d cycles after it fell",
+               high_cycles[i], ref_picture_cycle - lowered);
+      wait_done();
+    end
+  endtask
+
   // a core reset with test_mode as given, changed only while the reset is asserted, and the cycles from
   // its release to s_ref_tready
   task automatic reset_until_ready(logic mode, output int ready);
@@ -1354,8 +1392,15 @@ module tb_motion_search;
         test_zero_bias();
       end
       "zero_bias": test_zero_bias();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_beat();
+      end
       "bist_fault": test_bist_fault();
+      "bist_beat": begin
+        configure(2, 4, 2);
+        test_bist_beat();
+      end
       "test_mode_reset": test_test_mode_reset();
       "late_partition": test_late_partition();
       default: fail({"unknown test ", test_name});
