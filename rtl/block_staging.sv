@@ -87,6 +87,7 @@ module block_staging (
     logic        choose;
     logic        start;
     logic        access;
+    logic        active;
     logic [2:0]  access_q;
     logic [7:0]  addr;
     logic [2:0]  valid_q;
@@ -152,18 +153,21 @@ module block_staging (
     assign access = reading[j] | write_here[j];
     assign addr = reading[j] ? {side_q, word_q} : {write_partition[0], write_addr};
 
+    // a set select keeps the clock running, as in the strip buffer
+    assign active = access | bist_sel[j];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         access_q <= '0;
       end else begin
-        access_q <= {access_q[1:0], access};
+        access_q <= {access_q[1:0], active};
       end
     end
 
     // clocked in reset too, so the wrapper's pin registers start known
     clock_gate u_memory_gate (
       .clk        (clk),
-      .enable     (~rst_n | access | (|access_q) | bist_en),
+      .enable     (~rst_n | active | (|access_q) | bist_en),
       .test_enable(test_mode),
       .gated_clk  (memory_clk)
     );

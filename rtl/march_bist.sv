@@ -183,9 +183,10 @@ module march_bist #(
         bist_pattern <= paired_next ? !read_value_next : 1'b0;
       end
 
+      // a stop from ACCESS keeps the select one cycle past the last access, as GAP does
       if (state_next == SELECT) begin
         bist_sel <= MACROS'(1) << macro_next;
-      end else if (state_next != ACCESS && state_next != GAP) begin
+      end else if (state_next != ACCESS && state_next != GAP && !bist_men) begin
         bist_sel <= '0;
       end
     end

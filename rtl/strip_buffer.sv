@@ -22,6 +22,7 @@ module strip_buffer (
 );
 
   logic       access;
+  logic       active;
   logic [7:0] addr;
   logic [2:0] access_q;
   logic       memory_clk;
@@ -31,19 +32,23 @@ module strip_buffer (
   assign access = read_req | write_req;
   assign addr = read_req ? read_addr : write_addr;
 
-  // the clock runs until the pin and capture registers are idle again
+  // the clock runs until the pin and capture registers are idle again, and while a
+  // select is set, so that a controller stopped by bist_en falling still clears the
+  // wrappers' test pins
+  assign active = access | (|bist_sel);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_q <= '0;
     end else begin
-      access_q <= {access_q[1:0], access};
+      access_q <= {access_q[1:0], active};
     end
   end
 
   // clocked in reset too, so the wrapper's pin registers start known
   clock_gate u_memory_gate (
     .clk        (clk),
-    .enable     (~rst_n | access | (|access_q) | bist_en),
+    .enable     (~rst_n | active | (|access_q) | bist_en),
     .test_enable(test_mode),
     .gated_clk  (memory_clk)
   );

@@ -960,6 +960,34 @@ module tb_motion_search;
     end
   endtask
 
+  // a run stopped by bist_en falling while the partitions test their macros, then bist_en raised again, and one
+  // stopped while only the top's controller runs, then a picture and a whole run. The wrappers' assertion on the
+  // A_BIST_EN rule is the check
+  task automatic test_bist_stop();
+    int stops [2] = '{500, 7800};
+    foreach (stops[i]) begin
+      bist_en = 1'b1;
+      core_cycles(8);
+      bist_start = 1'b1;
+      core_cycles(stops[i]);
+      bist_en = 1'b0;
+      bist_start = 1'b0;
+      core_cycles(20);
+      progress_cycle = cycle;
+      $display("bist stop: bist_en lowered %0d cycles into the run", stops[i]);
+      if (bist_done !== 1'b0) fail("bist_done is high after a stopped run");
+    end
+    start_picture(new_picture(FILL_RANDOM));
+    wait_done();
+    bist_en = 1'b1;
+    core_cycles(8);
+    run_bist();
+    if (bist_fail !== 1'b0) fail("bist_fail is high in the run after the stopped ones");
+    bist_start = 1'b0;
+    bist_en = 1'b0;
+    core_cycles(8);
+  endtask
+
   // a core reset with test_mode as given, changed only while the reset is asserted, and the cycles from
   // its release to s_ref_tready
   task automatic reset_until_ready(logic mode, output int ready);
@@ -1395,11 +1423,16 @@ module tb_motion_search;
       "bist": begin
         test_bist();
         test_bist_beat();
+        test_bist_stop();
       end
       "bist_fault": test_bist_fault();
       "bist_beat": begin
         configure(2, 4, 2);
         test_bist_beat();
+      end
+      "bist_stop": begin
+        configure(2, 4, 2);
+        test_bist_stop();
       end
       "test_mode_reset": test_test_mode_reset();
       "late_partition": test_late_partition();
