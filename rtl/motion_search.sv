@@ -113,6 +113,10 @@ module motion_search (
   logic [3:0]                 top_fail_macro;
   logic                       bist_done_q;
   logic                       bist_fail_q;
+  logic                       bist_start_q;
+  logic                       bist_running;
+  logic                       bist_start_taken;
+  logic                       bist_all_done;
 
   // top side of the retiming registers
   logic [3:0]                 sts_slot_release;
@@ -373,6 +377,28 @@ module motion_search (
     .m_out_tready(m_out_tready)
   );
 
+  // bist start, one decision for all five controllers. A partition finishes long
+  // before the top and waits in its done state, where it would take a start, so an
+  // edge reaches the controllers only outside a run, which lasts until bist_done
+  assign bist_start_taken = bist_en & bist_start & ~bist_start_q & ~bist_running;
+  assign bist_all_done = top_bist_done & (&partition_bist_done);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bist_start_q <= 1'b1;
+      bist_running <= 1'b0;
+    end else begin
+      bist_start_q <= bist_start;
+      if (!bist_en) begin
+        bist_running <= 1'b0;
+      end else if (bist_start_taken) begin
+        bist_running <= 1'b1;
+      end else if (bist_all_done) begin
+        bist_running <= 1'b0;
+      end
+    end
+  end
+
   // memory bist of the four top macros
   march_bist #(
     .MACROS(4)
@@ -380,7 +406,7 @@ module motion_search (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .bist_en      (bist_en),
-    .bist_start   (bist_start),
+    .bist_start   (bist_start_taken),
     .bist_sel     (bist_sel),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),
@@ -400,7 +426,7 @@ module motion_search (
       bist_done_q <= 1'b0;
       bist_fail_q <= 1'b0;
     end else begin
-      bist_done_q <= top_bist_done & (&partition_bist_done);
+      bist_done_q <= bist_all_done;
       bist_fail_q <= top_bist_fail | (|partition_bist_fail);
     end
   end
@@ -426,7 +452,7 @@ module motion_search (
       .cmd_picture_in        (cmd_picture),
       .cmd_valid_in          (cmd_valid[p]),
       .out_credit_in         (word_credit[p]),
-      .bist_start_in         (bist_start),
+      .bist_start_in         (bist_start_taken),
       .bc_data               (part_bc_data[p]),
       .bc_slot               (part_bc_slot[p]),
       .bc_valid              (part_bc_valid[p]),

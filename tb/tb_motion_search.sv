@@ -988,6 +988,53 @@ module tb_motion_search;
     core_cycles(8);
   endtask
 
+  // a run with a second rising edge of bist_start sampled on the given edge after the first
+  task automatic bist_second_edge(longint second, output longint done_edge);
+    longint raised;
+    longint held;
+    bist_start = 1'b1;
+    raised = cycle;
+    core_cycles(4);
+    bist_start = 1'b0;
+    while (cycle < raised + second) begin
+      @(negedge core_clk);
+      progress_cycle = cycle;
+    end
+    bist_start = 1'b1;
+    while (bist_done !== 1'b1 && cycle - raised < longint'(BIST_CYCLES) + 200) begin
+      @(negedge core_clk);
+      progress_cycle = cycle;
+    end
+    done_edge = cycle - raised - 1;
+    $display("bist restart: second edge sampled on edge %0d, bist_done on edge %0d", second, done_edge);
+    if (bist_done !== 1'b1) fail($sformatf("bist_done did not rise, second edge of bist_start on edge %0d", second));
+    else if (done_edge < longint'(BIST_CYCLES) - longint'(BIST_TOLERANCE) ||
+             done_edge > longint'(BIST_CYCLES) + longint'(BIST_TOLERANCE))
+      fail($sformatf("bist_done rose on edge %0d, second edge of bist_start on edge %0d", done_edge, second));
+    held = cycle;
+    while (bist_done === 1'b1 && cycle - held < 40) @(negedge core_clk);
+    if (bist_done !== 1'b1) fail($sformatf("bist_done fell after the second edge of bist_start on edge %0d", second));
+    if (bist_fail !== 1'b0) fail("bist_fail is high");
+    bist_start = 1'b0;
+    core_cycles(4);
+  endtask
+
+  // a second edge once the partitions' controllers have finished, and one on the edge on which bist_done rises,
+  // must both be ignored by every controller
+  task automatic test_bist_restart();
+    ring_bits_t bits;
+    longint done_edge;
+    longint last_edge;
+    bist_en = 1'b1;
+    core_cycles(8);
+    bist_second_edge(7699, done_edge);
+    bist_second_edge(done_edge, last_edge);
+    core_cycles(4);
+    ring_read(bits);
+    check_frames(bits, "after the runs with a second edge of bist_start", 1'b1, 1'b0);
+    bist_en = 1'b0;
+  endtask
+
   // a core reset with test_mode as given, changed only while the reset is asserted, and the cycles from
   // its release to s_ref_tready
   task automatic reset_until_ready(logic mode, output int ready);
@@ -1425,7 +1472,10 @@ module tb_motion_search;
         test_bist_beat();
         test_bist_stop();
       end
-      "bist_fault": test_bist_fault();
+      "bist_fault": begin
+        test_bist_fault();
+        test_bist_restart();
+      end
       "bist_beat": begin
         configure(2, 4, 2);
         test_bist_beat();
@@ -1434,6 +1484,7 @@ module tb_motion_search;
         configure(2, 4, 2);
         test_bist_stop();
       end
+      "bist_restart": test_bist_restart();
       "test_mode_reset": test_test_mode_reset();
       "late_partition": test_late_partition();
       default: fail({"unknown test ", test_name});
