@@ -510,10 +510,14 @@ credits, so no ready signal crosses the boundary within a cycle.
      - in, out
      - 4 each
      - chain segments 0 to 3
-   * - ``scan_en``, ``test_mode``, ``bist_en``, ``bist_start``
+   * - ``scan_en``, ``test_mode``, ``bist_en``
      - in
      - 1 each
      - as at the top
+   * - ``bist_start``
+     - in
+     - 1
+     - high for one cycle for each start that the top takes
    * - ``bist_done``, ``bist_fail``
      - out
      - 1 each

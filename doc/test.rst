@@ -147,7 +147,11 @@ accesses of March C-, and one gap cycle. March C- writes 0 upward, then reads
 0 and writes 1 upward, reads 1 and writes 0 upward, reads 0 and writes 1
 downward, reads 1 and writes 0 downward, and finally reads 0, 10 accesses to
 each of the 256 words. The select and gap cycles keep both macro enables low
-around every change of ``A_BIST_EN``, as the macro's datasheet requires. Each
+around every change of ``A_BIST_EN``, as the macro's datasheet requires. A run
+stopped by ``bist_en`` keeps the same rule. The controller holds the select
+for one cycle after its last access, and the top keeps the clock of each of
+its macros running while the macro is selected and for three cycles after, so
+the wrappers' test pins are idle before the clock stops. Each
 read is compared with the expected word three cycles later, when the wrapper
 has captured ``A_DOUT``, and a mismatch sets the macro's result bit.
 
@@ -181,11 +185,11 @@ the current-difference store along its inner edge.
        run stops every controller, and ``bist_done`` then stays low.
    * - ``bist_start``
      - A rising edge while ``bist_en`` is high starts all five controllers
-       and clears the results of the last run. An edge during a run is
-       ignored. It must be low when the core reset ends. The partitions take
-       it through registers that reset to 0, so with ``bist_en`` high they
-       would see a level held high through the reset as a rising edge, which
-       the top's controller does not see.
+       and clears the results of the last run. A run lasts from that edge to
+       the edge on which ``bist_done`` rises, and an edge during a run is
+       ignored. The top decides once for all five controllers and passes the
+       start to the partitions through its retiming registers. A level held
+       high through a core reset is not an edge.
    * - ``bist_done``
      - Low from the start of a run, high once all five controllers have
        finished, until the next start or a core reset.
@@ -294,3 +298,18 @@ Memory fault run
    in the top frame, and bit 4 set and bits 2 and 3 clear in each partition
    frame. The netlist run still uses the kit's model with its planted stuck
    bit.
+
+Stop and restart runs
+   The bench's run ``+test=bist`` also raises ``bist_en`` in the cycle in
+   which the first beat of a picture is offered with ``s_ref_tready`` high,
+   and the picture must then be searched as sent. It stops one run 500
+   cycles in, while the partitions test their macros, and raises ``bist_en``
+   again, and stops another 7,800 cycles in, while only the top's controller
+   runs, and sends a picture. The wrappers' assertion on the ``A_BIST_EN``
+   rule must stay silent, and a whole run must follow within the specified
+   window with ``bist_fail`` low. The run ``+test=bist_fault`` then raises a
+   second edge of ``bist_start`` 7,699 edges after the first, when the
+   partitions' controllers have finished, and in a further run on the edge
+   on which ``bist_done`` rose in the first. In both runs ``bist_done`` must
+   rise within the specified window and stay high, and the frames must show
+   every controller done with no result bit set.
