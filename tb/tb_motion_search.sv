@@ -852,6 +852,103 @@ module tb_motion_search;
     check_frames(bits, "after a picture that followed the core reset");
   endtask
 
+  // releases the core reset lead core cycles ahead of a ring event and counts the cycles to s_ref_tready
+  task automatic release_around(real event_ns, int lead, output int ready);
+    #(event_ns - real'(lead) * period_ns - $realtime);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    ready = 0;
+    for (int count = 1; count <= READY_LIMIT && ready == 0; count++) begin
+      @(posedge core_clk);
+      if (s_ref_tready === 1'b1) ready = count;
+    end
+    if (ready == 0)
+      fail($sformatf("s_ref_tready did not rise within %0d cycles of the core reset, with a ring event %0d cycles after it",
+                     READY_LIMIT, lead));
+    else if (ready > CONFIG_LOAD_CYCLES)
+      fail($sformatf("s_ref_tready rose %0d cycles after the core reset, with a ring event %0d cycles after it", ready, lead));
+  endtask
+
+  // ring updates, then ring resets, from two core cycles before to fifteen after the release of a core
+  // reset, so that they meet the first load of the configuration. The top frame alternates bit by bit,
+  // so one shift ahead of each update changes every configuration bit. Last, an update that meets the
+  // first load must not be lost
+  task automatic test_first_load();
+    logic next_bit;
+    real event_ns;
+    int ready;
+    int latest_update;
+    int latest_reset;
+
+    next_bit = 1'b0;
+    @(negedge ring_clk);
+    repeat (TOP_FRAME_BITS) begin
+      ring_step(1'b1, next_bit, 1'b0, 1'b0);
+      next_bit = ~next_bit;
+    end
+    latest_update = 0;
+    for (int lead = -2; lead <= 15; lead++) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      @(negedge ring_clk);
+      ring_step(1'b1, next_bit, 1'b0, 1'b0);
+      next_bit = ~next_bit;
+      event_ns = $realtime + 2.5 * RING_PERIOD_NS;
+      fork
+        begin
+          ring_idle(2);
+          ring_update_settings();
+        end
+        release_around(event_ns, lead, ready);
+      join
+      if (ready > latest_update) latest_update = ready;
+    end
+
+    latest_reset = 0;
+    for (int lead = -2; lead <= 15; lead++) begin
+      @(negedge ring_clk);
+      ring_step(1'b1, 1'b0, 1'b0, 1'b0);
+      ring_update_settings();
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      event_ns = $realtime + 2.5 * RING_PERIOD_NS + RING_PERIOD_NS / 7.0;
+      fork
+        begin
+          #(event_ns - $realtime);
+          ring_rst_n = 1'b0;
+          repeat (3) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+        release_around(event_ns, lead, ready);
+      join
+      if (ready > latest_reset) latest_reset = ready;
+      updates = 0;
+    end
+    $display("first load: s_ref_tready at most %0d cycles after the core reset with an update around it, %0d with a ring reset",
+             latest_update, latest_reset);
+
+    write_settings(2, 1, 5);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    picture_number = 0;
+    for (int p = 0; p < PARTITIONS; p++) mbs_since_reset[p] = 0;
+    @(negedge ring_clk);
+    event_ns = $realtime + 2.5 * RING_PERIOD_NS;
+    fork
+      begin
+        ring_idle(2);
+        ring_update_settings();
+      end
+      release_around(event_ns, 4, ready);
+    join
+    core_width = held_width;
+    core_height = held_height;
+    core_lambda = held_lambda;
+    start_picture(new_picture(FILL_RANDOM));
+    wait_done();
+  endtask
+
   task automatic test_lambda();
     // every vector ties, so the first in scan order wins
     configure(2, 4, 0);
@@ -1459,7 +1556,11 @@ module tb_motion_search;
       "stalls": test_stalls();
       "vectors": test_vectors();
       "edges": test_edges();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_first_load();
+      end
+      "first_load": test_first_load();
       "ring_reset": test_ring_reset();
       "counters": test_counters();
       "lambda": begin

@@ -289,9 +289,115 @@ module ring_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // bits that differ between two values: unknown, or else taken from each value in turn
+  function automatic logic [TOP_CONFIG_BITS-1:0] torn(input logic [TOP_CONFIG_BITS-1:0] old_config,
+                                                      input logic [TOP_CONFIG_BITS-1:0] new_config, input bit unknown);
+    logic [TOP_CONFIG_BITS-1:0] value;
+    bit from_old;
+    value = new_config;
+    from_old = 1'b0;
+    for (int index = 0; index < TOP_CONFIG_BITS; index++) begin
+      if (old_config[index] !== new_config[index]) begin
+        if (unknown) value[index] = 1'bx;
+        else if (from_old) value[index] = old_config[index];
+        from_old = ~from_old;
+      end
+    end
+    return value;
+  endfunction
+
+  // the core sees the held configuration torn for a core period on either side of the time at which it
+  // changes, as a sample in the setup and hold window would take it
+  task automatic tear_held(input realtime change_time, input logic [TOP_CONFIG_BITS-1:0] old_config,
+                           input logic [TOP_CONFIG_BITS-1:0] new_config, input bit unknown);
+    #(change_time - 2 * CORE_HALF - $realtime);
+    force held_config = torn(old_config, new_config, unknown);
+    #(4 * CORE_HALF);
+    release held_config;
+  endtask
+
+  // the first configuration after the release must be one of the two, whole
+  task automatic check_first_config(input realtime release_time, input logic [TOP_CONFIG_BITS-1:0] old_config,
+                                    input logic [TOP_CONFIG_BITS-1:0] new_config, input string what);
+    wait_first_load(release_time, what);
+    check(config_q === old_config || config_q === new_config,
+          $sformatf("%s: first configuration %h, neither %h nor %h", what, config_q, old_config, new_config));
+  endtask
+
+  // a core reset released from 20 ns after to 105 ns before an update edge, so that the update meets
+  // the first load
+  task automatic update_at_first_load(input bit unknown);
+    logic [TOP_CONFIG_BITS-1:0] old_config;
+    logic [TOP_CONFIG_BITS-1:0] new_config;
+    realtime update_time;
+    realtime release_time;
+    string what;
+    for (int offset = -4; offset < 22; offset++) begin
+      old_config = config_q;
+      new_config = random_config() & TOP_CONFIG_MASK;
+      write_config(new_config);
+      core_rst_n = 1'b0;
+      ring_cycles(2);
+      // the update is taken on the third rising edge from here
+      update_time = $realtime + 5 * RING_HALF;
+      release_time = update_time - offset * 5.0;
+      what = $sformatf("update %0.1f ns after the release, %s", offset * 5.0, unknown ? "unknown" : "mixed");
+      fork
+        begin
+          ring_cycles(1);
+          ring_command(1'b0, 1'b1);
+          check($realtime - 1.0 > update_time - 0.01 && $realtime - 1.0 < update_time + 0.01,
+                $sformatf("%s: update taken at %0.2f ns, not %0.2f ns", what, $realtime - 1.0, update_time));
+        end
+        begin
+          #(release_time - $realtime);
+          core_rst_n = 1'b1;
+        end
+        tear_held(update_time, old_config, new_config, unknown);
+        check_first_config(release_time, old_config, new_config, what);
+      join
+      ring_cycles(4);
+      check(config_q === new_config, $sformatf("%s: configuration %h after the update, expected %h", what, config_q, new_config));
+    end
+  endtask
+
+  // the same with a ring reset asserted in place of the update
+  task automatic ring_reset_at_first_load(input bit unknown);
+    logic [TOP_CONFIG_BITS-1:0] old_config;
+    realtime reset_time;
+    realtime release_time;
+    string what;
+    for (int offset = -4; offset < 22; offset++) begin
+      old_config = random_config() & TOP_CONFIG_MASK;
+      write_config(old_config);
+      update_and_wait(old_config, "update ahead of a ring reset");
+      core_rst_n = 1'b0;
+      ring_cycles(2);
+      reset_time = $realtime + 5 * RING_HALF + 7.0;
+      release_time = reset_time - offset * 5.0;
+      what = $sformatf("ring reset %0.1f ns after the release, %s", offset * 5.0, unknown ? "unknown" : "mixed");
+      fork
+        begin
+          #(reset_time - $realtime);
+          ring_rst_n = 1'b0;
+          ring_cycles(2);
+          @(posedge ring_clk);
+          #1;
+          ring_rst_n = 1'b1;
+        end
+        begin
+          #(release_time - $realtime);
+          core_rst_n = 1'b1;
+        end
+        tear_held(reset_time, old_config, TOP_CONFIG_RESET, unknown);
+        check_first_config(release_time, old_config, TOP_CONFIG_RESET, what);
+      join
+    end
+  endtask
+
   initial begin
-    #2ms;
-    $fatal(1, "bench did not finish within 2ms");
+    #5ms;
+    $fatal(1, "bench did not finish within 5ms");
   end
 
   initial begin
@@ -502,6 +608,13 @@ module ring_tb;
     end
     check(using_config !== TOP_CONFIG_RESET, "drawn configuration equals the defaults, so the ring reset check proves nothing");
     $display("ring reset alone done");
+
+    // the held configuration torn by an update or a ring reset around the first load
+    for (int unknown = 0; unknown < 2; unknown++) begin
+      update_at_first_load(1'(unknown));
+      ring_reset_at_first_load(1'(unknown));
+    end
+    $display("first load against a torn held configuration done");
 
     if (errors == 0) begin
       $display("BENCH PASS");
