@@ -57,12 +57,15 @@ column names the run of the top-level testbench (``tb_motion_search`` with its
        and both ``tready`` stay low for ever. A ring reset alone makes the flag
        fall and the core loads the defaults.
      - serious
-     - After a core reset the core loads the held configuration
-       unconditionally. The ring reset level lets the core set its copy of
-       the flag without loading.
+     - After a core reset the core loads the held configuration whatever the
+       flag says, from a sample that it uses only after four cycles without a
+       flag change or after a ring reset seen falling. The ring reset level
+       lets the core set its copy of the flag without loading.
      - ``+test=core_reset`` and ``+test=ring_reset`` in mid-picture, after an
        odd and an even number of updates, with an access in the first cycle
-       after each reset
+       after each reset. ``+test=core_reset`` also takes updates and ring
+       resets in every cycle around the first load, and the ring unit bench
+       tears the held configuration around it
    * - R6
      - A capture followed by a shift on the next edge loads the snapshot in
        mid-shift and destroys bits from upstream nodes. A core reset toggles

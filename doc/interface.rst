@@ -464,9 +464,13 @@ to their reset values. The configuration that the core is using does not
 change until the next update. The first ring edge at which ``ring_rst_n`` is
 high is taken, so a shift, capture or update on it acts.
 
-After a core reset the core loads the held configuration unconditionally, so
-an update that was taken while the core was in reset is not lost. While the
-ring reset is asserted the core follows the update flag without loading.
+After a core reset the core loads the held configuration whatever the update
+flag says, so an update that was taken while the core was in reset is not
+lost. An update or a ring reset that meets this load is not lost either. The
+first picture then runs with the configuration held before it or with the one
+held after it, never with a mix of the two, and ``s_ref_tready`` still rises
+within the 16 cycles. While the ring reset is asserted the core follows the
+update flag without loading.
 
 Memory BIST and test
 --------------------

@@ -372,7 +372,8 @@ Crossings
      - ring
      - core
      - held data
-     - loads it when the update flag has crossed
+     - loads it when the update flag has crossed, or after a core reset once
+       the flag has been steady for four cycles after the sample
    * - update flag
      - ring
      - core
@@ -381,7 +382,7 @@ Crossings
    * - ring reset level
      - ring
      - core
-     - 2
+     - 2, asserted at once, and 2 more to time its fall
      - while it is asserted, sets its copy of the update flag without loading
    * - capture request flag
      - ring
@@ -406,13 +407,39 @@ Crossings
      - cancels a pending capture while it is asserted
 
 Core reset
-   After a core reset the core waits until its synchronizers have flushed,
-   then loads the held configuration unconditionally and takes its copy of the
-   update flag from the synchronized value. An update taken while the core was
-   in reset is therefore not lost. With a copy that merely reset to zero, two
-   updates followed by a core reset would leave flag and copy equal, nothing
-   would be loaded and both input ports would stay closed. A load that could
-   have met an update is repeated. In the same way the core takes its copy of
+   After a core reset the core loads the held configuration whatever the
+   update flag says, and takes its copy of the flag from the synchronized
+   value. An update taken while the core was in reset is therefore not lost.
+   With a copy that merely reset to zero, two updates followed by a core reset
+   would leave flag and copy equal, nothing would be loaded and both input
+   ports would stay closed.
+
+   The held configuration is sampled once the flag's synchronizer and its
+   first delay stage have refilled, three cycles after the core's own reset
+   ends. An update that meets the sample changes the flag in the same ring
+   edge, and both reach the core within one core period, so the synchronized
+   flag shows the change within four core edges of the sample. The sample is
+   used only when the flag has not changed in those four edges. Otherwise it
+   is taken again on the next edge and waits again, so no picture takes its
+   settings from a sample that can have met an update. A ring reset
+   changes the held configuration without a flag change when the flag is
+   already low. Its level is therefore synchronized a second time, with a
+   synchronous assertion, and its fall shows within the same four edges. The
+   ring reset then holds the defaults for at least two ring cycles, so the
+   sample taken on the next edge is used at once. Flag changes are ignored
+   while the level that is asserted at once is low, because it falls ahead of
+   the flag change of its own reset (see "Ring reset" below).
+
+   The top's reset synchronizer takes two cycles, the refill three, the wait
+   four and the input port's ready register one, so ``s_ref_tready`` rises
+   11 cycles after ``core_rst_n`` rises (9 in test mode, which bypasses the
+   reset synchronizer). Two updates reach the synchronized flag at least six
+   core cycles apart, more than the wait, and a ring reset ends the wait at
+   once. The sample is therefore taken again at most once, and
+   ``s_ref_tready`` rises within 15 cycles, inside the 16 of the interface
+   specification.
+
+   In the same way the core takes its copy of
    the capture request from the synchronized request, so a request toggled
    before or during the reset does not start a snapshot. After the reset both
    input ports discard beats until one with ``tuser`` set, as the interface

@@ -69,7 +69,7 @@ Test-mode reset run
    ``test_mode`` only while ``core_rst_n`` is low, and counts the cycles from
    the release of ``core_rst_n`` to the rise of ``s_ref_tready``. Test mode
    bypasses the top's two-stage synchronizer, so the count must be exactly
-   two lower (8 against 10 on the RTL). A ring read in test mode must then
+   two lower (9 against 11 on the RTL). A ring read in test mode must then
    give four equal partition frames, because the partitions are identical
    and leave reset on the same edge once each local stage is bypassed too.
    The run returns to function through a third reset and checks the frames

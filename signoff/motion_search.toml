@@ -71,7 +71,7 @@ reason = "capture acknowledge into the ring domain, three stages"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.held_config"]
-reason = "held configuration, loaded by the core only after a synchronized change of the update flag or once the synchronizers have flushed after a core reset"
+reason = "held configuration, loaded by the core only after a synchronized change of the update flag, or after a core reset from a sample that is used once the synchronized flag has stayed unchanged for the four cycles after it, or at once after the twice-synchronized ring reset level has fallen"
 
 [[crossing]]
 scheme = "qualified"
