@@ -15,6 +15,7 @@ module output_port (
   input  logic        push_record,
   input  logic        push_last,
   output logic [1:0]  free_words,
+  output logic [2:0]  credits_left,
 
   // partition port, with one credit a word
   input  logic        out_credit,
@@ -47,6 +48,7 @@ module output_port (
   assign out_load = send_queue | record_sent;
   assign sent_last = send_queue & head[65];
   assign free_words = 2'd2 - count;
+  assign credits_left = credits;
   assign waiting = (queued | record_offer) & ~credit_ok;
 
   // queue of two words, each with its kind and a last-word mark

@@ -30,6 +30,7 @@ module prediction_unit (
 
   // output words
   input  logic [1:0]  free_words,
+  input  logic [2:0]  credits,
   output logic        push,
   output logic [63:0] push_data,
   output logic        push_record,
@@ -71,13 +72,15 @@ module prediction_unit (
   logic [2:0]  slot;
   logic [3:0]  row;
   logic [2:0]  read_index;
-  logic        word_index;
   logic [1:0]  word_base;
   logic [2:0]  offset;
   logic [2:0]  read_slot;
   logic [4:0]  read_row;
   logic        read_taken;
   logic        last_read;
+  logic [2:0]  pending_words;
+  logic        row_room;
+  logic        row_start;
 
   // returned words
   logic [71:0]     diff_low;
@@ -113,6 +116,11 @@ module prediction_unit (
   assign predict_req = (step == STEP_ISSUE);
   assign read_taken = predict_req & predict_grant;
   assign last_read = read_taken & (read_index == 3'd4) & (row == 4'd15);
+
+  // a row starts when every word queued or still being read has a credit, so
+  // that at most its own two words can wait in the two-word queue
+  assign row_room = ({1'b0, 2'd2 - free_words} + pending_words) <= credits;
+  assign row_start = row_room & (((step == STEP_WAIT) & busy) | (read_taken & (read_index == 3'd4) & (row != 4'd15)));
 
   // the slots of this MB may be released once its last read is taken
   assign done = last_read;
@@ -155,31 +163,31 @@ module prediction_unit (
             end
           end
 
-          // a row starts only with room for both of its words
           STEP_WAIT: begin
-            if (free_words == 2'd2) begin
+            if (row_start) begin
               step <= STEP_ISSUE;
             end
           end
 
+          // rows follow each other without a gap while credits last
           STEP_ISSUE: begin
             if (read_taken) begin
               read_index <= read_index + 3'd1;
               if (read_index == 3'd4) begin
-                step <= STEP_DRAIN;
+                read_index <= '0;
+                if (row == 4'd15) begin
+                  step <= STEP_DRAIN;
+                end else begin
+                  row <= row + 4'd1;
+                  step <= row_start ? STEP_ISSUE : STEP_WAIT;
+                end
               end
             end
           end
 
           default: begin
-            if (push && word_index) begin
-              read_index <= '0;
-              if (row == 4'd15) begin
-                busy <= 1'b0;
-              end else begin
-                row <= row + 4'd1;
-                step <= STEP_WAIT;
-              end
+            if (push_last) begin
+              busy <= 1'b0;
             end
           end
         endcase
@@ -203,7 +211,7 @@ module prediction_unit (
       background_q <= '0;
       aligned_q <= '0;
       aligned_valid <= 1'b0;
-      word_index <= 1'b0;
+      pending_words <= '0;
     end else begin
       if (diff_predict && !diff_background) begin
         diff_low <= diff_high;
@@ -216,11 +224,7 @@ module prediction_unit (
       if (diff_predict && diff_background) begin
         aligned_q <= aligned;
       end
-      if (handover) begin
-        word_index <= 1'b0;
-      end else if (aligned_valid) begin
-        word_index <= ~word_index;
-      end
+      pending_words <= pending_words + (row_start ? 3'd2 : 3'd0) - {2'd0, aligned_valid};
     end
   end
 
@@ -241,6 +245,6 @@ module prediction_unit (
   assign push = (busy & (step == STEP_RECORD) & (free_words != 2'd0)) | aligned_valid;
   assign push_record = ~aligned_valid;
   assign push_data = aligned_valid ? predicted : record_of(vector_dx, vector_dy, cost, zero_bias, mb_x, mb_y, picture);
-  assign push_last = aligned_valid & word_index & (row == 4'd15);
+  assign push_last = aligned_valid & (step == STEP_DRAIN) & (pending_words == 3'd1);
 
 endmodule

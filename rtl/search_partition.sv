@@ -146,6 +146,7 @@ module search_partition (
   logic                     push_record;
   logic                     push_last;
   logic [1:0]               free_words;
+  logic [2:0]               credits_left;
   logic                     prediction_busy;
   logic                     prediction_done;
   logic                     prediction_row_end;
@@ -479,6 +480,7 @@ module search_partition (
     .diff_background   (diff_background),
     .diff_data         (diff_data),
     .free_words        (free_words),
+    .credits           (credits_left),
     .push              (push),
     .push_data         (push_data),
     .push_record       (push_record),
@@ -501,6 +503,7 @@ module search_partition (
     .push_record (push_record),
     .push_last   (push_last),
     .free_words  (free_words),
+    .credits_left(credits_left),
     .out_credit  (out_credit_q),
     .out_valid   (out_valid),
     .out_data    (out_data),

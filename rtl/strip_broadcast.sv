@@ -33,7 +33,6 @@ module strip_broadcast (
   logic            strip_start;
   logic [3:0]      take;
   logic            paced;
-  logic            read_last_q;
   logic            row_last;
   logic [3:0]      row_valid;
   logic [2:0][3:0] valid_q;
@@ -61,9 +60,11 @@ module strip_broadcast (
   assign strip_start = ~strip_active_q & (band_open_q ? next_ready : first_ready);
   assign take = strip_start ? (band_open_q ? mask_q : band_mask) : 4'd0;
 
-  // rows every other cycle while a partition loads window rows
-  assign paced = |searching;
-  assign read_req = strip_active_q & ~(paced & read_last_q);
+  // no read in the cycle after a row for a partition that loads window rows.
+  // This is decided from registers alone, because read_req also enables the
+  // strip buffer's clock gate, which takes the edge early
+  assign paced = |(searching & valid_q[0]);
+  assign read_req = strip_active_q & ~paced;
   assign read_addr = base_q + {1'b0, row_q};
   assign row_last = row_q == last_row_q;
   assign strip_consumed = read_req & row_last;
@@ -79,9 +80,7 @@ module strip_broadcast (
       base_q <= '0;
       strips_left_q <= '0;
       slot_q <= '0;
-      read_last_q <= 1'b0;
     end else begin
-      read_last_q <= read_req;
       if (band_start) begin
         band_open_q <= 1'b1;
         mask_q <= band_mask;
@@ -101,7 +100,7 @@ module strip_broadcast (
         row_q <= row_q + 7'd1;
         if (row_last) begin
           strip_active_q <= 1'b0;
-          base_q <= (base_q == 8'd160) ? 8'd0 : base_q + 8'd80;
+          base_q <= base_q + 8'd80;
           slot_q <= slot_q + 3'd1;
           strips_left_q <= strips_left_q - 9'd1;
           if (strips_left_q == 9'd0) begin

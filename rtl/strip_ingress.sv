@@ -176,8 +176,9 @@ module strip_ingress (
     end
   end
 
-  // strip buffer writes, three strips of 80 rows in turn
-  assign write_req = head_valid & ((buffer_row_q != 7'd0) | (filled_q != 2'd3));
+  // strip buffer writes, strips of 80 rows in turn around all 256 words. With
+  // three whole strips held, the next takes only the 16 words above them
+  assign write_req = head_valid & ((filled_q != 2'd3) | (buffer_row_q < 7'd16));
   assign write_addr = buffer_addr_q;
   assign write_data = entries[read_ptr_q];
   assign strip_written = write_grant & (buffer_row_q == 7'd79);
@@ -190,7 +191,7 @@ module strip_ingress (
     end else begin
       if (write_grant) begin
         buffer_row_q <= (buffer_row_q == 7'd79) ? 7'd0 : buffer_row_q + 7'd1;
-        buffer_addr_q <= (buffer_addr_q == 8'd239) ? 8'd0 : buffer_addr_q + 8'd1;
+        buffer_addr_q <= buffer_addr_q + 8'd1;
       end
       filled_q <= filled_q + {1'b0, strip_written} - {1'b0, strip_consumed};
     end

@@ -29,6 +29,9 @@ module tb_motion_search;
   localparam int MB_BEATS = 17;
   // steady-state MB time at 32 columns, search and setup scaling with 32 / COLUMNS
   localparam longint STEADY_MB_CYCLES = 64'd4160 * 64'd32 / 64'(COLUMNS);
+  // mean MB time over whole bands at W of 2 or more, and the band-start interval that W = 1 adds to an MB
+  localparam longint BAND_MEAN_CYCLES = 64'd4608 * 64'd32 / 64'(COLUMNS);
+  localparam longint BAND_START_CYCLES = 820;
   // core resets of the zero-bias run, in cycles ahead of the record beat of the MB whose decision they meet
   localparam longint RESET_WINDOW_FIRST = 1;
   localparam longint RESET_WINDOW_LAST = 10;
@@ -577,6 +580,42 @@ module tb_motion_search;
     progress_cycle = cycle;
     ring_read(bits);
     check_frames(bits, "after the workload");
+    $display("FIGURE sustained_start_ns %0d", longint'($realtime));
+    test_band_starts();
+  endtask
+
+  // three pictures of W MBs and 8 rows back to back, measured from the last record of the second band to that
+  // of the sixth, because the first band after idle waits for the blocks of its later partitions
+  task automatic sustained_bands(int width, longint limit, output longint worst);
+    longint mean;
+    configure(width, 8, 4);
+    clear_records();
+    repeat (3) start_picture(new_picture(FILL_RANDOM));
+    wait_done();
+    worst = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (record_since_reset[p].size() != 6 * width) begin
+        fail($sformatf("partition %0d sent %0d records of %0d", p, record_since_reset[p].size(), 6 * width));
+        return;
+      end
+      mean = (record_since_reset[p][6 * width - 1] - record_since_reset[p][2 * width - 1] + longint'(2 * width)) /
+             longint'(4 * width);
+      $display("band starts: W %0d, partition %0d, %0d cycles an MB over four whole bands", width, p, mean);
+      if (mean > worst) worst = mean;
+    end
+    if (worst > limit)
+      fail($sformatf("W %0d: %0d cycles an MB over whole bands, more than %0d", width, worst, limit));
+  endtask
+
+  task automatic test_band_starts();
+    ring_bits_t bits;
+    longint worst;
+    sustained_bands(2, BAND_MEAN_CYCLES, worst);
+    $display("FIGURE sustained_mb_cycles_w2 %0d", worst);
+    sustained_bands(1, STEADY_MB_CYCLES + BAND_START_CYCLES, worst);
+    $display("FIGURE sustained_mb_cycles_w1 %0d", worst);
+    ring_read(bits);
+    check_frames(bits, "after the sustained bands");
   endtask
 
   task automatic test_stalls();
@@ -1588,6 +1627,7 @@ module tb_motion_search;
       "bist_restart": test_bist_restart();
       "test_mode_reset": test_test_mode_reset();
       "late_partition": test_late_partition();
+      "band_starts": test_band_starts();
       default: fail({"unknown test ", test_name});
     endcase
 
