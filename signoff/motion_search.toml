@@ -134,6 +134,9 @@ extra_rules = false
 
 [power]
 workload = "test=workload"
+# the window ends where the workload run goes on to its sustained bands, so
+# that power is taken on the workload picture and its idle window alone
+to_ns = "sustained_start_ns"
 # the chip feeds every TopMetal2 strap at the west and east die edges. The
 # points below are written from the routed grid by make power-sources-motion_search
 sources.VDD = [["TopMetal2", 3.000, 2092.100], ["TopMetal2", 3361.000, 2092.100], ["TopMetal2", 3.000, 2032.100], ["TopMetal2", 3361.000, 2032.100], ["TopMetal2", 3.000, 1972.100], ["TopMetal2", 3361.000, 1972.100], ["TopMetal2", 3.000, 1912.100], ["TopMetal2", 3361.000, 1912.100], ["TopMetal2", 3.000, 1852.100], ["TopMetal2", 3361.000, 1852.100], ["TopMetal2", 3.000, 1792.100], ["TopMetal2", 3361.000, 1792.100], ["TopMetal2", 3.000, 1732.100], ["TopMetal2", 3361.000, 1732.100], ["TopMetal2", 3.000, 1672.100], ["TopMetal2", 3361.000, 1672.100], ["TopMetal2", 3.000, 1612.100], ["TopMetal2", 3361.000, 1612.100], ["TopMetal2", 3.000, 1552.100], ["TopMetal2", 3361.000, 1552.100], ["TopMetal2", 3.000, 1492.100], ["TopMetal2", 3361.000, 1492.100], ["TopMetal2", 3.000, 1432.100], ["TopMetal2", 3361.000, 1432.100], ["TopMetal2", 3.000, 1372.100], ["TopMetal2", 3361.000, 1372.100], ["TopMetal2", 3.000, 1312.100], ["TopMetal2", 3361.000, 1312.100], ["TopMetal2", 3.000, 1252.100], ["TopMetal2", 3361.000, 1252.100], ["TopMetal2", 3.000, 1192.100], ["TopMetal2", 3361.000, 1192.100], ["TopMetal2", 3.000, 1132.100], ["TopMetal2", 3361.000, 1132.100], ["TopMetal2", 3.000, 1072.100], ["TopMetal2", 3361.000, 1072.100], ["TopMetal2", 3.000, 1012.100], ["TopMetal2", 3361.000, 1012.100], ["TopMetal2", 3.000, 952.100], ["TopMetal2", 3361.000, 952.100], ["TopMetal2", 3.000, 892.100], ["TopMetal2", 3361.000, 892.100], ["TopMetal2", 3.000, 832.100], ["TopMetal2", 3361.000, 832.100], ["TopMetal2", 3.000, 772.100], ["TopMetal2", 3361.000, 772.100], ["TopMetal2", 3.000, 712.100], ["TopMetal2", 3361.000, 712.100], ["TopMetal2", 3.000, 652.100], ["TopMetal2", 3361.000, 652.100], ["TopMetal2", 3.000, 592.100], ["TopMetal2", 3361.000, 592.100], ["TopMetal2", 3.000, 532.100], ["TopMetal2", 3361.000, 532.100], ["TopMetal2", 3.000, 472.100], ["TopMetal2", 3361.000, 472.100], ["TopMetal2", 3.000, 412.100], ["TopMetal2", 3361.000, 412.100], ["TopMetal2", 3.000, 352.100], ["TopMetal2", 3361.000, 352.100], ["TopMetal2", 3.000, 292.100], ["TopMetal2", 3361.000, 292.100], ["TopMetal2", 3.000, 232.100], ["TopMetal2", 3361.000, 232.100], ["TopMetal2", 3.000, 172.100], ["TopMetal2", 3361.000, 172.100], ["TopMetal2", 3.000, 112.100], ["TopMetal2", 3361.000, 112.100], ["TopMetal2", 3.000, 52.100], ["TopMetal2", 3361.000, 52.100]]

@@ -70,6 +70,9 @@ reason = "lockup latches of the scan chains, one wherever a chain passes to anot
 
 [power]
 workload = "test=workload"
+# the window ends where the workload run goes on to its sustained bands, so
+# that power is taken on the workload picture and its idle window alone
+to_ns = "sustained_start_ns"
 
 [[allow]]
 what = "unread_input"
