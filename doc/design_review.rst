@@ -113,7 +113,9 @@ column names the run of the top-level testbench (``tb_motion_search`` with its
      - minor
      - The 4,608 cycles are a mean over whole bands, and the band-start
        interval is a figure of its own.
-     - ``+test=workload`` (``mb_cycles``, ``columns``, band-start interval)
+     - ``+test=workload`` (``mb_cycles``, ``columns``, band-start interval,
+       and its sustained bands, ``sustained_mb_cycles_w2`` held to 4,608 and
+       ``sustained_mb_cycles_w1`` to 4,980)
    * - R12
      - Four partitions ending their searches within a few cycles send
        prediction beats ahead of the last record, which leaves at cycle 9.
@@ -347,7 +349,7 @@ run on the merged RTL at 32 columns before it was locked again.
      - The workload's own figure at 32 columns is held to 4,608, with no
        scaling. 720p30 is derived from the measured steady state and band
        start, 3.98 M of the 4.67 M cycles of a picture.
-     - ``+test=workload`` at 32 columns, ``bench_mb_cycles`` (4,415) with
+     - ``+test=workload`` at 32 columns, ``bench_mb_cycles`` (4,387) with
        ``bench_columns`` 32 against the sign-off goal of 4,608
    * - R21
      - Six cycles were counted from search end to record, leaving two. The

@@ -608,12 +608,12 @@ Strip broadcast
    The partitions with a row in the band receive every strip of the band in
    order, and get their row assignments together with the first strip of
    the band. ``bc_valid`` of partition ``p`` is high for strip rows ``16p`` to
-   ``16p+30``, which are window rows 0 to 30 of slot ``bc_slot``. While any
-   partition reports ``sts_searching``, rows are sent at most every other
-   cycle, and otherwise one a cycle. A partition raises ``sts_searching`` at
-   least 6 cycles before its first row load, so a broadcast row never meets
-   more than every other cycle of row loads. A partition never stalls the
-   broadcast.
+   ``16p+30``, which are window rows 0 to 30 of slot ``bc_slot``. No row is
+   sent in the cycle after a row with ``bc_valid`` high at a partition that
+   reports ``sts_searching``, and otherwise rows are sent one a cycle. A
+   partition raises ``sts_searching`` at least 6 cycles before its first row
+   load, so a broadcast row never meets more than every other cycle of row
+   loads. A partition never stalls the broadcast.
 
 Block transfer
    Words of one block go out at most one every other cycle, in address

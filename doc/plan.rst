@@ -143,12 +143,16 @@ Band start
    first strip of a band is broadcast only when every partition of the new
    band has all eight of its slots free, that is after the prediction of the
    last MB of the band before. The top prefetches the first three strips of
-   the band into its strip buffer while the band before ends, and broadcasts
-   them at one row a cycle because no partition is searching. The last three
-   strips share the single port of the strip buffer with their own ingress.
-   The band start takes about 820 cycles after the search end of the last MB
-   of the band before, so the first MB of a band takes about 4,980 cycles. The
-   workload run reports this band-start interval as a figure of its own.
+   the band and the first 16 rows of the fourth into its strip buffer while
+   the band before ends, and broadcasts them at one row a cycle because no
+   partition is searching. The last three strips share the single port of
+   the strip buffer with their own ingress. Each partition completes its
+   strips 16 strip rows after the one before, so the partitions of a band
+   start 16 cycles apart and the last of them sets the next band start. The
+   band start takes about 820 cycles after the search end of the last MB of
+   the band before, so the first MB of a band takes about 4,980 cycles. The
+   workload run measures this interval and the mean over whole bands as
+   figures of their own.
 
 Windows
 -------
@@ -170,10 +174,11 @@ slot ``s mod 8`` is free. At a band boundary the order restarts at strip
 ``-2``, which is why the first strip of a band waits for all eight slots.
 
 Each window port serves, in a cycle, a strip write first, then a row load,
-then a prediction read. While any partition is searching, the top sends at
-most one strip row every other cycle. In any 16 cycles at least 8 are then
-left for the 6 row loads, so the columns never wait for a row and a partition
-never stalls the broadcast.
+then a prediction read. After a strip row that a searching partition takes,
+the top sends no row in the next cycle, and otherwise it sends one row a
+cycle. In any 16 cycles of a search at least 8 are then left for the 6 row
+loads, so the columns never wait for a row and a partition never stalls the
+broadcast.
 
 Current-difference store
 ------------------------
@@ -207,6 +212,13 @@ two words, pixels 0 to 7 before 8 to 15.
 Prediction reads have the lowest priority on the window port, and those of MB
 ``x`` run while MB ``x+1`` is searched. In the worst case only 2 cycles in 16
 are left for them, and the 80 reads of an MB still end within 640 cycles.
+
+The reads of a prediction row start only when every word in the output
+port's two-word queue or still being read has an output credit. At most the
+row's own two words can then wait in the queue, which needs no room check
+when they arrive, and rows follow each other without a gap while credits
+last. With the window port free after the last MB of a band, the 16 rows
+take about 100 cycles, paced by the four output credits.
 
 Event counters
 --------------
@@ -257,8 +269,9 @@ Memories
    * - reference strip buffer
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 1, top
-     - 3 strip areas of 80 rows used in turn, ``80a + row``, words 240 to 255
-       unused
+     - strips of 80 rows in turn around all 256 words, strip ``n`` from
+       word ``80n mod 256``. With three whole strips held, the next takes only
+       the 16 words above them
      - ingress writes, broadcast reads
      - broadcast read, ingress write
    * - background strip buffer
@@ -868,23 +881,58 @@ Cycles per MB
    between two records of one row, 4,134 cycles at 32 columns. Its picture
    is 4 MBs wide and 8 rows tall, so the 8 MBs of partition 0 also carry the
    first band's load, one band start and the drain, which do not shrink with
-   the columns. The run measures 4,415 cycles an MB over the picture
-   (``mb_cycles``), about 2,250 cycles in all above 8 x 4,134 and 4% under
+   the columns. The run measures 4,387 cycles an MB over the picture
+   (``mb_cycles``), about 2,020 cycles in all above 8 x 4,134 and 5% under
    4,608. That figure, at 32 columns and not scaled, is the one held to the
    requirement. Release 1.2 measured 8,498 at 16 columns.
 
 Band start
-   The strip buffer port must carry the broadcast of the three prefetched
-   strips (3 x 80 = 240 reads), the ingress of the other three (240 writes)
-   and their broadcast (240 reads), 720 cycles in all. Before them come the
-   last MB's 80 prediction reads and the slot release, and after them the 6
-   cycles by which ``sts_searching`` precedes the first row load, and that
-   load itself. The interval is about 820 cycles, and the first MB of a band
-   takes about 4,160 + 820 = 4,980. The mean over a band of ``W`` MBs is
-   4,160 + 820 / ``W``, which is at most 4,608 for ``W`` of 2 or more
-   (820 / 448 = 1.8). The workload run measures a band-start interval of
-   906 cycles at 32 columns (``band_start_cycles``), and release 1.2
-   measured 900 at 16.
+   The last partition of a band sets the band start, because the first strip
+   of the next band waits for the slots of every partition. From its search
+   end that partition takes 4 cycles to the search result and reads its
+   prediction in about 100 cycles, 80 reads paced by its four output
+   credits. Its six slot releases reach the top 9 cycles after the last
+   read. The strip buffer port then carries the broadcast of the three
+   prefetched strips (3 x 79 = 237 reads of rows 0 to 78), the ingress of
+   the other three less the 16 rows prefetched (224 writes) and their
+   broadcast (237 reads), 698 cycles in all, and the partition commits its
+   first MB 6 cycles after its last row. The interval is about 820 cycles,
+   and the first MB of a band takes about 4,160 + 820 = 4,980. The mean over
+   a band of ``W`` MBs is 4,160 + 820 / ``W``, which is at most 4,608 for
+   ``W`` of 2 or more (820 / 448 = 1.8).
+
+   After its workload picture the workload run searches three pictures of 8
+   rows back to back at ``W`` = 2 and at ``W`` = 1, and measures each
+   partition from the last record of its second band to that of its sixth,
+   four whole bands. The first band is left out because after idle the later
+   partitions of a band wait for their first blocks, so partition 0 ends
+   that band about 140 cycles early. Every partition gives the same figures.
+
+   .. list-table:: Band start in the workload run
+      :header-rows: 1
+
+      * - figure
+        - 32 columns
+        - 16 columns
+      * - search end to the commit of the next band's first MB, last
+          partition, from a trace of the run at ``W`` = 1
+        - 819
+        - 819
+      * - first MB of a band, search end to search end
+          (``sustained_mb_cycles_w1``), against 4,160 + 820 = 4,980 at 32
+          columns and 8,320 + 820 = 9,140 at 16
+        - 4,949
+        - 9,039
+      * - mean over whole bands at ``W`` = 2 (``sustained_mb_cycles_w2``),
+          against 4,608 at 32 columns and 9,216 at 16
+        - 4,542
+        - 8,627
+      * - last record of band 0 to the first of band 1 in the workload
+          picture, less 4,096 (``band_start_cycles``)
+        - 805
+        - 799
+
+   Release 1.2 measured a ``band_start_cycles`` of 900 at 16 columns.
 
 720p30
    A 1280x720 picture is 80 MBs wide and 45 MB rows tall, so it has 12 bands,
@@ -892,8 +940,8 @@ Band start
    MBs, 960 MBs. Within the budget a band takes 80 x 4,160 + 820 = 333,620
    cycles and a picture 12 x 333,620 = 4,003,440 cycles, against 140 MHz /
    30 = 4,666,667 cycles (86%). With the measured steady state and band
-   start a band takes 80 x 4,134 + 906 = 331,626 cycles and a picture
-   3,979,512 (85%, about 15% to spare). At the mean limit of 4,608 cycles the
+   start a band takes 80 x 4,134 + (4,949 - 4,134) = 331,535 cycles and a
+   picture 3,978,420 (85%, about 15% to spare). At the mean limit of 4,608 cycles the
    picture takes 960 x 4,608 = 4,423,680 cycles (95%). At 16 columns
    releases 1.0 to 1.2 measured 8,214 cycles in steady state and 900 at a
    band start, so a picture takes 12 x (80 x 8,214 + 900) = 7,896,240
@@ -921,7 +969,7 @@ Search end to record
    of a band reach partition ``p`` 16 strip rows after partition ``p-1``, and
    a current block that is held back delays every later block of the stream
    by at least its 128-cycle ingress, so the search ends of the partitions
-   stay apart (25 cycles at the closest, ``search_end_closest``). The bench therefore
+   stay apart (16 cycles at the closest, ``search_end_closest``). The bench therefore
    makes records meet in two other ways. It holds ``m_out_tready`` low from a
    search end of partition 0 until two, then three, then four records of the
    band wait at the merger, and checks that each leaves one cycle after each
