@@ -618,7 +618,10 @@ the same time. Both SRAMs of the window pair hang on one level of the tree
 and take one edge within 0.08 ns, and their capture flops hang on one branch
 buffer (``sg13g2_buf_16``, which the tree builder copies for each cluster)
 and take another edge within 0.08 ns, so the pair captures in the same
-cycle.
+cycle. The tree builder hangs the copies on leaves of one to three copies, so
+a copy on a lightly loaded leaf clocks its flops early. After the tree, each
+copy whose flops lead the latest by more than 0.04 ns steps down to
+``sg13g2_buf_8`` and then ``sg13g2_buf_4`` while it still leads.
 
 How far a memory leads its registers depends on the depth of its branch
 below the memory's net. The figures of this section are those of release

@@ -153,6 +153,46 @@ proc mean_pin_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# latest arrival of each cell that drives some of the pins: {cell arrival ...}
+proc group_drivers {pins} {
+  set drivers [dict create]
+  foreach pin [get_pins $pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set driver [get_full_name [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+    if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $arrival} {
+      dict set drivers $driver $arrival
+    }
+  }
+  return $drivers
+}
+
+# step down the size of each driver of a group whose pins lead the group's latest by more
+# than lead, as long as they still lead, and keep a step only if the latest doesn't move
+proc balance_clock_group {pins sizes lead} {
+  set drivers [group_drivers $pins]
+  set latest [tcl::mathfunc::max {*}[dict values $drivers]]
+  set resized 0
+  dict for {driver arrival} $drivers {
+    foreach size $sizes {
+      if {$arrival >= $latest - $lead} {
+        break
+      }
+      set before [[[[ord::get_db_block] findInst $driver] getMaster] getName]
+      replace_cell $driver $size
+      estimate_parasitics -placement
+      set arrival [dict get [group_drivers $pins] $driver]
+      if {$arrival > $latest} {
+        replace_cell $driver $before
+        estimate_parasitics -placement
+        break
+      }
+      incr resized
+    }
+  }
+  puts "clock tree: $resized size steps on [dict size $drivers] drivers of [llength $pins] clock pins"
+}
+
 proc attach_memory_clocks {buffer} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]

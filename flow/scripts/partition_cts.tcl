@@ -60,6 +60,10 @@ foreach clock [lrange $::env(BALANCED_CLOCKS) 1 end] {
 
 attach_memory_clocks $::env(MEMORY_CLOCK_BUFFER)
 report_memory_clocks
+
+# the tree builder hangs the copies of the capture flops' branch buffer on leaves of one to three
+# copies, so the copies on lightly loaded leaves clock their flops early. Those step down a size
+balance_clock_group $::window_pair_clock_pins $::env(CLOCK_GROUP_SIZES) [expr {$::env(CLOCK_GROUP_SPREAD) / 2}]
 delay_memory_inputs $::env(MEMORY_MASTERS) $::env(MEMORY_HOLD_CELL) $::env(SRAM_HOLD_MARGIN)
 
 set_hold_classes

@@ -86,6 +86,7 @@ export MEMORY_HOLD_CELL = sg13g2_dlygate4sd3_1
 export CAPTURE_FLOPS = *.dout_q*
 export CLOCK_GROUP_BUFFER = sg13g2_buf_16
 export CLOCK_GROUP_SPREAD = 0.08
+export CLOCK_GROUP_SIZES = sg13g2_buf_8 sg13g2_buf_4
 
 # ring tree delayed to the core tree's mean latency
 export BALANCED_CLOCKS = core_clk ring_clk
