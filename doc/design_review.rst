@@ -150,8 +150,13 @@ column names the run of the top-level testbench (``tb_motion_search`` with its
      - serious
      - A shift or a core reset seen in the ring domain cancels the capture.
        The core reset level is asserted at once in the ring domain and
-       released one stage after an acknowledge has crossed. After a reset the
-       core takes its copy of the request from the synchronized request.
+       released through two stages, against the acknowledge's three. A
+       reset longer than a ring cycle leaves its acknowledge change to be
+       absorbed while the level is low. After a shorter one, a capture on the
+       third ring edge can load on that change, and the frame is fresh
+       because the core answers within about 36 ns, inside the 50 ns ring
+       period. After a reset the core takes its copy of the request from the
+       synchronized request.
      - ``+test=counters``
    * - S4
      - After a core reset in mid-picture the input streams have no rule for

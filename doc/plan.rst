@@ -416,7 +416,7 @@ Crossings
    * - core reset level
      - core
      - ring
-     - 4 for the release, asserted at once
+     - 2 for the release, asserted at once
      - cancels a pending capture while it is asserted
 
 Core reset
@@ -489,11 +489,16 @@ Core reset during a capture
    snapshot. A core reset seen in the ring domain cancels a pending capture.
    The core reset level is asserted in the ring domain as soon as the core
    reset is, because its synchronizer is reset by it, so even a reset shorter
-   than a ring cycle is seen. It is released through four stages, one more
-   than the acknowledge needs to cross. The node's copy of the acknowledge
+   than a ring cycle is seen. It is released through two stages, and the
+   acknowledge crosses through three. The node's copy of the acknowledge
    follows the synchronized flag at every ring edge, and a difference loads
-   the frame only while a capture is pending. A change caused by the reset is
-   therefore absorbed into the copy before the node can take a new capture.
+   the frame only while a capture is pending. After a reset longer than a
+   ring cycle, the acknowledge change that the reset causes therefore finds
+   the level low and is absorbed into the copy before the node can take a
+   new capture. After a shorter reset, a capture on the third ring edge after
+   the release can be loaded on the reset's own acknowledge change. The frame
+   is still fresh, because the core answers the request within about 36 ns,
+   inside the 50 ns ring period, so the snapshot is taken after the capture.
 
 Picture settings (width, height, lambda) are sampled by the row scheduler when
 ``s_ref_`` takes the first beat of a picture. ``bist_en`` changes only while

@@ -34,8 +34,11 @@ module ring_node #(
   logic                  load;
   logic                  frame_clk;
 
-  // the acknowledge crosses with one stage more than the core reset level, so
-  // an acknowledge change caused by a core reset finds the level low
+  // core reset level, two stages against the acknowledge's three. The acknowledge
+  // change that a core reset causes finds the level low only after a reset longer
+  // than a ring cycle. After a shorter one a capture on the third ring edge can be
+  // loaded on that change, and the frame is still fresh because the core answers a
+  // request within about 36 ns, inside the 50 ns ring period
   synchronizer #(
     .STAGES     (2),
     .RESET_VALUE(1'b0)
