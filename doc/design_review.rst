@@ -408,3 +408,86 @@ run on the merged RTL at 32 columns before it was locked again.
      - ``make cell-classes`` at both levels (the class "spare cells, not of
        the function" and the line "cells of the function"), and the
        README's targets table
+
+The mends of release 2.0's faults at the ports and crossings (the ingress
+handshake with ``bist_en``, the BIST stop and start, the first configuration
+load after a core reset and the band start) were reviewed against the
+requirements and the plan alone, with cases worked cycle by cycle through
+each changed section. Cases that held include the band-start arithmetic
+(698 port cycles, about 820 in all), the strip buffer's fill with three
+strips held and one port shared, the prediction queue under every stall,
+a stop by ``bist_en`` in every phase of a March element, the select and the
+gap, and single updates and ring resets around the first load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R25
+     - An output stall holds MB ``x``'s prediction reads while MB ``x+1`` is
+       searched, and the plan said nothing to stop that search's result from
+       meeting the unfinished prediction.
+     - minor
+     - The design hands a result to the prediction unit only once the unit
+       is idle and commits a further MB only while no result waits or the
+       unit is idle. The plan, section "Prediction", now states it.
+     - ``+test=stalls``
+   * - R26
+     - The plan gave the partitions of a band as starting 16 cycles apart,
+       but each row of the last strip shares the port with its ingress
+       write, so 16 strip rows take 32 cycles there.
+     - minor
+     - The plan gives 16 strip rows, 32 cycles where the port is shared.
+       The band-start figures do not change.
+     - ``+test=workload`` (sustained bands)
+   * - R27
+     - The strip broadcast rule said rows are otherwise sent one a cycle,
+       which a bench from the specification would hold against the cycles
+       that carry ingress writes. The strip buffer's word rule left open
+       whether ``n`` counts within a band and when a strip's words are free.
+     - minor
+     - The rule now says at most one a cycle. ``n`` counts from the core
+       reset across bands, and a strip's words are free once its last row
+       has been broadcast.
+     - ``+test=workload``, ``+test=stalls``
+   * - R28
+     - The interface specification gave no outcome for an edge of
+       ``bist_start`` during a run, a stop by ``bist_en``, an edge in the
+       first cycles after a core reset, or a core reset during a run, and no
+       gap between ``bist_en`` and ``bist_start``.
+     - minor
+     - The test note, section "BIST control pins", gives each of them (a
+       stop ends the run, an edge counts only once ``bist_start`` was seen
+       low after reset, at least 8 cycles after ``bist_en``, and a core reset
+       abandons the run with the macros' contents undefined), and the
+       interface specification points to it.
+     - ``+test=bist`` (stops), ``+test=bist_fault`` (second edges)
+   * - R29
+     - Read as "taken again on the next edge and waits again", the first
+       load could retake after the last edge of the wait and reach 16
+       cycles, and two updates on successive ring edges could retake twice.
+     - minor
+     - The plan names the stages compared, takes the new sample on the edge
+       that ends the cycle in which the flag moved, and counts the bound:
+       updates reach the synchronized flag at least five edges apart, so a
+       second update falls after the restarted wait and is loaded by the
+       flag path, and ``s_ref_tready`` rises within 15 edges.
+     - ring unit bench (torn held configuration), ``+test=core_reset``
+       (updates and ring resets at every edge from 2 before to 15 after the
+       release). A copy of that run with two updates on successive ring
+       edges also gave 15, and is not part of the bench
+   * - R30
+     - The ring reset level's paths into the core were taken as bounded by
+       one core period, but ``ring_rst_n`` has a 25 ns input budget, so that
+       bound could not hold from the pin.
+     - minor
+     - The constraints bound every path from ``ring_rst_n`` into the core by
+       its input budget plus one core period, so the level and the flag
+       change that a ring reset causes each take at most one core period
+       inside the block, from the same pin event. The plan, section "Ring
+       reset", now says so.
+     - both levels' sign-off timing (``exceptions``, ``slack``)

@@ -481,7 +481,9 @@ high starts all five March C- controllers together, one in each partition for
 its three macros and one in the top for its four. ``bist_done`` rises 10,240
 core cycles later, within 16, and stays high until the next start or a core
 reset. ``bist_fail`` is valid while ``bist_done`` is high and is 1 if any of
-the 16 macros failed. The result of each macro is in the ring frames.
+the 16 macros failed. The result of each macro is in the ring frames. The
+test note, section "BIST control pins", gives the rules of each pin, among
+them an edge during a run, a stop by ``bist_en`` and a core reset.
 
 ``test_mode`` holds every macro's enables low, opens every clock gate and
 takes each reset straight from its pin. ``scan_en`` selects shift in the scan
@@ -610,10 +612,10 @@ Strip broadcast
    the band. ``bc_valid`` of partition ``p`` is high for strip rows ``16p`` to
    ``16p+30``, which are window rows 0 to 30 of slot ``bc_slot``. No row is
    sent in the cycle after a row with ``bc_valid`` high at a partition that
-   reports ``sts_searching``, and otherwise rows are sent one a cycle. A
-   partition raises ``sts_searching`` at least 6 cycles before its first row
-   load, so a broadcast row never meets more than every other cycle of row
-   loads. A partition never stalls the broadcast.
+   reports ``sts_searching``, and otherwise at most one row is sent a cycle.
+   A partition raises ``sts_searching`` at least 6 cycles before its first
+   row load, so a broadcast row never meets more than every other cycle of
+   row loads. A partition never stalls the broadcast.
 
 Block transfer
    Words of one block go out at most one every other cycle, in address

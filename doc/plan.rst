@@ -148,7 +148,9 @@ Band start
    partition is searching. The last three strips share the single port of
    the strip buffer with their own ingress. Each partition completes its
    strips 16 strip rows after the one before, so the partitions of a band
-   start 16 cycles apart and the last of them sets the next band start. The
+   start 16 strip rows apart (32 cycles where each row of the last strip
+   shares the port with its ingress write), and the last of them sets the
+   next band start. The
    band start takes about 820 cycles after the search end of the last MB of
    the band before, so the first MB of a band takes about 4,980 cycles. The
    workload run measures this interval and the mean over whole bands as
@@ -220,6 +222,12 @@ when they arrive, and rows follow each other without a gap while credits
 last. With the window port free after the last MB of a band, the 16 rows
 take about 100 cycles, paced by the four output credits.
 
+A long stall of ``m_out_tready`` holds the reads of MB ``x`` while MB ``x+1``
+is searched, and that search can end first. Its result is handed to the
+prediction unit only once the unit is idle, and a further MB is committed
+only while no result waits or the unit is idle, so a record never overtakes
+the rows of the MB before it.
+
 Event counters
 --------------
 
@@ -269,9 +277,10 @@ Memories
    * - reference strip buffer
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 1, top
-     - strips of 80 rows in turn around all 256 words, strip ``n`` from
-       word ``80n mod 256``. With three whole strips held, the next takes only
-       the 16 words above them
+     - strips of 80 rows in turn around all 256 words, strip ``n`` (counted
+       from the core reset, across bands) from word ``80n mod 256``. A strip's
+       words are free once its last row has been broadcast. With three whole
+       strips held, the next takes only the 16 words above them
      - ingress writes, broadcast reads
      - broadcast read, ingress write
    * - background strip buffer
@@ -431,26 +440,38 @@ Core reset
    first delay stage have refilled, three cycles after the core's own reset
    ends. An update that meets the sample changes the flag in the same ring
    edge, and both reach the core within one core period, so the synchronized
-   flag shows the change within four core edges of the sample. The sample is
-   used only when the flag has not changed in those four edges. Otherwise it
-   is taken again on the next edge and waits again, so no picture takes its
-   settings from a sample that can have met an update. A ring reset
-   changes the held configuration without a flag change when the flag is
-   already low. Its level is therefore synchronized a second time, with a
-   synchronous assertion, and its fall shows within the same four edges. The
-   ring reset then holds the defaults for at least two ring cycles, so the
-   sample taken on the next edge is used at once. Flag changes are ignored
-   while the level that is asserted at once is low, because it falls ahead of
-   the flag change of its own reset (see "Ring reset" below).
+   flag shows the change within four core edges of the sample. The wait
+   compares the flag's second synchronizer stage with its first delay stage,
+   and the sample is used on the fourth edge after it when they have agreed
+   in every cycle since. A cycle in which they differ takes a new sample on
+   the edge that ends it, and the four edges start again from there. That
+   sample is as late as a load of the flag path, so it has not met the
+   update. No picture therefore takes its settings from a sample that can
+   have met an update. The flag path's own compare (its second delay stage
+   against the copy) loads only once the configuration is valid.
 
-   The top's reset synchronizer takes two cycles, the refill three, the wait
-   four and the input port's ready register one, so ``s_ref_tready`` rises
-   11 cycles after ``core_rst_n`` rises (9 in test mode, which bypasses the
-   reset synchronizer). Two updates reach the synchronized flag at least six
-   core cycles apart, more than the wait, and a ring reset ends the wait at
-   once. The sample is therefore taken again at most once, and
-   ``s_ref_tready`` rises within 15 cycles, inside the 16 of the interface
-   specification.
+   A ring reset changes the held configuration without a flag change when
+   the flag is already low. Its level is therefore synchronized a second
+   time, by two stages that a core reset clears, so the copy rises two edges
+   after the core's reset ends while the ring runs. A fall of that copy (the
+   assertion) seen during the wait takes a sample on the edge that ends the
+   cycle and uses it at once, because the ring reset holds the defaults for
+   at least two ring cycles. A ring reset asserted before the copy has risen
+   is at least two core edges old at the first sample, which has then
+   settled. Flag changes are ignored while
+   the level that is asserted at once is low, because it falls ahead of the
+   flag change of its own reset (see "Ring reset" below).
+
+   From the rise of ``core_rst_n``, the top's reset synchronizer, the refill,
+   the wait and the input port's ready register bring ``s_ref_tready`` up on
+   the 11th core edge (the 9th in test mode, which bypasses the reset
+   synchronizer). Updates on successive ring edges reach the synchronized
+   flag at least five core edges apart, even when a first stage takes a
+   change one edge late, so a second update arrives after the wait that the
+   first one restarted has ended, and the flag path then loads it. A change
+   seen in the last cycle of the wait therefore costs at most four edges,
+   and a ring reset ends the wait at once, so ``s_ref_tready`` rises within
+   15 core edges, inside the 16 of the interface specification.
 
    In the same way the core takes its copy of
    the capture request from the synchronized request, so a request toggled
@@ -462,18 +483,20 @@ Ring reset
    A ring reset clears the update flag, and a core that saw the flag change
    would load the default configuration. The ring reset level therefore
    reaches the core, and while it is asserted the core sets its copy of the
-   flag without loading. The level must be seen no later than the flag change
-   that the reset causes. Both come from ``ring_rst_n``, and their
-   ``set_max_delay`` bounds keep their arrivals at the first stages less than
-   one core period apart. A first stage can take a change one edge late, so
-   the two changes can be taken up to two core edges apart, and the flag's two
-   extra stages cover that. When both are seen in the same cycle the level
-   wins. A ring reset that clears a set request flag makes the core take one
-   more snapshot during the reset, after which its acknowledge is zero and
-   agrees with the node's reset copy. This is one reason why a ring reset
-   lasts at least two ring cycles. The level is released about 20 ns after
-   ``ring_rst_n`` rises, well before an update on the next ring edge can
-   cross, so an update in the first ring cycle after the reset is not lost.
+   flag without loading. The level must be seen no later than the flag
+   change that the reset causes. Both come from ``ring_rst_n``, and every
+   path from that pin into the core is bounded by its input budget plus one
+   core period, so each takes at most one core period inside the block and
+   their arrivals at the first stages are less than one core period apart. A
+   first stage can take a change one edge late, so the two changes can be
+   taken up to two core edges apart, and the flag's two extra stages cover
+   that. When both are seen in the same cycle the level wins. A ring reset
+   that clears a set request flag makes the core take one more snapshot
+   during the reset, after which its acknowledge is zero and agrees with the
+   node's reset copy. This is one reason why a ring reset lasts at least two
+   ring cycles. The level is released about 20 ns after ``ring_rst_n``
+   rises, well before an update on the next ring edge can cross, so an
+   update in the first ring cycle after the reset is not lost.
 
 Capture
    A capture toggles the node's request flag. The core sees it within three
@@ -605,6 +628,9 @@ A waiting partition thus stops most of its tree. Below them, synthesis infers
 local gates for registers with a load enable, such as the counters, the
 snapshot and the ring shift stages. In the top, the retiming registers, the
 memory wrappers, the ingress and the merger are gated by their valid signals.
+A memory wrapper's clock also runs while ``bist_en`` is high or the BIST
+select of its macro is set, and for three cycles after an access or a select,
+so that a run stopped by ``bist_en`` still returns the test pins to idle.
 At most 10% of all flops may stay on free-running branches (section
 "Derivations", "Free-running flops"), which keeps idle standard-cell power
 near 10% of full load against the limit of 15%. Synchronizer stages and the

@@ -182,14 +182,21 @@ the current-difference store along its inner edge.
    * - ``bist_en``
      - Static. It may change only while the core is in reset or idle, and
        while it is high both input streams are held off. Lowering it during a
-       run stops every controller, and ``bist_done`` then stays low.
+       run stops every controller with both macro enables low for a cycle on
+       either side of the ``A_BIST_EN`` change and ends the run, and
+       ``bist_done`` then stays low. A core reset during a run abandons it,
+       and its asynchronous clear can change ``A_BIST_EN`` next to an access,
+       so the macros' contents are then undefined.
    * - ``bist_start``
      - A rising edge while ``bist_en`` is high starts all five controllers
        and clears the results of the last run. A run lasts from that edge to
        the edge on which ``bist_done`` rises, and an edge during a run is
        ignored. The top decides once for all five controllers and passes the
-       start to the partitions through its retiming registers. A level held
-       high through a core reset is not an edge.
+       start to the partitions through its retiming registers. An edge is
+       taken only when ``bist_start`` has been sampled low after the top left
+       reset, so it must rise at least 3 core cycles after ``core_rst_n``
+       (1 in test mode), and a level held high through a core reset is not an
+       edge. It must rise at least 8 core cycles after ``bist_en``.
    * - ``bist_done``
      - Low from the start of a run, high once all five controllers have
        finished, until the next start or a core reset.
