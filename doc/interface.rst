@@ -88,7 +88,8 @@ Top ports
      - in
      - 1
      - 
-     - ring clock, 50 ns, asynchronous to core_clk
+     - ring clock, 50 ns, asynchronous to core_clk. ring_clk may stop
+       between ring operations.
    * - ``ring_rst_n``
      - in
      - 1
@@ -276,10 +277,11 @@ Throughput
 ----------
 
 At 32 search columns a partition searches an MB in 4,096 accumulate cycles
-and at most 64 more for setup and drain, and the mean over a sustained
-workload of whole bands is at most 4,608 cycles an MB. The first MB of each
-band also waits for its strips. At 16 columns every figure of the search
-doubles.
+and at most 64 more for setup and drain. The first MB of each band also waits
+about 820 cycles for its strips, so over a sustained workload of whole bands
+``W`` MBs wide the mean is about 4,160 + 820 / ``W`` cycles an MB. It is at
+most 4,608 for ``W`` of 2 or more, and at most 4,980 for ``W`` = 1. At 16
+columns every figure of the search doubles.
 
 From the search end (the cycle of the last accumulate of the MB) the record
 beat is on ``m_out_`` with ``m_out_tvalid`` high in at most 8 cycles, if
@@ -314,11 +316,14 @@ Capture
    and BIST results into a snapshot register and acknowledges, and the node
    then loads its frame from the snapshot and sets its ``loaded`` bit. The
    load takes place on the fourth ring edge after the capture edge at the
-   latest. ``ring_shift`` must stay low on the four edges after the capture
-   edge. A ``ring_shift`` edge while a capture is still pending cancels it,
-   and the frame is then shifted with ``loaded`` clear. A core reset while a
-   capture is pending also cancels it. The snapshot registers hold data only
-   and are not cleared by a core reset.
+   latest. The top frame takes the held configuration at its load, so it
+   shows an update on the capture edge, and an update on one of the four
+   edges after it may or may not be shown. ``ring_shift`` must stay low on
+   the four edges after the capture edge. A ``ring_shift`` edge while a
+   capture is still pending cancels it, and the frame is then shifted with
+   ``loaded`` clear and with the rest of the frame as it was before the
+   capture. A core reset while a capture is pending also cancels it. The
+   snapshot registers hold data only and are not cleared by a core reset.
 
 .. list-table:: Top frame, 32 bits
    :header-rows: 1
@@ -456,7 +461,8 @@ offered in the first cycle after the reset ends is therefore taken only when
 one with ``tuser`` set, which is taken as the first beat of a picture. The DMA
 must restart both streams from the first beat of the same picture. Pictures
 are counted from 0 again. The ring domain is unaffected, but a pending capture
-is cancelled. Counters restart from zero.
+is cancelled. A capture on the first three ring edges after ``core_rst_n``
+rises may also be cancelled, frame by frame. Counters restart from zero.
 
 A ring reset alone (``ring_rst_n`` low, at least two ring cycles) returns
 every frame, the held configuration, the update flag and any pending capture

@@ -198,8 +198,9 @@ the current-difference store along its inner edge.
        (1 in test mode), and a level held high through a core reset is not an
        edge. It must rise at least 8 core cycles after ``bist_en``.
    * - ``bist_done``
-     - Low from the start of a run, high once all five controllers have
-       finished, until the next start or a core reset.
+     - Low from the start of a run. It falls on the first core edge after
+       the one that first samples ``bist_start`` high. High once all five
+       controllers have finished, until the next start or a core reset.
    * - ``bist_fail``
      - The OR of the 16 result bits, held until the next start or a core
        reset. It is valid while ``bist_done`` is high, and it can rise
