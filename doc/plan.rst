@@ -1169,7 +1169,12 @@ RTL freeze of release 2.0
    change. The outlines fixed with it are those of add4eee: the partition
    1,392.0 by 926.1 um (1,289,131 um2) and the top 3,364.0 by 2,117.2 um
    (7,122,261 um2). A later change to ``rtl/`` needs a reason from a report,
-   a review or a failing test.
+   a review or a failing test. Five faults found at the ports and crossings
+   with legal input were mended after the freeze, each with a failing test:
+   the ingress handshake as ``bist_en`` rises (fd0dbe4), the BIST stop
+   (2fecfd3) and start (19b2bf8), the first configuration load after a core
+   reset (11188df) and the band start (661830e). They fit the same outlines
+   and were laid out again at both levels.
 
 Pixel channel
    In the 918.54 um core the windows leave 918.54 - 2 x 118.78 = 680.98 um

@@ -91,6 +91,18 @@ Changes since 35e851b:
   "Spare cells").
 * Hold margins for each class of path (3bc4532) in place of one margin for
   every path (plan, section "Timing budgets", "Hold margins").
+* Five faults at the ports and crossings are mended, each with a test that
+  fails before the mend: a beat taken as ``bist_en`` rises (fd0dbe4), the
+  BIST stop (2fecfd3) and start (19b2bf8), the first configuration load
+  after a core reset (11188df) and the band start (661830e). The bench's
+  ``bist``, ``bist_fault``, ``core_reset`` and ``workload`` runs carry the
+  new tests, and the ring unit bench tears the held configuration around
+  the first load. The workload run checks the mean over whole bands at
+  ``W`` = 2 and ``W`` = 1.
+* The copies of the window pair's capture-flop branch buffer step down a
+  size where their leaf clocks them early (863f0ad).
+* Release 1.2's ECO files are kept in ``eco/release_1_2/``, as they stand at
+  35e851b, where they run (2191893).
 
 State
 ~~~~~
@@ -104,11 +116,15 @@ State
      - source
    * - cycles an MB, workload picture
      - 8,498
-     - 4,415
+     - 4,387
      - ``+test=workload``
    * - band-start interval, cycles
      - 900
-     - 906
+     - 805
+     - ``+test=workload``
+   * - mean over whole bands, ``W`` = 2 and ``W`` = 1, cycles an MB
+     - not measured
+     - 4,542 and 4,949
      - ``+test=workload``
    * - search end to record, cycles
      - 8
@@ -141,25 +157,41 @@ signed them off at 247111c: SIGNOFF PASS on the partition (28 checks, setup
 +0.679 ns, hold +0.069 ns) and on the top (30 checks, setup +0.035 ns, hold
 +0.021 ns), both recorded, with every project check passing. The RTL is
 frozen at b55c5fe with the outlines of add4eee (plan, section
-"Derivations", "RTL freeze of release 2.0").
+"Derivations", "RTL freeze of release 2.0"), and the five mends above
+changed it since.
+
+With the mends, both levels were built and signed off by one ``make
+signoff SIGNOFF_RECORD=--record`` from an empty build at a32f5d1 (run record
+"Release 2.0, faults at the ports and crossings mended and laid out
+again"): SIGNOFF PASS on the partition (28 checks, setup +0.612 ns, hold
++0.050 ns) and on the top (30 checks, setup +0.060 ns in bist and +0.124 ns
+in func, hold +0.019 ns), both recorded. Every project check passed but
+``make view-correlation``, which reads the partition's slow view 0.058 ns
+optimistic at one output's hold against its limit of 0.05 ns.
 
 Open
 ~~~~
 
-* The top's first global route overflows by 5 tracks on 5 gcell edges,
-  4 of them in the broadcast lane, after the lane was widened from 90 to
-  110 um. Detailed routing is clean.
-* Placed size, 116,614 cells against the requirements' estimate of about
+* The top's first global route overflows by 13 tracks on 13 gcell edges,
+  all with free tracks, at the east edge by the output merger and in the
+  broadcast lane (5 in the first pass). Detailed routing is clean.
+* Placed size, 117,107 cells against the requirements' estimate of about
   76,000 (plan, section "Derivations", "Size").
-* 557 hold cells stand on the top's 141 output ports and shorten their
-  setup (``m_out_tdata[103]`` +0.236 ns at sign-off).
-* The hold margins by class rest on release 1.1's layouts. On release
-  2.0's, the top's scan and rest classes read up to 0.023 and 0.056 ns of
-  optimism at the fast corner, above their margins, on endpoints with
-  ample slack.
+* 248 hold cells stand on the top's 140 output ports (557 on 141 in the
+  first pass), and their cause is not traced.
+* The hold margins by class rest on release 1.1's layouts. On the first
+  pass of release 2.0, the top's scan and rest classes read up to 0.023 and
+  0.056 ns of optimism at the fast corner, above their margins, on
+  endpoints with ample slack. They were not measured on the mended layout.
+* ``make view-correlation`` fails: the partition's slow view is 0.058 ns
+  optimistic at ``out_data[23]``'s hold, over 0.05 ns. Flat timing passes.
 * The record latency keeps no margin under 8 cycles.
-* Closure and the release: one clean ``make signoff`` from an empty build,
-  with the outlines as goals in the sign-off limits, and the hand-off.
+* The bench takes about 46 s of Verilator time, over the 40 s that the
+  sign-off command advises, which slows its gate-level and mutant runs.
+* The first configuration load's failing test is the ring unit bench. The
+  top bench cannot tear the held configuration from the ports.
+* The release: the outlines as goals in the sign-off limits, the hand-off
+  and ``signoff run --release``.
 
 Release 1.2
 -----------
