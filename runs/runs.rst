@@ -346,3 +346,13 @@ next whole run's record check compares.
      - top 5 at the first route
      - 0
      - 468,850 and 373,605
+   * - `release 2.0, port and crossing faults mended <release_2_0_mended.rst>`__
+     - both
+     - a32f5d1
+     - GDS, SIGNOFF PASS at both levels with --record from one make signoff, every project check but view-correlation passes
+     - +0.612 and +0.060
+     - 0
+     - +0.050 and +0.019
+     - top 13 at the first route
+     - 0
+     - 474,348 and 380,144

@@ -1,26 +1,29 @@
 name,figure,value
-motion_search,bench_band_start_cycles,906
+motion_search,bench_band_start_cycles,805
 motion_search,bench_columns,32
-motion_search,bench_idle_end_ns,317630
-motion_search,bench_idle_start_ns,296210
-motion_search,bench_load_end_ns,294778
+motion_search,bench_idle_end_ns,316009
+motion_search,bench_idle_start_ns,294589
+motion_search,bench_load_end_ns,293158
 motion_search,bench_load_start_ns,42576
-motion_search,bench_mb_cycles,4415
+motion_search,bench_mb_cycles,4387
+motion_search,bench_sustained_mb_cycles_w1,4949
+motion_search,bench_sustained_mb_cycles_w2,4542
+motion_search,bench_sustained_start_ns,357863
 motion_search,bench_zero_bias_mbs,0
-motion_search,cell_area_um2,373605
+motion_search,cell_area_um2,380144
 motion_search,core_area_um2,7.00207e+06
 motion_search,die_area_um2,7.12226e+06
 motion_search,excepted_endpoints,192
 motion_search,exceptions,17
-motion_search,hold_slack_ns,0.020874
+motion_search,hold_slack_ns,0.019147
 motion_search,max_delays_ns,39.28
-motion_search,mb_cycles_at_32_columns,4415
+motion_search,mb_cycles_at_32_columns,4387
 motion_search,period_ns,7.14
-motion_search,power_mw,112.96
-motion_search,setup_slack_ns,0.035122
-motion_search,synth_cells,7948
-motion_search,timed_endpoints,28282
-motion_search,wire_length_um,3.40566e+06
+motion_search,power_mw,117.172
+motion_search,setup_slack_ns,0.059985
+motion_search,synth_cells,7940
+motion_search,timed_endpoints,27402
+motion_search,wire_length_um,3.41751e+06
 motion_search_eco,bench_band_start_cycles,900
 motion_search_eco,bench_columns,16
 motion_search_eco,bench_idle_end_ns,550822
@@ -43,27 +46,30 @@ motion_search_eco,setup_slack_ns,0.055791
 motion_search_eco,synth_cells,7948
 motion_search_eco,timed_endpoints,28282
 motion_search_eco,wire_length_um,3.16114e+06
-search_partition,bench_band_start_cycles,906
+search_partition,bench_band_start_cycles,805
 search_partition,bench_columns,32
-search_partition,bench_idle_end_ns,317630
-search_partition,bench_idle_start_ns,296210
-search_partition,bench_load_end_ns,294778
+search_partition,bench_idle_end_ns,316009
+search_partition,bench_idle_start_ns,294589
+search_partition,bench_load_end_ns,293158
 search_partition,bench_load_start_ns,42576
-search_partition,bench_mb_cycles,4415
+search_partition,bench_mb_cycles,4387
+search_partition,bench_sustained_mb_cycles_w1,4949
+search_partition,bench_sustained_mb_cycles_w2,4542
+search_partition,bench_sustained_start_ns,357863
 search_partition,bench_zero_bias_mbs,0
-search_partition,cell_area_um2,468850
+search_partition,cell_area_um2,474348
 search_partition,core_area_um2,1.26979e+06
 search_partition,die_area_um2,1.28913e+06
-search_partition,excepted_endpoints,844
+search_partition,excepted_endpoints,848
 search_partition,exceptions,14
-search_partition,hold_slack_ns,0.068689
+search_partition,hold_slack_ns,0.04983
 search_partition,max_delays_ns,7.14
 search_partition,period_ns,7.14
-search_partition,power_mw,26.0065
-search_partition,setup_slack_ns,0.678923
-search_partition,synth_cells,19865
-search_partition,timed_endpoints,38925
-search_partition,wire_length_um,1.31119e+06
+search_partition,power_mw,26.8733
+search_partition,setup_slack_ns,0.612075
+search_partition,synth_cells,19930
+search_partition,timed_endpoints,38945
+search_partition,wire_length_um,1.3645e+06
 search_partition_eco,bench_band_start_cycles,900
 search_partition_eco,bench_columns,16
 search_partition_eco,bench_idle_end_ns,550822
