@@ -52,7 +52,9 @@ module current_ingress (
   logic [8:0]   difference_high;
   logic         start_pending_q;
 
-  // bist_en can rise in any idle cycle, so a beat is taken on the pin's own value
+  // bist_en comes from the top's register of the pin, so tready falls at the edge that first
+  // samples the pin high, never within the cycle in which the pin rises, and a beat is taken
+  // on the tready that the port shows
   assign s_cur_tready = tready_q & ~bist_en;
 
   // port handshake

@@ -113,6 +113,7 @@ module motion_search (
   logic [3:0]                 top_fail_macro;
   logic                       bist_done_q;
   logic                       bist_fail_q;
+  logic                       bist_en_q;
   logic                       bist_start_q;
   logic                       bist_running;
   logic                       bist_start_taken;
@@ -224,7 +225,7 @@ module motion_search (
     .s_ref_tuser    (s_ref_tuser),
     .s_ref_tready   (s_ref_tready),
     .config_valid   (config_valid),
-    .bist_en        (bist_en),
+    .bist_en        (bist_en_q),
     .start_allowed  (ref_start_allowed),
     .config_width   (config_width),
     .config_height  (config_height),
@@ -245,7 +246,7 @@ module motion_search (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .test_mode    (test_mode),
-    .bist_en      (bist_en),
+    .bist_en      (bist_en_q),
     .read_req     (strip_read_req),
     .read_addr    (strip_read_addr),
     .read_data    (strip_read_data),
@@ -319,7 +320,7 @@ module motion_search (
     .s_cur_tuser    (s_cur_tuser),
     .s_cur_tready   (s_cur_tready),
     .config_valid   (config_valid),
-    .bist_en        (bist_en),
+    .bist_en        (bist_en_q),
     .start_allowed  (cur_start_allowed),
     .picture_width  (picture_width),
     .picture_height (picture_height),
@@ -336,7 +337,7 @@ module motion_search (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .test_mode      (test_mode),
-    .bist_en        (bist_en),
+    .bist_en        (bist_en_q),
     .write_req      (block_write_req),
     .write_partition(block_write_partition),
     .write_addr     (block_write_addr),
@@ -377,10 +378,22 @@ module motion_search (
     .m_out_tready(m_out_tready)
   );
 
+  // bist_en acts on the top's units only through this register, so that the ingress
+  // handshakes, the memory clocks, the controller and the start decision all see one
+  // value from a timed register and never the pin in the cycle in which it changes. The
+  // partitions take the pin through a register of their own on the same edge
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bist_en_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+    end
+  end
+
   // bist start, one decision for all five controllers. A partition finishes long
   // before the top and waits in its done state, where it would take a start, so an
   // edge reaches the controllers only outside a run, which lasts until bist_done
-  assign bist_start_taken = bist_en & bist_start & ~bist_start_q & ~bist_running;
+  assign bist_start_taken = bist_en_q & bist_start & ~bist_start_q & ~bist_running;
   assign bist_all_done = top_bist_done & (&partition_bist_done);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -389,7 +402,7 @@ module motion_search (
       bist_running <= 1'b0;
     end else begin
       bist_start_q <= bist_start;
-      if (!bist_en) begin
+      if (!bist_en_q) begin
         bist_running <= 1'b0;
       end else if (bist_start_taken) begin
         bist_running <= 1'b1;
@@ -405,7 +418,7 @@ module motion_search (
   ) u_march_bist (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .bist_en      (bist_en),
+    .bist_en      (bist_en_q),
     .bist_start   (bist_start_taken),
     .bist_sel     (bist_sel),
     .bist_men     (bist_men),

@@ -53,7 +53,9 @@ module strip_ingress (
   logic [1:0]         filled_q;
   logic               strip_written;
 
-  // bist_en can rise in any idle cycle, so a beat is taken on the pin's own value
+  // bist_en comes from the top's register of the pin, so tready falls at the edge that first
+  // samples the pin high, never within the cycle in which the pin rises, and a beat is taken
+  // on the tready that the port shows
   assign s_ref_tready = tready_q & ~bist_en;
 
   // port handshake

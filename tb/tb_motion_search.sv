@@ -73,6 +73,7 @@ module tb_motion_search;
   logic scan_en;
   logic test_mode;
   logic bist_en;
+  logic bist_en_sampled;  // bist_en at the last rising core edge
   logic bist_start;
   logic bist_done;
   logic bist_fail;
@@ -199,6 +200,7 @@ module tb_motion_search;
       cur_fire = s_cur_tvalid === 1'b1 && s_cur_tready === 1'b1;
       ref_fire = s_ref_tvalid === 1'b1 && s_ref_tready === 1'b1;
       if (checking) check_ports();
+      bist_en_sampled = bist_en;
       if (checking && core_rst_n === 1'b1) check_output();
       cycle++;
       if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
@@ -280,7 +282,8 @@ module tb_motion_search;
       return;
     end
     if ($isunknown({m_out_tvalid, s_cur_tready, s_ref_tready, bist_done})) fail("a control output is unknown");
-    if (bist_en && (s_cur_tready || s_ref_tready)) fail("an input port is ready while bist_en is high");
+    if (bist_en_sampled === 1'b1 && (s_cur_tready || s_ref_tready))
+      fail("an input port is ready after an edge that sampled bist_en high");
     if (bist_done === 1'b1 && $isunknown(bist_fail)) fail("bist_fail is unknown while bist_done is high");
   endtask
 
@@ -1058,13 +1061,14 @@ module tb_motion_search;
     if (bist_done !== 1'b1 || bist_fail !== 1'b1) fail("the BIST results changed after bist_en fell");
   endtask
 
-  // bist_en rises in the cycle in which the DMA offers the first beat of a picture, so s_ref_tready is low at the
-  // edge that sees both. The beat stays on offer, and s_cur_ may take nothing before s_ref_ has taken it
+  // bist_en rises from a register of the core clock in the cycle in which the DMA offers the first beat of a
+  // picture with s_ref_tready high. Neither tready may change within that cycle, so the beat is transferred at
+  // the edge that first samples bist_en high; both are low from that edge on, and neither changes within the
+  // cycle in which bist_en falls. The picture must then be searched as sent
   task automatic test_bist_beat();
     int high_cycles [2] = '{8, 400};
     int pictures;
-    longint cur_before;
-    longint lowered;
+    logic cur_ready;
     foreach (high_cycles[i]) begin
       @(negedge core_clk);
       while (s_ref_tready !== 1'b1) @(negedge core_clk);
@@ -1076,22 +1080,27 @@ module tb_motion_search;
       end
       if (s_ref_tready !== 1'b1 || s_ref_tvalid !== 1'b1 || s_ref_tuser !== 1'b1)
         fail("the first beat of the picture is not on offer with s_ref_tready high");
-      bist_en = 1'b1;
       pictures = ref_pictures;
-      cur_before = cur_taken;
+      cur_ready = s_cur_tready;
+      bist_en = 1'b1;
+      #(period_ns / 8.0);
+      if (s_ref_tready !== 1'b1 || s_cur_tready !== cur_ready)
+        fail($sformatf("tready changed within the cycle in which bist_en rose (s_ref_ %b, s_cur_ %b from %b)",
+                       s_ref_tready, s_cur_tready, cur_ready));
+      @(negedge core_clk);
+      #(period_ns / 8.0);
+      if (ref_pictures != pictures + 1)
+        fail("the first beat, on offer with s_ref_tready high as bist_en rose, was not transferred on the next edge");
+      if (s_ref_tready !== 1'b0 || s_cur_tready !== 1'b0)
+        fail("an input port is ready after the edge that first sampled bist_en high");
       core_cycles(high_cycles[i]);
+      #(period_ns / 8.0);
       bist_en = 1'b0;
-      lowered = cycle;
-      while (ref_pictures == pictures) begin
-        @(negedge core_clk);
-        if (cur_taken != cur_before) begin
-          fail($sformatf("s_cur_ took a beat before s_ref_ took the first beat of the picture, bist_en high %0d cycles",
-                         high_cycles[i]));
-          break;
-        end
-      end
-      $display("bist beat: bist_en high %0d cycles, s_ref_ took the first beat %0d cycles after it fell",
-               high_cycles[i], ref_picture_cycle - lowered);
+      #(period_ns / 8.0);
+      if (s_ref_tready !== 1'b0 || s_cur_tready !== 1'b0)
+        fail("tready changed within the cycle in which bist_en fell");
+      $display("bist beat: bist_en high %0d cycles, the first beat of the picture transferred on the edge that first sampled it",
+               high_cycles[i]);
       wait_done();
     end
   endtask
