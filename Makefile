@@ -607,7 +607,7 @@ handoff-flat:
 	  cp $(HANDOFF)/$(PARTITION)/spef/$$corner.spef $(HANDOFF_FLAT)/spef/$(PARTITION)_$$corner.spef || exit 1 ; \
 	done
 	cp $(addprefix $(HANDOFF)/$(TOP)/sdc/,$(addsuffix .sdc,$(TIMING_MODES))) constraints/$(TOP)/flat.sdc $(HANDOFF_FLAT)/sdc/
-	cp flow/scripts/flat_timing.tcl $(HANDOFF_FLAT)/
+	cp flow/scripts/flat_timing.tcl flow/scripts/partition_parasitics.tcl $(HANDOFF_FLAT)/
 	{ echo '#!/bin/sh' ; \
 	  echo '# every mode at slow and fast; LIBS_SLOW and LIBS_FAST name the cell and SRAM Liberty of each corner' ; \
 	  echo 'cd "$$(dirname "$$0")" || exit 1' ; \
@@ -954,6 +954,39 @@ delivered-clock:
 	grep -h '^missing\|^expected\|^Error' $(TIMING_CHECKS)/delivered_clock_$(corner).log || true ; ) \
 	test $$status -eq 0 || { echo "delivered-clock: failed, see $(TIMING_CHECKS)/delivered_clock_*.log" ; exit 1 ; }
 
+# the boundary nets of partition 0 as the flat sessions read both levels' extractions, at each
+# corner: each net's wire capacitance against the sum of its two parts' totals in the extractions
+
+FLAT_PARASITICS_TOLERANCE_PCT := 0.5
+FLAT_PARASITICS = $(STA) -no_splash -threads $(TIMING_THREADS) -exit flow/scripts/flat_parasitics.tcl
+flat_parasitics_session = $(call flat_levels,$(1)) INSTANCE=u_partition0 PARASITICS_SCRIPT=$(2) \
+                          TABLE=$(3).txt $(FLAT_PARASITICS) > $(3).log 2>&1 || { tail -5 $(3).log ; exit 2 ; } ; \
+                          $(PYTHON) scripts/flat_parasitics.py $(3).txt $(call final_spef,$(PARTITION),$(SPEF_CORNER_$(1))) \
+                            $(call final_spef,$(TOP),$(SPEF_CORNER_$(1))) u_partition0 $(FLAT_PARASITICS_TOLERANCE_PCT)
+
+.PHONY: flat-parasitics test-flat-parasitics
+flat-parasitics:
+	mkdir -p $(TIMING_CHECKS)
+	status=0 ; \
+	$(foreach corner,$(FLAT_CORNERS),echo "flat-parasitics $(corner):" ; \
+	  ( $(call flat_parasitics_session,$(corner),flow/scripts/partition_parasitics.tcl,$(TIMING_CHECKS)/flat_parasitics_$(corner)) ) \
+	  > $(TIMING_CHECKS)/flat_parasitics_$(corner).report 2>&1 || status=1 ; \
+	  head -12 $(TIMING_CHECKS)/flat_parasitics_$(corner).report ; \
+	  grep -q '^flat-parasitics: PASS$$' $(TIMING_CHECKS)/flat_parasitics_$(corner).report || status=1 ;) \
+	test $$status -eq 0 || { echo "flat-parasitics: failed" ; exit 1 ; }
+
+# the partition's extraction read beneath the instances with its coupling reduced to ground, as
+# read_spef does by default
+test-flat-parasitics:
+	mkdir -p $(TIMING_CHECKS)/test
+	sed 's/ -keep_capacitive_coupling//' flow/scripts/partition_parasitics.tcl > $(TIMING_CHECKS)/test/reduced_parasitics.tcl
+	! grep -q keep_capacitive_coupling $(TIMING_CHECKS)/test/reduced_parasitics.tcl
+	status=0 ; ( $(call flat_parasitics_session,slow,$(TIMING_CHECKS)/test/reduced_parasitics.tcl,$(TIMING_CHECKS)/test/flat_parasitics) ) \
+	  > $(TIMING_CHECKS)/test/flat_parasitics.report || status=$$? ; \
+	head -4 $(TIMING_CHECKS)/test/flat_parasitics.report ; \
+	test $$status -eq 1 || { echo "the check passed the coupling reduced to ground" ; exit 1 ; }
+	grep -q '^FAIL out_data' $(TIMING_CHECKS)/test/flat_parasitics.report || { echo "no boundary net was found light" ; exit 1 ; }
+
 # the release layouts with a partition count of three, and a partition extraction that is not there
 test-delivered-clock:
 	mkdir -p $(TIMING_CHECKS)/test
@@ -1162,9 +1195,10 @@ test-idle-power:
 
 .PHONY: timing-checks test-timing-checks
 timing-checks:
-	$(MAKE) --no-print-directory -k sram-slack flat-timing delivered-clock view-correlation idle-power ir-split
+	$(MAKE) --no-print-directory -k sram-slack flat-timing delivered-clock flat-parasitics view-correlation idle-power ir-split
 
-test-timing-checks: test-sram-slack test-flat-timing test-delivered-clock test-view-correlation test-idle-power test-ir-split
+test-timing-checks: test-sram-slack test-flat-timing test-delivered-clock test-flat-parasitics test-view-correlation \
+                    test-idle-power test-ir-split
 
 # the flow's extraction against sign-off's
 include flow/correlation.mk

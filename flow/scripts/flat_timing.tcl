@@ -23,9 +23,8 @@ if {[llength $partitions] != $::env(PARTITION_COUNT)} {
   exit 1
 }
 read_spef $::env(TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
-}
+source [file join [file dirname [info script]] partition_parasitics.tcl]
+read_partition_parasitics $partitions $::env(PARTITION_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -18,9 +18,8 @@ read_verilog $::env(TOP_NETLIST)
 link_design $::env(TOP)
 read_spef $::env(TOP_SPEF)
 if {$flat} {
-  foreach partition [get_cells -filter "ref_name == $::env(PARTITION)"] {
-    read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
-  }
+  source [file join [file dirname [info script]] partition_parasitics.tcl]
+  read_partition_parasitics [get_cells -filter "ref_name == $::env(PARTITION)"] $::env(PARTITION_SPEF)
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
