@@ -52,10 +52,10 @@ module current_ingress (
   logic [8:0]   difference_high;
   logic         start_pending_q;
 
-  // bist_en comes from the top's register of the pin, so tready falls at the edge that first
-  // samples the pin high, never within the cycle in which the pin rises, and a beat is taken
-  // on the tready that the port shows
-  assign s_cur_tready = tready_q & ~bist_en;
+  // the port is the register alone. It takes bist_en from the pin with the rest of its next
+  // state, so tready falls at the edge that first samples the pin high and never changes
+  // within a cycle, and a beat is taken on the tready that the port shows
+  assign s_cur_tready = tready_q;
 
   // port handshake
   assign taken = s_cur_tvalid & s_cur_tready;

@@ -225,7 +225,7 @@ module motion_search (
     .s_ref_tuser    (s_ref_tuser),
     .s_ref_tready   (s_ref_tready),
     .config_valid   (config_valid),
-    .bist_en        (bist_en_q),
+    .bist_en        (bist_en),
     .start_allowed  (ref_start_allowed),
     .config_width   (config_width),
     .config_height  (config_height),
@@ -320,7 +320,7 @@ module motion_search (
     .s_cur_tuser    (s_cur_tuser),
     .s_cur_tready   (s_cur_tready),
     .config_valid   (config_valid),
-    .bist_en        (bist_en_q),
+    .bist_en        (bist_en),
     .start_allowed  (cur_start_allowed),
     .picture_width  (picture_width),
     .picture_height (picture_height),
@@ -378,10 +378,10 @@ module motion_search (
     .m_out_tready(m_out_tready)
   );
 
-  // bist_en acts on the top's units only through this register, so that the ingress
-  // handshakes, the memory clocks, the controller and the start decision all see one
-  // value from a timed register and never the pin in the cycle in which it changes. The
-  // partitions take the pin through a register of their own on the same edge
+  // bist_en acts on the memory clocks, the controller and the start decision only through
+  // this register, so that they all see one value from a timed register and never the pin
+  // in the cycle in which it changes. The ingresses' ready registers and the partitions'
+  // registers of the pin sample it on the same edge
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       bist_en_q <= 1'b0;
