@@ -1,6 +1,7 @@
-# functional mode: no shift, no test mode, no memory test
+# functional mode: no shift, no test mode. bist_en rises and falls in this mode, while
+# the core is idle, and reaches only registers (the ingresses' ready registers, one at
+# the top and one in each partition), so it is timed here at its budget
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports bist_en]
 
 source [file join [file dirname [info script]] functional.sdc]

@@ -11,7 +11,4 @@ set_case_analysis 0 [get_ports test_mode]
 # cut here; against the core period repair builds a buffer chain on it in place of a fanout tree
 set_false_path -setup -from [get_ports scan_en]
 
-# bist_en changes only while the core is in reset or idle, and func and bist hold it at 0 and 1,
-# so its setup is cut too. It stays a data input, so that the flow times the functional and the
-# memory test paths that it selects
-set_false_path -setup -from [get_ports bist_en]
+# bist_en reaches only registers and is timed at its budget, as in func

@@ -99,9 +99,8 @@ export SRAM_HOLD_MARGIN = 0.04
 export PORT_HOLD_MARGIN = 0.05
 # routing took up to 0.07 ns of setup from the memory test compare in the strip buffer
 export SETUP_SLACK_MARGIN = 0.15
-# the shift repair first mends setup, where only paths from a port to a port through logic can
-# miss (bist_en to both tready, 1.2 ns over once routed, since no other mode times them), and then
-# hold, with the margin of the scan connections
+# the shift repair first mends setup, which only a path from a port to a port through logic
+# could miss, and then hold, with the margin of the scan connections
 export SHIFT_SETUP_MARGIN = 1.0
 export SCAN_HOLD_MARGIN = 0.02
 # removal at the reset pins is mended with a wider margin, since the typical corner, where it
