@@ -276,7 +276,7 @@ Modes
      - port budgets
    * - func
      - ``func.sdc``, then ``functional.sdc``
-     - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 0
+     - ``scan_en`` 0, ``test_mode`` 0
      - ``core_clk`` 7.14 ns, ``ring_clk`` 50 ns
      - as in the table of ports, with the exceptions above
    * - bist
@@ -292,13 +292,14 @@ Modes
        and ``-min`` 0.0 from the mean arrival of ``scan_clk``, no exceptions
 
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode, and
-``bist_en`` in func and bist, so their delays are timed only in shift
-(``bist_en``) and in the flow. The flow times one set of constraints,
-``flow.sdc``, which is ``functional.sdc`` with ``test_mode`` held at 0 and
-setup cut from ``scan_en`` and ``bist_en``, so that both keep their hold
-checks and hold repair. The timing views are written from that set, which is
-why ``scan_en`` and ``bist_en`` have hold arcs only and ``test_mode`` has
-none. In shift the top's pins give 45% of the scan period (18.0 ns), which
+``bist_en`` in bist. ``bist_en`` reaches only registers (the two ingresses'
+ready registers and one register at the top, and one in each partition),
+which func and shift time at its budget. The flow times
+one set of constraints, ``flow.sdc``, which is ``functional.sdc`` with
+``test_mode`` held at 0 and setup cut from ``scan_en``, so that ``scan_en``
+keeps its hold checks and hold repair. The timing views are written from
+that set, which is why ``scan_en`` has hold arcs only, ``test_mode`` none,
+and ``bist_en`` setup and hold arcs. In shift the top's pins give 45% of the scan period (18.0 ns), which
 leaves 6.0 ns of the 24.0 for the top's wiring.
 
 The top's side
@@ -428,10 +429,19 @@ Views against flat timing
    views and flat, with the partition's netlist and parasitics, at both
    corners, and writes the comparison to
    ``build/checks_timing/views/table.txt``. A view may be at most 0.05 ns
-   optimistic. The check compares 77 outputs and 208 inputs. ``core_rst_n``
+   optimistic. The check compares 77 outputs and 209 inputs. ``core_rst_n``
    and ``scan_in[3]`` are left out, because their paths are bounded only by
    maximum delays, which a view cannot carry. A negative figure means that
    the view is pessimistic.
+
+   Flat timing reads the partition's extraction beneath each instance with
+   its coupling capacitance kept, which counts it at full value, as the
+   partition's own reading and its views do. With the default reduction to
+   ground, the coupling on the partition's port nodes is lost beneath an
+   instance path and the boundary nets read light. ``make flat-parasitics``
+   checks the reading at both corners: the wire capacitance of each net at a
+   port of ``u_partition0`` must lie within 0.5% of the totals of the two
+   nets that meet at the pin in the two extractions.
 
 .. include:: generated/view_correlation.rst
 

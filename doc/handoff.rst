@@ -65,7 +65,8 @@ Flat-timed design
 ``flat/`` holds both routed netlists, their sign-off extractions at the slow
 and fast corners, the top's three modes, ``flat.sdc`` with the exceptions that
 flat timing restates at the partitions' pins, the project's flat timing
-script and ``run_flat_timing.sh``. With ``LIBS_SLOW`` and ``LIBS_FAST`` set to
+script with the procedure that reads the partition's extraction beneath each
+instance, its coupling kept, and ``run_flat_timing.sh``. With ``LIBS_SLOW`` and ``LIBS_FAST`` set to
 the cell and SRAM Liberty of each corner, the run script links the partition's
 netlist into each of the four instances with its own extraction and times
 every mode at both corners, one corner a session, as ``make flat-timing``

@@ -173,8 +173,12 @@ beat of a picture, and the current-block side uses the same settings for that
 picture.
 
 The ingress holds ``tready`` low while it has no room, while the core is in
-reset or has not loaded its configuration after a reset, and while
-``bist_en`` is high. It never depends on ``tvalid`` of the same cycle.
+reset or has not loaded its configuration after a reset, and from the core
+edge that first samples ``bist_en`` high until the edge that first samples
+it low. ``tready`` is a register: it never changes within the cycle in which
+``bist_en`` changes and never depends on ``tvalid`` of the same cycle, so a
+beat on offer with ``tready`` high in the cycle in which ``bist_en`` rises is
+transferred at the next edge.
 
 Output stream
 -------------
@@ -482,7 +486,10 @@ Memory BIST and test
 --------------------
 
 ``bist_en`` may change only while the core is in reset or idle, and it holds
-off both input streams. A rising edge of ``bist_start`` while ``bist_en`` is
+off both input streams from the core edge that first samples it high. Only
+registers sample the pin: both ingresses' ready registers, one register at
+the top for its BIST controller and memory clocks, and one in each
+partition, all on the same edge. A rising edge of ``bist_start`` while ``bist_en`` is
 high starts all five March C- controllers together, one in each partition for
 its three macros and one in the top for its four. ``bist_done`` rises 10,240
 core cycles later, within 16, and stays high until the next start or a core

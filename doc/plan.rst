@@ -353,7 +353,7 @@ Clocks, resets and modes
      - held by case analysis
      - use
    * - func
-     - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 0
+     - ``scan_en`` 0, ``test_mode`` 0; ``bist_en`` timed up to its registers
      - search
    * - bist
      - ``scan_en`` 0, ``test_mode`` 0, ``bist_en`` 1
@@ -525,7 +525,12 @@ Core reset during a capture
 
 Picture settings (width, height, lambda) are sampled by the row scheduler when
 ``s_ref_`` takes the first beat of a picture. ``bist_en`` changes only while
-the core is in reset or idle, and it holds off both input streams.
+the core is in reset or idle, and it holds off both input streams from the
+core edge that first samples it high. Only registers sample the pin: the
+ingresses' ready registers, which drive ``tready`` alone, one register at the
+top ahead of the memory clocks, the top's controller and the start decision,
+and one in each partition, all on the same edge and timed in func at the
+pin's budget. Nothing acts on the pin within the cycle in which it changes.
 
 Floorplan
 ---------
@@ -628,9 +633,10 @@ A waiting partition thus stops most of its tree. Below them, synthesis infers
 local gates for registers with a load enable, such as the counters, the
 snapshot and the ring shift stages. In the top, the retiming registers, the
 memory wrappers, the ingress and the merger are gated by their valid signals.
-A memory wrapper's clock also runs while ``bist_en`` is high or the BIST
-select of its macro is set, and for three cycles after an access or a select,
-so that a run stopped by ``bist_en`` still returns the test pins to idle.
+A memory wrapper's clock also runs while the register of ``bist_en`` is high
+or the BIST select of its macro is set, and for three cycles after an access
+or a select, so that a run stopped by ``bist_en`` still returns the test pins
+to idle.
 At most 10% of all flops may stay on free-running branches (section
 "Derivations", "Free-running flops"), which keeps idle standard-cell power
 near 10% of full load against the limit of 15%. Synchronizer stages and the
@@ -1173,8 +1179,11 @@ RTL freeze of release 2.0
    with legal input were mended after the freeze, each with a failing test:
    the ingress handshake as ``bist_en`` rises (fd0dbe4), the BIST stop
    (2fecfd3) and start (19b2bf8), the first configuration load after a core
-   reset (11188df) and the band start (661830e). They fit the same outlines
-   and were laid out again at both levels.
+   reset (11188df) and the band start (661830e). A sixth, ``bist_en`` acting
+   on the ingress handshakes, the top's controller and the start decision
+   within the cycle in which it changes on paths that no mode timed, was
+   mended by sampling it only in registers, timed at its budget. They fit the same
+   outlines and were laid out again at both levels.
 
 Pixel channel
    In the 918.54 um core the windows leave 918.54 - 2 x 118.78 = 680.98 um
@@ -1412,8 +1421,9 @@ Size
    columns, and at 32 columns the search columns and the compare tree
    double and the row registers grow by half (section "Search columns").
    The first full pass placed 24,947 cells in a partition and 16,826 at the
-   top, 116,614 in all with the spare cells. The estimate stays in the
-   README's targets table beside the measured size and its cause.
+   top, 116,614 in all with the spare cells; the layout signed off at
+   c54e3b1 places 24,816 and 15,776, 115,040 in all. The estimate stays in
+   the README's targets table beside the measured size and its cause.
 
 Free-running flops
    The budget of 10% is about 2,130 of the 21,261 flops of the first

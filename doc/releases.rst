@@ -103,6 +103,16 @@ Changes since 35e851b:
   size where their leaf clocks them early (863f0ad).
 * Release 1.2's ECO files are kept in ``eco/release_1_2/``, as they stand at
   35e851b, where they run (2191893).
+* ``bist_en`` is sampled only by registers, all timed at its budget in func
+  and in the flow: both ingresses' ready registers, which now drive
+  ``tready`` alone, a register at the top ahead of the memory clocks, the
+  top's controller and the start decision (bbfc969, 6603565), and the
+  partitions' own. The constraints no longer hold it in func or cut it in
+  the flow (c54e3b1). The ``bist`` run checks that neither ``tready``
+  changes within the cycle in which ``bist_en`` changes.
+* Flat timing reads the partition's extraction beneath each instance with
+  its coupling capacitance kept, and ``make flat-parasitics`` checks the
+  boundary nets' capacitance against the two extractions (a9d6b92).
 
 State
 ~~~~~
@@ -160,33 +170,49 @@ frozen at b55c5fe with the outlines of add4eee (plan, section
 "Derivations", "RTL freeze of release 2.0"), and the five mends above
 changed it since.
 
-With the mends, both levels were built and signed off by one ``make
-signoff SIGNOFF_RECORD=--record`` from an empty build at a32f5d1 (run record
-"Release 2.0, faults at the ports and crossings mended and laid out
-again"): SIGNOFF PASS on the partition (28 checks, setup +0.612 ns, hold
-+0.050 ns) and on the top (30 checks, setup +0.060 ns in bist and +0.124 ns
-in func, hold +0.019 ns), both recorded. Every project check passed but
-``make view-correlation``, which reads the partition's slow view 0.058 ns
-optimistic at one output's hold against its limit of 0.05 ns.
+With the first five mends, both levels were built and signed off by one
+``make signoff SIGNOFF_RECORD=--record`` from an empty build at a32f5d1 (run
+record "Release 2.0, faults at the ports and crossings mended and laid out
+again"). Every project check passed there but ``make view-correlation``,
+which read the partition's slow view 0.058 ns optimistic at one output's
+hold. The cause was the flat reading, which lost the coupling on the
+partition's port nodes, not the view.
+
+With ``bist_en`` sampled only by timed registers and the flat reading
+mended, both levels were built and signed off by one ``make signoff
+SIGNOFF_RECORD=--record SIGNOFF_CORES=8`` from an empty build at c54e3b1
+(run record "Release 2.0, bist_en sampled only by timed registers, flat
+reading of the partition mended"; 8,073 s, passed): SIGNOFF PASS on the
+partition (28 checks, setup +0.748 ns, hold +0.044 ns) and on the top (30
+checks, setup +0.069 ns, hold +0.005 ns), both recorded, and every project
+check passed, ``make view-correlation`` (at most 0.034 ns optimistic) and
+``make flat-parasitics`` among them. ``make hold-correlation``, ``make
+check-floorplan`` and ``make test-timing-checks`` passed on the same
+layout after it.
 
 Open
 ~~~~
 
-* The top's first global route overflows by 13 tracks on 13 gcell edges,
-  all with free tracks, at the east edge by the output merger and in the
-  broadcast lane (5 in the first pass). Detailed routing is clean.
-* Placed size, 117,107 cells against the requirements' estimate of about
-  76,000 (plan, section "Derivations", "Size").
-* 248 hold cells stand on the top's 140 output ports (557 on 141 in the
-  first pass), and their cause is not traced.
-* The hold margins by class rest on release 1.1's layouts. On the first
-  pass of release 2.0, the top's scan and rest classes read up to 0.023 and
-  0.056 ns of optimism at the fast corner, above their margins, on
-  endpoints with ample slack. They were not measured on the mended layout.
-* ``make view-correlation`` fails: the partition's slow view is 0.058 ns
-  optimistic at ``out_data[23]``'s hold, over 0.05 ns. Flat timing passes.
+* The top's first global route overflows by 4 tracks on 4 gcell edges, all
+  with free tracks (13 on the layout of a32f5d1, 5 in the first pass).
+  Detailed routing is clean. It stands in ``signoff/pending``.
+* Placed size, 115,040 cells against the requirements' estimate of about
+  76,000 (plan, section "Derivations", "Size"). It stands in
+  ``signoff/pending``.
+* Hold at the top passes by 0.005 ns at the fast corner, in sign-off and in
+  flat timing.
+* 151 hold cells stand on the top's 142 output ports (248 on 140 at
+  a32f5d1, 557 on 141 in the first pass), and their cause is not traced.
+* The hold margins by class rest on release 1.1's layouts. On this layout
+  the top's scan class reads 0.035 ns of optimism at the fast corner, above
+  its margin of 0.02 ns, at ``u_partition1/scan_in[0]``, whose hold slack is
+  4.224 ns; every other class at both levels is within its margin.
+* The views read up to 0.034 ns optimistic for output setup at the slow
+  corner (``out_data[17]``), within 0.05 ns. Before the flat reading was
+  mended, the same figure was pessimistic; the difference was not traced
+  further.
 * The record latency keeps no margin under 8 cycles.
-* The bench takes about 46 s of Verilator time, over the 40 s that the
+* The bench takes 38 to 43 s of Verilator time, about the 40 s that the
   sign-off command advises, which slows its gate-level and mutant runs.
 * The first configuration load's failing test is the ring unit bench. The
   top bench cannot tear the held configuration from the ports.

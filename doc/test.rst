@@ -180,8 +180,12 @@ the current-difference store along its inner edge.
    * - pin
      - behaviour
    * - ``bist_en``
-     - Static. It may change only while the core is in reset or idle, and
-       while it is high both input streams are held off. Lowering it during a
+     - It may change only while the core is in reset or idle, from a
+       register of the core clock within its budget of 45% of the period,
+       which func mode times up to the registers that sample it. Both
+       ``tready`` are low from the core edge that first samples it high until
+       the edge that first samples it low, and neither changes within the
+       cycle in which it changes. Lowering it during a
        run stops every controller with both macro enables low for a cycle on
        either side of the ``A_BIST_EN`` change and ends the run, and
        ``bist_done`` then stays low. A core reset during a run abandons it,
@@ -310,7 +314,12 @@ Memory fault run
 Stop and restart runs
    The bench's run ``+test=bist`` also raises ``bist_en`` in the cycle in
    which the first beat of a picture is offered with ``s_ref_tready`` high,
-   and the picture must then be searched as sent. It stops one run 500
+   an eighth of a period after the falling edge. Neither ``tready`` may
+   change within that cycle, the beat must be transferred at the next edge,
+   both ``tready`` must then be low, neither may change within the cycle in
+   which ``bist_en`` falls, and the picture must be searched as sent. At
+   every edge the bench fails a ``tready`` that is high after an edge that
+   sampled ``bist_en`` high. It stops one run 500
    cycles in, while the partitions test their macros, and raises ``bist_en``
    again, and stops another 7,800 cycles in, while only the top's controller
    runs, and sends a picture. The wrappers' assertion on the ``A_BIST_EN``
