@@ -356,3 +356,13 @@ next whole run's record check compares.
      - top 13 at the first route
      - 0
      - 474,348 and 380,144
+   * - `release 2.0, bist_en sampled by timed registers, flat reading mended <release_2_0_bist_en.rst>`__
+     - both
+     - c54e3b1
+     - GDS, SIGNOFF PASS at both levels with --record from one make signoff, every project check passes
+     - +0.748 and +0.069
+     - 0
+     - +0.044 and +0.005
+     - top 4 at the first route
+     - 0
+     - 468,364 and 360,278

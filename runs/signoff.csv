@@ -10,20 +10,20 @@ motion_search,bench_sustained_mb_cycles_w1,4949
 motion_search,bench_sustained_mb_cycles_w2,4542
 motion_search,bench_sustained_start_ns,357863
 motion_search,bench_zero_bias_mbs,0
-motion_search,cell_area_um2,380144
+motion_search,cell_area_um2,360278
 motion_search,core_area_um2,7.00207e+06
 motion_search,die_area_um2,7.12226e+06
-motion_search,excepted_endpoints,192
-motion_search,exceptions,17
-motion_search,hold_slack_ns,0.019147
+motion_search,excepted_endpoints,196
+motion_search,exceptions,16
+motion_search,hold_slack_ns,0.005016
 motion_search,max_delays_ns,39.28
 motion_search,mb_cycles_at_32_columns,4387
 motion_search,period_ns,7.14
-motion_search,power_mw,117.172
-motion_search,setup_slack_ns,0.059985
-motion_search,synth_cells,7940
-motion_search,timed_endpoints,27402
-motion_search,wire_length_um,3.41751e+06
+motion_search,power_mw,113.666
+motion_search,setup_slack_ns,0.068926
+motion_search,synth_cells,7969
+motion_search,timed_endpoints,28352
+motion_search,wire_length_um,3.34759e+06
 motion_search_eco,bench_band_start_cycles,900
 motion_search_eco,bench_columns,16
 motion_search_eco,bench_idle_end_ns,550822
@@ -57,19 +57,19 @@ search_partition,bench_sustained_mb_cycles_w1,4949
 search_partition,bench_sustained_mb_cycles_w2,4542
 search_partition,bench_sustained_start_ns,357863
 search_partition,bench_zero_bias_mbs,0
-search_partition,cell_area_um2,474348
+search_partition,cell_area_um2,468364
 search_partition,core_area_um2,1.26979e+06
 search_partition,die_area_um2,1.28913e+06
-search_partition,excepted_endpoints,848
-search_partition,exceptions,14
-search_partition,hold_slack_ns,0.04983
+search_partition,excepted_endpoints,840
+search_partition,exceptions,13
+search_partition,hold_slack_ns,0.044031
 search_partition,max_delays_ns,7.14
 search_partition,period_ns,7.14
-search_partition,power_mw,26.8733
-search_partition,setup_slack_ns,0.612075
+search_partition,power_mw,26.227
+search_partition,setup_slack_ns,0.748064
 search_partition,synth_cells,19930
-search_partition,timed_endpoints,38945
-search_partition,wire_length_um,1.3645e+06
+search_partition,timed_endpoints,38946
+search_partition,wire_length_um,1.3386e+06
 search_partition_eco,bench_band_start_cycles,900
 search_partition_eco,bench_columns,16
 search_partition_eco,bench_idle_end_ns,550822
