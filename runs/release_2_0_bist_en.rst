@@ -229,6 +229,8 @@ slack at sign-off (99th percentile +0.006 ns).
    top shift fast          +0.035        -   +0.040   +0.045
    margin                    0.02     0.04     0.05     0.05
 
+CI passed in a fresh clone of dc0703a with an empty HOME in 1,119 s.
+
 Not run
 -------
 

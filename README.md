@@ -12,71 +12,76 @@ differencing, the strip buffers and their broadcast, the row scheduler, the
 output merger, the register ring, memory BIST and scan. Each partition has
 three SRAMs and the top four, 16 in all.
 
-![Routed top, release 2.0 with the port and crossing faults mended](runs/release_2_0_mended_top_routed.png)
+![Routed top, release 2.0 with bist_en sampled only by timed registers](runs/release_2_0_bist_en_top_routed.png)
 
 **Status.** The signed-off release is release 1.2 at commit 35e851b
 (16 search columns). It stays as it is and rebuilds from its commit
 ([doc/releases.rst](doc/releases.rst)). Main holds release 2.0, the plan's
-32-column grade. Five faults found at its ports and crossings (a beat taken
-as `bist_en` rises, the BIST stop and start, the first configuration load
-after a core reset, the band start) are mended in the RTL, each with a test
-that fails on the RTL of 9270196. Both levels were then built and signed
-off by one `make signoff SIGNOFF_RECORD=--record` from an empty build at
-commit a32f5d1 (12,074 s, ending failed on that one check): SIGNOFF PASS on the partition (28 checks) and on the top
-(30 checks), both recorded in `runs/signoff.csv`, and every project check
-passed but `make view-correlation`, which reads the partition's views
-0.058 ns optimistic at one output against its limit of 0.05 ns. Commits
-after a32f5d1 change documents and run records only. CI
-passed in a fresh clone of 41c7de9 with an empty HOME (1,281 s). Release
-2.0 is not released: the outlines are not yet goals in the sign-off limits,
-the top's global route still overflows, and the hand-off and `--release`
-run are still to come. The figures below come from that run
-([runs/release_2_0_mended.rst](runs/release_2_0_mended.rst)).
+32-column grade. Six faults found at its ports and crossings are mended in
+the RTL, each with a test that fails before the mend: a beat taken as
+`bist_en` rises, the BIST stop and start, the first configuration load after
+a core reset and the band start (on the RTL of 9270196), and `bist_en`
+acting within the cycle in which it changes on paths that no mode timed (on
+the RTL of fd0579f); `bist_en` is now sampled only by registers, timed at
+its budget. Flat timing now reads the partition's extraction with its
+coupling kept, which mends the view-correlation miss of a32f5d1, and `make
+flat-parasitics` checks that reading. Both levels were then built and
+signed off by one `make signoff SIGNOFF_RECORD=--record SIGNOFF_CORES=8`
+from an empty build at commit c54e3b1 (8,073 s, passed): SIGNOFF PASS on the
+partition (28 checks) and on the top (30 checks), both recorded in
+`runs/signoff.csv`, and every project check passed, `make view-correlation`
+and the new `make flat-parasitics` among them. `make hold-correlation`, `make
+check-floorplan` and the checks' own tests were run on the same layout after
+it. Commits after c54e3b1 change documents and run records only. CI passed
+in a fresh clone of dc0703a with an empty HOME (1,119 s). Release 2.0 is
+not released: the outlines are not yet goals in the sign-off limits, the
+top's global route still overflows, and the hand-off and `--release` run
+are still to come. The figures below come from that run
+([runs/release_2_0_bist_en.rst](runs/release_2_0_bist_en.rst)).
 
 ## Targets
 
-Figures of release 2.0 come from the sign-off at a32f5d1. Figures that rest
+Figures of release 2.0 come from the sign-off at c54e3b1. Figures that rest
 on the SRAM Liberty alone, or on the partitions' Liberty at the top, are
 estimates.
 
-| target | required | measured, release 2.0 at a32f5d1 | status | check |
+| target | required | measured, release 2.0 at c54e3b1 | status | check |
 |---|---|---|---|---|
-| core clock, partition | 7.14 ns at the slow corner, 5% OCV, 0.2 ns setup and 50 ps hold uncertainty | setup +0.612 ns (slow), hold +0.050 ns (fast), shift hold +0.069 ns, every mode and corner | met | partition sign-off |
-| core clock, top | as above | setup +0.124 ns in func and +0.060 ns in bist (`bist_start` to the BIST start register, slow), hold +0.019 ns (fast), shift hold +0.100 ns (fast), every mode and corner, on the partition's views | met | top sign-off |
-| flat timing across both levels | no negative slack | func and bist: setup +0.159 ns (slow), hold +0.019 ns (fast), across the boundary +0.281 and +0.291 ns; shift +16.155 and +0.096 ns | met | `make flat-timing` |
-| partition views against flat timing | at most 0.05 ns optimistic | 0.058 ns optimistic at `out_data[23]`, slow output hold (0.020 ns at fast, inputs within 0.017 ns); flat timing, which reads the real paths, holds every path at the slow corner by 0.108 ns or more | missed | `make view-correlation` |
+| core clock, partition | 7.14 ns at the slow corner, 5% OCV, 0.2 ns setup and 50 ps hold uncertainty | setup +0.748 ns (slow), hold +0.044 ns (fast), shift hold +0.045 ns, every mode and corner | met | partition sign-off |
+| core clock, top | as above | setup +0.069 ns in func and bist (the reset synchronizer to block staging 0, slow), hold +0.005 ns (`ring_rst_n` to a ring frame register, fast), shift hold +0.101 ns (fast), every mode and corner, on the partition's views | met, thin hold margin | top sign-off |
+| flat timing across both levels | no negative slack | func and bist: setup +0.084 ns (slow), hold +0.005 ns (fast), across the boundary +0.576 and +0.260 ns; shift +16.514 and +0.106 ns; the partition's extraction read with its coupling kept, its boundary nets within 0.01% of the two extractions | met | `make flat-timing`, `make flat-parasitics` |
+| partition views against flat timing | at most 0.05 ns optimistic | at most 0.034 ns optimistic (`out_data[17]`, slow output setup); output hold within 0.003 ns, inputs within 0.015 ns | met | `make view-correlation` |
 | cycles an MB at 32 columns | at most 4,608, measured at 32 columns | 4,387 in the workload picture (4 MBs wide, 8 rows); over whole bands 4,542 at `W` = 2 and 4,949 at `W` = 1 (plan's 4,980); band start 805 | met | sign-off goals, bench `+test=workload` |
 | search end to record | at most 8 cycles without merger contention | 8 with one partition searching and with all four; 9 to 11 when records meet at a copy of the merger (bound 11) | met, no margin | `make record-latency` |
 | `s_ref_tready` after a core reset | at most 16 cycles | 11 (9 in test mode), at most 15 with an update or ring reset at the first load | met | bench `+test=core_reset`, `+test=test_mode_reset` |
 | BIST | `bist_done` 10,240 cycles after the start, within 16 | 10,252nd edge, also with a second edge of `bist_start` during the run; netlist run 10,253 cycles, a planted stuck bit fails it | met | bench `+test=bist_fault`, `make bist-netlist` |
 | starting utilization per partition | 52%, outline fixed at RTL freeze | 51.96% of a 1,382.4 by 918.5 um core | met | `make check-floorplan` |
 | channels between partitions | at most 40 um | 30.2 and 30.0 um | met | `make check-floorplan` |
-| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.022%, top 0.260% (estimate, partitions by Liberty), 0.281% together | met | `make ir-split` |
-| idle standard-cell power | at most 15% of full load | 9.2% (14.0 of 152.8 mW); 877 of 21,408 flops (4.1%) on free-running branches | met | `make idle-power` |
-| SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | worst read path 1.889 ns (partition), 1.829 ns (top); inputs 4.0 ns or more | met | `make sram-slack` |
+| static IR drop | 2.5% a rail: 1.5% partition, 1.0% top | partition 0.025%, top 0.303% (estimate, partitions by Liberty), 0.327% together | met | `make ir-split` |
+| idle standard-cell power | at most 15% of full load | 8.4% (12.5 of 148.6 mW); 878 of 21,409 flops (4.1%) on free-running branches | met | `make idle-power` |
+| SRAM path slack after BIST and scan | at least 10% of the period, 0.714 ns | worst path from a macro output 1.414 ns (partition), 1.378 ns (top); into the macros 4.9 ns or more | met | `make sram-slack` |
 | 16 scan chains balanced within 10% | 10% | 1,327 to 1,331 flops, 0.3% | met | `make scan-shift` |
 | no unknown control output after reset | none | none, on RTL, synthesis and layout netlists | met | `make xprop` |
 | coverage | 90% of lines and branches | partition 99.7% and 99.3%, top 99.7% and 99.0% | met | both sign-offs |
 | mutants | 85% of all, 70% of control | partition 90% and 80%, top 97% and 90% | met | both sign-offs |
 | DRC and LVS | clean, no waiver | 0 markers at both levels (the partition with the kit's extra rules, the top with its main rules, as the sign-off command runs a design over 10,000 cells); LVS clean | met | both sign-offs |
-| global-route overflow at the top | none | 13 tracks on 13 gcell edges at the first route, all with free tracks (over the adjusted capacity), at the east edge by the output merger and partition 3's retiming registers and at the strip ingress in the broadcast lane; detailed routing clean | missed | the top's global route |
-| placed standard cells | about 76,000 (requirements' estimate) | 117,107: 25,004 a partition, 17,091 at the top, spare cells included (290 a partition, 190 at the top); the columns, the compare tree and the row registers grow with 32 columns, against the plan's corrected size of about 113,000 | missed, estimate kept | both sign-offs, `make cell-classes` |
+| global-route overflow at the top | none | 4 tracks on 4 gcell edges at the first route, all with free tracks (over the adjusted capacity); the tightest area is at the east edge by the output merger (113% of what detailed routing can fill); detailed routing clean | missed | the top's global route |
+| placed standard cells | about 76,000 (requirements' estimate) | 115,040: 24,816 a partition, 15,776 at the top, spare cells included (290 a partition, 190 at the top); the columns, the compare tree and the row registers grow with 32 columns, against the plan's corrected size of about 113,000 | missed, estimate kept | both sign-offs, `make cell-classes` |
 
 ## Open
 
-- The partition's views are 0.058 ns optimistic against flat timing at one
-  output (`out_data[23]`, slow-corner hold), over the project's limit of
-  0.05 ns, so `make view-correlation` fails. Flat timing across both levels
-  passes at every corner, and the fast corner, which binds hold, reads
-  0.020 ns. The cause was not traced.
-- The top's global route still overflows, by 13 tracks at the first route
-  (5 in the first pass of release 2.0), all on edges with free tracks.
-- The placed size is 117,107 cells against the requirements' estimate of
+- The top's global route still overflows, by 4 tracks on 4 gcell edges at
+  the first route (13 on the layout of a32f5d1, 5 in the first pass), all on
+  edges with free tracks. Detailed routing is clean.
+- The placed size is 115,040 cells against the requirements' estimate of
   about 76,000, because 32 columns double the array and the compare tree.
 - The record latency has no margin under the limit of 8 cycles.
-- The bench's twelve runs take about 46 s of Verilator time, over the 40 s
+- Hold at the top passes by 0.005 ns at the fast corner, in sign-off
+  (`ring_rst_n` into a ring frame register) and in flat timing, where the
+  flat reading of the partition now counts its boundary coupling.
+- The bench's twelve runs take 38 to 43 s of Verilator time, about the 40 s
   that the sign-off command advises, so its gate-level and mutant runs are
-  slower (the partition's sign-off took 5,700 s).
+  slow (the partition's sign-off took 3,524 s on 8 cores).
 - The test of the first configuration load that fails on the old RTL is the
   ring unit bench, which tears the held configuration inside the design. The
   top bench's check cannot tear it from the ports and passes on both RTLs.
@@ -85,8 +90,13 @@ estimates.
   release 1.1 and 1.2 runs, apart from the sections on spare cells, hold
   margins and the mended faults. The hand-off, `make antenna-strict`, `make
   extraction-correlation` and `signoff run --release` were not run.
-- The hold margins by class were derived on release 1.1's layouts, and were
-  not measured again on this layout (`make hold-correlation` was not run).
+- `make hold-correlation` on this layout: the flow's hold slack is within
+  the class margins at the fast corner everywhere but the top's scan class,
+  where `u_partition1/scan_in[0]` reads 0.035 ns optimistic against the
+  margin of 0.02 ns, on an endpoint with 4.224 ns of hold slack (99th
+  percentile 0.006 ns). The margins rest on release 1.1's layouts.
+- The two missed targets above stand in `signoff/pending` as project rows,
+  which the sign-off command leaves to the project.
 
 Each item, the attempts behind it and the weaknesses known are in
 [doc/releases.rst](doc/releases.rst) and the run record.
@@ -107,7 +117,7 @@ place-and-route, simulation and equivalence tools named in
 | `make signoff-search_partition`, `make signoff-motion_search` | the whole sign-off of a level |
 | `make report-routed-search_partition`, `make report-routed-motion_search` | slack by corner on the flow's extraction, cells, skew and latency of a routed level |
 | `make checks` | four-state, record latency, scan shift and netlist BIST checks |
-| `make timing-checks` | SRAM slack, flat timing, the clock that the top delivers at the partitions' pins, the views against flat timing, idle power and IR split |
+| `make timing-checks` | SRAM slack, flat timing, the clock that the top delivers at the partitions' pins, the partition's boundary capacitance as flat timing reads it, the views against flat timing, idle power and IR split |
 | `make cell-classes` | after `make signoff`, the placed cells of both final layouts by class (spare cells apart), hold and tie cells traced to the pins they serve, and port register distances, in `build/checks/cell_classes/` |
 | `make unit-counts` | the partition's cells by unit at 16 and 32 columns, each from a copy of the RTL |
 | `make outline-derivation` | the outlines derived again from the synthesis, against the fixed ones |
