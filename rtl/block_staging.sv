@@ -38,8 +38,23 @@ module block_staging (
   logic [1:0][6:0] blk_addr;
   logic [1:0][31:0] blk_data;
 
+  logic            select_q;
+  logic            write_hold;
+
+  // ingress writes wait while BIST owns the macros, as in the strip buffer: from the edge that
+  // first samples bist_en high until a cycle after the selects clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q <= 1'b0;
+    end else begin
+      select_q <= |bist_sel;
+    end
+  end
+
+  assign write_hold = bist_en | (|bist_sel) | select_q;
+
   // ingress write when the transfer leaves the port free
-  assign write_grant = write_req & ~reading[write_partition[1]];
+  assign write_grant = write_req & ~reading[write_partition[1]] & ~write_hold;
 
   // one staged block a partition
   always_comb begin

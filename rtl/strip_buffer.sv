@@ -26,10 +26,27 @@ module strip_buffer (
   logic [7:0] addr;
   logic [2:0] access_q;
   logic       memory_clk;
+  logic       select_q;
+  logic       write_hold;
+  logic       write_taken;
+
+  // ingress writes wait while BIST owns the macros: from the edge that first samples bist_en
+  // high, so that a beat taken at that edge stays in the ingress queue through the run and is
+  // written after it, and until a cycle after the selects clear, for the wrappers' quiet cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q <= 1'b0;
+    end else begin
+      select_q <= |bist_sel;
+    end
+  end
+
+  assign write_hold = bist_en | (|bist_sel) | select_q;
 
   // broadcast read before ingress write
-  assign write_grant = write_req & ~read_req;
-  assign access = read_req | write_req;
+  assign write_taken = write_req & ~write_hold;
+  assign write_grant = write_taken & ~read_req;
+  assign access = read_req | write_taken;
   assign addr = read_req ? read_addr : write_addr;
 
   // the clock runs until the pin and capture registers are idle again, and while a
