@@ -1004,14 +1004,18 @@ module tb_motion_search;
     wait_done();
   endtask
 
+  // bist_done of an earlier run stays high until the start is taken, so the run ends when it rises again
   task automatic run_bist();
     longint started;
     longint took;
+    bit done_low;
     bist_start = 1'b1;
     started = cycle;
-    while (bist_done !== 1'b1 && cycle - started < longint'(BIST_CYCLES) + 200) begin
+    done_low = bist_done !== 1'b1;
+    while (!(done_low && bist_done === 1'b1) && cycle - started < longint'(BIST_CYCLES) + 200) begin
       @(negedge core_clk);
       progress_cycle = cycle;
+      if (bist_done !== 1'b1) done_low = 1'b1;
     end
     took = cycle - started;
     $display("bist: done after %0d cycles, fail %b", took, bist_fail);
@@ -1061,66 +1065,107 @@ module tb_motion_search;
     if (bist_done !== 1'b1 || bist_fail !== 1'b1) fail("the BIST results changed after bist_en fell");
   endtask
 
-  // bist_en rises from a register of the core clock in the cycle in which the DMA offers the first beat of a
+  // bist_en rises from a register of the core clock in the cycle in which the DMA offers the first beat of the
   // picture with s_ref_tready high. Neither tready may change within that cycle, so the beat is transferred at
-  // the edge that first samples bist_en high; both are low from that edge on, and neither changes within the
-  // cycle in which bist_en falls. The picture must then be searched as sent
-  task automatic test_bist_beat();
-    int high_cycles [2] = '{8, 400};
+  // the edge that first samples bist_en high, and both are low from that edge on. Returns with bist_en high,
+  // just after that edge, and the number of s_cur_ beats transferred with the first one
+  task automatic raise_on_first_beat(picture image, output int cur_with);
     int pictures;
     logic cur_ready;
+    int cur_before;
+    @(negedge core_clk);
+    while (s_ref_tready !== 1'b1) @(negedge core_clk);
+    start_picture(image);
+    #(period_ns / 8.0);
+    if (s_ref_tvalid !== 1'b1) begin
+      @(negedge core_clk);
+      #(period_ns / 8.0);
+    end
+    if (s_ref_tready !== 1'b1 || s_ref_tvalid !== 1'b1 || s_ref_tuser !== 1'b1)
+      fail("the first beat of the picture is not on offer with s_ref_tready high");
+    pictures = ref_pictures;
+    cur_ready = s_cur_tready;
+    cur_before = cur_taken;
+    bist_en = 1'b1;
+    #(period_ns / 8.0);
+    if (s_ref_tready !== 1'b1 || s_cur_tready !== cur_ready)
+      fail($sformatf("tready changed within the cycle in which bist_en rose (s_ref_ %b, s_cur_ %b from %b)",
+                     s_ref_tready, s_cur_tready, cur_ready));
+    @(negedge core_clk);
+    #(period_ns / 8.0);
+    if (ref_pictures != pictures + 1)
+      fail("the first beat, on offer with s_ref_tready high as bist_en rose, was not transferred on the next edge");
+    if (s_ref_tready !== 1'b0 || s_cur_tready !== 1'b0)
+      fail("an input port is ready after the edge that first sampled bist_en high");
+    cur_with = int'(cur_taken - cur_before);
+  endtask
+
+  // a picture at lambda 0 whose MB (0, 0) copies the reference difference at (-16, -8), so that its best
+  // candidate holds the pixels of the first reference beat and the records show that beat lost or changed
+  function automatic picture first_beat_picture();
+    return stimulus::make_picture(effective_size(2), effective_size(4), 0, FILL_MOVED, -16, -8);
+  endfunction
+
+  // the first beat taken as bist_en rises; neither tready changes within the cycle in which bist_en falls, and
+  // the picture must then be searched as sent. The first case lowers bist_en without a run, the second runs
+  // BIST in between on the first-beat picture
+  task automatic test_bist_beat();
+    int high_cycles [2] = '{8, 8};
+    bit whole_run [2] = '{1'b0, 1'b1};
+    int cur_with;
     foreach (high_cycles[i]) begin
-      @(negedge core_clk);
-      while (s_ref_tready !== 1'b1) @(negedge core_clk);
-      start_picture(new_picture(FILL_RANDOM));
-      #(period_ns / 8.0);
-      if (s_ref_tvalid !== 1'b1) begin
-        @(negedge core_clk);
-        #(period_ns / 8.0);
+      if (whole_run[i]) begin
+        configure(2, 4, 0);
+        raise_on_first_beat(first_beat_picture(), cur_with);
+      end else begin
+        raise_on_first_beat(new_picture(FILL_RANDOM), cur_with);
       end
-      if (s_ref_tready !== 1'b1 || s_ref_tvalid !== 1'b1 || s_ref_tuser !== 1'b1)
-        fail("the first beat of the picture is not on offer with s_ref_tready high");
-      pictures = ref_pictures;
-      cur_ready = s_cur_tready;
-      bist_en = 1'b1;
-      #(period_ns / 8.0);
-      if (s_ref_tready !== 1'b1 || s_cur_tready !== cur_ready)
-        fail($sformatf("tready changed within the cycle in which bist_en rose (s_ref_ %b, s_cur_ %b from %b)",
-                       s_ref_tready, s_cur_tready, cur_ready));
-      @(negedge core_clk);
-      #(period_ns / 8.0);
-      if (ref_pictures != pictures + 1)
-        fail("the first beat, on offer with s_ref_tready high as bist_en rose, was not transferred on the next edge");
-      if (s_ref_tready !== 1'b0 || s_cur_tready !== 1'b0)
-        fail("an input port is ready after the edge that first sampled bist_en high");
       core_cycles(high_cycles[i]);
+      if (whole_run[i]) begin
+        run_bist();
+        if (bist_fail !== 1'b0) fail("bist_fail is high");
+        bist_start = 1'b0;
+        core_cycles(2);
+      end
       #(period_ns / 8.0);
       bist_en = 1'b0;
       #(period_ns / 8.0);
       if (s_ref_tready !== 1'b0 || s_cur_tready !== 1'b0)
         fail("tready changed within the cycle in which bist_en fell");
-      $display("bist beat: bist_en high %0d cycles, the first beat of the picture transferred on the edge that first sampled it",
-               high_cycles[i]);
+      $display("bist beat: bist_en high %0d cycles%s, the first beat of the picture transferred on the edge that first sampled it, %0d s_cur_ beats with it",
+               high_cycles[i], whole_run[i] ? " and a whole run" : "", cur_with);
       wait_done();
     end
   endtask
 
   // a run stopped by bist_en falling while the partitions test their macros, then bist_en raised again, and one
   // stopped while only the top's controller runs, then a picture and a whole run. The wrappers' assertion on the
-  // A_BIST_EN rule is the check
+  // A_BIST_EN rule is the check. The first run starts with the first beat of the first-beat picture waiting in
+  // the ingress and stops while the top's controller tests the strip buffer, so that the beat's write follows
+  // the select's fall; the picture must then be searched as sent
   task automatic test_bist_stop();
     int stops [2] = '{500, 7800};
+    bit with_beat [2] = '{1'b1, 1'b0};
+    int cur_with;
     foreach (stops[i]) begin
-      bist_en = 1'b1;
-      core_cycles(8);
+      if (with_beat[i]) begin
+        configure(2, 4, 0);
+        raise_on_first_beat(first_beat_picture(), cur_with);
+        core_cycles(7);
+      end else begin
+        bist_en = 1'b1;
+        core_cycles(8);
+      end
       bist_start = 1'b1;
       core_cycles(stops[i]);
       bist_en = 1'b0;
       bist_start = 1'b0;
       core_cycles(20);
       progress_cycle = cycle;
-      $display("bist stop: bist_en lowered %0d cycles into the run", stops[i]);
+      $display("bist stop: bist_en lowered %0d cycles into the run%s", stops[i],
+               with_beat[i] ? ", the first beat of a picture waiting" : "");
       if (bist_done !== 1'b0) fail("bist_done is high after a stopped run");
+      if (with_beat[i]) wait_done();
     end
     start_picture(new_picture(FILL_RANDOM));
     wait_done();
