@@ -178,7 +178,10 @@ edge that first samples ``bist_en`` high until the edge that first samples
 it low. ``tready`` is a register: it never changes within the cycle in which
 ``bist_en`` changes and never depends on ``tvalid`` of the same cycle, so a
 beat on offer with ``tready`` high in the cycle in which ``bist_en`` rises is
-transferred at the next edge.
+transferred at the next edge. Such a beat waits in the ingress, and no beat is
+written to a macro, from that edge until ``bist_en`` is low again and every
+BIST select of the macro has been clear for a cycle, so the beat survives a
+BIST run and is used after it.
 
 Output stream
 -------------
@@ -489,9 +492,11 @@ Memory BIST and test
 off both input streams from the core edge that first samples it high. Only
 registers sample the pin: both ingresses' ready registers, one register at
 the top for its BIST controller and memory clocks, and one in each
-partition, all on the same edge. A rising edge of ``bist_start`` while ``bist_en`` is
-high starts all five March C- controllers together, one in each partition for
-its three macros and one in the top for its four. ``bist_done`` rises 10,240
+partition, all on the same edge. Beats already taken wait in the ingresses
+while it is high and are written after the run. A rising edge of
+``bist_start`` while ``bist_en`` is high starts all five March C- controllers
+together, one in each partition for its three macros and one in the top for
+its four. ``bist_done`` rises 10,240
 core cycles later, within 16, and stays high until the next start or a core
 reset. ``bist_fail`` is valid while ``bist_done`` is high and is 1 if any of
 the 16 macros failed. The result of each macro is in the ring frames. The

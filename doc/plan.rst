@@ -531,6 +531,11 @@ ingresses' ready registers, which drive ``tready`` alone, one register at the
 top ahead of the memory clocks, the top's controller and the start decision,
 and one in each partition, all on the same edge and timed in func at the
 pin's budget. Nothing acts on the pin within the cycle in which it changes.
+The strip buffer and the block staging grant no ingress write while the top's
+register of ``bist_en`` is high, while a BIST select of their macros is set,
+or in the cycle after one clears, so a beat taken at the edge that first
+samples ``bist_en`` high stays in the ingress queue through the run and is
+written after it, outside the macros' quiet cycles.
 
 Floorplan
 ---------

@@ -317,10 +317,17 @@ Stop and restart runs
    an eighth of a period after the falling edge. Neither ``tready`` may
    change within that cycle, the beat must be transferred at the next edge,
    both ``tready`` must then be low, neither may change within the cycle in
-   which ``bist_en`` falls, and the picture must be searched as sent. At
+   which ``bist_en`` falls, and the picture must be searched as sent. It does
+   so twice: once lowering ``bist_en`` 8 cycles later without a run, and once
+   with a whole run in between, on a picture at lambda 0 whose MB (0, 0)
+   copies the reference difference at (-16, -8), so that its best candidate
+   holds the pixels of the first reference beat. At
    every edge the bench fails a ``tready`` that is high after an edge that
    sampled ``bist_en`` high. It stops one run 500
-   cycles in, while the partitions test their macros, and raises ``bist_en``
+   cycles in, while the partitions test their macros and the top tests the
+   strip buffer, with the first beat of that picture taken as ``bist_en``
+   rose and waiting in the ingress, and the picture must then be searched as
+   sent. It raises ``bist_en``
    again, and stops another 7,800 cycles in, while only the top's controller
    runs, and sends a picture. The wrappers' assertion on the ``A_BIST_EN``
    rule must stay silent, and a whole run must follow within the specified
