@@ -128,6 +128,8 @@ export ECO_SETUP_MARGIN = 0.1
 # extractions' difference
 export ECO_CAP_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
+# hold by class on the routed wires, mending only the ends under their margin
+export ECO_HOLD_ARGS = $(ECO_HOLD_TOOL_ARGS)
 # shift hold and removal on the routed wires, where the flow read the worst ring port 0.034 ns
 # better than sign-off
 export SHIFT_ECO_HOLD_MARGIN = 0.1
