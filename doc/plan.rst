@@ -848,14 +848,15 @@ Hold margins
         - ``SRAM_HOLD_MARGIN``
         - 0.04
         - 0.039
-        - the memory input delay cells after the tree, and the repairs after
-          the tree and at global route
+        - the memory input delay cells after the tree, the repairs after the
+          tree and at global route, and at the top the routed ECO
       * - registers reached from an input port, and at the top the
           partitions' clock pins
         - ``PORT_HOLD_MARGIN``
         - 0.05
         - 0.041
-        - the repairs after the tree and at global route
+        - the repairs after the tree and at global route, and at the top the
+          routed ECO
       * - scan connections
         - ``SCAN_HOLD_MARGIN``
         - 0.02
@@ -865,7 +866,8 @@ Hold margins
         - ``HOLD_SLACK_MARGIN``
         - 0.05
         - 0.048
-        - the repairs after the tree and at global route
+        - the repairs after the tree and at global route, and at the top the
+          routed ECO
 
    The repairs work to ``HOLD_SLACK_MARGIN`` everywhere. The SRAM and port
    classes therefore get the specification's 50 ps plus the difference
@@ -875,7 +877,11 @@ Hold margins
    control ports (``core_rst_n``, ``ring_rst_n``, ``scan_en``,
    ``test_mode``, ``bist_en``) belong to no port class. The margins replace
    the single shift hold margin of 0.2 ns that put 1,131 hold cells on the
-   top's scan inputs in release 1.1.
+   top's scan inputs in release 1.1. At the top, the ECO on the routed
+   database repairs hold once more by class, on the flow's extraction of the
+   routed wires, and mends only the ends under their margin, since routing
+   can take more than a class's margin from what the repair after the tree
+   left.
 
    The optimism is the flow's hold slack minus sign-off's at the same
    endpoint, both timed on the same routed layout, one with the flow's own
