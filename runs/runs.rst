@@ -366,3 +366,13 @@ next whole run's record check compares.
      - top 4 at the first route
      - 0
      - 468,364 and 360,278
+   * - `release 2.0, a beat taken as bist_en rises kept through a BIST run <release_2_0_bist_beat.rst>`__
+     - both
+     - c12bbcc
+     - GDS, SIGNOFF PASS at both levels with --record from one make signoff, every project check passes; the partition's layout that of c54e3b1
+     - +0.748 and 0 (a lockup latch borrowing 0.026 ns)
+     - 0
+     - +0.044 and +0.031
+     - top 3 at the first route
+     - 0
+     - 468,364 and 371,542

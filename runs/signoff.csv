@@ -10,20 +10,20 @@ motion_search,bench_sustained_mb_cycles_w1,4949
 motion_search,bench_sustained_mb_cycles_w2,4542
 motion_search,bench_sustained_start_ns,357863
 motion_search,bench_zero_bias_mbs,0
-motion_search,cell_area_um2,360278
+motion_search,cell_area_um2,371542
 motion_search,core_area_um2,7.00207e+06
 motion_search,die_area_um2,7.12226e+06
-motion_search,excepted_endpoints,196
+motion_search,excepted_endpoints,200
 motion_search,exceptions,16
-motion_search,hold_slack_ns,0.005016
+motion_search,hold_slack_ns,0.031095
 motion_search,max_delays_ns,39.28
 motion_search,mb_cycles_at_32_columns,4387
 motion_search,period_ns,7.14
-motion_search,power_mw,113.666
-motion_search,setup_slack_ns,0.068926
-motion_search,synth_cells,7969
-motion_search,timed_endpoints,28352
-motion_search,wire_length_um,3.34759e+06
+motion_search,power_mw,113.92
+motion_search,setup_slack_ns,0
+motion_search,synth_cells,7939
+motion_search,timed_endpoints,28368
+motion_search,wire_length_um,3.4021e+06
 motion_search_eco,bench_band_start_cycles,900
 motion_search_eco,bench_columns,16
 motion_search_eco,bench_idle_end_ns,550822
