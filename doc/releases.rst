@@ -113,6 +113,14 @@ Changes since 35e851b:
 * Flat timing reads the partition's extraction beneath each instance with
   its coupling capacitance kept, and ``make flat-parasitics`` checks the
   boundary nets' capacitance against the two extractions (a9d6b92).
+* A beat taken at the edge that first samples ``bist_en`` high waits in the
+  ingress through a BIST run: the strip buffer and the block staging grant
+  no ingress write while the top's register of ``bist_en`` is high, while a
+  BIST select of their macros is set, or in the cycle after one clears
+  (65a382c). The ``bist`` run takes such a beat into a whole run and into a
+  stopped one (888d7eb).
+* The top's routed ECO repairs hold by class once more, mending only the
+  ends under their margin (c12bbcc).
 
 State
 ~~~~~
@@ -178,42 +186,40 @@ which read the partition's slow view 0.058 ns optimistic at one output's
 hold. The cause was the flat reading, which lost the coupling on the
 partition's port nodes, not the view.
 
-With ``bist_en`` sampled only by timed registers and the flat reading
-mended, both levels were built and signed off by one ``make signoff
-SIGNOFF_RECORD=--record SIGNOFF_CORES=8`` from an empty build at c54e3b1
-(run record "Release 2.0, bist_en sampled only by timed registers, flat
-reading of the partition mended"; 8,073 s, passed): SIGNOFF PASS on the
-partition (28 checks, setup +0.748 ns, hold +0.044 ns) and on the top (30
-checks, setup +0.069 ns, hold +0.005 ns), both recorded, and every project
-check passed, ``make view-correlation`` (at most 0.034 ns optimistic) and
-``make flat-parasitics`` among them. ``make hold-correlation``, ``make
-check-floorplan`` and ``make test-timing-checks`` passed on the same
-layout after it.
+With the held ingress writes, the top was laid out again and both levels
+were signed off by one ``make signoff SIGNOFF_RECORD=--record
+SIGNOFF_CORES=12`` at c12bbcc (run record "Release 2.0, a beat taken as
+bist_en rises kept through a BIST run"; 10,643 s, passed): SIGNOFF PASS
+on the partition (28 checks, setup +0.748 ns, hold +0.044 ns, the layout of
+c54e3b1) and on the top (30 checks, setup 0 ns where a scan lockup latch
+borrows 0.026 ns, hold +0.031 ns), both recorded, and every project check
+passed.
 
 Open
 ~~~~
 
-* The top's first global route overflows by 4 tracks on 4 gcell edges, all
-  with free tracks (13 on the layout of a32f5d1, 5 in the first pass).
+* The top's first global route overflows by 3 tracks on 3 gcell edges, all
+  with free tracks (4 on the layout of c54e3b1, 13 on that of a32f5d1).
   Detailed routing is clean. It stands in ``signoff/pending``.
-* Placed size, 115,040 cells against the requirements' estimate of about
+* Placed size, 115,785 cells against the requirements' estimate of about
   76,000 (plan, section "Derivations", "Size"). It stands in
   ``signoff/pending``.
-* Hold at the top passes by 0.005 ns at the fast corner, in sign-off and in
-  flat timing.
-* 151 hold cells stand on the top's 142 output ports (248 on 140 at
-  a32f5d1, 557 on 141 in the first pass), and their cause is not traced.
-* The hold margins by class rest on release 1.1's layouts. On this layout
-  the top's scan class reads 0.035 ns of optimism at the fast corner, above
-  its margin of 0.02 ns, at ``u_partition1/scan_in[0]``, whose hold slack is
-  4.224 ns; every other class at both levels is within its margin.
-* The views read up to 0.034 ns optimistic for output setup at the slow
-  corner (``out_data[17]``), within 0.05 ns. Before the flat reading was
-  mended, the same figure was pessimistic; the difference was not traced
-  further.
+* The top's worst setup in func and bist is 0 ns at the slow corner, a scan
+  lockup latch borrowing 0.026 ns on a path that the flow read at
+  +0.27 ns; into flip-flops it is +0.171 ns. The difference is not traced.
+* 1,815 hold cells at the top (1,282 at c54e3b1), 387 of them on chains to
+  its 142 output ports (151 at c54e3b1, 248 at a32f5d1); the cause is not
+  traced.
+* ``make hold-correlation`` was not run on this layout, and the hold margins
+  by class rest on release 1.1's layouts.
+* The bench has no case that reaches the current ingress's part of the
+  held writes, which the interface's idle rule for ``bist_en`` keeps out of
+  reach, and a mutant that drops the hold's tail cycle is caught only by the
+  wrappers' assertion, which the sign-off command's mutant runs leave out.
 * The record latency keeps no margin under 8 cycles.
-* The bench takes 38 to 43 s of Verilator time, about the 40 s that the
-  sign-off command advises, which slows its gate-level and mutant runs.
+* The bench took 42 s of Verilator time in the last sign-off, over the 40 s
+  that the sign-off command advises, which slows its gate-level and mutant
+  runs.
 * The first configuration load's failing test is the ring unit bench. The
   top bench cannot tear the held configuration from the ports.
 * The release: the outlines as goals in the sign-off limits, the hand-off
