@@ -210,8 +210,10 @@ Open
 * 1,815 hold cells at the top (1,282 at c54e3b1), 387 of them on chains to
   its 142 output ports (151 at c54e3b1, 248 at a32f5d1); the cause is not
   traced.
-* ``make hold-correlation`` was not run on this layout, and the hold margins
-  by class rest on release 1.1's layouts.
+* The hold margins by class rest on release 1.1's layouts. On this layout
+  ``make hold-correlation`` reads every class within its margin at the fast
+  corner but the top's scan class, 0.030 ns against 0.02 ns at an endpoint
+  with 3.742 ns of hold slack.
 * The bench has no case that reaches the current ingress's part of the
   held writes, which the interface's idle rule for ``bist_en`` keeps out of
   reach, and a mutant that drops the hold's tail cycle is caught only by the

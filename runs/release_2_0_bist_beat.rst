@@ -216,11 +216,32 @@ Project checks
 CI passed in a fresh clone of 33fa091 (1,189 s) and of c12bbcc (1,491 s)
 with an empty HOME.
 
+Run after the sign-off
+----------------------
+
+``make check-floorplan`` passed on this layout: 51.96% utilization, channels
+30.2 and 30.0 um, 16 chains of 231 and 232 top flops and 4 of 1,096 to
+1,099 partition flops. ``make hold-correlation`` gives the flow's largest
+optimism below (ns). At the fast corner every class is within its margin but
+the top's scan class, whose largest figure, +0.030 ns at
+``u_strip_ingress.g_entry[1].entry_q[126]`` (SCD), lies on an endpoint with
+3.742 ns of hold slack (99th percentile +0.007 ns).
+
+.. code-block:: text
+
+   level, mode, corner       scan     sram     port     rest
+   partition func fast     +0.008   +0.008   +0.004   +0.019
+   partition func slow     +0.026   +0.021   +0.015   +0.064
+   partition shift fast    +0.008        -   +0.005   +0.022
+   top func fast           +0.030   +0.021   +0.036   +0.044
+   top func slow           +0.110   +0.072   +0.107   +0.141
+   top shift fast          +0.030        -   +0.036   +0.044
+   margin                    0.02     0.04     0.05     0.05
+
 Not run
 -------
 
-``make hold-correlation``, ``make check-floorplan`` and ``make
-test-timing-checks`` on this layout, the hand-off views, ``make
+``make test-timing-checks`` on this layout, the hand-off views, ``make
 antenna-strict``, ``make extraction-correlation`` and ``signoff run
 --release``. ``make equivalence`` runs in CI on the partition after global
 placement.

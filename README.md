@@ -95,14 +95,16 @@ estimates.
   release 1.1 and 1.2 runs, apart from the sections on spare cells, hold
   margins and the mended faults. The hand-off, `make antenna-strict`, `make
   extraction-correlation` and `signoff run --release` were not run.
-- `make hold-correlation` was not run on this layout. On the layout of
-  c54e3b1 the flow's hold slack was within the class margins at the fast
-  corner everywhere but the top's scan class (0.035 ns against 0.02 ns, on
-  an endpoint with 4.224 ns of hold slack). On this layout the flow read the
-  strip buffer's data inputs 0.011 ns better than sign-off, within the SRAM
-  class's 0.04 ns, but the repair after the tree had spent that margin
-  before routing, which the routed ECO now mends. The margins rest on
-  release 1.1's layouts.
+- `make hold-correlation`, run on this layout after the sign-off: at the
+  fast corner every class of both levels is within its margin but the top's
+  scan class, which reads 0.030 ns optimistic against 0.02 ns at
+  `u_strip_ingress.g_entry[1].entry_q[126]` (SCD, 3.742 ns of hold slack;
+  99th percentile 0.007 ns). The top's SRAM class reads 0.021 ns against
+  0.04 ns; the miss of the first layout came from routing spending the
+  margin that the repair after the tree left, which the routed ECO now
+  mends. The margins rest on release 1.1's layouts. `make check-floorplan`
+  passed on this layout after the sign-off; `make test-timing-checks` was
+  not run on it.
 - The bench has no case that reaches the current ingress's part of the
   held writes: with the core idle, as a change of `bist_en` requires, no
   `s_cur_` beat can be taken at the edge that first samples it high. The
